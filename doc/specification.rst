@@ -307,3 +307,350 @@ Every SRAM read returns after the falling edge, half a cycle after its
 address. The read data is captured in a register in the tile beside the
 SRAM, with at most a two-input multiplexer ahead of it, and travels to the
 hub in the next cycle through a transport register with no logic.
+
+5 Correction loop
+=================
+
+5.1 Stages
+----------
+
+Antenna ``a`` of carrier ``k`` reaches the loop in cycle ``4k + a``, at the
+same distance from the FFT port for every cell. The new correction of that
+antenna must be ready for carrier ``k + 3``, whose antenna ``a`` arrives in
+cycle ``4k + 12 + a``. The pre-combiner forms ``W`` and ``Q`` ahead of the
+loop, so the loop carries only ``c`` and ``K``. The stages below are given
+with the cycle in which each serves each antenna, counted from antenna 0 of
+carrier ``k`` (cycle ``4k`` is 0). The steps are those of section 2.7.
+
+=====================  ===========================  ======  ======  ======  ======
+Stage                  Work                         Ant. 0  Ant. 1  Ant. 2  Ant. 3
+=====================  ===========================  ======  ======  ======  ======
+L1 combine             ``A_a`` and ``B_a``, step 1  0       1       2       3
+L2 accumulate          ``S`` and ``P``, step 2      1       2       3       4
+L3 reciprocal          ``n``, table, ``R``,         5, 6    5, 6    5, 6    5, 6
+                       ``Sn``, steps 3 and 4
+L4 scale               ``z``, step 4                7       7       7       7
+L5 slice               decision, ``X`` and ``X2``,  8, 9    8, 9    8, 9    8, 9
+                       step 5
+L6 error               ``E_a``, step 6              10      11      12      13
+L6 update              ``c_a``, then ``K_a``,       11      12      13      14
+                       step 6
+Read by carrier k + 2  L1 of that carrier           8       9       10      11
+Read by carrier k + 3  L1 of that carrier           12      13      14      15
+=====================  ===========================  ======  ======  ======  ======
+
+L1, L2 and both halves of L6 serve one antenna per cycle and are busy in
+every cycle of a continuous stream. In cycle 14, for example, L6 finishes
+the update of antenna 3 of carrier ``k`` and forms the error of antenna 0 of
+carrier ``k + 1``. L3 to L5 work once per carrier, but each is a
+single-cycle path because its result is used in the next cycle. No
+multicycle exception applies inside the loop.
+
+5.2 Lag
+-------
+
+The update of antenna ``a`` is written at the end of cycle ``11 + a``.
+Carrier ``k + 2`` reads that antenna's correction in cycle ``8 + a``, before
+the write, and carrier ``k + 3`` reads it in cycle ``12 + a``, the first
+cycle after the write. Each carrier therefore uses the updates of carriers
+up to ``k - 3`` and none of ``k - 2`` or ``k - 1``, for all four antennas,
+which is the rule of section 2.12. The loop has no spare cycle. A stage
+added between L1 and the write would move the write past cycle ``11 + a``
+and change the lag, which the reference model does not allow. A stage that
+is saved becomes a register after the write, so the lag stays at three
+carriers.
+
+The canceller uses the corrections that the carrier itself left, which are
+in the correction registers from cycle ``12 + a``. Its latency does not
+enter the loop.
+
+5.3 Stage contents
+------------------
+
+The registers at the end of each stage are listed below.
+
+=============  =======  ======================================================
+Stage          Cycle    Registers at the end of the cycle
+=============  =======  ======================================================
+L1             ``a``    ``A_a`` and ``B_a``. ``W_a`` and ``Q_a`` also enter
+                        a delay line that brings them to L6 in cycle
+                        ``10 + a``.
+L2             1 to 4   running sums ``S`` and ``P``, started afresh with
+                        antenna 0
+L3             5        ``n``, the table words ``T0[i]`` and ``T1[i]``,
+                        ``f`` and ``Sn``
+L3             6        ``R`` and ``Sn``
+L4             7        ``z``, and the core-layer cell with its weight for
+                        the core-layer output
+L5             8        the chosen point
+L5             9        ``X`` and ``X2``
+L6             10 + a   ``E_a``
+L6             11 + a   ``c_a`` and ``K_a``, the correction registers that L1
+                        reads
+=============  =======  ======================================================
+
+A warm-up carrier writes the reset values in the L6 update slot, and
+carriers that do not update leave the correction registers unchanged
+(section 2.7).
+
+5.4 Stage timing budget
+-----------------------
+
+Each stage must fit one period at the slow corner with scan flops, clock
+gating, 5% OCV and the setup uncertainty. The budget of one stage is derived
+below. The flop figures are planned values from the ss Liberty tables of
+``sky130_fd_sc_hd__sdfxtp_1`` at 0.22 ns clock slew and 13 fF, and the
+timing reports will replace them.
+
+==========================================================  =======
+Item                                                        ns
+==========================================================  =======
+Period at ss                                                12.66
+Setup uncertainty, subtracted                               0.38
+Clock-to-output of the launching scan flop with 5%,         0.85
+subtracted
+Setup at the capturing scan flop, subtracted                0.50
+Left for logic and wire, derated                            10.93
+Left for logic and wire at ss delays, after 5% OCV          10.41
+==========================================================  =======
+
+The setup figure includes the scan multiplexer, which adds about 0.18 ns to
+the 0.32 ns of a plain flop. Skew between the launching and capturing
+registers of a stage is not in the table. The loop sits on one branch of
+the tree in the hub, and its local skew is taken from the clock-tree figures
+once the tree is built. A register behind a clock gate takes its enable at
+the gate, which sees the clock earlier by the gate's delay and the branch
+below it, so a gated enable path loses that delay from the figure above.
+The review of the plan put the single-cycle arithmetic of L3 and L6 near
+this limit, so these two stages are the first paths to read in every timing
+report.
+
+6 Configuration crossing
+========================
+
+6.1 Handshake
+-------------
+
+The configuration registers are held in the ring node on ``ring_clk``, and
+the core works on shadow copies on ``clk``. Their port behaviour is given
+in the interface specification, sections 4.3 and 5.1. The crossing is built
+from two toggles and held data.
+
+* The ring side holds the request toggle. A taken write to ``APPLY`` inverts
+  it, and ``APPLY_PENDING`` is 1 while it differs from the synchronized
+  acknowledge toggle.
+* The core synchronizes the request through a two-stage synchronizer. When
+  the synchronized request differs from the core's acknowledge toggle, an
+  apply is pending in the core. The core copies the registers into the front
+  shadow set at the next symbol start, or at once when no symbol is in
+  progress, and then inverts the acknowledge toggle.
+* The acknowledge returns to the ring through a two-stage synchronizer.
+
+The 123 bits of the configuration type (``cfg_t``) cross with no
+synchronizer. Writes are refused while an apply is pending, so the bits are
+stable from the request toggle until the acknowledge returns. The last
+write before an apply is taken at least one frame, four ``ring_clk``
+cycles, before the request toggles, and the crossing's bound of one core
+period (section 8.4) makes the bits settle well within that time.
+
+The signals that cross between the two clocks are listed below.
+
+==============================  =============  ==============================
+Signal                          Direction      Scheme
+==============================  =============  ==============================
+Configuration, ``cfg_t``        ring to core   held data
+Apply request toggle            ring to core   two-stage synchronizer
+Apply acknowledge toggle        core to ring   two-stage synchronizer
+Status bits 0 to 3 and 5        core to ring   two-stage synchronizer each
+Ring reset                      ring to core   reset synchronizer
+==============================  =============  ==============================
+
+6.2 Shadow sets and generation
+------------------------------
+
+The front shadow set serves the units that see a cell before the look-ahead
+buffer, which are the input stage, the pilot tracker and the tiles' pilot
+updates. A copy into the front set inverts the generation bit, and every
+look-ahead word carries the bit, whether it holds a valid cell or not.
+
+Each unit behind the buffer keeps a back set and the generation it was
+loaded for. These units are the tiles' window reads and interpolators, the
+pre-combiners, the correction loop, the canceller and the cell outputs.
+When a word of the other generation reaches a unit, the unit loads its back
+set from the front set and takes that generation. Every cell is therefore
+processed under the set that was in force when it entered the block.
+
+Two copies can come closer together than the look-ahead delay only while no
+symbol is in progress, so no valid cell carries the generation between
+them. The bit can then return to its old value before the first change
+reaches the units behind the buffer. A unit must therefore compare the bit
+on every word and not only on valid cells, or it will miss both changes.
+The scheme also needs the latency from the FFT port to the last output
+register to stay below the shortest symbol, which is 1,540 cycles at
+``NOC`` = 385.
+
+6.3 Resets
+----------
+
+The outcome of each reset is given in the interface specification, section
+5.1. The crossing meets it as follows.
+
+* On the release of the ring reset, the request toggle is loaded from the
+  synchronized acknowledge toggle, so no request appears.
+* On the release of the core reset, the acknowledge toggle is loaded from
+  the synchronized request toggle, so no apply appears and a pending one is
+  dropped. The shadow sets are cleared and ``CONFIG_VALID`` is 0 until the
+  next copy.
+* The ring reset reaches the core through a reset synchronizer of the
+  ``clk`` domain, asserted asynchronously, and the core makes no copy while
+  it is asserted.
+
+The synchronizer that brings the other side's toggle must hold a current
+value when the load is taken. It is therefore not cleared by the receiving
+side's reset, or the load is delayed until it has refilled after the
+release. A synchronizer cleared to 0 against a toggle of 1 would otherwise
+produce the phantom apply or acknowledge that the reset rules exclude.
+
+7 Floorplan
+===========
+
+7.1 Outline and regions
+-----------------------
+
+The outline is an L around the FFT, which occupies the north-east notch of
+the L's bounding box. Coordinates are given from the south-west corner of
+that box. The hub takes the south-west corner, where the four antennas meet.
+The north arm carries antennas 0 and 1 and the east arm antennas 2 and 3.
+An antenna's two grid SRAMs face each other across a channel that holds the
+antenna's tile. The tile takes ``Y`` from the hub and the pilot estimates
+from the tracker, and returns ``W`` and ``Q`` to the hub, all through
+transport registers. The planned regions are listed below.
+
+=============  ==============  ===============================================
+Region         Size, um        Contents
+=============  ==============  ===============================================
+Hub            800 x 980       look-ahead SRAM upright at the west edge,
+                               correction loop, canceller, cell outputs, ring
+                               node, configuration crossing
+North arm      800 x 1,890     one column of four grid SRAMs against the west
+                               edge, antenna 0 next to the hub, each pair
+                               facing a channel 100 um tall, and a strip along
+                               the notch with the input stage and pilot
+                               tracker at its foot
+East arm       1,410 x 980     antenna 2 next to the hub and antenna 3 beyond
+                               it, each pair stacked about one channel, the two
+                               channels in line with the hub
+Notch          1,410 x 1,890   the FFT, outside the block
+=============  ==============  ===============================================
+
+The hub spans x from 0 to 800 um and y from 0 to 980 um, the north arm lies
+above it and the east arm to its east. The bounding box is 2.21 x 2.87 mm.
+A grid SRAM is 683.1 um wide, so the north arm leaves a strip of about
+117 um along the notch. Two SRAMs stacked are 833.08 um tall, so the east
+arm leaves a channel of about 147 um. The north arm's column with its two
+channels is 1,866.16 um tall, 23.84 um less than the arm, and the east arm's
+two pairs are 1,366.2 um wide, 43.8 um less than the arm.
+
+No grid SRAM is turned, because the macro's met4 supply pins run north to
+south and must be crossed by the met5 straps. Every macro is upright or
+mirrored. The look-ahead SRAM sits in the hub's south-west corner, clear of
+both ways into the hub, which are the foot of the strip and the mouth of the
+east channel.
+
+The die is drawn as the L polygon. Where a tool cannot take the polygon, the
+die is the bounding box with the notch blocked on every layer.
+
+7.2 Area and utilization
+------------------------
+
+The macro footprints follow from the kit's LEF sizes.
+
+======================================  ===============  =======  =====  =========
+Macro                                   Size, um         mm2      Count  Total, mm2
+======================================  ===============  =======  =====  =========
+``sky130_sram_2kbyte_1rw1r_32x512_8``   683.1 x 416.54   0.2845   8      2.2763
+``sky130_sram_1kbyte_1rw1r_32x256_8``   479.78 x 397.5   0.1907   1      0.1907
+Total                                                             9      2.4670
+======================================  ===============  =======  =====  =========
+
+The standard cells are estimated at 0.45 to 0.50 mm2, which is 36,500 cells
+at 12.3 to 13.7 um2 each. Utilization is the standard-cell area over the
+L-shaped core less the macro footprints. It is measured for the whole block
+and for the hub alone by ``scripts/check_floorplan``. The sign-off figure
+of the same name also counts macros and taps, and is not this one.
+
+The table below derives the L from the macros up. Every row keeps the
+arrangement of section 7.1.
+
+=====================================  ===========  =========  ============
+L                                      Area, mm2    Free, mm2  Cells fill
+=====================================  ===========  =========  ============
+Smallest L, macros alone               2.85         0.38       119 to 132%
+Macros, strip 120 um, channels 100     3.63         1.16       39 to 43%
+and 150 um, packed tight
+Planned regions, 2.21 x 2.87 mm box    3.68         1.21       37 to 41%
+Cells at 45%                           3.47 to      1.00 to    45%
+                                       3.58         1.11
+=====================================  ===========  =========  ============
+
+The smallest L has a north arm one macro wide (683.1 um) and four tall
+(1,666.16 um) and an east arm two wide (1,366.2 um) and two tall
+(833.08 um). Its corner holds the look-ahead SRAM, but the 0.38 mm2 left
+cannot hold the cells, so the strip and channels are needed. The planned L
+is the box less the notch, 6.343 - 2.665 = 3.678 mm2.
+
+The hub holds the loop, canceller, outputs, ring node, configuration
+crossing, look-ahead buffer and wrappers, about 21,100 cells or 0.26 to
+0.29 mm2. Its free area is 0.784 - 0.191 = 0.593 mm2, so the hub is planned
+at 44 to 49%. The arms hold the other 15,400 cells in 0.617 mm2 at 31 to
+34%.
+
+The strip and channels are narrowed from the planned widths until the
+synthesized cells fill 45% of the free core, which at the estimated cell
+area gives an L of 3.47 to 3.58 mm2. The east channel must keep room for
+the tracks and repeaters of section 7.4. The outline is recomputed from the
+first synthesized area and fixed at RTL freeze.
+
+7.3 Pins
+--------
+
+Pins follow the data flow. Their positions are listed below, and the
+revision B position of the enhanced-layer bus is given in section 7.4.
+
+======================  ====  =================================================
+Interface               Pins  Position, revision A
+======================  ====  =================================================
+FFT cells               24    notch's west-facing edge (x = 800 um), lowest
+                              100 um (y from 980 to 1,080 um), on the strip at
+                              its foot
+Core clock and reset    2     hub's west edge, above the look-ahead SRAM
+Core-layer cells        30    hub's west edge, above the look-ahead SRAM
+Register ring           20    hub's west edge, above the look-ahead SRAM
+Test                    20    hub's west edge, above the look-ahead SRAM
+Enhanced-layer cells    30    east end of the hub's south edge, beside the
+                              mouth of the east channel
+======================  ====  =================================================
+
+The hub's west edge carries 72 pins over about 580 um, from the top of the
+look-ahead SRAM (y = 397.5 um) to the foot of the north arm. Every pin lies
+on its edge and off every macro.
+
+7.4 Revision B provisions
+-------------------------
+
+Revision B moves the 30 enhanced-layer pins to the east edge below the
+notch (x = 2,210 um), at the east end of the east channel, with no change
+to the clock tree, the SRAMs, the outline or any other pin. Revision A is
+laid out for that move.
+
+* The enhanced-layer port registers sit at the hub's south-east corner,
+  beside the mouth of the east channel. In revision A they drive the
+  south-edge pins close by, and in revision B they stay on their clock
+  leaves and drive the bus along the channel.
+* The east channel keeps 40 free met3 tracks, 27.2 um at the 0.68 um pitch,
+  for the bus to reach the east edge about 1.4 mm away.
+* Repeaters for the bus go in the channel's free rows. At one repeater about
+  every 0.3 mm, the 30 nets need about 150 instances, well inside the 2% of
+  about 37,000 instances that revision B may add or move.
+* The FFT input registers sit at the pins, so the tighter input budget of
+  revision B (section 8.3) leaves no logic to move.
