@@ -421,9 +421,8 @@ the tree in the hub, and its local skew is taken from the clock-tree figures
 once the tree is built. A register behind a clock gate takes its enable at
 the gate, which sees the clock earlier by the gate's delay and the branch
 below it, so a gated enable path loses that delay from the figure above.
-The review of the plan put the single-cycle arithmetic of L3 and L6 near
-this limit, so these two stages are the first paths to read in every timing
-report.
+The design review, section 3, puts the single-cycle arithmetic of L3 and
+L6 near this limit.
 
 6 Configuration crossing
 ========================
@@ -654,3 +653,239 @@ laid out for that move.
   about 37,000 instances that revision B may add or move.
 * The FFT input registers sit at the pins, so the tighter input budget of
   revision B (section 8.3) leaves no logic to move.
+
+8 Clocking and timing budgets
+=============================
+
+8.1 Clocks and modes
+--------------------
+
+The block has two clocks. ``ring_clk`` is asynchronous to ``clk``, and the
+two are never timed together in functional mode.
+
+============  ============  =========  ==========  ====================================
+Clock         Pin           func, ns   shift, ns   Registers
+============  ============  =========  ==========  ====================================
+``clk``       ``clk``       12.66      40          cell pipeline, all SRAMs, shadow sets
+``ring_clk``  ``ring_clk``  40         40          ring node, configuration and status
+                                                   registers
+============  ============  =========  ==========  ====================================
+
+The two modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and
+``shift`` (``test_mode`` = 1, ``scan_en`` = 1), in which the tester drives
+both clocks at 25 MHz. Capture is not a signed-off mode. Setup and hold are
+checked in both modes at ss (``ss_100C_1v60``) with maximum RC and at ff
+(``ff_n40C_1v95``) with minimum RC. The uncertainty is 0.38 ns for setup
+and 0.05 ns for hold. Cells and nets carry 5% OCV, and the SRAMs carry 10%
+because their only views are typical.
+
+8.2 Clock tree
+--------------
+
+Each clock enters at the hub's west edge. The ``clk`` trunk runs into the
+hub, with one branch up the strip to the north arm's channels and one along
+the east channel. The farthest sinks, at the top of the north arm, are
+about 2.9 mm of route from the pin, because the tree must pass the SRAM
+column by the strip. ``ring_clk`` serves the ring node in the hub alone.
+
+The limits below hold for each clock, over every register and SRAM clock
+pin.
+
+===========================================  ===============  ===========
+Figure                                       Limit            Corners
+===========================================  ===============  ===========
+Insertion delay                              at most 3.5 ns   ss and ff
+Skew                                         at most 0.6 ns   ss and ff
+Port register arrival against the mean       within 0.3 ns    ss and ff
+register arrival
+===========================================  ===============  ===========
+
+Port budgets count from the mean register arrival, so a port register far
+from the mean takes its offset out of the port's budget. Revision B freezes
+the tree, so the offsets of revision A are final. The tree within 0.6 ns of
+skew could otherwise still put a port register 0.5 ns from the mean. The
+project's clock-tree script measures all three figures after clock tree
+synthesis and on the routed database.
+
+8.3 Budgets
+-----------
+
+The budgets below hold at ss in functional mode. A port budget covers the
+path between the pin and its register, the register's setup or
+clock-to-output delay, its offset from the mean arrival and 5% OCV.
+
+=============================================  =====================  ==========
+Path                                           Derivation             Budget, ns
+=============================================  =====================  ==========
+FFT pin to first register, revision A          12.66 - 5.7 - 0.38     6.58
+FFT pin to first register, revision B          12.66 - 6.9 - 0.38     5.38
+Last register to core-layer pin                12.66 - 5.1 - 0.38     7.18
+Last register to enhanced-layer pin, rev. A    12.66 - 5.1 - 0.38     7.18
+Last register to enhanced-layer pin, rev. B    12.66 - 6.3 - 0.38     5.98
+Ring pin to register, register to ring pin     40 - 16 - 0.38         23.62
+SRAM read data to tile register                6.33 - 0.38 - 0.50,    about 5.3
+                                               then derates
+Tile to hub and hub to tile, up to about       12.66 - 0.38 - 0.85    10.93
+2 mm, no logic                                 - 0.50
+Each loop stage, logic at ss delays            section 5.4            10.41
+Crossings between ``clk`` and ``ring_clk``     bound                  12.66
+=============================================  =====================  ==========
+
+The SRAM read returns after the falling edge, so its data has the second
+half of the cycle, 6.33 ns. Less the uncertainty and the capturing scan
+flop's setup, 5.45 ns remain. With 10% on the macro and 5% on the
+multiplexer and wire, about 5.3 ns are left for the macro's read. The
+typical view gives 0.38 to 0.53 ns for it and the kit's simulation model
+3 ns, so this margin is an estimate.
+
+The revision B enhanced-layer path holds the port register's offset, its
+clock-to-output delay of about 0.8 ns and the 1.4 mm route along the east
+channel with its repeaters (section 7.4).
+
+The SRAM address and mask pins carry a slew limit of 0.04 ns in their views
+that no cell meets. They are listed as macro pins with that reason and held
+to the design's slew limit.
+
+8.4 Crossings and asynchronous inputs
+-------------------------------------
+
+Every path between ``clk`` and ``ring_clk`` carries a ``set_max_delay`` of
+12.66 ns that ignores clock latency, with hold cut, in both directions. The
+crossings are those of section 6.1. The reset pins are asynchronous inputs
+and carry the same bound. No other exception crosses the clocks.
+
+9 Power
+=======
+
+9.1 Grid
+--------
+
+The block has one supply net and one ground net, ``VDD`` and ``VSS``. They
+feed the cells' ``VPWR``, ``VPB``, ``VGND`` and ``VNB`` pins and the SRAMs'
+``vccd1`` and ``vssd1`` rings. The grid is built from three layers, and
+signals use met1 to met4 only.
+
+=======  ==========  ========================================================
+Layer    Direction   Use
+=======  ==========  ========================================================
+met1     horizontal  standard-cell rails, one per 2.72 um row
+met4     vertical    straps over the standard-cell areas, tied to the rails
+met5     horizontal  straps over the whole L, lined up with the chip grid, and
+                     the block's supply pins
+=======  ==========  ========================================================
+
+The SRAM supply rings have their vertical sides on met4. The met5 straps
+cross those sides and connect to them, which is why no grid SRAM is turned
+(section 7.1). The strap widths and pitches are set in the grid script, and
+the met5 pitch and offset follow the chip grid.
+
+9.2 Static IR drop
+------------------
+
+The static drop on each of ``VDD`` and ``VSS`` must stay within 3% of the
+supply, which is 54 mV at the typical corner (1.80 V). It is computed with
+5 mW added for each active SRAM, 45 mW or 25 mA for all nine, and the
+cells' power from the workload run's activity. The drop is measured from the
+block's met5 pins, so the chip grid's drop up to those pins adds to it. The
+SRAM power is an assumption on typical-only views, so the drop figure is an
+estimate.
+
+10 Test
+=======
+
+Scan is full, with mux-D scan flops, and nine chains keep the two clocks
+apart. The chains are listed below.
+
+=======  =====================================  ============  ==========================
+Chain    Ports                                  Clock         Flops
+=======  =====================================  ============  ==========================
+0 to 7   ``scan_in[7:0]``, ``scan_out[7:0]``    ``clk``       every ``clk`` flop, split
+                                                              by location
+8        ``scan_in[8]``, ``scan_out[8]``        ``ring_clk``  every ``ring_clk`` flop
+=======  =====================================  ============  ==========================
+
+The scan ports stand in the RTL with ``scan_out`` tied low, and the chains
+are stitched by location after placement. Register groups with a common
+enable are gated by the kit's ``sdlclkp`` through the ``clock_gate``
+wrapper, with its test enable on ``scan_en``, so every gate is open while
+shifting. ``test_mode`` bypasses both reset synchronizers. No chain ends on
+the first stage of a synchronizer.
+
+The two modes are those of section 8.1. Shift runs both clocks at 25 MHz.
+
+11 Verification
+===============
+
+11.1 Model and testbench
+------------------------
+
+The reference model implements sections 2 and 3 bit for bit and is
+cycle-exact on the loop lag of section 2.12. The self-checking testbench
+drives the block's ports, compares every output cell and weight with the
+model, and checks the ring frames and status against the interface
+specification. It has the runs below.
+
+====================  ========================================================
+Run                   Covers
+====================  ========================================================
+``workload``          sustained 8K symbols at one antenna cell per cycle, the
+                      cell rate figure and the activity for power
+``pattern_8_4``       ``Dx`` = 8 and ``Dy`` = 4 from power-up, with warm-up and
+                      phase acquisition
+``pattern_16_2``      ``Dx`` = 16 and ``Dy`` = 2, the deepest look-ahead
+                      window, with band-edge clamping
+``pattern_change``    a change of ``Dx`` and ``Dy`` between symbols and the
+                      warm-up that follows
+``config_change``     QPSK to 16-point and a new injection level between two
+                      symbols, with every cell of both compared
+``core_reset_one``    a core reset alone in mid-traffic after one apply
+``core_reset_two``    a core reset alone in mid-traffic after two applies
+``ring_reset_one``    a ring reset alone in mid-traffic after one apply
+``ring_reset_two``    a ring reset alone in mid-traffic after two applies
+``first_cycle``       a cell in the first cycle the FFT port takes after
+                      ``rst_n``, and a ring frame in the first cycle after
+                      ``ring_rst_n``
+``input_error``       a missing cell and an early symbol start, the zero
+                      weight, the sticky bit and the warm-up after it
+``ring_access``       reads, writes, frames for other nodes, cut frames, and
+                      writes refused while an apply is pending
+====================  ========================================================
+
+The workload run prints ``FIGURE cell_rate_pct N``. N is the percentage of
+one antenna cell per cycle that the block sustained over whole 8K symbols,
+counted only for symbols whose every data cell reached both outputs with
+the model's values. The limit is 100.
+
+11.2 Own scripts
+----------------
+
+The project's own scripts cover what the sign-off command does not measure.
+Each is shown to fail once on a bad input, and the run records say how.
+
+===================================  =========================================
+Script                               Checks
+===================================  =========================================
+``scripts/check_floorplan``          utilization of the block and of the hub,
+                                     keep-outs, pin edges and pins off macros,
+                                     macro orientation, scan chains, routing
+                                     layers
+Four-state simulation (Icarus)       no control output unknown after reset
+Clock-tree figures                   insertion delay, skew and port register
+                                     offsets of section 8.2, at ss and ff
+Scan shift simulation                a pattern through every chain
+===================================  =========================================
+
+11.3 Sign-off
+-------------
+
+Sign-off is the installed ``signoff`` command, configured in ``signoff/``
+with the locked limits. It runs the testbench on the RTL and the netlists,
+with gate simulation from random and all-ones starts, coverage and mutants,
+and then equivalence, crossings, timing in both modes at ss and ff, the
+layout, the grid, IR drop and the DRC and LVS decks. Continuous integration
+runs ``signoff run --only lock,design,bench``, ``signoff run --early`` on
+the placed database and the floorplan script. ``make signoff`` rebuilds both
+revisions from a clean checkout and runs the command and the scripts above.
+Revision B has its own configuration with the same limits, a ``[frozen]``
+table and its own port targets. Every figure that passes through an SRAM's
+timing or power rests on the typical-only views and is an estimate.
