@@ -2,9 +2,9 @@
 .. interface.rst    Okehampton-CHE ports, registers and reset behaviour
 .. ----------------------------------------------------------------------------
 
-=====================================
+========================================
 Okehampton-CHE interface specification
-=====================================
+========================================
 
 1 Overview
 ==========
