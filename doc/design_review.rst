@@ -1,0 +1,170 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst    Okehampton-CHE design review findings
+.. ----------------------------------------------------------------------------
+
+==============================
+Okehampton-CHE design review
+==============================
+
+1 Review
+========
+
+The plan of Okehampton-CHE, now the design specification, was reviewed
+before design work from the statement of work and the plan alone. The
+review worked concrete cases through the plan step by step: area and pin
+counts against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards. It reports only
+faults that a case can show. The plan was then changed as stated below, and
+the design specification holds the changed plan.
+
+A serious finding breaks the function, sign-off or the limits of
+revision B. A moderate one costs margin that the floorplan needs. A later
+change to the architecture is reviewed in the same way and added here.
+
+2 Findings
+==========
+
+The findings are listed below with the test or run that covers each. The
+status stays planned until that test or run has a result. Section numbers
+refer to the design specification unless another document is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 26 24 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - After power-up, a core reset or a change of ``Dx`` or ``Dy``, the
+       first pilot of each column formed its slope against an unwritten
+       grid word. With ``Dy`` = 4, every carrier of symbols 4 to 6 used a
+       random slope, so gate simulation from random and all-ones memories
+       disagreed with the model, and the warm-up cells carried random
+       values with zero weight.
+     - serious
+     - In a warm-up of ``Dy`` symbols, the first pilot of each column is
+       written with slope zero and the word read back is ignored. Warm-up
+       cells leave with zero values and zero weight (sections 2.3, 2.9 and
+       2.10).
+     - Run ``pattern_change``. Runs from power-up (``pattern_8_4``,
+       ``pattern_16_2``). Gate simulation of every run from random and
+       all-ones starts.
+     - planned
+   * - R2
+     - The look-ahead line is read 256 cycles behind its writes. For the
+       first 256 cycles after power-up, a core reset or a scan test, its
+       words were random or stale, which gave phantom cells and an unknown
+       ``cl_valid``.
+     - serious
+     - Every word carries the valid, start, type and generation bits, and
+       reads are masked until the line has been filled once since reset
+       (section 4).
+     - Four-state simulation (Icarus) with no control output unknown after
+       reset. Run ``first_cycle``, with a cell in the first cycle that the
+       FFT port takes after ``rst_n``.
+     - planned
+   * - R3
+     - A ring reset after one apply set the ring's request toggle back to 0
+       against an acknowledge of 1. The core took the difference for an
+       apply of the default registers, and the ring refused every write
+       until the next symbol start, up to 27,652 cycles later. A core reset
+       gave the same fault in the other direction.
+     - serious
+     - On release, each side loads its toggle from the synchronized toggle
+       of the other side, and the core makes no copy while the synchronized
+       ring reset is asserted (interface specification, section 5.1, and
+       section 6.3).
+     - Runs ``core_reset_one``, ``core_reset_two``, ``ring_reset_one`` and
+       ``ring_reset_two``, each reset alone in mid-traffic after one apply
+       and after two. Run ``first_cycle``, with a ring frame in the first
+       cycle after ``ring_rst_n``.
+     - planned
+   * - R4
+     - The shadow configuration switched at the input's symbol start while
+       the last 192 to 256 cells of the previous symbol were still in the
+       look-ahead buffer and the loop. At ``Dx`` = 16, about 60 carriers
+       were sliced on the new constellation and cancelled with the new
+       injection scale.
+     - serious
+     - Configuration changes and warm-up restarts travel with the cells as a
+       generation bit, and the units behind the buffer switch when the
+       first word of the new generation reaches them (section 6.2).
+     - Run ``config_change``, QPSK to 16-point and a new injection level
+       between two symbols, with every cell of both compared with the
+       model.
+     - planned
+   * - R5
+     - The north arm turned its grid SRAMs by 90 degrees. Their met4 supply
+       pins then ran parallel to the met5 straps, no strap could reach them
+       through the met4 obstruction, and four SRAMs failed the macro and
+       grid checks.
+     - serious
+     - No grid SRAM is turned. The north arm is one column of four upright
+       or mirrored SRAMs beside a strip along the notch (section 7.1).
+     - ``scripts/check_floorplan`` (macro orientation) in continuous
+       integration. ``signoff run --early``. The macro and grid checks of
+       the full sign-off run.
+     - planned
+   * - R6
+     - The FFT pins spread over the lowest 100 um of the notch edge while
+       antenna 0's SRAM sat flush against that edge from 60 um up, so ten
+       pins landed on the macro.
+     - serious
+     - The notch edge borders the strip, and the FFT pins sit on the strip
+       at its foot (section 7.3).
+     - ``scripts/check_floorplan`` (each pin on its edge and off every
+       macro).
+     - planned
+   * - R7
+     - A tree within 0.6 ns of skew could still put the FFT input registers
+       0.5 ns from a mean set by the hub. That breaks sign-off's check of
+       registers on port paths and the port budgets, and revision B cannot
+       repair it because the tree is frozen.
+     - serious
+     - Every port register arrives within 0.3 ns of the mean register
+       arrival at ss and ff (section 8.2).
+     - Clock-tree figures script after clock tree synthesis and on the
+       routed database. The clocks check of the sign-off timing group.
+     - planned
+   * - R8
+     - The hub held 31,500 of 36,500 cells in 0.64 mm2 of free area, 60 to
+       67% full, while the channels ran at 23%.
+     - moderate
+     - Each antenna's interpolator and pre-combiner move into its tile, and
+       utilization is measured for the hub alone as well. The hub is now
+       planned at 44 to 49% (section 7.2).
+     - ``scripts/check_floorplan`` (hub utilization). The placed density
+       map at the first placement.
+     - planned
+   * - R9
+     - The look-ahead SRAM at the hub's north-east corner covered 63 um of
+       one 80 um channel mouth.
+     - moderate
+     - The SRAM sits upright along the hub's west edge, clear of both ways
+       into the hub (section 7.1).
+     - The floorplan picture and the global-route congestion map at the
+       first placement.
+     - planned
+
+3 Cases without a fault
+=======================
+
+The review also worked the following cases and found no fault:
+
+* the stage table of the correction loop for all four antennas, with a lag
+  of three carriers (section 5.2),
+* the grid's access schedule, with no two requests on one port,
+* the 865 columns of an 8K symbol at ``Dx`` = 8, within the pair's 1,024
+  words,
+* the look-ahead depth, within 256 words,
+* the half-cycle SRAM read, within about 5.3 ns (section 8.3),
+* the port budgets of revision B (section 8.3).
+
+It did not show a failure of the single-cycle arithmetic in L3 and L6, which
+its estimates put near the stage budget of section 5.4. These two stages are
+read first in the timing reports of the first synthesis and of every later
+run.
