@@ -820,13 +820,15 @@ The two modes are those of section 8.1. Shift runs both clocks at 25 MHz.
 ------------------------
 
 The reference model implements sections 2 and 3 bit for bit and is
-cycle-exact on the loop lag of section 2.12. The self-checking testbench
-drives the block's ports, compares every output cell and weight with the
-model, and checks the ring frames and status against the interface
-specification. It has the runs below.
+cycle-exact on the loop lag of section 2.12. A scenario generator built on
+it writes each case of the testbench into ``tests/cases/``, with the input
+words and the expected cells and ring bytes. The self-checking testbench
+drives the ports from a case and compares both cell outputs, their weights
+and the forwarded ring bytes with the expected files. Each run takes one
+case, and the cases are listed below.
 
 ====================  ========================================================
-Run                   Covers
+Case                  Covers
 ====================  ========================================================
 ``workload``          sustained 8K symbols at one antenna cell per cycle, the
                       cell rate figure and the activity for power
