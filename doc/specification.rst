@@ -479,14 +479,21 @@ When a word of the other generation reaches a unit, the unit loads its back
 set from the front set and takes that generation. Every cell is therefore
 processed under the set that was in force when it entered the block.
 
-Two copies can come closer together than the look-ahead delay only while no
-symbol is in progress, so no valid cell carries the generation between
-them. The bit can then return to its old value before the first change
-reaches the units behind the buffer. A unit must therefore compare the bit
-on every word and not only on valid cells, or it will miss both changes.
-The scheme also needs the latency from the FFT port to the last output
-register to stay below the shortest symbol, which is 1,540 cycles at
-``NOC`` = 385.
+A unit behind the buffer takes the front set as it stands when the change
+reaches it, so the scheme holds while two copies are further apart than the
+latency from the FFT port to the last output register. A full symbol is at
+least 1,540 cycles long (``NOC`` = 385), which that latency must stay below.
+Two copies can come closer only in two cases.
+
+* Both copies are made while no symbol is in progress. No valid cell
+  carries the generation between them, but the bit can return to its old
+  value before the first change reaches the units behind the buffer. A unit
+  must therefore compare the bit on every word and not only on valid cells,
+  or it will miss both changes.
+* A symbol is cut by an early symbol start (section 2.11) while a second
+  apply is pending. The valid cells of the cut symbol are then processed
+  behind the buffer under the newer set. The outcome for these cells is not
+  given in sections 2 and 3.
 
 6.3 Resets
 ----------
