@@ -131,9 +131,10 @@ module okehampton_che_tb;
   int     cells_seen [2]    = '{0, 0};
   int     ring_checked      = 0;
 
-  // per symbol, numbered by symbol starts at the input
+  // input symbols, and expected symbols by their number in the files
   int     input_symbols     = 0;
   int     symbol_cells      [SYMBOLS];
+  int     symbol_data       [SYMBOLS];
   int     expected_cells    [2][SYMBOLS];
   int     matched_cells     [2][SYMBOLS];
 
@@ -241,9 +242,8 @@ module okehampton_che_tb;
     return "";
   endfunction
 
-  // Symbols are numbered by their start cells at the input, as the expected
-  // files number them. A symbol's cells are its consecutive valid cells up to
-  // the next start or idle cycle.
+  // An input symbol runs from its start cell over the consecutive valid cells
+  // up to the next start or idle cycle.
   function automatic string index_symbols();
     int n;
     int m;
@@ -253,8 +253,13 @@ module okehampton_che_tb;
         m = n + 1;
         while (m < fft_count && fft_words[m][24] && fft_words[m][23] && !fft_words[m][22])
           m++;
-        if (input_symbols < SYMBOLS)
+        if (input_symbols < SYMBOLS) begin
           symbol_cells[input_symbols] = m - n;
+          symbol_data[input_symbols]  = 0;
+          for (int k = n; k + 3 < m; k += 4)
+            if (fft_words[k][21:20] == 2'd0)
+              symbol_data[input_symbols]++;
+        end
         input_symbols++;
         n = m;
       end
@@ -526,31 +531,46 @@ module okehampton_che_tb;
   // Verdict
   // ---------------------------------------------------------------------------
 
-  // Cells of the symbols that reached both outputs complete and right, over
-  // the cycles of every whole symbol that has expected cells.
+  // The expected files number only the symbols that the block takes, and a
+  // block drops symbols only before its first apply after a reset. In a run
+  // with one reset the taken symbols are therefore the last ones started at
+  // the input, and each pairing is confirmed by its count of data carriers.
   task automatic print_figure();
-    longint good_cells;
-    longint spanned;
+    int     taken;
+    int     offset;
+    int     s;
     int     counted;
     int     good;
-    good_cells = 0;
-    spanned    = 0;
+    longint good_cells;
+    longint spanned;
+    taken = 0;
+    for (int layer = CL; layer <= EL; layer++)
+      if (cell_count[layer] > 0 && expected[layer][cell_count[layer] - 1][47:32] + 1 > taken)
+        taken = expected[layer][cell_count[layer] - 1][47:32] + 1;
+    offset = input_symbols - taken;
+    if (offset < 0) begin
+      errors++;
+      $display("MISMATCH case %s: the expected files hold %0d symbols, but the input starts only %0d",
+               case_name, taken, input_symbols);
+      return;
+    end
+
     counted    = 0;
     good       = 0;
-    for (int layer = CL; layer <= EL; layer++) begin
-      if (cell_count[layer] > 0 && expected[layer][cell_count[layer] - 1][47:32] >= input_symbols) begin
-        errors++;
-        $display("MISMATCH case %s: %s.hex names symbol %0d, but the input starts only %0d symbols",
-                 case_name, layer_name(layer), expected[layer][cell_count[layer] - 1][47:32], input_symbols);
-        return;
-      end
-    end
-    for (int s = 0; s < input_symbols && s < SYMBOLS; s++) begin
-      if (symbol_cells[s] >= WHOLE_MIN && symbol_cells[s] <= WHOLE_MAX && symbol_cells[s] % 4 == 0
-          && expected_cells[CL][s] > 0 && expected_cells[EL][s] > 0) begin
+    good_cells = 0;
+    spanned    = 0;
+    for (int e = 0; e < taken; e++) begin
+      s = e + offset;
+      if (s < SYMBOLS && symbol_cells[s] >= WHOLE_MIN && symbol_cells[s] <= WHOLE_MAX && symbol_cells[s] % 4 == 0) begin
+        if (expected_cells[CL][e] != symbol_data[s] || expected_cells[EL][e] != symbol_data[s]) begin
+          errors++;
+          $display("MISMATCH case %s: expected symbol %0d holds %0d and %0d cells, but input symbol %0d has %0d data carriers",
+                   case_name, e, expected_cells[CL][e], expected_cells[EL][e], s, symbol_data[s]);
+          return;
+        end
         counted++;
         spanned += symbol_cells[s];
-        if (matched_cells[CL][s] == expected_cells[CL][s] && matched_cells[EL][s] == expected_cells[EL][s]) begin
+        if (matched_cells[CL][e] == expected_cells[CL][e] && matched_cells[EL][e] == expected_cells[EL][e]) begin
           good++;
           good_cells += symbol_cells[s];
         end
