@@ -175,8 +175,8 @@ A taken write to ``APPLY`` toggles a request to the core and sets
 next symbol start, or at once when no symbol is in progress, and returns an
 acknowledge that clears ``APPLY_PENDING``. Writes are refused while an apply
 is pending. When the core is idle, the copy is made, and the FFT port takes
-cells, from the eighth rising edge of ``clk`` after the ``ring_clk`` edge
-that takes byte 3 of the ``APPLY`` frame, counting the first ``clk`` edge
+cells, no later than the eighth rising edge of ``clk`` after the ``ring_clk``
+edge that takes byte 3 of the ``APPLY`` frame, counting the first ``clk`` edge
 after it as edge 1. An apply taken at least eight ``clk`` edges before a
 symbol's start cell takes effect with that symbol. The acknowledge reaches
 ``APPLY_PENDING`` no later than four ``ring_clk`` edges after the copy.
@@ -215,8 +215,9 @@ the port's clock after the reset pin rises, which is edge 1.
 ==============  ==============  ==============================================
 Port            First edge      Condition
 ==============  ==============  ==============================================
-FFT input       3               and a configuration applied since the release
-                                (section 4.3)
+FFT input       section 4.3     the port leaves reset at edge 3 but takes
+                                cells only after an apply taken after the
+                                release
 Ring input      3               byte 0 of a frame
 Cell outputs    any             a cell is never lost or shortened by a
                                 reset of the ring

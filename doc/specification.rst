@@ -194,10 +194,14 @@ Each antenna has a correction ``c`` and its power ``K``. For a carrier,
 6. For each antenna, ``Rc_a = (rsh(c_I · Q_a, 10), rsh(c_Q · Q_a, 10))`` and
    ``E_a = conj(X)·W_a - X2 · Rc_a``, so
    ``E_I = X_I·W_I + X_Q·W_Q - X2·Rc_I`` and
-   ``E_Q = X_I·W_Q - X_Q·W_I - X2·Rc_Q``. With the step exponent
-   ``m = min(MU, 8)``, the update is
-   ``c = sat(c + rsh(E_a · 2^(8 - m), 14), 12)`` for I and Q, and then
-   ``K = usat(rsh(c_I^2 + c_Q^2, 10), 12)`` of the new ``c``.
+   ``E_Q = X_I·W_Q - X_Q·W_I - X2·Rc_Q``. Here ``c`` is the correction that
+   step 1 used. With the step exponent ``m = min(MU, 8)``, the update is
+   ``c = sat(c_last + rsh(E_a · 2^(8 - m), 14), 12)`` for I and Q, and then
+   ``K = usat(rsh(c_I^2 + c_Q^2, 10), 12)`` of the new ``c``. ``c_last`` is
+   the correction as the previous carrier left it, so no update is lost
+   (delayed LMS): in a continuous stream step 1 of carrier ``k`` uses the
+   correction left by carrier ``k - 3``, and the update adds to the one left
+   by carrier ``k - 1``.
 
 A carrier updates the corrections only when it is a data carrier of full
 weight. Warm-up carriers set every ``c`` to ``(1024, 0)`` and ``K`` to 1024
@@ -211,7 +215,8 @@ The core-layer cell is ``(sat(z_I, 10), sat(z_Q, 10))`` with weight
 -------------
 
 The canceller repeats steps 1 to 4 with the corrections ``c'`` and ``K'``
-that the carrier itself left, which gives ``S'``, ``P'`` and ``z'``. The
+that the carrier itself left, which are those of the previous carrier when
+it made no update, and ``(1024, 0)`` and 1024 in a warm-up. This gives ``S'``, ``P'`` and ``z'``. The
 residual is ``D = z' - rsh(X · CANCEL_GAIN, 7)``, and the enhanced-layer cell
 is ``sat(rsh(D · EL_GAIN, 6), 10)`` with weight
 ``usat(rsh(P', 4 + EL_SHIFT), 8)``.
