@@ -31,6 +31,7 @@ module config_sync
   // ---------------------------------------------------------------------------
 
   logic request_sync;
+  logic request_seen;
   logic ring_live;
 
   sync_2ff #(
@@ -41,6 +42,15 @@ module config_sync
     .d     (request),
     .q     (request_sync)
   );
+
+  // Third stage, which sets the apply latency
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      request_seen <= 1'b0;
+    end else begin
+      request_seen <= request_sync;
+    end
+  end
 
   // A ring reset clears this at once, ahead of the request toggle it also clears
   reset_sync u_ring_live (
@@ -54,25 +64,25 @@ module config_sync
   // Release sequence
   // ---------------------------------------------------------------------------
 
-  logic [1:0] release_count;
+  logic [2:0] release_count;
   logic       reload;
 
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      release_count <= 2'd0;
+      release_count <= 3'd0;
       core_ready    <= 1'b0;
     end else if (!core_ready) begin
-      if (release_count == 2'd3) begin
+      if (release_count == 3'd4) begin
         core_ready <= 1'b1;
       end else begin
-        release_count <= release_count + 2'd1;
+        release_count <= release_count + 3'd1;
       end
     end
   end
 
-  // The acknowledge follows the request until the request synchronizer has filled, so that an apply pending
-  // at the core reset is dropped
-  assign reload = !core_ready && (release_count != 2'd3);
+  // The acknowledge follows the request until the request stages have filled, so that an apply pending at the
+  // core reset is dropped
+  assign reload = !core_ready && (release_count <= 3'd3);
 
   // ---------------------------------------------------------------------------
   // Load rule
@@ -80,13 +90,13 @@ module config_sync
 
   logic load;
 
-  assign load = core_ready && ring_live && (request_sync != acknowledge) && (input_idle || input_start);
+  assign load = core_ready && ring_live && (request_seen != acknowledge) && (input_idle || input_start);
 
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       acknowledge <= 1'b0;
     end else if (reload) begin
-      acknowledge <= request_sync;
+      acknowledge <= request_seen;
     end else if (load) begin
       acknowledge <= !acknowledge;
     end

@@ -22,6 +22,7 @@ module ring_node
   output logic       ring_ready,
   input  logic       acknowledge,
   input  logic       core_ready,
+  input  logic       rst_core_n,
 
   input  logic       input_error,
   input  logic       phase_mismatch,
@@ -134,12 +135,12 @@ module ring_node
   // Read data
   // ---------------------------------------------------------------------------
 
-  logic [3:0]  status_sync;
+  logic [4:0]  status_sync;
   logic        core_live;
   logic [15:0] status_word;
   logic [15:0] read_word;
 
-  assign status_word = {10'd0, status_sync[3], pending, !core_live, status_sync[2:0]};
+  assign status_word = {10'd0, status_sync[4], pending, !status_sync[3], status_sync[2:0]};
 
   always_comb begin
     case (register_address)
@@ -317,11 +318,11 @@ module ring_node
   // ---------------------------------------------------------------------------
 
   sync_2ff #(
-    .WIDTH (4)
+    .WIDTH (5)
   ) u_status_sync (
     .clk   (ring_clk),
     .rst_n (rst_ring_n),
-    .d     ({cfg_valid, warm_up, phase_mismatch, input_error}),
+    .d     ({cfg_valid, rst_core_n, warm_up, phase_mismatch, input_error}),
     .q     (status_sync)
   );
 
@@ -338,8 +339,9 @@ module ring_node
   // ---------------------------------------------------------------------------
 
   logic       acknowledge_sync;
-  logic [1:0] release_count;
+  logic [2:0] release_count;
   logic       reload;
+  logic       request_toggle;
 
   sync_2ff #(
     .WIDTH (1)
@@ -353,33 +355,44 @@ module ring_node
   // Release sequence
   always_ff @(posedge ring_clk or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
-      release_count <= 2'd0;
+      release_count <= 3'd0;
       ring_ready    <= 1'b0;
     end else if (!ring_ready) begin
       if (!core_live) begin
-        release_count <= 2'd0;
-      end else if (release_count == 2'd3) begin
+        release_count <= 3'd0;
+      end else if (release_count == 3'd4) begin
         ring_ready <= 1'b1;
       end else begin
-        release_count <= release_count + 2'd1;
+        release_count <= release_count + 3'd1;
       end
     end
   end
 
   // After a ring reset the request is reloaded from the core's acknowledge, and only once the core is out of
-  // reset, so that the two sides never reload from each other at the same time. An apply taken while the core
-  // is in reset still toggles the request, and the core's own reload then drops it.
-  assign reload  = !ring_ready && core_live && (release_count != 2'd3);
-  assign pending = ring_ready && core_live && (request != acknowledge_sync);
+  // reset, so that the two sides never reload from each other at the same time. The ready flag follows two
+  // edges after the last reload, so the core sees the reloaded request before it sees the ring ready.
+  assign reload  = !ring_ready && core_live && (release_count <= 3'd2);
+  assign pending = ring_ready && core_live && (request_toggle != acknowledge_sync);
 
   // Request toggle
   always_ff @(posedge ring_clk or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
-      request <= 1'b0;
+      request_toggle <= 1'b0;
     end else if (reload) begin
-      request <= acknowledge_sync;
-    end else if (commit_apply && ring_ready) begin
-      request <= !request;
+      request_toggle <= acknowledge_sync;
+    end else if (commit_apply) begin
+      request_toggle <= !request_toggle;
+    end
+  end
+
+  // The request leaves on the falling edge, 60 ns after the edge that takes byte 3. With three clk stages in
+  // the core, an idle core then takes cells from the eighth clk edge after that ring edge at every phase in
+  // which that clk edge comes up to 9.36 ns after the ring edge, and from the seventh otherwise.
+  always_ff @(negedge ring_clk or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
+      request <= 1'b0;
+    end else begin
+      request <= request_toggle;
     end
   end
 
