@@ -106,6 +106,7 @@ module ring_config_tb;
     .ring_ready     (ring_ready),
     .acknowledge    (acknowledge),
     .core_ready     (core_ready),
+    .rst_core_n     (rst_core_n),
     .input_error    (input_error),
     .phase_mismatch (phase_mismatch),
     .warm_up        (warm_up),
@@ -167,8 +168,11 @@ module ring_config_tb;
     pending_at[ring_edge]   = u_ring.pending;
   end
 
+  realtime    clk_time [int];
+
   always @(posedge clk) begin
     clk_edge = clk_edge + 1;
+    clk_time[clk_edge] = $realtime;
   end
 
   // Copies into the front set
@@ -368,8 +372,8 @@ module ring_config_tb;
   // Apply
   // ===========================================================================
 
-  int         longest_copy = 0;
   int         latency_count [int];
+  int         aligned_count = 0;
 
   // Sends APPLY and returns the clk edge count at the ring edge that took byte 3
   task automatic send_apply(output int start_edge, input string what);
@@ -381,18 +385,23 @@ module ring_config_tb;
     ring_frame(frame, reply, last);
     check(reply[1] == (frame[1] | 8'h40), {what, ": APPLY acknowledged"});
     start_edge = clk_edge_at_ring[last];
+    apply_ring_edge = last;
   endtask
+
+  int         apply_ring_edge;
 
   task automatic wait_ring(input int edges);
     repeat (edges) @(negedge ring_clk);
   endtask
 
-  // An idle core copies by the eighth clk edge, and the pending bit clears within four ring edges after it
+  // An idle core takes cells from the eighth clk edge at the latest, and at exactly the eighth when that clk
+  // edge comes 4 to 9 ns after the ring edge. The pending bit clears within four ring edges after the copy.
   task automatic apply_idle(input string what);
     int start_edge;
     int copies_before;
     int latency;
     int first_ring;
+    realtime offset;
     cfg_t old_cfg;
     logic expected_change;
 
@@ -406,12 +415,15 @@ module ring_config_tb;
     wait_ring(8);
     check(copies == copies_before + 1, $sformatf("%s: one copy (saw %0d)", what, copies - copies_before));
     if (copies == copies_before + 1) begin
-      latency = copy_edge - start_edge;
+      latency = copy_edge - 1 - start_edge;
+      offset  = clk_time[start_edge + 1] - ring_time[apply_ring_edge];
       latency_count[latency] = latency_count.exists(latency) ? latency_count[latency] + 1 : 1;
-      if (latency > longest_copy) begin
-        longest_copy = latency;
+      check(latency >= 1 && latency <= 8, $sformatf("%s: cells taken from clk edge %0d", what, latency));
+      if (offset >= 4.0 && offset <= 9.0) begin
+        aligned_count++;
+        check(latency == 8, $sformatf("%s: cells taken from clk edge %0d at offset %0.2f ns", what, latency,
+                                      offset));
       end
-      check(latency >= 1 && latency <= 8, $sformatf("%s: copy at clk edge %0d after byte 3", what, latency));
       check(copied_cfg == model, {what, ": front set equals the registers"});
       check(copied_changed == expected_change, {what, ": dxdy_changed"});
       first_ring = 0;
@@ -818,9 +830,10 @@ module ring_config_tb;
     end
   endtask
 
-  // An apply written in a core reset is dropped, and one written three ring edges after the pin rises is taken
+  // An apply written in a core reset is dropped, and one written from the third ring edge after the pin rises
+  // is taken. Edges 1 and 2 depend on the phase and are only reported.
   task automatic test_apply_across_core_release();
-    int offsets [6] = '{-3, -1, 0, 3, 4, 5};
+    int offsets [8] = '{-3, -1, 0, 1, 2, 3, 4, 5};
     int start;
     int copies_before;
 
@@ -834,14 +847,20 @@ module ring_config_tb;
       fork
         ring_drive('{NODE_ID, {2'b10, ADDR_APPLY}, 8'h00, 8'h01});
         begin
-          while (ring_edge < start + 5 - offsets[i]) begin
+          while (ring_edge < start + 6 - offsets[i]) begin
             @(negedge ring_clk);
           end
           rst_n = 1'b1;
         end
       join
       wait_ring(12);
-      if (offsets[i] <= 0) begin
+      if (offsets[i] == 1 || offsets[i] == 2) begin
+        $display("apply at ring edge %0d of a core release: %s", offsets[i],
+                 (copies == copies_before) ? "dropped" : "taken");
+        if (copies == copies_before) begin
+          apply_idle("apply after a dropped one");
+        end
+      end else if (offsets[i] <= 0) begin
         check(copies == copies_before, $sformatf("apply at ring edge %0d of a core release dropped", offsets[i]));
         apply_idle("apply after a dropped one");
       end else begin
@@ -919,8 +938,9 @@ module ring_config_tb;
     test_random_resets(60);
 
     foreach (latency_count[l]) begin
-      $display("copy at clk edge %0d after byte 3: %0d applies", l, latency_count[l]);
+      $display("cells taken from clk edge %0d after byte 3: %0d idle applies", l, latency_count[l]);
     end
+    $display("%0d idle applies with the next clk edge 4 to 9 ns after byte 3", aligned_count);
     $display("%0d checks, %0d misses", checks, failures);
     if (failures == 0) begin
       $display("TEST PASS");
