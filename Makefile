@@ -2,6 +2,131 @@
 # Makefile    Build targets of the Okehampton-CHE block
 # ------------------------------------------------------------------------------
 
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+# ==============================================================================
+# Physical flow: synthesis to placement
+# ==============================================================================
+
+BUILD       ?= build/flow
+NUM_CORES   ?= 8
+INTERP_TAPS ?= 6
+OPENROAD    ?= openroad
+
+SRAM_VIEWS   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+KIT_DIR      = $(BUILD)/kit
+KIT_VIEWS    = $(foreach m,$(SRAM_MASTERS),$(KIT_DIR)/$(m).lib $(KIT_DIR)/$(m)_fast.lib $(KIT_DIR)/$(m).lef)
+
+RTL_FILES ?= $(shell if [ -f design.json ]; then \
+    python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
+    else ls rtl/*.sv; fi)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(BUILD))/orfs \
+    PROJECT_DIR=$(CURDIR) KIT_DIR=$(abspath $(KIT_DIR)) \
+    RTL_FILES="$(abspath $(RTL_FILES))" INTERP_TAPS=$(INTERP_TAPS) NUM_CORES=$(NUM_CORES)
+ORFS_RESULTS = $(BUILD)/orfs/results/sky130hd/okehampton_che/base
+
+STAGE_ENV = BUILD=$(BUILD) KIT_DIR=$(KIT_DIR) NUM_CORES=$(NUM_CORES)
+RUN_STAGE = mkdir -p $(BUILD)/logs $(BUILD)/reports && \
+    $(STAGE_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+    -log $(BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null
+
+.PHONY: synth floorplan grid scan global place ci-flow check-floorplan clean-flow
+synth:     $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+grid:      $(BUILD)/grid.odb
+scan:      $(BUILD)/scan.odb
+global:    $(BUILD)/global.odb
+place:     $(BUILD)/place.odb
+
+# Stage inputs
+# A stage reruns when the content of its inputs changes. Each .hash file is
+# rewritten only when the digest differs, so dates alone never start a stage.
+COMMON_TCL       = flow/settings.tcl
+HASH_synth       = $(RTL_FILES) flow/config.mk $(KIT_VIEWS)
+HASH_floorplan   = $(BUILD)/synth.v $(COMMON_TCL) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(wildcard constraints/*.sdc)
+HASH_grid        = $(BUILD)/floorplan.odb $(COMMON_TCL) flow/grid.tcl
+HASH_scan        = $(BUILD)/grid.odb $(COMMON_TCL) flow/scan.tcl
+HASH_global      = $(BUILD)/scan.odb $(COMMON_TCL) flow/global.tcl flow/scan_stitch.tcl
+HASH_place       = $(BUILD)/global.odb $(COMMON_TCL) flow/place.tcl
+VARS_synth       = INTERP_TAPS=$(INTERP_TAPS)
+
+$(BUILD)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(HASH_$*); echo "$(VARS_$*)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+$(BUILD)/synth.hash:     $(KIT_VIEWS)
+$(BUILD)/floorplan.hash: $(BUILD)/synth.v
+$(BUILD)/grid.hash:      $(BUILD)/floorplan.odb
+$(BUILD)/scan.hash:      $(BUILD)/grid.odb
+$(BUILD)/global.hash:    $(BUILD)/scan.odb
+$(BUILD)/place.hash:     $(BUILD)/global.odb
+
+# Run-time kit views
+$(KIT_DIR)/%.lib: $(SRAM_VIEWS)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -E '/max_transition *: *0\.04 *;/d' $< > $@
+
+# The fast corner needs a library of its own name, though its figures are the same.
+$(KIT_DIR)/%_fast.lib: $(KIT_DIR)/%.lib
+	sed -E '1,20s/^( *library *\( *)([^ )]+)/\1\2_fast/' $< > $@
+
+# The kit's LEFs carry no antenna gate area, so routing would leave SRAM inputs unprotected.
+$(KIT_DIR)/%.lef: $(SRAM_VIEWS)/lef/%.lef
+	@mkdir -p $(@D)
+	sed -E '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# Stages
+$(BUILD)/synth.v: $(BUILD)/synth.hash $(KIT_VIEWS)
+	$(ORFS) clean_synth > /dev/null
+	$(ORFS) $(abspath $(ORFS_RESULTS))/1_2_yosys.v
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.hash
+	$(call RUN_STAGE,floorplan)
+
+$(BUILD)/grid.odb: $(BUILD)/grid.hash
+	$(call RUN_STAGE,grid)
+
+$(BUILD)/scan.odb: $(BUILD)/scan.hash
+	$(call RUN_STAGE,scan)
+
+$(BUILD)/global.odb: $(BUILD)/global.hash
+	$(call RUN_STAGE,global)
+
+$(BUILD)/place.odb: $(BUILD)/place.hash
+	$(call RUN_STAGE,place)
+
+# Checks
+# ci-flow runs the flow through global placement and fails on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro, an unconnected
+# supply or a miss of the floorplan and scan targets.
+CHECK_STAGE ?= global
+RUN_CHECK = $(STAGE_ENV) CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) -no_init -exit -threads $(NUM_CORES)
+
+ci-flow: $(BUILD)/global.odb
+	@for mode in flow func shift; do \
+	    log=$(BUILD)/logs/check_$(CHECK_STAGE)_$$mode.log; \
+	    CHECK_MODE=$$mode $(RUN_CHECK) -log $$log flow/check_flow.tcl > /dev/null \
+	        || { grep -E '^FAIL|^check_flow|Error' $$log; exit 1; }; \
+	    tail -1 $$log; \
+	done
+	@$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=$(CHECK_STAGE)
+
+check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
+	@log=$(BUILD)/logs/check_floorplan_$(CHECK_STAGE).log; \
+	$(RUN_CHECK) -log $$log scripts/check_floorplan.tcl > /dev/null \
+	    || { grep -E '^FAIL|^check_floorplan|Error' $$log; exit 1; }; \
+	grep -E '^ ' $$log; tail -1 $$log
+
+clean-flow:
+	rm -rf $(BUILD)
+
 # ==============================================================================
 # RTL checks
 # ==============================================================================

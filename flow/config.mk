@@ -1,0 +1,35 @@
+# ------------------------------------------------------------------------------
+# config.mk    Synthesis settings for OpenROAD-flow-scripts
+# ------------------------------------------------------------------------------
+
+# Design
+export DESIGN_NAME     = okehampton_che
+export DESIGN_NICKNAME = okehampton_che
+export PLATFORM        = sky130hd
+export VERILOG_FILES   = $(RTL_FILES)
+export SDC_FILE        = $(PROJECT_DIR)/constraints/flow.sdc
+
+# Kit views
+SC_LIB_DIR   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+# The run-time copies drop the macros' 0.04 ns pin slew limit, which no cell meets.
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MASTERS),$(KIT_DIR)/$(m).lib)
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(KIT_DIR)/$(m).lef)
+
+# Corners
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 1
+export SYNTH_ARGS             = -noabc
+export ABC_AREA               = 1
+export ADDER_MAP_FILE         =
+export ABC_CLOCK_PERIOD_IN_PS = 12660
+export VERILOG_TOP_PARAMS     = INTERP_TAPS $(INTERP_TAPS)
+
+# Machine
+export NUM_CORES = 8

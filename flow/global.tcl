@@ -1,0 +1,69 @@
+# ------------------------------------------------------------------------------
+# global.tcl    Global placement and scan stitching
+# ------------------------------------------------------------------------------
+
+source flow/settings.tcl
+
+read_stage scan
+set block [ord::get_db_block]
+
+# ==============================================================================
+# Global placement
+# ==============================================================================
+
+# conb_1 abutting some cells breaks npc.2, so it keeps a site free on each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+global_placement -density $place_density -timing_driven
+
+# Timing-driven placement adds buffers of its own.
+global_connect
+
+# ==============================================================================
+# Enhanced-layer port registers
+# ==============================================================================
+
+# The registers behind the el_* pins, through any output buffer
+proc port_register {bterm} {
+    set driver [[$bterm getNet] getFirstOutput]
+    while {$driver ne "NULL" && ![[[$driver getInst] getMaster] isSequential]} {
+        foreach term [[$driver getInst] getITerms] {
+            if {[$term isInputSignal]} { set driver [[$term getNet] getFirstOutput]; break }
+        }
+    }
+    if {$driver eq "NULL"} { error "no register drives [$bterm getName]" }
+    return [$driver getInst]
+}
+
+set el_registers {}
+foreach bterm [$block getBTerms] {
+    if {[string match el_* [$bterm getName]]} { lappend el_registers [port_register $bterm] }
+}
+set el_registers [lsort -unique $el_registers]
+
+# They are moved into the floorplan's box, on every other row from its north-east
+# corner, and detailed placement legalizes them with the rest.
+foreach side {x0 y0 x1 y1} {
+    set box_$side [[odb::dbDoubleProperty_find $block el_box_$side] getValue]
+}
+set x $box_x1
+set y [expr {$box_y1 - 2.72}]
+foreach inst $el_registers {
+    set width [expr {[[$inst getMaster] getWidth] / double([$block getDbUnitsPerMicron])}]
+    if {$x - $width < $box_x0} {
+        set x $box_x1
+        set y [expr {$y - 2 * 2.72}]
+    }
+    set x [expr {$x - $width - 0.92}]
+    place_inst -name [$inst getName] -location [list $x $y] -status PLACED
+}
+if {$y < $box_y0} { error "the enhanced-layer port registers overflow their box" }
+puts "Moved [llength $el_registers] enhanced-layer port registers beside the east channel"
+
+# ==============================================================================
+# Scan chains
+# ==============================================================================
+
+source flow/scan_stitch.tcl
+
+write_db $build_dir/global.odb
