@@ -112,12 +112,13 @@ module che_input
 
   assign port_spacing_last = port_spacing[3:0] - 4'd1;
 
-  assign start_take   = port_valid & port_start & cfg_valid;
+  // A start cell among stood-in cells is dropped with the others
+  assign start_take   = port_valid & port_start & cfg_valid & ~(in_symbol & standin);
   assign input_start  = start_take;
   assign input_idle   = ~in_symbol & ~start_take;
   assign last_cell    = (next_carrier == front_cfg.noc - 13'd1) & (next_antenna == 2'd3);
   assign missing      = in_symbol & ~standin & ~port_valid;
-  assign error_event  = missing | (start_take & in_symbol & ~standin);
+  assign error_event  = missing | (start_take & in_symbol);
   assign emit         = start_take | in_symbol;
   assign emit_standin = ~start_take & (standin | ~port_valid);
 
@@ -284,6 +285,7 @@ module che_input
   logic track_fail;
   logic mismatch;
   logic found;
+  logic unresolved;
 
   assign check             = s1_valid & (s1_antenna == 2'd0) & ~s1_standin & ~checked_cur;
   assign scattered         = s1_type == 2'd1;
@@ -297,6 +299,10 @@ module che_input
   assign track_fail        = scattered ? ~(on_column & column_at_phase) : (on_column & column_at_phase);
   assign mismatch          = check & (acquire_cur ? acquire_fail : track_fail);
   assign found             = check & acquire_cur & acquire_found;
+
+  // An acquiring symbol that ends at an input error before its phase is known
+  // counts as a mismatch
+  assign unresolved        = s1_error & symbol_acquire & ~symbol_checked;
 
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -314,7 +320,7 @@ module che_input
       phase_mismatch  <= 1'b0;
     end else begin
       restart_pending <= (restart_pending & ~new_symbol) | (pattern_change & ~new_symbol) | (s1_error & ~s1_start) | mismatch;
-      acquire_pending <= (acquire_pending | pattern_change | mismatch) & ~found;
+      acquire_pending <= (acquire_pending | pattern_change | mismatch | unresolved) & ~found;
       symbol_checked  <= checked_cur | mismatch | found | (check & ~acquire_cur & track_ok);
       symbol_zero     <= zero_cur | mismatch | (s1_error & ~s1_start);
       if (new_symbol) begin
@@ -332,7 +338,7 @@ module che_input
         carrier_data <= s1_type == 2'd0;
       end
       input_error    <= (input_error & ~cfg_load) | s1_error;
-      phase_mismatch <= (phase_mismatch & ~cfg_load) | mismatch;
+      phase_mismatch <= (phase_mismatch & ~cfg_load) | mismatch | unresolved;
     end
   end
 
