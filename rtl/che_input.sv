@@ -87,6 +87,7 @@ module che_input
   // ---------------------------------------------------------------------------
 
   logic        in_symbol;
+  logic        live;
   logic        standin;
   logic [12:0] next_carrier;
   logic [1:0]  next_antenna;
@@ -112,14 +113,18 @@ module che_input
 
   assign port_spacing_last = port_spacing[3:0] - 4'd1;
 
-  // A start cell among stood-in cells is dropped with the others
-  assign start_take   = port_valid & port_start & cfg_valid & ~(in_symbol & standin);
+  // A start cell is taken here whether or not a configuration is held,
+  // because a pending apply is copied at the end of this very cycle. Stage 1
+  // drops the cell when no copy was made. A start cell among stood-in cells
+  // is dropped with the others.
+  assign live         = in_symbol & cfg_valid;
+  assign start_take   = port_valid & port_start & ~(live & standin);
   assign input_start  = start_take;
-  assign input_idle   = ~in_symbol & ~start_take;
+  assign input_idle   = ~live & ~start_take;
   assign last_cell    = (next_carrier == front_cfg.noc - 13'd1) & (next_antenna == 2'd3);
-  assign missing      = in_symbol & ~standin & ~port_valid;
-  assign error_event  = missing | (start_take & in_symbol);
-  assign emit         = start_take | in_symbol;
+  assign missing      = live & ~standin & ~port_valid;
+  assign error_event  = missing | (start_take & live);
+  assign emit         = start_take | live;
   assign emit_standin = ~start_take & (standin | ~port_valid);
 
   always_ff @(posedge clk or negedge rst_core_n) begin
@@ -137,10 +142,10 @@ module che_input
       next_antenna <= 2'd1;
       next_offset  <= 4'd0;
       next_column  <= 10'd0;
-    end else if (in_symbol && last_cell) begin
+    end else if (!live || last_cell) begin
       in_symbol    <= 1'b0;
       standin      <= 1'b0;
-    end else if (in_symbol) begin
+    end else begin
       standin      <= standin | missing;
       next_antenna <= next_antenna + 2'd1;
       if (next_antenna == 2'd3) begin
@@ -234,6 +239,7 @@ module che_input
   logic       carrier_data;
   logic [7:0] symbol_boost;
 
+  logic       s1_taken;
   logic       new_symbol;
   logic       pattern_change;
   logic       dy_four;
@@ -248,7 +254,8 @@ module che_input
   logic       gen_cur;
   logic [1:0] phase_cur;
 
-  assign new_symbol     = s1_valid & s1_start;
+  assign s1_taken       = s1_valid & cfg_valid;
+  assign new_symbol     = s1_taken & s1_start;
   assign pattern_change = cfg_load & dxdy_changed;
   assign dy_four        = front_cfg.dy_code;
   assign dy_value       = dy_four ? 3'd4 : 3'd2;
@@ -287,7 +294,7 @@ module che_input
   logic found;
   logic unresolved;
 
-  assign check             = s1_valid & (s1_antenna == 2'd0) & ~s1_standin & ~checked_cur;
+  assign check             = s1_taken & (s1_antenna == 2'd0) & ~s1_standin & ~checked_cur;
   assign scattered         = s1_type == 2'd1;
   assign on_column         = s1_offset == 4'd0;
   assign column_in_period  = s1_column < {7'd0, dy_value};
@@ -334,7 +341,7 @@ module che_input
       end else if (new_symbol) begin
         phase <= phase_cur;
       end
-      if (s1_valid && s1_antenna == 2'd0) begin
+      if (s1_taken && s1_antenna == 2'd0) begin
         carrier_data <= s1_type == 2'd0;
       end
       input_error    <= (input_error & ~cfg_load) | s1_error;
@@ -386,7 +393,7 @@ module che_input
   assign reach_carrier = {1'b0, s1_carrier - {9'd0, s1_offset}} + {7'd0, ahead_span};
   assign reach         = reach_carrier >= {1'b0, front_cfg.noc - 13'd1};
   assign data_now      = (s1_antenna == 2'd0) ? (s1_type == 2'd0) : carrier_data;
-  assign pilot         = s1_valid & ~s1_standin & s1_type[0] & on_column;
+  assign pilot         = s1_taken & ~s1_standin & s1_type[0] & on_column;
   assign shift         = (s1_type == 2'd3) ? 2'd0 : (dy_four ? 2'd2 : 2'd1);
   assign error_post    = s1_error & ~symbol_zero & (s1_error_back != 8'd0);
   assign mismatch_post = mismatch & (s1_carrier != 13'd0);
@@ -416,7 +423,7 @@ module che_input
       zero_back       <= 8'd0;
       zero_from_start <= 1'b0;
     end else begin
-      cell_valid      <= s1_valid;
+      cell_valid      <= s1_taken;
       cell_start      <= new_symbol;
       cell_antenna    <= s1_antenna;
       cell_standin    <= s1_standin;
