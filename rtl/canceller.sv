@@ -223,18 +223,26 @@ module canceller
   logic [13:0] scale_sum_i;
   logic [13:0] scale_sum_q;
 
-  // The scale stage serves I and Q in turn, so its inputs hold for two cycles.
   always_ff @(posedge clk) begin
-    if (carrier[5].valid) begin
-      recip_seed  <= reciprocal_seed(power);
-      recip_sum_i <= sum_i;
-      recip_sum_q <= sum_q;
-    end
-    if (carrier[6].valid) begin
-      scale_reciprocal <= reciprocal_refine(recip_seed);
-      scale_sum_i      <= normalize_sum(recip_sum_i, recip_seed);
-      scale_sum_q      <= normalize_sum(recip_sum_q, recip_seed);
-    end
+    recip_seed  <= reciprocal_seed(power);
+    recip_sum_i <= sum_i;
+    recip_sum_q <= sum_q;
+  end
+
+  // The scale stage serves I and Q in turn, so its inputs hold for two cycles.
+  logic scale_clk;
+
+  clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (carrier[6].valid),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
+    scale_reciprocal <= reciprocal_refine(recip_seed);
+    scale_sum_i      <= normalize_sum(recip_sum_i, recip_seed);
+    scale_sum_q      <= normalize_sum(recip_sum_q, recip_seed);
   end
 
   // ---------------------------------------------------------------------------

@@ -233,6 +233,11 @@ module correction_loop
   // L2 accumulate
   // ---------------------------------------------------------------------------
 
+  // Lane stage j holds the antenna cell that was in L1 j cycles before.
+  logic [LANE_DEPTH:1][11:0] lane_w_i;
+  logic [LANE_DEPTH:1][11:0] lane_w_q;
+  logic [LANE_DEPTH:1][11:0] lane_q;
+
   logic [18:0] sum_i;
   logic [18:0] sum_q;
   logic [17:0] power;
@@ -244,8 +249,9 @@ module correction_loop
   word_t [1:0] rc_tree_q;
 
   always_comb begin
-    rows_t rows;
-    word_t total;
+    rows_t   rows;
+    word_t   total;
+    digits_t rc_digits;
 
     select_k = '0;
     for (int t = 0; t < 4; t++) begin
@@ -277,14 +283,17 @@ module correction_loop
     total   = sum_rows(rows, 9);
     next_power = total[25:8];
 
-    // Negated scaled corrections, rounded to the same values as rsh
+    // Negated scaled corrections, rounded to the same values as rsh. Q is
+    // encoded again here so that the digit registers of the power product
+    // drive that product alone.
+    rc_digits = booth_negate(booth_encode(word_t'(lane_q[1]), 13), 1'b1);
     rows    = '0;
-    rows    = booth_rows(rows, 0, word_t'(signed'(combine_c_i)), 12, booth_negate(combine_q_digits, 1'b1), 7);
+    rows    = booth_rows(rows, 0, word_t'(signed'(combine_c_i)), 12, rc_digits, 7);
     rows[8] = booth_constant(12, 7) + word_t'(511);
     rc_tree_i = compress(rows, 9);
 
     rows    = '0;
-    rows    = booth_rows(rows, 0, word_t'(signed'(combine_c_q)), 12, booth_negate(combine_q_digits, 1'b1), 7);
+    rows    = booth_rows(rows, 0, word_t'(signed'(combine_c_q)), 12, rc_digits, 7);
     rows[8] = booth_constant(12, 7) + word_t'(511);
     rc_tree_q = compress(rows, 9);
   end
@@ -308,10 +317,6 @@ module correction_loop
   // Antenna lane delay
   // ---------------------------------------------------------------------------
 
-  // Stage j holds the antenna cell that was in L1 j cycles before.
-  logic [LANE_DEPTH:1][11:0] lane_w_i;
-  logic [LANE_DEPTH:1][11:0] lane_w_q;
-  logic [LANE_DEPTH:1][11:0] lane_q;
   logic [1:0][23:0]          rc_sum_i;
   logic [1:0][23:0]          rc_sum_q;
   logic [9:3][13:0]          lane_rc_i;
