@@ -165,8 +165,8 @@ module canceller
   // for four cycles after it is taken serves one carrier.
   logic [4:1]      first_line;
   carrier_t        carrier_flags;
-  carrier_t [12:5] carrier;
-  logic [12:1]     gen_line;
+  carrier_t [13:5] carrier;
+  logic [13:1]     gen_line;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -176,13 +176,13 @@ module canceller
       gen_line      <= '0;
     end else begin
       first_line <= {first_line[3:1], refine_first};
-      gen_line   <= {gen_line[11:1], refine_gen};
+      gen_line   <= {gen_line[12:1], refine_gen};
       if (refine_first) begin
         carrier_flags <= {1'b1, refine_data, refine_sym_start, refine_zero};
       end
       carrier[5]       <= carrier_flags;
       carrier[5].valid <= first_line[4];
-      for (int n = 6; n <= 12; n++) begin
+      for (int n = 6; n <= 13; n++) begin
         carrier[n] <= carrier[n-1];
       end
     end
@@ -192,7 +192,7 @@ module canceller
   logic [9:0]  decision_q;
   logic [9:0]  decision_late_i;
   logic [9:0]  decision_late_q;
-  logic [17:0] power_early;
+  logic [17:0] power_hold;
   logic [17:0] power_late;
 
   always_ff @(posedge clk) begin
@@ -205,10 +205,10 @@ module canceller
       decision_late_q <= decision_q;
     end
     if (carrier[5].valid) begin
-      power_early <= power;
+      power_hold <= power;
     end
-    if (carrier[8].valid) begin
-      power_late <= power_early;
+    if (carrier[9].valid) begin
+      power_late <= power_hold;
     end
   end
 
@@ -216,17 +216,29 @@ module canceller
   // Reciprocal
   // ---------------------------------------------------------------------------
 
+  seed_t       seed;
   seed_t       recip_seed;
-  logic [18:0] recip_sum_i;
-  logic [18:0] recip_sum_q;
+  logic [29:0] recip_sum_i;
+  logic [29:0] recip_sum_q;
   digits_t     scale_reciprocal;
   logic [13:0] scale_sum_i;
   logic [13:0] scale_sum_q;
 
+  // The power and sums are held a cycle before the seed is formed.
+  logic [18:0] hold_sum_i;
+  logic [18:0] hold_sum_q;
+
   always_ff @(posedge clk) begin
-    recip_seed  <= reciprocal_seed(power);
-    recip_sum_i <= sum_i;
-    recip_sum_q <= sum_q;
+    hold_sum_i <= sum_i;
+    hold_sum_q <= sum_q;
+  end
+
+  assign seed = reciprocal_seed(power_hold);
+
+  always_ff @(posedge clk) begin
+    recip_seed  <= seed;
+    recip_sum_i <= align_sum(hold_sum_i, seed);
+    recip_sum_q <= align_sum(hold_sum_q, seed);
   end
 
   // The scale stage serves I and Q in turn, so its inputs hold for two cycles.
@@ -234,23 +246,23 @@ module canceller
 
   clock_gate u_scale_gate (
     .clk         (clk),
-    .enable      (carrier[6].valid),
+    .enable      (carrier[7].valid),
     .test_enable (scan_en),
     .gated_clk   (scale_clk)
   );
 
   always_ff @(posedge scale_clk) begin
     scale_reciprocal <= reciprocal_refine(recip_seed);
-    scale_sum_i      <= normalize_sum(recip_sum_i, recip_seed);
-    scale_sum_q      <= normalize_sum(recip_sum_q, recip_seed);
+    scale_sum_i      <= round_sum(recip_sum_i, recip_seed.zero);
+    scale_sum_q      <= round_sum(recip_sum_q, recip_seed.zero);
   end
 
   // ---------------------------------------------------------------------------
   // Gain copies
   // ---------------------------------------------------------------------------
 
-  // The cancellation gain is used in stages 5 and 6 and the enhanced-layer
-  // gain in stages 10 and 11, so each copy is taken just ahead of its use.
+  // The cancellation gain is used in stages 6 and 7 and the enhanced-layer
+  // gain in stages 11 and 12, so each copy is taken just ahead of its use.
   logic       cancel_loaded;
   logic       cancel_gen;
   logic       cancel_take;
@@ -263,7 +275,7 @@ module canceller
   logic [7:0] enhance_gain;
 
   assign cancel_take  = cancel_loaded ? (gen_line[4] != cancel_gen) : first_line[4];
-  assign enhance_take = enhance_loaded ? (gen_line[9] != enhance_gen) : carrier[9].valid;
+  assign enhance_take = enhance_loaded ? (gen_line[10] != enhance_gen) : carrier[10].valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -278,7 +290,7 @@ module canceller
       end
       if (enhance_take) begin
         enhance_loaded <= 1'b1;
-        enhance_gen    <= gen_line[9];
+        enhance_gen    <= gen_line[10];
       end
     end
   end
@@ -309,16 +321,20 @@ module canceller
   // Regenerated core cell
   // ---------------------------------------------------------------------------
 
-  // One multiplier serves I in stage 5 and Q in stage 6.
+  // One multiplier serves I in stage 6 and Q in stage 7, from a register
+  // that holds the part in turn.
+  logic [9:0]  decision;
   logic [10:0] regenerated_i;
   logic [10:0] regenerated_q;
   logic [10:0] regenerated;
 
+  always_ff @(posedge clk) begin
+    decision <= carrier[6].valid ? decision_late_q : decision_late_i;
+  end
+
   always_comb begin
-    rows_t      rows;
-    word_t      total;
-    logic [9:0] decision;
-    decision    = carrier[6].valid ? decision_late_q : decision_late_i;
+    rows_t rows;
+    word_t total;
     rows        = '0;
     rows        = booth_rows(rows, 0, word_t'(signed'(decision)), 10, booth_encode(word_t'(cancel_gain), 9), 5);
     rows[5]     = booth_constant(10, 5) + word_t'(64);
@@ -327,10 +343,10 @@ module canceller
   end
 
   always_ff @(posedge clk) begin
-    if (carrier[5].valid) begin
+    if (carrier[6].valid) begin
       regenerated_i <= regenerated;
     end
-    if (carrier[6].valid) begin
+    if (carrier[7].valid) begin
       regenerated_q <= regenerated;
     end
   end
@@ -339,7 +355,7 @@ module canceller
   // Scale, cancel and enhanced-layer gain
   // ---------------------------------------------------------------------------
 
-  // One scale multiplier serves I in stage 7 and Q in stage 8, and its sum
+  // One scale multiplier serves I in stage 8 and Q in stage 9, and its sum
   // is formed in the following cycle.
   logic [1:0][26:0] scale_tree;
   logic [10:0]      refined;
@@ -351,7 +367,7 @@ module canceller
     word_t       total;
     logic [13:0] normalized;
 
-    normalized = carrier[8].valid ? scale_sum_q : scale_sum_i;
+    normalized = carrier[9].valid ? scale_sum_q : scale_sum_i;
     rows       = '0;
     rows       = booth_rows(rows, 0, word_t'(signed'(normalized)), 14, scale_reciprocal, 7);
     rows[7]    = booth_constant(14, 7) + (word_t'(1) << 13);
@@ -362,7 +378,7 @@ module canceller
     total    = prefix_add(word_t'(scale_tree[0]), word_t'(scale_tree[1]), 1'b0);
     refined <= saturate11(total[26:14]);
 
-    residual <= 12'(signed'(refined)) - 12'(signed'(carrier[10].valid ? regenerated_q : regenerated_i));
+    residual <= 12'(signed'(refined)) - 12'(signed'(carrier[11].valid ? regenerated_q : regenerated_i));
   end
 
   logic [13:0] enhanced_value;
@@ -382,19 +398,19 @@ module canceller
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (carrier[10].valid) begin
+    if (carrier[11].valid) begin
       enhanced_i <= enhanced_value;
     end
-    if (carrier[11].valid) begin
+    if (carrier[12].valid) begin
       enhanced_q <= enhanced_value;
     end
     enhanced_power <= power_late;
   end
 
-  assign enhanced_valid     = carrier[12].valid;
-  assign enhanced_data      = carrier[12].data;
-  assign enhanced_sym_start = carrier[12].sym_start;
-  assign enhanced_zero      = carrier[12].zero;
-  assign enhanced_gen       = gen_line[12];
+  assign enhanced_valid     = carrier[13].valid;
+  assign enhanced_data      = carrier[13].data;
+  assign enhanced_sym_start = carrier[13].sym_start;
+  assign enhanced_zero      = carrier[13].zero;
+  assign enhanced_gen       = gen_line[13];
 
 endmodule

@@ -87,6 +87,8 @@ module correction_loop
   logic [3:0][11:0] correction_i;
   logic [3:0][11:0] correction_q;
   logic [3:0][11:0] correction_k;
+  logic [3:0]       square_slot;
+  logic [11:0]      square_k;
 
   // ---------------------------------------------------------------------------
   // Tile capture
@@ -206,8 +208,25 @@ module correction_loop
   logic [11:0]      combine_c_q;
   logic [3:0]       combine_antenna;
   logic             combine_first;
+  logic [11:0]      combine_k;
+
+  // K of the antenna in L1 is picked a cycle ahead of its product. A power
+  // written at the end of this cycle is taken from the squarer, so the pick
+  // equals the register as the product sees it.
+  logic [11:0] merge_k;
+
+  always_comb begin
+    merge_k = '0;
+    for (int t = 0; t < 4; t++) begin
+      merge_k = merge_k | ({12{capture_valid[t]}} & correction_k[t]);
+    end
+    if (|(capture_valid & square_slot)) begin
+      merge_k = square_k;
+    end
+  end
 
   always_ff @(posedge clk) begin
+    combine_k        <= merge_k;
     combine_a_i[0]   <= combine_tree_i[0][26:0];
     combine_a_i[1]   <= combine_tree_i[1][26:0];
     combine_a_i[2]   <= combine_tree_i[2][26:0];
@@ -241,7 +260,6 @@ module correction_loop
   logic [18:0] sum_i;
   logic [18:0] sum_q;
   logic [17:0] power;
-  logic [11:0] select_k;
   logic [18:0] next_sum_i;
   logic [18:0] next_sum_q;
   logic [17:0] next_power;
@@ -252,11 +270,6 @@ module correction_loop
     rows_t   rows;
     word_t   total;
     digits_t rc_digits;
-
-    select_k = '0;
-    for (int t = 0; t < 4; t++) begin
-      select_k = select_k | ({12{combine_antenna[t]}} & correction_k[t]);
-    end
 
     rows    = '0;
     rows[0] = word_t'(combine_a_i[0]);
@@ -277,7 +290,7 @@ module correction_loop
     // The top digit of an unsigned operand is never negative, so its
     // negate row is reused.
     rows    = '0;
-    rows    = booth_rows(rows, 0, word_t'(select_k), 13, combine_q_digits, 7);
+    rows    = booth_rows(rows, 0, word_t'(combine_k), 13, combine_q_digits, 7);
     rows[7] = booth_constant(13, 7) + word_t'(128);
     rows[8] = combine_first ? '0 : word_t'(power) << 8;
     total   = sum_rows(rows, 9);
@@ -393,20 +406,24 @@ module correction_loop
   // L3 reciprocal
   // ---------------------------------------------------------------------------
 
+  // The sums are aligned in cycle 5 and rounded in cycle 6.
+  seed_t       seed;
   seed_t       recip_seed;
-  logic [18:0] recip_sum_i;
-  logic [18:0] recip_sum_q;
+  logic [29:0] recip_sum_i;
+  logic [29:0] recip_sum_q;
   digits_t     scale_reciprocal;
   logic [13:0] scale_sum_i;
   logic [13:0] scale_sum_q;
 
+  assign seed = reciprocal_seed(power);
+
   always_ff @(posedge clk) begin
-    recip_seed       <= reciprocal_seed(power);
-    recip_sum_i      <= sum_i;
-    recip_sum_q      <= sum_q;
+    recip_seed       <= seed;
+    recip_sum_i      <= align_sum(sum_i, seed);
+    recip_sum_q      <= align_sum(sum_q, seed);
     scale_reciprocal <= reciprocal_refine(recip_seed);
-    scale_sum_i      <= normalize_sum(recip_sum_i, recip_seed);
-    scale_sum_q      <= normalize_sum(recip_sum_q, recip_seed);
+    scale_sum_i      <= round_sum(recip_sum_i, recip_seed.zero);
+    scale_sum_q      <= round_sum(recip_sum_q, recip_seed.zero);
   end
 
   // ---------------------------------------------------------------------------
@@ -492,6 +509,23 @@ module correction_loop
   assign limit_z_i = saturate11(slice_z_i);
   assign limit_z_q = saturate11(slice_z_q);
 
+  logic offset_clk;
+  logic square_clk;
+
+  clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (points_refresh[7]),
+    .test_enable (scan_en),
+    .gated_clk   (offset_clk)
+  );
+
+  clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (points_refresh[8]),
+    .test_enable (scan_en),
+    .gated_clk   (square_clk)
+  );
+
   for (genvar m = 0; m < 4; m++) begin : g_point
     word_t [1:0] tree;
     logic [21:0] distance_sum;
@@ -524,18 +558,21 @@ module correction_loop
     end
 
     always_ff @(posedge clk) begin
-      word_t total;
       distance_sum   <= tree[0][21:0];
       distance_carry <= tree[1][21:0];
-      if (points_refresh[7]) begin
-        total   = prefix_add(word_t'(distance_sum), word_t'(distance_carry), 1'b0);
-        offset <= total[21:0];
-      end
-      // abs(X)^2 is four times u^2 + v^2
-      if (points_refresh[8]) begin
-        total  = prefix_add(word_t'(offset), -(DISTANCE_CONSTANT << 1) + word_t'(32), 1'b0);
-        square <= total[16:6];
-      end
+    end
+
+    always_ff @(posedge offset_clk) begin
+      word_t total;
+      total   = prefix_add(word_t'(distance_sum), word_t'(distance_carry), 1'b0);
+      offset <= total[21:0];
+    end
+
+    // abs(X)^2 is four times u^2 + v^2
+    always_ff @(posedge square_clk) begin
+      word_t total;
+      total   = prefix_add(word_t'(offset), -(DISTANCE_CONSTANT << 1) + word_t'(32), 1'b0);
+      square <= total[16:6];
     end
 
     assign point_offset[m] = offset;
@@ -770,10 +807,8 @@ module correction_loop
   // so both are seen by exactly the same carriers.
   logic [3:0]  correction_clk;
   logic [3:0]  power_clk;
-  logic [3:0]  square_slot;
   logic [11:0] square_c_i;
   logic [11:0] square_c_q;
-  logic [11:0] square_k;
 
   for (genvar t = 0; t < 4; t++) begin : g_correction
     clock_gate u_correction_gate (

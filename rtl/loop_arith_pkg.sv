@@ -351,13 +351,18 @@ package loop_arith_pkg;
     return booth_encode(word_t'(total[19:7]), 14);
   endfunction
 
-  // Sum aligned to the normalized power, rounded and limited to 14 bits
-  function automatic logic [13:0] normalize_sum(input logic [18:0] sum, input seed_t seed);
+  // Sum aligned to the normalized power, from bit 6 up
+  function automatic logic [29:0] align_sum(input logic [18:0] sum, input seed_t seed);
     word_t aligned;
-    word_t rounded;
     aligned = word_t'(signed'(sum)) << seed.shift;
-    rounded = prefix_add(word_t'(signed'(aligned[WIDTH-1:7])), '0, aligned[6]);
-    if (seed.zero) begin
+    return aligned[35:6];
+  endfunction
+
+  // Aligned sum rounded by 7 bits and limited to 14 bits
+  function automatic logic [13:0] round_sum(input logic [29:0] aligned, input logic zero);
+    word_t rounded;
+    rounded = prefix_add(word_t'(signed'(aligned[29:1])), '0, aligned[0]);
+    if (zero) begin
       return '0;
     end
     return saturate14(rounded);
