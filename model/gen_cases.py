@@ -42,6 +42,7 @@ class Case:
         self.transmissions = []
         self.channel = None
         self.notes = []
+        self.test_mode = 0
 
     # FFT side
     def idle_to(self, edge):
@@ -566,6 +567,7 @@ def generate(name, taps, directory):
     write_hex(os.path.join(folder, "ring.hex"), ring_words, 5)
     write_hex(os.path.join(folder, "cl.hex"), [cell.words()[0] for cell in cells], 12)
     write_hex(os.path.join(folder, "el.hex"), [cell.words()[1] for cell in cells], 12)
+    write_hex(os.path.join(folder, "test_mode.hex"), [case.test_mode], 1)
     for path, limit in (("fft.hex", 1 << 18), ("ring.hex", 1 << 16), ("cl.hex", 1 << 16)):
         lines = sum(1 for _ in open(os.path.join(folder, path)))
         if lines > limit:

@@ -101,6 +101,7 @@ module okehampton_che_tb;
   logic [48:0] cl_words   [CELL_LINES + 1];
   logic [48:0] el_words   [CELL_LINES + 1];
   logic [47:0] expected   [2][CELL_LINES];
+  logic [1:0]  mode_words [1];
 
   int    fft_count      = 0;
   int    ring_count     = 0;
@@ -201,9 +202,9 @@ module okehampton_che_tb;
 
   function automatic string load_case();
     string folder;
-    string names [4];
+    string names [5];
     folder = {"tests/cases/", case_name, "/"};
-    names  = '{"fft.hex", "ring.hex", "cl.hex", "el.hex"};
+    names  = '{"fft.hex", "ring.hex", "cl.hex", "el.hex", "test_mode.hex"};
     foreach (names[k])
       if (!file_exists({folder, names[k]}))
         return {"cannot open ", folder, names[k]};
@@ -216,11 +217,13 @@ module okehampton_che_tb;
       cl_words[k] = {1'b1, 48'd0};
       el_words[k] = {1'b1, 48'd0};
     end
+    mode_words[0] = 2'b10;
 
     $readmemh({folder, "fft.hex"}, fft_words);
     $readmemh({folder, "ring.hex"}, ring_words);
     $readmemh({folder, "cl.hex"}, cl_words);
     $readmemh({folder, "el.hex"}, el_words);
+    $readmemh({folder, "test_mode.hex"}, mode_words);
 
     while (fft_count <= FFT_LINES && !fft_words[fft_count][25])
       fft_count++;
@@ -234,6 +237,9 @@ module okehampton_che_tb;
       return "a case file is longer than the bench takes";
     if (fft_count == 0)
       return "fft.hex is empty";
+    if (mode_words[0][1])
+      return "test_mode.hex is empty";
+    test_mode = mode_words[0][0];
 
     for (int k = 0; k < cell_count[CL]; k++)
       expected[CL][k] = cl_words[k][47:0];
@@ -308,8 +314,8 @@ module okehampton_che_tb;
       fail_now(problem);
     end
     else begin
-      $display("case %s: %0d core words, %0d ring words, %0d cl cells, %0d el cells, %0d symbols",
-               case_name, fft_count, ring_count, cell_count[CL], cell_count[EL], input_symbols);
+      $display("case %s: %0d core words, %0d ring words, %0d cl cells, %0d el cells, %0d symbols, test_mode %0d",
+               case_name, fft_count, ring_count, cell_count[CL], cell_count[EL], input_symbols, test_mode);
       loaded = 1'b1;
     end
   end
