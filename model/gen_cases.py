@@ -43,6 +43,7 @@ class Case:
         self.channel = None
         self.notes = []
         self.test_mode = 0
+        self.test_mode = 0
 
     # FFT side
     def idle_to(self, edge):
@@ -386,8 +387,14 @@ def case_ring_access():
     case = Case("ring_access", 112, "register reads and writes, refused and foreign frames, "
                                    "with light FFT traffic")
     channel_for(case, 16)
-    tx = qpsk(16, 2, 385, 70)
+    tx = qpsk(16, 2, 385, 70, cancel_trim=-96, level_trim=3)
     config = tx.config()
+    case.test_mode = 1
+    case.notes.append("test_mode is 1 and scan_en 0 throughout, so both reset synchronizers "
+                      "are bypassed")
+    case.notes.append(f"CANCEL_GAIN is {config.cancel_gain}, a quarter, so that part of the "
+                      f"core layer stays in the enhanced layer and many of its cells saturate")
+    case.notes.append(f"the QPSK level is trimmed by +3 to {config.qpsk_level}")
     ring = power_up(case)
     for register in range(0x0C):
         ring = case.read(ring, register, check=True if register != REG_STATUS else
@@ -567,6 +574,7 @@ def generate(name, taps, directory):
     write_hex(os.path.join(folder, "ring.hex"), ring_words, 5)
     write_hex(os.path.join(folder, "cl.hex"), [cell.words()[0] for cell in cells], 12)
     write_hex(os.path.join(folder, "el.hex"), [cell.words()[1] for cell in cells], 12)
+    write_hex(os.path.join(folder, "test_mode.hex"), [case.test_mode], 1)
     write_hex(os.path.join(folder, "test_mode.hex"), [case.test_mode], 1)
     for path, limit in (("fft.hex", 1 << 18), ("ring.hex", 1 << 16), ("cl.hex", 1 << 16)):
         lines = sum(1 for _ in open(os.path.join(folder, path)))

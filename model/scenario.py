@@ -49,6 +49,7 @@ class Transmission:
     cl_shift: int = 2
     el_shift: int = 2
     cancel_trim: int = 0
+    level_trim: int = 0
 
     @property
     def amplitudes(self):
@@ -72,6 +73,7 @@ class Transmission:
             rounded = [level]
         cancel_gain = round(128 * sum(a * a for a in exact) / sum(a * q for a, q in zip(exact, rounded)))
         cancel_gain += self.cancel_trim
+        level += self.level_trim
         el_gain = round(64 / (alpha * beta))
         if el_gain > 255:
             raise ModelError(f"injection level {self.injection_db} dB needs EL_GAIN {el_gain}")
@@ -89,7 +91,8 @@ class Transmission:
                 f"{self.injection_db:.1f} dB below (alpha {alpha:.4f} beta {beta:.4f}), "
                 f"pilot amplitude {INPUT_SCALE / self.boost:.4f}, "
                 f"edge pilots {'on' if self.edge_pilots else 'off'}, SNR {self.snr_db:.1f} dB"
-                + (f", cancel gain trimmed by {self.cancel_trim:+d}" if self.cancel_trim else ""))
+                + (f", cancel gain trimmed by {self.cancel_trim:+d}" if self.cancel_trim else "")
+                + (f", QPSK level trimmed by {self.level_trim:+d}" if self.level_trim else ""))
 
 
 # -----------------------------------------------------------------------------
