@@ -43,7 +43,6 @@ class Case:
         self.channel = None
         self.notes = []
         self.test_mode = 0
-        self.test_mode = 0
 
     # FFT side
     def idle_to(self, edge):
@@ -204,10 +203,12 @@ def case_pattern_16_2():
 
 
 def case_pattern_change():
-    case = Case("pattern_change", 104, "Dx 12 Dy 4, then Dx 16 Dy 2, then Dx 8 Dy 2, each "
-                                      "with its warm-up")
+    case = Case("pattern_change", 104, "Dx 12 Dy 4, then Dx 12 Dy 2, Dx 16 Dy 2 and Dx 8 Dy 2, "
+                                      "each with its warm-up")
     channel_for(case, 16)
-    sections = [(qpsk(12, 4, 577, 70), 6), (qpsk(16, 2, 577, 70), 4), (qpsk(8, 2, 577, 70), 4)]
+    sections = [(qpsk(12, 4, 577, 70), 5), (qpsk(12, 2, 577, 70), 3), (qpsk(16, 2, 577, 70), 3),
+                (qpsk(8, 2, 577, 70), 3)]
+    case.notes.append("the second apply changes Dy alone and the third Dx alone")
     edge = start_traffic(case, sections[0][0])
     index = 0
     for number, (tx, count) in enumerate(sections):
@@ -574,7 +575,6 @@ def generate(name, taps, directory):
     write_hex(os.path.join(folder, "ring.hex"), ring_words, 5)
     write_hex(os.path.join(folder, "cl.hex"), [cell.words()[0] for cell in cells], 12)
     write_hex(os.path.join(folder, "el.hex"), [cell.words()[1] for cell in cells], 12)
-    write_hex(os.path.join(folder, "test_mode.hex"), [case.test_mode], 1)
     write_hex(os.path.join(folder, "test_mode.hex"), [case.test_mode], 1)
     for path, limit in (("fft.hex", 1 << 18), ("ring.hex", 1 << 16), ("cl.hex", 1 << 16)):
         lines = sum(1 for _ in open(os.path.join(folder, path)))
