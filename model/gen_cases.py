@@ -11,10 +11,10 @@ from dataclasses import replace
 
 import numpy as np
 
-from che_model import (DEFAULT_TAPS, IDLE_WORD, NODE_ID, REG_APPLY, REG_BOOST, REG_CTRL,
-                       REG_GAIN, REG_ID, REG_NOC, REG_NUC0, REG_QPSK, REG_STATUS,
-                       REGISTER_DEFAULTS, CoreInput, Datapath, ModelError, apply_edge,
-                       clk_after, clk_time, ring_after, ring_time)
+from che_model import (CONTINUAL, DATA, DEFAULT_TAPS, EDGE, IDLE_WORD, NODE_ID, REG_APPLY,
+                       REG_BOOST, REG_CTRL, REG_GAIN, REG_ID, REG_NOC, REG_NUC0, REG_QPSK,
+                       REG_STATUS, REGISTER_DEFAULTS, CoreInput, Datapath, ModelError,
+                       apply_edge, clk_after, clk_time, ring_after, ring_time)
 from ring_model import UNKNOWN, cosimulate, pack_ring
 from scenario import FFT_SIZE, Channel, Transmission, send_symbol
 
@@ -58,7 +58,7 @@ class Case:
         self.notes.append(f"core reset, rst_n low at clk edges {edge} to {edge + length - 1}")
         return edge + length
 
-    def send(self, edge, transmission, index, cut=None, gap_at=None, gap_length=0):
+    def send(self, edge, transmission, index, cut=None, gap_at=None, gap_length=0, retag=None):
         if transmission not in self.transmissions:
             self.transmissions.append(transmission)
         sent = send_symbol(transmission, self.channel, index, self.rng)
@@ -68,6 +68,9 @@ class Case:
         words = ((1 << 24) | (1 << 23) | (kinds << 20) | ((values_i & 0x3FF) << 10)
                  | (values_q & 0x3FF))
         words[0] |= 1 << 22
+        for (carrier, antenna), kind in (retag or {}).items():
+            position = 4 * carrier + antenna
+            words[position] = words[position] & ~(3 << 20) | kind << 20
         words = [int(word) for word in words]
         if cut is not None:
             words = words[:cut]
@@ -197,8 +200,15 @@ def case_pattern_16_2():
     channel_for(case, 16)
     tx = nuc(16, 2, 1153, 72)
     edge = start_traffic(case, tx)
+
+    # Scattered pilots of symbol 3 with one antenna cell tagged otherwise
+    retag = {(400, 1): CONTINUAL, (656, 2): DATA, (912, 3): EDGE}
+    case.notes.append("symbol 3: antenna 1 of carrier 400 is tagged as a continual pilot, "
+                      "antenna 2 of carrier 656 as data and antenna 3 of carrier 912 as an edge "
+                      "pilot, so those columns of those antennas keep their old word or take a "
+                      "slope over one symbol")
     for index, gap in enumerate([0, 0, 2, 0, 13, 0]):
-        edge = case.send(edge, tx, index) + gap
+        edge = case.send(edge, tx, index, retag=retag if index == 3 else None) + gap
     return case
 
 
