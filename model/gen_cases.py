@@ -43,12 +43,21 @@ class Case:
         self.channel = None
         self.notes = []
         self.test_mode = 0
+        self.bus_rng = np.random.default_rng([seed, 1])
 
     # FFT side
     def idle_to(self, edge):
         if edge < len(self.fft):
             raise ModelError(f"{self.name}: FFT timeline at {len(self.fft)}, asked for {edge}")
         self.fft.extend([IDLE_WORD] * (edge - len(self.fft)))
+
+    # Words without fft_valid that carry random start, type and cell bits
+    def noise_to(self, edge):
+        if edge < len(self.fft):
+            raise ModelError(f"{self.name}: FFT timeline at {len(self.fft)}, asked for {edge}")
+        count = edge - len(self.fft)
+        bits = self.bus_rng.integers(0, 1 << 23, count)
+        self.fft.extend(int(IDLE_WORD | word) for word in bits)
 
     def core_reset(self, edge, length):
         if edge + length > len(self.fft):
@@ -368,12 +377,23 @@ def case_input_error():
     edge = start_traffic(case, tx)
     noc = tx.noc
     index = 0
+    case.notes.append("fft_valid is 0 between the symbols and in the gap of symbol 3, while the "
+                      "other FFT inputs carry random bits")
     for number in range(14):
+        if number > 0:
+            case.noise_to(edge)
         start = edge
         if number == 3:
-            edge = case.send(edge, tx, index, gap_at=4 * (noc - 1) + 1, gap_length=5) + 12
-            case.notes.append(f"symbol 3: cells stop at antenna 1 of carrier {noc - 1} for 5 "
-                              f"cycles, and the 3 late cells fall outside the symbol")
+            case.send(edge, tx, index, cut=4 * (noc - 40) + 1)
+            case.noise_to(start + 4 * (noc - 1) + 1)
+            case.send(len(case.fft), tx, index + 1, cut=8)
+            case.noise_to(len(case.fft) + 20)
+            edge = len(case.fft)
+            case.notes.append(f"symbol 3: cells stop at antenna 1 of carrier {noc - 40}, and the "
+                              f"start cell of symbol 4 arrives at antenna 1 of carrier {noc - 1}, "
+                              f"among the stood-in cells, so it is dropped with the 7 cells "
+                              f"after it")
+            case.notes.append("symbol 4 starts again 20 cycles later")
         elif number == 6:
             edge = case.send(edge, tx, index, cut=4 * 346 + 2)
             case.notes.append("symbol 6: the next start cell arrives in place of antenna 2 of "
