@@ -18,7 +18,7 @@ import numpy as np
 # -----------------------------------------------------------------------------
 
 NODE_ID        = 0x2C
-DEFAULT_TAPS   = 6
+DEFAULT_TAPS   = 4
 MAX_COLUMNS    = 1024
 LOOP_LAG       = 12
 NOC_MIN        = 385

@@ -5,7 +5,7 @@
 module okehampton_che
   import che_pkg::cfg_t;
 #(
-  parameter int         INTERP_TAPS = 6,
+  parameter int         INTERP_TAPS = 4,
   parameter logic [7:0] NODE_ID     = 8'h2C
 ) (
   input  logic       clk,
