@@ -173,3 +173,23 @@ test-ring: $(TOP_BUILD)/kit.vlt
 	    > $(TOP_BUILD)/ring_config_build.log
 	$(TOP_BUILD)/ring_config/ring_config_tb | tee $(TOP_BUILD)/ring_config.log
 	@tail -n 20 $(TOP_BUILD)/ring_config.log | grep -q '^TEST PASS'
+
+# ==============================================================================
+# Gate-level simulations
+# ==============================================================================
+
+OWN_BUILD        ?= build/own
+FOURSTATE_CASE   ?= first_cycle
+FOURSTATE_CYCLES ?= 7000
+SCAN_DB          ?= $(BUILD)/place.odb
+
+.PHONY: fourstate scan-sim
+
+# Both read what the flow has built and never start a stage, so a missing
+# netlist or database fails the check.
+fourstate:
+	scripts/fourstate_sim -netlist $(BUILD)/synth.v -case $(FOURSTATE_CASE) -cycles $(FOURSTATE_CYCLES) \
+	    -build $(OWN_BUILD)/fourstate
+
+scan-sim:
+	scripts/scan_shift_sim -database $(SCAN_DB) -build $(OWN_BUILD)/scan
