@@ -193,3 +193,42 @@ fourstate:
 
 scan-sim:
 	scripts/scan_shift_sim -database $(SCAN_DB) -build $(OWN_BUILD)/scan
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+
+CI_BUILD ?= build/ci
+
+# Each step runs even when an earlier one fails, so one landing shows every miss.
+CI_STEPS = ci-function ci-flow ci-early ci-scan ci-fourstate
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@mkdir -p $(CI_BUILD); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "PASS $$step"; \
+	    else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# The function group checks the bench, coverage and mutants on the RTL.
+ci-function:
+	signoff run signoff/okehampton_che.toml --only lock,design,bench,coverage,mutants \
+	    --out $(CI_BUILD)/function | tee $(CI_BUILD)/function.log
+	@grep -q '^SIGNOFF PARTIAL' $(CI_BUILD)/function.log
+	@! grep -q '^FAIL' $(CI_BUILD)/function.log
+
+ci-early: $(BUILD)/global.odb
+	signoff run signoff/okehampton_che.toml --early $(BUILD)/global.odb \
+	    --out $(CI_BUILD)/early | tee $(CI_BUILD)/early.log
+	@grep -q '^SIGNOFF PARTIAL' $(CI_BUILD)/early.log
+	@! grep -q '^FAIL' $(CI_BUILD)/early.log
+
+ci-scan: $(BUILD)/global.odb
+	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(BUILD)/global.odb
+
+ci-fourstate: $(BUILD)/synth.v
+	$(MAKE) --no-print-directory fourstate
