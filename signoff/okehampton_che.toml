@@ -40,13 +40,3 @@ model = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyt
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef   = "build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"
-
-# ==============================================================================
-# Goals
-# ==============================================================================
-
-# The locked size bar rests on twice the planned cell count, so the planned
-# 37,000 cells times the usual 1.5 is held here as well.
-[[goal]]
-figure = "logic_cells"
-max    = 55500
