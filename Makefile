@@ -128,6 +128,68 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # ==============================================================================
+# Physical flow: placement repair to hand-off views
+# ==============================================================================
+
+BACK_TCL = $(COMMON_TCL) flow/stages.tcl
+
+.PHONY: resize cts groute droute final views clock-figures
+resize: $(BUILD)/resize.odb
+cts:    $(BUILD)/cts.odb
+groute: $(BUILD)/groute.odb
+droute: $(BUILD)/droute.odb
+final:  $(BUILD)/final.gds
+views:  $(BUILD)/views/okehampton_che_ff_n40C_1v95.lib
+
+# Stage inputs
+HASH_resize = $(BUILD)/global.odb $(BACK_TCL) flow/resize.tcl
+HASH_cts    = $(BUILD)/resize.odb $(BACK_TCL) flow/cts.tcl $(wildcard constraints/*.sdc)
+HASH_groute = $(BUILD)/cts.odb $(BACK_TCL) flow/groute.tcl
+HASH_droute = $(BUILD)/groute.odb $(BACK_TCL) flow/droute.tcl
+HASH_final  = $(BUILD)/droute.odb $(BACK_TCL) flow/final.tcl flow/pin_layers.py
+HASH_views  = $(BUILD)/final.gds $(BACK_TCL) flow/views.tcl $(wildcard constraints/*.sdc)
+
+$(BUILD)/resize.hash: $(BUILD)/global.odb
+$(BUILD)/cts.hash:    $(BUILD)/resize.odb
+$(BUILD)/groute.hash: $(BUILD)/cts.odb
+$(BUILD)/droute.hash: $(BUILD)/groute.odb
+$(BUILD)/final.hash:  $(BUILD)/droute.odb
+$(BUILD)/views.hash:  $(BUILD)/final.gds
+
+# Stages
+$(BUILD)/resize.odb: $(BUILD)/resize.hash
+	$(call RUN_STAGE,resize)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.hash
+	$(call RUN_STAGE,cts)
+
+$(BUILD)/groute.odb: $(BUILD)/groute.hash
+	$(call RUN_STAGE,groute)
+
+$(BUILD)/droute.odb: $(BUILD)/droute.hash
+	$(call RUN_STAGE,droute)
+
+$(BUILD)/final.gds: $(BUILD)/final.hash
+	$(call RUN_STAGE,final)
+
+# One session a corner, so that no view mixes corners
+$(BUILD)/views/okehampton_che_ff_n40C_1v95.lib: $(BUILD)/views.hash
+	@for corner in slow typical fast; do \
+	    VIEW_CORNER=$$corner $(STAGE_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+	        -log $(BUILD)/logs/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	done
+
+# Clock figures at ss and ff on the clock tree and on the routed database
+CLOCK_STAGES ?= cts final
+clock-figures:
+	@for stage in $(CLOCK_STAGES); do for corner in slow fast; do \
+	    log=$(BUILD)/logs/clock_figures_$${stage}_$$corner.log; \
+	    CLOCK_STAGE=$$stage CLOCK_CORNER=$$corner $(STAGE_ENV) $(OPENROAD) -no_init -exit \
+	        -threads $(NUM_CORES) -log $$log scripts/clock_figures.tcl > /dev/null; \
+	    status=$$?; grep -E '^(PASS|FAIL|[0-9]+ passed)' $$log; [ $$status -eq 0 ] || exit 1; \
+	done; done
+
+# ==============================================================================
 # RTL checks
 # ==============================================================================
 

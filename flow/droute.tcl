@@ -1,0 +1,46 @@
+# ------------------------------------------------------------------------------
+# droute.tcl    Detailed route, fill and supply connection
+# ------------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/stages.tcl
+
+read_db $build_dir/groute.odb
+read_timing_views
+set ::clock_tree_built 1
+read_constraints
+
+# ==============================================================================
+# Detailed route
+# ==============================================================================
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $route_threads
+
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+    -output_drc $report_dir/droute_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+check_antennas -report_file $report_dir/droute_antennas.rpt
+
+# ==============================================================================
+# Fill and supplies
+# ==============================================================================
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose -report_file_name $report_dir/droute_check.rpt
+
+write_db $build_dir/droute.odb
+
+# ==============================================================================
+# Reports
+# ==============================================================================
+
+report_design_area
+set drc_count 0
+if {[file exists $report_dir/droute_drc.rpt]} {
+    set file [open $report_dir/droute_drc.rpt]
+    set drc_count [regexp -all -line {^violation type} [read $file]]
+    close $file
+}
+puts "drc_count $drc_count"

@@ -1,0 +1,80 @@
+# ------------------------------------------------------------------------------
+# groute.tcl    Global route, antenna repair and routed timing
+# ------------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/stages.tcl
+
+read_db $build_dir/cts.odb
+read_timing_views
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $dont_use_cells
+
+# ==============================================================================
+# Global route
+# ==============================================================================
+
+# The placer keeps its own view of these adjustments, so they are set here and
+# not before placement.
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+file delete {*}[glob -nocomplain $report_dir/groute_congestion*.rpt]
+pin_access
+global_route -allow_congestion -congestion_iterations 100 -verbose \
+    -congestion_report_file $report_dir/groute_congestion.rpt
+
+# ==============================================================================
+# Antennas
+# ==============================================================================
+
+repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_placement -verbose -report_file_name $report_dir/groute_check.rpt
+check_antennas -report_file $report_dir/groute_antennas.rpt
+
+# ==============================================================================
+# Routed timing
+# ==============================================================================
+
+estimate_parasitics -global_routing
+stage_summary groute_before_repair
+
+# Repair on routed wires, then legalize and route the changed nets again
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_repair.rpt
+global_connect
+
+# ==============================================================================
+# Overflow
+# ==============================================================================
+
+# A route with overflow is kept for its pictures and reports, under another name.
+# The congestion report lists one marker for each overflowing edge.
+set overflow 0
+foreach report [glob -nocomplain $report_dir/groute_congestion*.rpt] {
+    set file [open $report]
+    incr overflow [regexp -all -line {^violation type} [read $file]]
+    close $file
+}
+estimate_parasitics -global_routing
+stage_summary groute
+puts "overflow $overflow"
+if {$overflow > 0} {
+    write_db $build_dir/groute_overflow.odb
+    error "global route leaves $overflow overflowing edges"
+}
+write_db $build_dir/groute.odb
+
+set timing $report_dir/groute_timing.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $timing
+report_checks -path_delay min -corner fast -group_path_count 5 \
+    -format full_clock_expanded -digits 3 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
