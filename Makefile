@@ -32,8 +32,8 @@ ORFS_RESULTS = $(BUILD)/orfs/results/sky130hd/okehampton_che/base
 
 STAGE_ENV = BUILD=$(BUILD) KIT_DIR=$(KIT_DIR) NUM_CORES=$(NUM_CORES)
 RUN_STAGE = mkdir -p $(BUILD)/logs $(BUILD)/reports && \
-    $(STAGE_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
-    -log $(BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null
+    $(STAGE_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/$(1).tcl \
+    > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 5 $(BUILD)/logs/$(1).log; exit 1; }
 
 .PHONY: synth floorplan grid scan global place ci-flow check-floorplan clean-flow
 synth:     $(BUILD)/synth.v
@@ -41,7 +41,7 @@ floorplan: $(BUILD)/floorplan.odb
 grid:      $(BUILD)/grid.odb
 scan:      $(BUILD)/scan.odb
 global:    $(BUILD)/global.odb
-place:     $(BUILD)/place.odb
+place:     $(BUILD)/place.odb $(BUILD)/logs/congestion.log
 
 # Stage inputs
 # A stage reruns when the content of its inputs changes. Each .hash file is
@@ -102,6 +102,9 @@ $(BUILD)/global.odb: $(BUILD)/global.hash
 $(BUILD)/place.odb: $(BUILD)/place.hash
 	$(call RUN_STAGE,place)
 
+$(BUILD)/logs/congestion.log: $(BUILD)/place.odb flow/congestion.tcl
+	$(call RUN_STAGE,congestion)
+
 # Checks
 # ci-flow runs the flow through global placement and fails on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro, an unconnected
@@ -112,7 +115,7 @@ RUN_CHECK = $(STAGE_ENV) CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) -no_init -exit -
 ci-flow: $(BUILD)/global.odb
 	@for mode in flow func shift; do \
 	    log=$(BUILD)/logs/check_$(CHECK_STAGE)_$$mode.log; \
-	    CHECK_MODE=$$mode $(RUN_CHECK) -log $$log flow/check_flow.tcl > /dev/null \
+	    CHECK_MODE=$$mode $(RUN_CHECK) flow/check_flow.tcl > $$log 2>&1 \
 	        || { grep -E '^FAIL|^check_flow|Error' $$log; exit 1; }; \
 	    tail -1 $$log; \
 	done
@@ -120,7 +123,7 @@ ci-flow: $(BUILD)/global.odb
 
 check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
 	@log=$(BUILD)/logs/check_floorplan_$(CHECK_STAGE).log; \
-	$(RUN_CHECK) -log $$log scripts/check_floorplan.tcl > /dev/null \
+	$(RUN_CHECK) scripts/check_floorplan.tcl > $$log 2>&1 \
 	    || { grep -E '^FAIL|^check_floorplan|Error' $$log; exit 1; }; \
 	grep -E '^ ' $$log; tail -1 $$log
 

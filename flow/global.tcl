@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 # conb_1 abutting some cells breaks npc.2, so it keeps a site free on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-global_placement -density $place_density -timing_driven
+global_placement -density $place_density {*}[expr {$place_timing_driven ? "-timing_driven" : ""}]
 
 # Timing-driven placement adds buffers of its own.
 global_connect

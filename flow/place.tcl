@@ -17,7 +17,7 @@ repair_tie_fanout -separation 5.0 sky130_fd_sc_hd__conb_1/HI
 
 # Port buffers and slew, capacitance and fanout
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design
 global_connect
 
@@ -58,11 +58,4 @@ foreach inst [$block getInsts] {
 }
 set dbu [$block getDbUnitsPerMicron]
 puts $summary [format "cell_area_um2 %.0f" [expr {$cell_area / $dbu / $dbu}]]
-
-# Congestion from a trial global route, which is not kept
-foreach {layer adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -allow_congestion -congestion_report_file $report_dir/place_congestion.rpt -verbose
 close $summary

@@ -8,11 +8,11 @@ read_db $build_dir/grid.odb
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
-set scan_enable [[$block findBTerm scan_en] getNet]
-
 # Mux-D flops only. The kit's scan flop of each kind keeps the plain flop's pin
 # names and adds SCD and SCE, so every connection carries over. odb cannot swap
-# masters whose pins differ, so each flop is rebuilt under its own name.
+# masters whose pins differ, so each flop is rebuilt under its own name. SCD and
+# SCE are joined after global placement, because timing-driven placement would
+# rebuffer the scan enable's thousands of loads at every step.
 set replaced 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
@@ -35,7 +35,6 @@ foreach inst [$block getInsts] {
     foreach {pin net} $nets {
         [$scan_inst findITerm $pin] connect $net
     }
-    [$scan_inst findITerm SCE] connect $scan_enable
     incr replaced
 }
 puts "Replaced $replaced flip-flops by scan flip-flops"

@@ -35,6 +35,12 @@ foreach inst [array names domain] {
     lappend units($domain($inst)) [list $inverted($inst) $row $key $unit]
 }
 
+# Scan enable
+set scan_enable [[$block findBTerm scan_en] getNet]
+foreach inst [array names domain] {
+    [$inst findITerm SCE] connect $scan_enable
+}
+
 # Chains
 set chain 0
 dict for {source count} $chain_count {

@@ -65,7 +65,11 @@ set ring_chains 1
 # Placement
 # ==============================================================================
 
-set place_density   0.60
+set place_density   0.70
+
+# Timing-driven placement rebuffers the design virtually at each of its steps,
+# which took over 20 minutes a step at this size.
+set place_timing_driven 0
 set routing_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 
 # ==============================================================================
@@ -93,6 +97,9 @@ proc read_timing_views {} {
 }
 
 proc read_constraints {} {
+    # Probe and low-power cells carry shapes on upper metals or need other supplies.
+    set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
     source $::platform_dir/setRC.tcl
     read_sdc constraints/flow.sdc
     read_sdc constraints/okehampton_che.sdc

@@ -78,8 +78,8 @@ set hub_cell_area 0.0
 set unplaced 0
 set outside  0
 set in_halo  0
-# The halo holds no row. Cells are held to it once they are legal, since global
-# placement may reach a few microns into it.
+# Neither the halo nor the notch holds a row. Cells are held to both once they are
+# legal, since global placement lets a few reach into them.
 set legal [expr {$stage ni {floorplan grid scan global}}]
 set halo  [expr {round(($sram_halo - 0.01) * $dbu)}]
 set keepouts [lmap inst $srams {
@@ -99,19 +99,22 @@ foreach inst [$block getInsts] {
     if {[overlaps [concat $centre $centre] $hub_box]} {
         set hub_cell_area [expr {$hub_cell_area + $area}]
     }
-    if {![box_inside $outline $box]} { incr outside }
     if {!$legal} continue
+    if {![box_inside $outline $box]} { incr outside }
     foreach keepout $keepouts {
         if {[overlaps [box_list $box] $keepout]} { incr in_halo; break }
     }
 }
 set rows_in_halo 0
+set rows_outside 0
 foreach row [$block getRows] {
+    if {![box_inside $outline [$row getBBox]]} { incr rows_outside }
     foreach keepout $keepouts {
         if {[overlaps [box_list [$row getBBox]] $keepout]} { incr rows_in_halo; break }
     }
 }
 if {$rows_in_halo} { fail "$rows_in_halo rows lie within $sram_halo um of an SRAM" }
+if {$rows_outside} { fail "$rows_outside rows reach outside the L" }
 if {$unplaced} { fail "$unplaced cells are not placed" }
 if {$outside}  { fail "$outside cells lie outside the L" }
 if {$in_halo}  { fail "$in_halo cells lie within $sram_halo um of an SRAM" }
