@@ -45,7 +45,12 @@ stage_summary groute_before_repair
 
 # Repair on routed wires, then legalize and route the changed nets again
 global_route -start_incremental
+# Setup is repaired in functional mode. The flow constraints leave test_mode
+# and scan_en free and so time them at the core period, which no signed-off
+# mode does.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin $setup_margin -verbose
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_repair.rpt

@@ -30,8 +30,11 @@ set decap_cells   {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_
 
 set tree_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set tree_root_buffer  sky130_fd_sc_hd__clkbuf_16
-set sink_cluster_size 20
-set sink_diameter     60
+set sink_cluster_size 30
+set sink_diameter     100
+set macro_cluster_size 4
+set macro_diameter    150
+set clock_gate_cell   sky130_fd_sc_hd__sdlclkp_4
 
 # ==============================================================================
 # Timing repair
@@ -76,9 +79,14 @@ proc stage_summary {stage} {
         if {[$master isBlock] || [$master isFiller] || [string match *tapvpwrvgnd* [$master getName]]} continue
         set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
     }
+    # Setup in functional mode, hold with the test inputs free
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    set setup_wns [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
+    set setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]
+    unset_case_analysis [get_ports {test_mode scan_en}]
     set lines [list \
-        [format "setup_wns_ns  %.3f" [sta::time_sta_ui [sta::worst_slack_scene $slow max]]] \
-        [format "setup_tns_ns  %.3f" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]] \
+        [format "setup_wns_ns  %.3f" $setup_wns] \
+        [format "setup_tns_ns  %.3f" $setup_tns] \
         [format "hold_wns_ns   %.3f" [sta::time_sta_ui [sta::worst_slack_scene $fast min]]] \
         [format "hold_tns_ns   %.3f" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]] \
         [format "cell_area_um2 %.0f" [expr {$cell_area / $dbu / $dbu}]] \
