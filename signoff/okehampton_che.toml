@@ -34,12 +34,12 @@ sdc  = ["constraints/shift.sdc", "constraints/okehampton_che.sdc"]
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef   = "build/pnr/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-model = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+model = "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"
 
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef   = "build/pnr/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-model = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"
+model = "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"
 
 # ==============================================================================
 # Scan
