@@ -681,9 +681,41 @@ laid out for that move.
   for the bus to reach the east edge about 1.4 mm away.
 * Repeaters for the bus go in the channel's free rows. At one repeater about
   every 0.3 mm, the 30 nets need about 150 instances, well inside the 2% of
-  about 37,000 instances that revision B may add or move.
+  about 100,000 placed instances that revision B may add or move.
 * The FFT input registers sit at the pins, so the tighter input budget of
   revision B (section 8.3) leaves no logic to move.
+
+7.5 Outline at RTL freeze
+-------------------------
+
+The RTL was frozen at commit c06717f, after the first syntheses (section 1.1).
+The outline is computed from the frozen synthesized cell area of
+516,719 um2 (run synth-3), which at 45% needs 1,148,264 um2 of free core.
+The laid-out L of the first placements (die box 2,234.22 x 2,904.04 um,
+notch corner at 828.00, 1,020.34 um) has 1,217,979 um2 of free core, so the
+frozen cells fill 42.4% of it. The east channel is narrowed by 12 rows
+(32.64 um), which takes 32.64 x 2,209.38 um2 out of the lower band of the L
+and leaves the strip and the north channels as they are. Both outlines are
+compared below, with lengths in um.
+
+=============================  =====================  =====================
+Dimension                      Laid out (first runs)  At RTL freeze
+=============================  =====================  =====================
+Die bounding box               2,234.22 x 2,904.04    2,234.22 x 2,871.40
+Bounding-box area              6,488,264 um2          6,415,339 um2
+Notch corner                   828.00, 1,020.34       828.00, 987.70
+Hub                            803.16 x 982.26        803.16 x 949.62
+East channel                   149.18                 116.54
+North channels                 100.96                 100.96
+Strip along the notch          120.06                 120.06
+Free core                      1,217,979 um2          1,145,865 um2
+Synthesized cells fill         42.4%                  45.1%
+=============================  =====================  =====================
+
+Scan replacement and electrical repair add about 18% to the cell area (from
+516,719 to 609,822 um2 at the repaired placement), so the placed cells fill
+about 53% of the frozen outline. The outline at RTL freeze has not yet been
+laid out. The first placements, clock tree and routing ran on the wider L.
 
 8 Clocking and timing budgets
 =============================
