@@ -23,10 +23,26 @@ foreach {layer adjustment} $routing_adjustments {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-file delete {*}[glob -nocomplain $report_dir/groute_congestion*.rpt]
+file delete -force {*}[glob -nocomplain $report_dir/groute_congestion*.rpt]
+close [open $report_dir/groute_congestion.rpt w]
 pin_access
-global_route -allow_congestion -congestion_iterations 100 -verbose \
+global_route -allow_congestion -congestion_iterations 20 -verbose \
     -congestion_report_file $report_dir/groute_congestion.rpt
+
+# A route with overflow is kept under another name for its pictures and
+# reports, and the stage stops before repair. The congestion report holds one
+# marker for each overflowing edge.
+set file [open $report_dir/groute_congestion.rpt]
+set overflow [regexp -all -line {^violation type} [read $file]]
+close $file
+puts "overflow $overflow"
+if {$overflow > 0} {
+    write_db $build_dir/groute_overflow.odb
+    write_def $build_dir/groute_overflow.def
+    estimate_parasitics -global_routing
+    stage_summary groute_overflow
+    error "global route leaves $overflow overflowing edges"
+}
 
 # ==============================================================================
 # Antennas
@@ -57,24 +73,11 @@ global_route -end_incremental -congestion_report_file $report_dir/groute_congest
 global_connect
 
 # ==============================================================================
-# Overflow
+# Database
 # ==============================================================================
 
-# A route with overflow is kept for its pictures and reports, under another name.
-# The congestion report lists one marker for each overflowing edge.
-set overflow 0
-foreach report [glob -nocomplain $report_dir/groute_congestion*.rpt] {
-    set file [open $report]
-    incr overflow [regexp -all -line {^violation type} [read $file]]
-    close $file
-}
 estimate_parasitics -global_routing
 stage_summary groute
-puts "overflow $overflow"
-if {$overflow > 0} {
-    write_db $build_dir/groute_overflow.odb
-    error "global route leaves $overflow overflowing edges"
-}
 write_db $build_dir/groute.odb
 
 set timing $report_dir/groute_timing.rpt

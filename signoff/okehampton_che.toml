@@ -10,9 +10,13 @@ patience = 4
 # Built views
 # ==============================================================================
 
+# The database of a stage before routing can be judged with -D stage=NAME.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/pnr/synth.v"
-odb   = "build/pnr/final.odb"
+odb   = "build/pnr/$stage.odb"
 gds   = "build/pnr/final.gds"
 
 # ==============================================================================
