@@ -10,9 +10,10 @@ SHELL := /bin/bash
 # Physical flow: synthesis to placement
 # ==============================================================================
 
+# An empty INTERP_TAPS leaves the RTL's default.
 BUILD       ?= build/flow
 NUM_CORES   ?= 8
-INTERP_TAPS ?= 6
+INTERP_TAPS ?=
 OPENROAD    ?= openroad
 
 SRAM_VIEWS   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros

@@ -29,7 +29,7 @@ export SYNTH_ARGS             = -noabc
 export ABC_AREA               = 1
 export ADDER_MAP_FILE         =
 export ABC_CLOCK_PERIOD_IN_PS = 12660
-export VERILOG_TOP_PARAMS     = INTERP_TAPS $(INTERP_TAPS)
+export VERILOG_TOP_PARAMS     = $(if $(INTERP_TAPS),INTERP_TAPS $(INTERP_TAPS))
 
 # Machine
 export NUM_CORES = 8
