@@ -42,7 +42,7 @@ floorplan: $(BUILD)/floorplan.odb
 grid:      $(BUILD)/grid.odb
 scan:      $(BUILD)/scan.odb
 global:    $(BUILD)/global.odb
-place:     $(BUILD)/place.odb $(BUILD)/logs/congestion.log
+place:     $(BUILD)/resize.odb $(BUILD)/logs/congestion.log
 
 # Stage inputs
 # A stage reruns when the content of its inputs changes. Each .hash file is
@@ -53,7 +53,6 @@ HASH_floorplan   = $(BUILD)/synth.v $(COMMON_TCL) flow/floorplan.tcl flow/macros
 HASH_grid        = $(BUILD)/floorplan.odb $(COMMON_TCL) flow/grid.tcl
 HASH_scan        = $(BUILD)/grid.odb $(COMMON_TCL) flow/scan.tcl
 HASH_global      = $(BUILD)/scan.odb $(COMMON_TCL) flow/global.tcl flow/scan_stitch.tcl
-HASH_place       = $(BUILD)/global.odb $(COMMON_TCL) flow/place.tcl
 VARS_synth       = INTERP_TAPS=$(INTERP_TAPS)
 
 $(BUILD)/%.hash: FORCE
@@ -66,7 +65,6 @@ $(BUILD)/floorplan.hash: $(BUILD)/synth.v
 $(BUILD)/grid.hash:      $(BUILD)/floorplan.odb
 $(BUILD)/scan.hash:      $(BUILD)/grid.odb
 $(BUILD)/global.hash:    $(BUILD)/scan.odb
-$(BUILD)/place.hash:     $(BUILD)/global.odb
 
 # Run-time kit views
 $(KIT_DIR)/%.lib: $(SRAM_VIEWS)/lib/%_TT_1p8V_25C.lib
@@ -100,11 +98,15 @@ $(BUILD)/scan.odb: $(BUILD)/scan.hash
 $(BUILD)/global.odb: $(BUILD)/global.hash
 	$(call RUN_STAGE,global)
 
-$(BUILD)/place.odb: $(BUILD)/place.hash
-	$(call RUN_STAGE,place)
-
-$(BUILD)/logs/congestion.log: $(BUILD)/place.odb flow/congestion.tcl
+# Placement ends with the repair stage below, which legalizes the cells and
+# reports timing at ss. A trial global route of it measures congestion.
+$(BUILD)/logs/congestion.log: $(BUILD)/resize.odb flow/congestion.tcl
 	$(call RUN_STAGE,congestion)
+
+# Picture of the placed layout for the run records
+runs/placed.png: $(BUILD)/resize.odb flow/picture.tcl
+	PICTURE=$@ PICTURE_STAGE=resize QT_QPA_PLATFORM=offscreen $(STAGE_ENV) \
+	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 
 # Checks
 # ci-flow runs the flow through global placement and fails on an unconstrained
@@ -247,7 +249,7 @@ test-ring: $(TOP_BUILD)/kit.vlt
 OWN_BUILD        ?= build/own
 FOURSTATE_CASE   ?= first_cycle
 FOURSTATE_CYCLES ?= 7000
-SCAN_DB          ?= $(BUILD)/place.odb
+SCAN_DB          ?= $(BUILD)/resize.odb
 
 .PHONY: fourstate scan-sim
 

@@ -7,10 +7,18 @@
 
 source flow/settings.tcl
 
-read_db $build_dir/place.odb
+read_db $build_dir/resize.odb
 
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -allow_congestion -congestion_report_file $report_dir/place_congestion.rpt
+
+# The clock nets are left out, since the tree replaces them. Access points come
+# first, or the SRAM pins sit in blocked cells of the route grid.
+foreach port {clk ring_clk} {
+    [[[ord::get_db_block] findBTerm $port] getNet] setSpecial
+}
+pin_access
+global_route -allow_congestion -congestion_iterations 5 -verbose \
+    -congestion_report_file $report_dir/place_congestion.rpt

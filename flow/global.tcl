@@ -11,6 +11,11 @@ set block [ord::get_db_block]
 # Global placement
 # ==============================================================================
 
+# Timing-driven placement rebuffers the design virtually at each of its steps,
+# which took over 20 minutes a step at this size.
+set place_density       0.70
+set place_timing_driven 0
+
 # conb_1 abutting some cells breaks npc.2, so it keeps a site free on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 

@@ -17,11 +17,13 @@ set lookahead_sram sky130_sram_1kbyte_1rw1r_32x256_8
 # ==============================================================================
 
 # Outline
+# The east channel sets the outline at RTL freeze, where the synthesized cells
+# fill 45% of the free core. Each channel snaps up to the SRAM row grid below.
 set core_margin_x   12.42
 set core_margin_y   19.04
 set strip_width     120.06
 set north_channel   100.0
-set east_channel    149.0
+set east_channel    114.5
 set east_gap        40.02
 set pair_gap        10.0
 set lookahead_lift  60.0
@@ -41,11 +43,6 @@ set west_pin_gap    20.0
 # Revision B keeps met3 tracks free along the east channel for the enhanced-layer bus.
 set east_bus_tracks 40
 
-# Utilization
-set utilization_target 0.45
-set utilization_limit  0.55
-set hub_utilization_limit 0.65
-
 # ==============================================================================
 # Power grid and routing
 # ==============================================================================
@@ -54,23 +51,15 @@ set signal_layers  met1-met4
 set clock_layers   met3-met4
 set tap_distance   14
 
+# Share of each layer held back from global routing for the detailed router
+set routing_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+
 # ==============================================================================
 # Scan
 # ==============================================================================
 
 set core_chains 8
 set ring_chains 1
-
-# ==============================================================================
-# Placement
-# ==============================================================================
-
-set place_density   0.70
-
-# Timing-driven placement rebuffers the design virtually at each of its steps,
-# which took over 20 minutes a step at this size.
-set place_timing_driven 0
-set routing_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 
 # ==============================================================================
 # Views and corners

@@ -13,6 +13,11 @@ set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 set failures {}
 
+# Targets
+set utilization_target    0.45
+set utilization_window    0.10
+set hub_utilization_limit 0.65
+
 proc fail {message} { lappend ::failures $message }
 proc um {value} { return [expr {$value / double($::dbu)}] }
 proc figure {name value} { puts [format "  %-28s %s" $name $value] }
@@ -150,9 +155,9 @@ figure hub_utilization_pct [format %.1f [expr {100 * $hub_utilization}]]
 figure cell_area_um2       [format %.0f $cell_area]
 figure free_core_area_um2  [format %.0f [expr {$core_area - $macro_area}]]
 
-if {$utilization < $utilization_target - 0.10 || $utilization > $utilization_limit} {
-    fail [format "utilization %.1f%% lies outside %.0f%% to %.0f%%" [expr {100 * $utilization}] \
-        [expr {100 * ($utilization_target - 0.10)}] [expr {100 * $utilization_limit}]]
+if {abs($utilization - $utilization_target) > $utilization_window} {
+    fail [format "utilization %.1f%% lies over %.0f points from %.0f%%" [expr {100 * $utilization}] \
+        [expr {100 * $utilization_window}] [expr {100 * $utilization_target}]]
 }
 if {$hub_utilization > $hub_utilization_limit} {
     fail [format "hub utilization %.1f%% exceeds %.0f%%" [expr {100 * $hub_utilization}] \
