@@ -58,7 +58,34 @@ register latency is 4.14 ns, the earliest register and SRAM pins arrive at
 ``u_tile1/u_entry_gate``. That gate sits at (708, 2413) um, and its output
 drives 0.23 pF to the first buffer of its tree with a slew of 1.03 ns.
 
-3 Open
+3 Worst path after repair
+=========================
+
+After setup and hold repair on this tree, the functional WNS at ss is
+-0.995 ns (TNS -5.21 ns, 8 endpoints) and the hold WNS at ff +0.092 ns, with
+1,758 hold buffers. The worst path shows the cost of the skew. Its capture
+register sits behind ``u_tile1/u_entry_gate`` and is clocked 2.8 ns after the
+launch register, so hold repair put six ``dlygate4sd3_1`` cells (1.2 to 1.5 ns
+each) on a path that setup then misses. The lines below are from
+``build/pnr/reports/cts_timing.rpt`` (ss, placement parasitics).
+
+::
+
+    3.962 ^ u_tile1/bus_start$_DFF_PN0_/CLK (sky130_fd_sc_hd__sdfrtp_1)
+    4.687 ^ u_tile1/bus_start$_DFF_PN0_/Q (sky130_fd_sc_hd__sdfrtp_1)
+    5.899 ^ u_tile1/hold2635/X (sky130_fd_sc_hd__dlygate4sd3_1)
+    7.610 v u_tile1/hold2636/X (sky130_fd_sc_hd__dlygate4sd3_1)
+    12.210 ^ u_tile1/hold3870/X (sky130_fd_sc_hd__dlygate4sd3_1)
+    15.991 ^ u_tile1/hold2625/X (sky130_fd_sc_hd__dlygate4sd3_1)
+    17.452 v hold2626/X (sky130_fd_sc_hd__dlygate4sd3_1)
+    19.107 v hold2627/X (sky130_fd_sc_hd__dlygate4sd3_1)
+    19.108 v u_tile1/entry_age[1]$_SDFF_PP0_/D (sky130_fd_sc_hd__sdfxtp_1)
+    17.087 ^ u_tile1/u_entry_gate/u_cell/GCLK (sky130_fd_sc_hd__sdlclkp_4)   capture clock
+    18.743 ^ u_tile1/entry_age[1]$_SDFF_PP0_/CLK (sky130_fd_sc_hd__sdfxtp_1)
+    18.113   data required time
+    -0.995   slack (VIOLATED)
+
+4 Open
 ======
 
 The tree misses the specification's insertion delay (3.5 ns) and skew

@@ -31,9 +31,17 @@ minutes, when that tree was replaced. The second, on the final tree, allows
 20 extra iterations. Pin access took 10 min 47 s in each (cpu 1 h 23 min).
 Each extra iteration took about a minute.
 
-.. The table and figures of the second run follow.
+The second route had not finished its 20 extra iterations 55 minutes after
+it started, so no overflow count, congestion map or routed timing exists yet.
+The placement of the clock tree database is shown in ``cts_placement.png``
+(written from ``build/pnr/cts.def`` by ``scripts/layout_picture.py``).
 
 3 Decision
 ==========
 
-Detailed routing was not started, because global routing still overflowed.
+Detailed routing was not started. The router needed extra iterations to
+remove overflow on both trees, and with about 105,000 instances at an overall
+placement density of 58% (taps included) the block is denser than the 45%
+that the floorplan was sized for. The next run should lower the cell count or
+widen the channels before routing is tried again, and should judge the
+congestion map at global route first.

@@ -51,8 +51,8 @@ if marker_file:
     view.insert_layer(view.end_layers(), marker)
     print(f"{count} markers")
 
-view.zoom_fit()
-box = view.box()
+box = view.cellview(0).cell.dbbox()
 height = int(pixels * box.height() / box.width())
+view.zoom_box(box)
 view.save_image(out, pixels, height)
 print(f"wrote {out}")
