@@ -691,31 +691,30 @@ laid out for that move.
 The RTL was frozen at commit c06717f, after the first syntheses (section 1.1).
 The outline is computed from the frozen synthesized cell area of
 516,719 um2 (run synth-3), which at 45% needs 1,148,264 um2 of free core.
-The laid-out L of the first placements (die box 2,234.22 x 2,904.04 um,
-notch corner at 828.00, 1,020.34 um) has 1,217,979 um2 of free core, so the
-frozen cells fill 42.4% of it. The east channel is narrowed by 12 rows
-(32.64 um), which takes 32.64 x 2,209.38 um2 out of the lower band of the L
-and leaves the strip and the north channels as they are. Both outlines are
-compared below, with lengths in um.
+The L of the first placements has 1,217,979 um2 of free core, so the frozen
+cells fill 42.4% of it. The east channel is narrowed by five steps of the
+6.9 um SRAM grid (34.50 um), which keeps each SRAM's top edge 0.8 um above a
+grid line, and the strip and the north channels are left as they are. Both
+outlines are compared below, with lengths in um.
 
 =============================  =====================  =====================
-Dimension                      Laid out (first runs)  At RTL freeze
+Dimension                      First placements       At RTL freeze
 =============================  =====================  =====================
-Die bounding box               2,234.22 x 2,904.04    2,234.22 x 2,871.40
-Bounding-box area              6,488,264 um2          6,415,339 um2
-Notch corner                   828.00, 1,020.34       828.00, 987.70
-Hub                            803.16 x 982.26        803.16 x 949.62
-East channel                   149.18                 116.54
+Die bounding box               2,234.22 x 2,904.04    2,234.22 x 2,869.54
+Bounding-box area              6,488,264 um2          6,411,184 um2
+Notch corner                   828.00, 1,020.34       828.00, 985.84
+Hub                            803.16 x 982.26        803.16 x 947.76
+East channel                   149.18                 114.68
 North channels                 100.96                 100.96
 Strip along the notch          120.06                 120.06
-Free core                      1,217,979 um2          1,145,865 um2
-Synthesized cells fill         42.4%                  45.1%
+Free core                      1,217,979 um2          1,139,855 um2
+Synthesized cells fill         42.4%                  45.3%
 =============================  =====================  =====================
 
-Scan replacement and electrical repair add about 18% to the cell area (from
-516,719 to 609,822 um2 at the repaired placement), so the placed cells fill
-about 53% of the frozen outline. The outline at RTL freeze has not yet been
-laid out. The first placements, clock tree and routing ran on the wider L.
+Scan replacement and electrical repair add about 19% to the cell area (to
+614,187 um2 at the repaired placement of the frozen outline), so the placed
+cells fill about 54% of its free core. The frozen outline has been laid out
+through placement repair, and the clock tree and routing ran on the first L.
 
 8 Clocking and timing budgets
 =============================
