@@ -18,6 +18,11 @@ except in run 2, where they were free. Area is standard-cell area without
 taps and fill. Run 2 stopped before repair, with the first of the four trees
 in the clock tree record.
 
+Runs F1 to F6 are the floorplan and placement runs in ``build/flow``. F1 to
+F3 ran at ``INTERP_TAPS`` 6 and the others at 4. F1 to F4 use the first
+outline, and F5 and F6 the outline at RTL freeze. F6 is a trial global
+route of F5 with 5 extra iterations and the clock nets left out.
+
 =========  ================  ========  =========  ========  ==========  =====  ==========  ======================
 Run        Stage reached     WNS, ns   TNS, ns    Hold, ns  Overflow    DRC    Area, um2   Record
 =========  ================  ========  =========  ========  ==========  =====  ==========  ======================
@@ -26,4 +31,10 @@ Run        Stage reached     WNS, ns   TNS, ns    Hold, ns  Overflow    DRC    A
 3          cts, repaired     -0.995    -5.210     +0.092    n/a         n/a    648,008     clock_tree.rst
 4          groute (first)    n/a       n/a        n/a       yes         n/a    682,804     global_route.rst
 5          groute (second)   n/a       n/a        n/a       unfinished  n/a    648,008     global_route.rst
+F1         global            n/a       n/a        n/a       n/a         n/a    607,449     l_outline.rst
+F2         global, stopped   n/a       n/a        n/a       n/a         n/a    n/a         timing_driven_placement.rst
+F3         global, failed    n/a       n/a        n/a       n/a         n/a    n/a         fence_el_registers.rst
+F4         resize            -1.176    -1.954     +0.076    n/a         n/a    609,826     frozen_outline.rst
+F5         resize            -3.164    -22.686    +0.061    n/a         n/a    614,187     frozen_outline.rst
+F6         trial groute      n/a       n/a        n/a       63,654      n/a    614,187     placement_congestion.rst
 =========  ================  ========  =========  ========  ==========  =====  ==========  ======================
