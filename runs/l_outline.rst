@@ -44,12 +44,12 @@ target allows, and the whole L was then 51.4% full. At a density of 0.70, 40
 cells were left there, in two clumps. A placement blockage over the notch
 changed nothing (40 cells again).
 
-==========================  ===========  ===========
-Figure                      Density 0.60 Density 0.70
-==========================  ===========  ===========
-Cells in the notch          589          40
-Hub utilization, percent    55.0         58.1
-==========================  ===========  ===========
+==========================  ============  ============
+Figure                      Density 0.60  Density 0.70
+==========================  ============  ============
+Cells in the notch          589           40
+Hub utilization, percent    55.0          58.1
+==========================  ============  ============
 
 Detailed placement moves them into rows, none of which lies in the notch or in
 an SRAM halo. The density stays at 0.70, and ``scripts/check_floorplan.tcl``
