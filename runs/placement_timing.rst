@@ -43,8 +43,29 @@ Setup TNS at ss         -1.954 ns       0.000 ns
 Hold WNS at ff (ideal)  +0.076 ns       +0.076 ns
 ======================  ==============  =============
 
+The same pass was run on the placement of the outline at RTL freeze
+(``PLACED_DB=build/flow/resize.odb``, east channel 114.68 um), where the slew
+violations were worse::
+
+    worst slack max -3.164
+    [INFO RSZ-0034] Found 100 slew violations.
+    [INFO RSZ-0039] Resized 86 instances.
+    [INFO RSZ-0038] Inserted 24 buffers in 94 nets.
+    [INFO RSZ-0098] No setup violations found
+    worst slack max 0.587
+
+======================  ==============  =============
+Frozen outline          Before          After
+======================  ==============  =============
+Setup WNS at ss         -3.164 ns       +0.587 ns
+Setup TNS at ss         -22.686 ns      0.000 ns
+Hold WNS at ff (ideal)  +0.061 ns       +0.060 ns
+======================  ==============  =============
+
 The placed setup is therefore within 5% of the period with scan, clock gates,
-OCV and uncertainty in. No RTL change was needed for it.
+OCV and uncertainty in, on both outlines. No RTL change was needed for it.
+The placement stage itself does not yet run the second pass, so its own
+report still shows the figures before it.
 
 3 Not checked
 =============

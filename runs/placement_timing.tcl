@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 source flow/settings.tcl
-read_db build/pnr/resize.odb
+read_db [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "build/pnr/resize.odb"}]
 read_timing_views
 read_constraints
 estimate_parasitics -placement
@@ -16,4 +16,4 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators
-write_db build/me/place_repaired.odb
+write_db [expr {[info exists ::env(REPAIRED_DB)] ? $::env(REPAIRED_DB) : "build/me/place_repaired.odb"}]
