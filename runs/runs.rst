@@ -23,6 +23,10 @@ F3 ran at ``INTERP_TAPS`` 6 and the others at 4. F1 to F4 use the first
 outline, and F5 and F6 the outline at RTL freeze. F6 is a trial global
 route of F5 with 5 extra iterations and the clock nets left out.
 
+Runs P1 and P2 are a second electrical repair and timing repair on the
+legalized placements of run 1 (first outline) and run F5 (outline at RTL
+freeze), made by ``runs/placement_timing.tcl``.
+
 =========  ================  ========  =========  ========  ==========  =====  ==========  ======================
 Run        Stage reached     WNS, ns   TNS, ns    Hold, ns  Overflow    DRC    Area, um2   Record
 =========  ================  ========  =========  ========  ==========  =====  ==========  ======================
@@ -37,4 +41,6 @@ F3         global, failed    n/a       n/a        n/a       n/a         n/a    n
 F4         resize            -1.176    -1.954     +0.076    n/a         n/a    609,826     frozen_outline.rst
 F5         resize            -3.164    -22.686    +0.061    n/a         n/a    614,187     frozen_outline.rst
 F6         trial groute      n/a       n/a        n/a       63,654      n/a    614,187     placement_congestion.rst
+P1         resize, repaired  +0.974    0.000      +0.076    n/a         n/a    n/a         placement_timing.rst
+P2         resize, repaired  +0.587    0.000      +0.060    n/a         n/a    n/a         placement_timing.rst
 =========  ================  ========  =========  ========  ==========  =====  ==========  ======================
