@@ -17,8 +17,8 @@ CONTINUAL_FIRST     = 37
 CONTINUAL_STEP      = 142
 
 # First-quadrant points w0 to w3 of the 16QAM non-uniform constellation at
-# code rate 11/15, from ATSC A/322 "Physical Layer Protocol", the table of
-# 16QAM non-uniform constellation points.
+# code rate 11/15, from the ATSC 3.0 physical layer protocol standard, section
+# on constellation mapping, the table of 16QAM non-uniform constellation points.
 NUC16_POINTS = (complex(0.9342, 0.9847), complex(0.9866, 0.2903),
                 complex(0.2716, 0.9325), complex(0.2901, 0.2695))
 
@@ -86,7 +86,7 @@ class Transmission:
 
     def describe(self):
         alpha, beta = self.amplitudes
-        name = "16-point (A/322 16QAM NUC, rate 11/15)" if self.constellation else "QPSK"
+        name = "16-point (16QAM NUC, rate 11/15)" if self.constellation else "QPSK"
         return (f"Dx {self.dx} Dy {self.dy} NOC {self.noc} core {name}, enhanced QPSK "
                 f"{self.injection_db:.1f} dB below (alpha {alpha:.4f} beta {beta:.4f}), "
                 f"pilot amplitude {INPUT_SCALE / self.boost:.4f}, "
