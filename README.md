@@ -40,7 +40,7 @@ Open:
   the database before routing, and each miss stands in `signoff/pending`;
 - the outline at RTL freeze (45.3% in a 2,234.22 x 2,869.54 um box) is laid
   out through placement repair but not yet routed;
-- the bench's twelve runs take about 45 to 60 s of CPU, over the 40 s aimed at;
+- the bench's twelve runs took 72 s of CPU in the last CI run (on a loaded machine), over the 40 s aimed at;
 - the locked size limit (74,000 cells) is twice the statement of work's plan,
   and the synthesized count of 82,849 exceeds 1.5 times the 37,000 planned
   (`signoff/pending`, `runs/synthesis_size.rst`);
