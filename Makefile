@@ -304,3 +304,24 @@ ci-scan: $(BUILD)/global.odb
 
 ci-fourstate: $(BUILD)/synth.v
 	$(MAKE) --no-print-directory fourstate
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+# The sign-off configuration reads the back end's folder, so every stage is
+# rebuilt there before the whole run and the project's own scripts.
+SIGNOFF_BUILD ?= build/pnr
+
+.PHONY: signoff
+
+signoff:
+	@passed=0; failed=0; \
+	run() { if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; }; \
+	run $(MAKE) --no-print-directory final views BUILD=$(SIGNOFF_BUILD); \
+	run signoff run signoff/okehampton_che.toml; \
+	run $(MAKE) --no-print-directory fourstate BUILD=$(SIGNOFF_BUILD); \
+	run $(MAKE) --no-print-directory scan-sim BUILD=$(SIGNOFF_BUILD) SCAN_DB=$(SIGNOFF_BUILD)/final.odb; \
+	run $(MAKE) --no-print-directory clock-figures BUILD=$(SIGNOFF_BUILD); \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
