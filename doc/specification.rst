@@ -920,6 +920,13 @@ one antenna cell per cycle that the block sustained over whole 8K symbols,
 counted only for symbols whose every data cell reached both outputs with
 the model's values. The limit is 100.
 
+The bench, gate simulation and mutant runs model the SRAMs with the
+project's own cycle models in ``tb/models``. Like the kit's models, they
+take a request on the rising edge and present read data, or X after a cycle
+without a read, from the falling edge, but without the kit's 3 ns and 1 ns
+delays, which took about 40% of the bench's run time. The four-state and
+scan simulations use the kit's models.
+
 11.2 Own scripts
 ----------------
 
