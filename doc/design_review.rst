@@ -25,7 +25,7 @@ change to the architecture is reviewed in the same way and added here.
 ==========
 
 The findings are listed below with the test or run that covers each. The
-status stays planned until that test or run has a result. Section numbers
+status gives the result of that test or run where one exists. Section numbers
 refer to the design specification unless another document is named.
 
 .. list-table::
@@ -53,7 +53,7 @@ refer to the design specification unless another document is named.
      - Run ``pattern_change``. Runs from power-up (``pattern_8_4``,
        ``pattern_16_2``). Gate simulation of every run from random and
        all-ones starts.
-     - planned
+     - passed: pattern_change and pattern_8_4 runs, and gate simulation from random and all-ones starts (sign-off run on the clock-tree database)
    * - R2
      - The look-ahead line is read 256 cycles behind its writes. For the
        first 256 cycles after power-up, a core reset or a scan test, its
@@ -66,7 +66,7 @@ refer to the design specification unless another document is named.
      - Four-state simulation (Icarus) with no control output unknown after
        reset. Run ``first_cycle``, with a cell in the first cycle that the
        FFT port takes after ``rst_n``.
-     - planned
+     - passed: first_cycle run and the four-state run
    * - R3
      - A ring reset after one apply set the ring's request toggle back to 0
        against an acknowledge of 1. The core took the difference for an
@@ -82,7 +82,7 @@ refer to the design specification unless another document is named.
        ``ring_reset_two``, each reset alone in mid-traffic after one apply
        and after two. Run ``first_cycle``, with a ring frame in the first
        cycle after ``ring_rst_n``.
-     - planned
+     - passed: core_reset_one, core_reset_two, ring_reset_one, ring_reset_two and first_cycle runs
    * - R4
      - The shadow configuration switched at the input's symbol start while
        the last 192 to 256 cells of the previous symbol were still in the
@@ -96,7 +96,7 @@ refer to the design specification unless another document is named.
      - Run ``config_change``, QPSK to 16-point and a new injection level
        between two symbols, with every cell of both compared with the
        model.
-     - planned
+     - passed: config_change run
    * - R5
      - The north arm turned its grid SRAMs by 90 degrees. Their met4 supply
        pins then ran parallel to the met5 straps, no strap could reach them
@@ -108,7 +108,7 @@ refer to the design specification unless another document is named.
      - ``scripts/check_floorplan`` (macro orientation) in continuous
        integration. ``signoff run --early``. The macro and grid checks of
        the full sign-off run.
-     - planned
+     - passed: floorplan check in CI; the grid check of sign-off passed on the clock-tree database
    * - R6
      - The FFT pins spread over the lowest 100 um of the notch edge while
        antenna 0's SRAM sat flush against that edge from 60 um up, so ten
@@ -118,7 +118,7 @@ refer to the design specification unless another document is named.
        at its foot (section 7.3).
      - ``scripts/check_floorplan`` (each pin on its edge and off every
        macro).
-     - planned
+     - passed: floorplan check in CI
    * - R7
      - A tree within 0.6 ns of skew could still put the FFT input registers
        0.5 ns from a mean set by the hub. That breaks sign-off's check of
@@ -129,7 +129,7 @@ refer to the design specification unless another document is named.
        arrival at ss and ff (section 8.2).
      - Clock-tree figures script after clock tree synthesis and on the
        routed database. The clocks check of the sign-off timing group.
-     - planned
+     - failed: 0.64 ns at ss on the clock-tree database (runs/clock_figures.rst)
    * - R8
      - The hub held 31,500 of 36,500 cells in 0.64 mm2 of free area, 60 to
        67% full, while the channels ran at 23%.
@@ -139,7 +139,7 @@ refer to the design specification unless another document is named.
        planned at 44 to 49% (section 7.2).
      - ``scripts/check_floorplan`` (hub utilization). The placed density
        map at the first placement.
-     - planned
+     - measured: hub 59.0% at global placement of the frozen outline (runs/frozen_outline.rst)
    * - R9
      - The look-ahead SRAM at the hub's north-east corner covered 63 um of
        one 80 um channel mouth.
@@ -148,7 +148,7 @@ refer to the design specification unless another document is named.
        into the hub (section 7.1).
      - The floorplan picture and the global-route congestion map at the
        first placement.
-     - planned
+     - placed: look-ahead SRAM on the west edge (runs/placed.png); congestion open
 
 3 Cases without a fault
 =======================
