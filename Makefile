@@ -16,8 +16,9 @@ NUM_CORES   ?= 8
 INTERP_TAPS ?=
 OPENROAD    ?= openroad
 
-# An empty PLACE_DENSITY leaves global.tcl's target density.
+# Empty study settings leave the scripts' own values.
 PLACE_DENSITY ?=
+STRIP_WIDTH   ?=
 
 SRAM_VIEWS   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -34,7 +35,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     RTL_FILES="$(abspath $(RTL_FILES))" INTERP_TAPS=$(INTERP_TAPS) NUM_CORES=$(NUM_CORES)
 ORFS_RESULTS = $(BUILD)/orfs/results/sky130hd/okehampton_che/base
 
-STAGE_ENV = BUILD=$(BUILD) KIT_DIR=$(KIT_DIR) NUM_CORES=$(NUM_CORES) PLACE_DENSITY=$(PLACE_DENSITY)
+STAGE_ENV = BUILD=$(BUILD) KIT_DIR=$(KIT_DIR) NUM_CORES=$(NUM_CORES) \
+    PLACE_DENSITY=$(PLACE_DENSITY) STRIP_WIDTH=$(STRIP_WIDTH)
 RUN_STAGE = mkdir -p $(BUILD)/logs $(BUILD)/reports && \
     $(STAGE_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/$(1).tcl \
     > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 5 $(BUILD)/logs/$(1).log; exit 1; }
@@ -57,6 +59,7 @@ HASH_grid        = $(BUILD)/floorplan.odb $(COMMON_TCL) flow/grid.tcl
 HASH_scan        = $(BUILD)/grid.odb $(COMMON_TCL) flow/scan.tcl
 HASH_global      = $(BUILD)/scan.odb $(COMMON_TCL) flow/global.tcl flow/scan_stitch.tcl
 VARS_synth       = INTERP_TAPS=$(INTERP_TAPS)
+VARS_floorplan   = STRIP_WIDTH=$(STRIP_WIDTH)
 VARS_global      = PLACE_DENSITY=$(PLACE_DENSITY)
 
 $(BUILD)/%.hash: FORCE

@@ -28,6 +28,11 @@ set east_gap        40.02
 set pair_gap        10.0
 set lookahead_lift  60.0
 
+# Outline studies may widen the strip (STRIP_WIDTH, in um).
+if {[info exists ::env(STRIP_WIDTH)] && $::env(STRIP_WIDTH) ne ""} {
+    set strip_width $::env(STRIP_WIDTH)
+}
+
 # SRAM rows route cleanly with each top edge just above a multiple of 6.9 um.
 set sram_top_pitch  6.9
 set sram_top_offset 0.8

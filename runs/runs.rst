@@ -18,10 +18,11 @@ except in run 2, where they were free. Area is standard-cell area without
 taps and fill. Run 2 stopped before repair, with the first of the four trees
 in the clock tree record.
 
-Runs F1 to F6 are the floorplan and placement runs in ``build/flow``. F1 to
+Runs F1 to F8 are the floorplan and placement runs in ``build/flow``. F1 to
 F3 ran at ``INTERP_TAPS`` 6 and the others at 4. F1 to F4 use the first
-outline, and F5 and F6 the outline at RTL freeze. F6 is a trial global
-route of F5 with 5 extra iterations and the clock nets left out.
+outline, F5 and F6 the outline at RTL freeze, and F7 and F8 that outline with
+a strip of 250.24 um. F6 and F8 are trial global routes of F5 and F7 with 5
+extra iterations and the clock nets left out.
 
 Runs P1 and P2 are a second electrical repair and timing repair on the
 legalized placements of run 1 (first outline) and run F5 (outline at RTL
@@ -41,6 +42,8 @@ F3         global, failed    n/a       n/a        n/a       n/a         n/a    n
 F4         resize            -1.176    -1.954     +0.076    n/a         n/a    609,826     frozen_outline.rst
 F5         resize            -3.164    -22.686    +0.061    n/a         n/a    614,187     frozen_outline.rst
 F6         trial groute      n/a       n/a        n/a       63,654      n/a    614,187     placement_congestion.rst
+F7         resize            +0.770    0.000      +0.065    n/a         n/a    603,112     strip_study.rst
+F8         trial groute      n/a       n/a        n/a       12,775      n/a    603,112     strip_study.rst
 P1         resize, repaired  +0.974    0.000      +0.076    n/a         n/a    n/a         placement_timing.rst
 P2         resize, repaired  +0.587    0.000      +0.060    n/a         n/a    n/a         placement_timing.rst
 =========  ================  ========  =========  ========  ==========  =====  ==========  ======================
