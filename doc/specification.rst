@@ -255,7 +255,11 @@ symbol with a phase mismatch has zero weight throughout.
 A warm-up lasts ``Dy`` symbols. It starts at the first symbol after a core
 reset, after an applied configuration that changes ``Dx`` or ``Dy`` (from
 the symbol that takes it), after a symbol with an input error and after a
-symbol with a phase mismatch.
+symbol with a phase mismatch. Both kinds of input error in section 2.11
+count, so a symbol cut short by an early symbol start is followed by a
+warm-up in the same way as one with a missing cell. The warm-up rewrites
+every column before a cell regains weight, so no column keeps a word whose
+age the pilot phase no longer gives.
 
 The pilot phase ``p`` of a symbol is one more, modulo ``Dy``, than that of
 the symbol before. In the first symbol after a core reset or a change of
@@ -315,9 +319,27 @@ Look-ahead      ``sky130_sram_1kbyte_1rw1r_32x256_8``   1      ``sram_256x32``
 ==============  ======================================  =====  =====================
 
 Each antenna's pair holds 1,024 columns. A spacing of 8 needs 865 columns of
-an 8K symbol, so the pair is large enough. The grid uses port 0 only. Each
-tile has a fixed schedule of four slots per carrier, for the pilot read, the
-pilot write and the window read, so requests never meet on one port.
+an 8K symbol, so the pair is large enough. The grid uses port 0 only, and
+each tile issues at most one request per cycle. Its four slots are counted
+from its own cells, as listed below.
+
+=====  ==========================================================
+Slot   Use
+=====  ==========================================================
+1      the cycle in which the tile's cell arrives, window read
+2      pilot write
+3      pilot read
+0      free
+=====  ==========================================================
+
+A new cell restarts the count at slot 1, and a pilot access is issued only
+in its slot and in a cycle without a cell. A gap of any length between
+symbols, or a cut carrier, can therefore delay a pilot access by a few
+cycles but never puts two requests on one port. A pilot waits for its read
+slot in a holding register, and the word under update is kept beside it, so
+two pilots of one antenna can follow each other at the four-cycle carrier
+spacing, as the last pilot of a symbol and the edge pilot of the next one
+do.
 
 The look-ahead buffer is a circular delay line of 256 cycles. Every cycle it
 writes one cell word on port 0 and reads on port 1 the word written 255
