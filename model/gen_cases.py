@@ -44,6 +44,7 @@ class Case:
         self.notes = []
         self.test_mode = 0
         self.bus_rng = np.random.default_rng([seed, 1])
+        self.checks = []
 
     # FFT side
     def idle_to(self, edge):
@@ -190,7 +191,8 @@ def case_workload():
 
 
 def case_pattern_8_4():
-    case = Case("pattern_8_4", 102, "Dx 8 Dy 4 with gaps of 0 to 40 cycles between symbols")
+    case = Case("pattern_8_4", 102, "Dx 8 Dy 4 with gaps of 0 to 40 cycles between symbols, then "
+                                   "NOC 385 with gaps of 0 to 12 and a symbol cut short")
     channel_for(case, 8)
     tx = qpsk(8, 4, 1153, 70, edge_pilots=False)
     case.notes.append("edge pilots are off, so carriers 0 and NOC - 1 carry data and the gaps "
@@ -200,8 +202,52 @@ def case_pattern_8_4():
     # more) that decide whether carrier 0 sees carrier NOC - 3, NOC - 2 or NOC - 1.
     gaps = [0, 1, 11, 40, 3, 7, 8, 0]
     for index, gap in enumerate(gaps):
+        start = edge
         edge = case.send(edge, tx, index) + gap
+    index = len(gaps)
+
+    # Short gaps with edge pilots
+    short = qpsk(8, 4, 385, 70)
+    ring = case.configure(ring_at(start + 200), short.config(), tx.config())
+    case.apply_between(ring, start + 300, edge - 100)
+    case.notes.append(f"from symbol {index}, NOC {short.noc} with edge pilots, whose last column "
+                      f"{short.config().last_column} is even like column 0, and gaps of 0 to 12 "
+                      f"cycles, so that the window reads of the last column meet the pilot "
+                      f"accesses of column 0 at every offset")
+    for gap in range(13):
+        edge = case.send(edge, short, index) + gap
+        index += 1
+
+    # Early start in a symbol of Dy 4
+    cut_carrier = 200
+    cut = case.send(edge, short, index, cut=4 * cut_carrier + 2)
+    case.notes.append(f"symbol {index} (phase {index % 4}): the next start cell arrives in place "
+                      f"of antenna 2 of carrier {cut_carrier}, so no pilot from that carrier on "
+                      f"updates the grid")
+    case.checks.append(lambda core, cells: warm_after_cut(core, cells, cut, short.dy))
+    edge = cut
+    index += 1
+    for _ in range(short.dy + 1):
+        edge = case.send(edge, short, index) + 3
+        index += 1
     return case
+
+
+# The design specification, sections 2.9 and 2.10, asks for a warm-up of Dy
+# symbols after a symbol with an input error, with every data carrier at zero
+# weight. The check reads the model's cells, not its warm-up flags.
+def warm_after_cut(core, cells, cut_edge, dy):
+    following = [symbol.number for symbol in core.symbols if symbol.start >= cut_edge]
+    if len(following) < dy + 1:
+        raise ModelError(f"only {len(following)} symbols after the cut one")
+    for number in following[:dy]:
+        weighted = sum(1 for cell in cells if cell.symbol == number and cell.full)
+        if weighted:
+            raise ModelError(f"symbol {number} after the cut one has {weighted} cells of "
+                             f"full weight, expected a warm-up")
+    number = following[dy]
+    if not any(cell.full for cell in cells if cell.symbol == number):
+        raise ModelError(f"symbol {number} still has zero weight after {dy} warm-up symbols")
 
 
 def case_pattern_16_2():
@@ -244,7 +290,8 @@ def case_pattern_change():
 
 def case_config_change():
     case = Case("config_change", 105, "QPSK to 16-point with a new injection level between "
-                                     "two back-to-back symbols")
+                                     "two back-to-back symbols, then two applies in one idle "
+                                     "gap, also after a core reset")
     channel_for(case, 16)
     first = qpsk(16, 2, 1153, 72)
     second = nuc(16, 2, 1153, 72, cancel_trim=-4)
@@ -258,7 +305,45 @@ def case_config_change():
             case.configure(ring_at(start + 200), second.config(), first.config())
         if index == 2:
             case.apply_between(ring_at(start + 200), start + 300, edge - 100)
+
+    # Two applies in one idle gap, then two after a core reset
+    middle = qpsk(16, 2, 385, 72, mu=8, cl_shift=1)
+    final = qpsk(16, 2, 385, 72, mu=4, el_shift=3, cancel_trim=3)
+    index = 5
+    edge = double_apply(case, edge + 40, middle, final, second, "in the idle gap")
+    for _ in range(2):
+        edge = case.send(edge, final, index) + 10
+        index += 1
+
+    # The core reset starts a warm-up, so two more symbols show the set
+    release = case.core_reset(edge + 1500, 16)
+    edge = double_apply(case, release + 40, middle, final, final,
+                        f"from clk edge {release + 40}, after a core reset")
+    for _ in range(final.dy + 2):
+        edge = case.send(edge, final, index) + 10
+        index += 1
     return case
+
+
+# Both copies are made while the FFT input is idle and well inside the
+# look-ahead latency of each other, so that the generation bit returns to
+# its old value before the units behind the buffer have seen it change.
+def double_apply(case, edge, middle, final, previous, where):
+    ring = case.configure(ring_at(edge), middle.config(), previous.config())
+    ring, first = case.apply(ring)
+    ring = case.configure(ring + 10, final.config(), middle.config())
+    _, second = case.apply(ring)
+    case.notes.append(f"two applies {where}, copied at clk edges {first} and {second}, "
+                      f"{second - first} edges apart")
+    start = second + START_MARGIN
+    case.checks.append(lambda core, cells: config_at(core, start, final.config()))
+    return start
+
+
+def config_at(core, start, config):
+    symbol = next((symbol for symbol in core.symbols if symbol.start == start), None)
+    if symbol is None or symbol.config != config:
+        raise ModelError(f"symbol at clk edge {start} does not take the second apply")
 
 
 def core_reset_case(name, seed, applies):
@@ -598,6 +683,8 @@ def generate(name, taps, directory):
     cells = Datapath(taps).run(core.symbols)
     ring_words = expected_ring(case, ring)
     quality_lines = quality(case, core, cells)
+    for check in case.checks:
+        check(core, cells)
 
     folder = os.path.join(directory, name)
     os.makedirs(folder, exist_ok=True)
