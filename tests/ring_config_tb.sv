@@ -870,6 +870,88 @@ module ring_config_tb;
     end
   endtask
 
+  // A ring reset alone while the core is idle and both toggles are 1. Each
+  // pulse is asserted and released at another phase of clk.
+  task automatic test_ring_reset_idle_core(input int pulses);
+    cfg_t  held;
+    int    copies_before;
+    string what;
+
+    input_idle = 1'b1;
+    write_taken(ADDR_NOC, 16'd5001, "NOC");
+    apply_idle("apply ahead of the idle ring resets");
+    if (u_ring.request !== 1'b1) begin
+      write_taken(ADDR_NOC, 16'd5003, "NOC");
+      apply_idle("apply ahead of the idle ring resets");
+    end
+    held = front_cfg;
+
+    for (int i = 0; i < pulses; i++) begin
+      what = $sformatf("ring reset %0d with the core idle after an odd number of applies", i);
+      copies_before = copies;
+      @(negedge ring_clk);
+      #(1.0 + 2.3 * (i % 16));
+      ring_rst_n = 1'b0;
+      wait_ring(1 + i % 3);
+      @(posedge ring_clk);
+      #(2.0 + 1.7 * (i % 11));
+      ring_rst_n = 1'b1;
+      model = CFG_DEFAULT;
+      wait_ring(12);
+      check(copies == copies_before, $sformatf("%s: configuration changed by a ring reset alone (%0d copies)",
+                                               what, copies - copies_before));
+      check(front_cfg == held && cfg_valid === 1'b1, {what, ": core lost its set"});
+    end
+    expect_all_registers("after the idle ring resets");
+    write_taken(ADDR_BOOST, 16'h0066, "write after the idle ring resets");
+    apply_idle("apply after the idle ring resets");
+  endtask
+
+  // The ring leaves reset first and an apply is taken while the core is still
+  // in reset. The node may refuse it, but once acknowledged it must be copied.
+  task automatic test_apply_before_core_release(input int releases);
+    frame_t      reply;
+    logic [15:0] status;
+    int          last;
+    int          copies_before;
+    bit          taken;
+    string       what;
+
+    for (int i = 0; i < releases; i++) begin
+      what = "apply in a core reset";
+      input_idle = 1'b1;
+      @(negedge clk);
+      rst_n      = 1'b0;
+      ring_rst_n = 1'b0;
+      wait_ring(3);
+      release_ring_reset();
+      model = CFG_DEFAULT;
+      wait_ring(4);
+      write_taken(ADDR_NOC, 16'(6001 + 16 * i), {what, ": NOC"});
+      copies_before = copies;
+      ring_frame('{NODE_ID, {2'b10, ADDR_APPLY}, 8'h00, 8'h01}, reply, last);
+      taken = reply[1][6];
+      wait_ring(2 * i);
+      @(negedge clk);
+      #1;
+      rst_n = 1'b1;
+      what = $sformatf("apply in a core reset released %0d ring edges after byte 3", ring_edge - last);
+      wait_ring(30);
+      read_status(status, what);
+      if (taken) begin
+        check(copies == copies_before + 1 && copied_cfg == model,
+              $sformatf("%s: apply acknowledged without a copy (%0d copies)", what, copies - copies_before));
+        check(status[BIT_CONFIG_VALID] && !status[BIT_APPLY_PENDING],
+              {what, ": CONFIG_VALID 0 after an acknowledged apply, so FFT cells are dropped"});
+      end else begin
+        check(copies == copies_before && !status[BIT_APPLY_PENDING], {what, ": refused apply left pending"});
+      end
+      if (!cfg_valid) begin
+        apply_idle({what, ": next apply"});
+      end
+    end
+  endtask
+
   // Resets of random length and overlap between applies
   task automatic test_random_resets(input int rounds);
     logic [15:0] status;
@@ -935,6 +1017,8 @@ module ring_config_tb;
     test_pending_dropped();
     test_apply_after_release();
     test_apply_across_core_release();
+    test_ring_reset_idle_core(24);
+    test_apply_before_core_release(6);
     test_random_resets(60);
 
     foreach (latency_count[l]) begin
