@@ -917,13 +917,17 @@ Case                  Covers
 ``workload``          sustained 8K symbols at one antenna cell per cycle, the
                       cell rate figure and the activity for power
 ``pattern_8_4``       ``Dx`` = 8 and ``Dy`` = 4 from power-up, with warm-up and
-                      phase acquisition
+                      phase acquisition, then ``NOC`` = 385 with every gap of
+                      0 to 12 cycles between symbols, and a symbol cut by an
+                      early start followed by its warm-up
 ``pattern_16_2``      ``Dx`` = 16 and ``Dy`` = 2, the deepest look-ahead
                       window, with band-edge clamping
 ``pattern_change``    a change of ``Dx`` and ``Dy`` between symbols and the
                       warm-up that follows
 ``config_change``     QPSK to 16-point and a new injection level between two
-                      symbols, with every cell of both compared
+                      symbols, with every cell of both compared, then two
+                      applies in one idle gap, and two more within 256 cycles
+                      of a core reset release
 ``core_reset_one``    a core reset alone in mid-traffic after one apply
 ``core_reset_two``    a core reset alone in mid-traffic after two applies
 ``ring_reset_one``    a ring reset alone in mid-traffic after one apply
