@@ -137,19 +137,24 @@ module config_sync
   endfunction
 
   logic pattern_changed;
+  logic copied;
 
   assign pattern_changed = !cfg_valid
                         || (spacing(ring_cfg.dx_code) != spacing(front_cfg.dx_code))
                         || (ring_cfg.dy_code != front_cfg.dy_code);
 
+  // The generation changes only at the first symbol start after one or more copies. Two copies in one idle gap
+  // would otherwise restore the old bit, and the units behind the look-ahead would miss both.
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       front_gen    <= 1'b0;
+      copied       <= 1'b0;
       cfg_valid    <= 1'b0;
       cfg_load     <= 1'b0;
       dxdy_changed <= 1'b0;
     end else begin
-      front_gen    <= front_gen ^ load;
+      front_gen    <= front_gen ^ (input_start && (copied || load));
+      copied       <= !input_start && (copied || load);
       cfg_valid    <= cfg_valid || load;
       cfg_load     <= load;
       dxdy_changed <= load && pattern_changed;
