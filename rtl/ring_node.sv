@@ -204,10 +204,23 @@ module ring_node
   assign commit_apply = commit && (register_address == ADDR_APPLY);
   assign write_word   = {ring_out_data, in_data};
 
-  // The register clocks also run in reset, so that a simulator sets the defaults even when the reset is low from
-  // time zero and never falls
+  // A ring reset leaves the registers as they are and loads the defaults at the second edge after its release. The
+  // core has then long stopped copying, so it never takes a half-cleared set.
+  logic released;
+  logic defaults_due;
+
+  always_ff @(posedge ring_clk or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
+      released     <= 1'b0;
+      defaults_due <= 1'b0;
+    end else begin
+      released     <= 1'b1;
+      defaults_due <= !released;
+    end
+  end
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_write
-    assign write_enable[g] = (commit && (register_address == ADDR_CTRL + 6'(g))) || !rst_ring_n;
+    assign write_enable[g] = (commit && (register_address == ADDR_CTRL + 6'(g))) || defaults_due;
 
     clock_gate u_write_gate (
       .clk         (ring_clk),
@@ -224,8 +237,8 @@ module ring_node
   // CTRL
   logic [13:0] ctrl_word;
 
-  always_ff @(posedge write_clk[0] or negedge rst_ring_n) begin
-    if (!rst_ring_n) begin
+  always_ff @(posedge write_clk[0]) begin
+    if (defaults_due) begin
       ctrl_word <= {defaults.el_shift, defaults.cl_shift, defaults.mu, defaults.constellation, defaults.dy_code,
                     defaults.dx_code};
     end else begin
@@ -236,8 +249,8 @@ module ring_node
   // NOC
   logic [12:0] noc_word;
 
-  always_ff @(posedge write_clk[1] or negedge rst_ring_n) begin
-    if (!rst_ring_n) begin
+  always_ff @(posedge write_clk[1]) begin
+    if (defaults_due) begin
       noc_word <= defaults.noc;
     end else begin
       noc_word <= write_word[12:0];
@@ -247,8 +260,8 @@ module ring_node
   // BOOST
   logic [7:0] boost_word;
 
-  always_ff @(posedge write_clk[2] or negedge rst_ring_n) begin
-    if (!rst_ring_n) begin
+  always_ff @(posedge write_clk[2]) begin
+    if (defaults_due) begin
       boost_word <= defaults.boost;
     end else begin
       boost_word <= write_word[7:0];
@@ -258,8 +271,8 @@ module ring_node
   // QPSK
   logic [7:0] qpsk_word;
 
-  always_ff @(posedge write_clk[3] or negedge rst_ring_n) begin
-    if (!rst_ring_n) begin
+  always_ff @(posedge write_clk[3]) begin
+    if (defaults_due) begin
       qpsk_word <= defaults.qpsk_level;
     end else begin
       qpsk_word <= write_word[7:0];
@@ -272,8 +285,8 @@ module ring_node
   for (genvar p = 0; p < 4; p++) begin : g_nuc
     logic [15:0] point_word;
 
-    always_ff @(posedge write_clk[4+p] or negedge rst_ring_n) begin
-      if (!rst_ring_n) begin
+    always_ff @(posedge write_clk[4+p]) begin
+      if (defaults_due) begin
         point_word <= {defaults.nuc_u[p], defaults.nuc_v[p]};
       end else begin
         point_word <= write_word;
@@ -286,8 +299,8 @@ module ring_node
   // GAIN
   logic [15:0] gain_word;
 
-  always_ff @(posedge write_clk[8] or negedge rst_ring_n) begin
-    if (!rst_ring_n) begin
+  always_ff @(posedge write_clk[8]) begin
+    if (defaults_due) begin
       gain_word <= {defaults.cancel_gain, defaults.el_gain};
     end else begin
       gain_word <= write_word;
