@@ -99,7 +99,6 @@ module okehampton_che
     .ring_ready     (ring_ready),
     .acknowledge    (acknowledge),
     .core_ready     (core_ready),
-    .rst_core_n     (rst_core_n),
     .input_error    (input_error),
     .phase_mismatch (phase_mismatch),
     .warm_up        (warm_up),

@@ -22,7 +22,6 @@ module ring_node
   output logic       ring_ready,
   input  logic       acknowledge,
   input  logic       core_ready,
-  input  logic       rst_core_n,
 
   input  logic       input_error,
   input  logic       phase_mismatch,
@@ -100,6 +99,8 @@ module ring_node
   logic [5:0] command_register;
   logic       read_allowed;
   logic       write_allowed;
+  logic       apply_open;
+  logic       apply_closed;
   logic       take;
   logic       take_read;
   logic       take_write;
@@ -109,7 +110,8 @@ module ring_node
   assign command_register = in_data[5:0];
   assign read_allowed     = command_register <= ADDR_STATUS;
   assign write_allowed    = (command_register >= ADDR_CTRL) && (command_register <= ADDR_APPLY) && !pending;
-  assign take             = addressed && (command_write ? write_allowed : read_allowed);
+  assign apply_closed     = (command_register == ADDR_APPLY) && !apply_open;
+  assign take             = addressed && (command_write ? write_allowed && !apply_closed : read_allowed);
 
   always_ff @(posedge ring_clk or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
@@ -135,12 +137,13 @@ module ring_node
   // Read data
   // ---------------------------------------------------------------------------
 
-  logic [4:0]  status_sync;
+  logic [3:0]  status_sync;
   logic        core_live;
+  logic        apply_failed;
   logic [15:0] status_word;
   logic [15:0] read_word;
 
-  assign status_word = {10'd0, status_sync[4], pending, !status_sync[3], status_sync[2:0]};
+  assign status_word = {9'd0, apply_failed, status_sync[3], pending, !core_live, status_sync[2:0]};
 
   always_comb begin
     case (register_address)
@@ -331,11 +334,11 @@ module ring_node
   // ---------------------------------------------------------------------------
 
   sync_2ff #(
-    .WIDTH (5)
+    .WIDTH (4)
   ) u_status_sync (
     .clk   (ring_clk),
     .rst_n (rst_ring_n),
-    .d     ({cfg_valid, rst_core_n, warm_up, phase_mismatch, input_error}),
+    .d     ({cfg_valid, warm_up, phase_mismatch, input_error}),
     .q     (status_sync)
   );
 
@@ -386,6 +389,31 @@ module ring_node
   // edges after the last reload, so the core sees the reloaded request before it sees the ring ready.
   assign reload  = !ring_ready && core_live && (release_count <= 3'd2);
   assign pending = ring_ready && core_live && (request_toggle != acknowledge_sync);
+
+  // An apply is taken only while the core is out of reset, and only when its byte 3 comes after the last reload
+  assign apply_open = core_live && (ring_ready || (release_count != 3'd0));
+
+  // Failed applies
+  logic apply_busy;
+
+  always_ff @(posedge ring_clk or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
+      apply_busy   <= 1'b0;
+      apply_failed <= 1'b0;
+    end else begin
+      if (commit_apply) begin
+        apply_busy <= 1'b1;
+      end else if (!core_live || (request_toggle == acknowledge_sync)) begin
+        apply_busy <= 1'b0;
+      end
+      if (commit_apply) begin
+        apply_failed <= 1'b0;
+      end else if ((apply_busy && !core_live)
+                   || (byte_command && addressed && command_write && write_allowed && apply_closed)) begin
+        apply_failed <= 1'b1;
+      end
+    end
+  end
 
   // Request toggle
   always_ff @(posedge ring_clk or negedge rst_ring_n) begin
