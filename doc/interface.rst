@@ -117,8 +117,9 @@ and for a read it replaces bytes 2 and 3 with the register's value. A write
 takes effect with byte 3.
 
 A read is taken for the addresses 0x00 to 0x0B. A write is taken for the
-addresses 0x01 to 0x0A while no apply is pending. Every other access is
-forwarded without an acknowledge and does nothing. An incoming acknowledge
+addresses 0x01 to 0x0A while no apply is pending, and a write to ``APPLY``
+only while ``CORE_RESET`` is 0 as well. Every other access is forwarded
+without an acknowledge and does nothing. An incoming acknowledge
 bit is forwarded as it came when the node does not take the access.
 
 4.2 Registers
@@ -158,20 +159,30 @@ Bit    Name                 Meaning
 0      ``INPUT_ERROR``      sticky, an input error since the last apply
 1      ``PHASE_MISMATCH``   sticky, a phase mismatch since the last apply
 2      ``WARM_UP``          the input symbol is in a warm-up
-3      ``CORE_RESET``       the core is in reset
+3      ``CORE_RESET``       the core is in reset or has not yet finished its
+                            release, and ``APPLY`` is refused
 4      ``APPLY_PENDING``    an apply has not yet been acknowledged
 5      ``CONFIG_VALID``     the core holds an applied configuration
+6      ``APPLY_FAILED``     sticky, a write to ``APPLY`` was refused because
+                            ``CORE_RESET`` was 1, or a core reset cancelled a
+                            taken apply
 =====  ===================  ===================================================
 
 Status bits 0 to 3 and 5 are taken from the core through two-stage
-synchronizers, so they lag the core by up to three ``ring_clk`` cycles. The
-sticky bits are cleared in the core when it takes an apply.
+synchronizers, so they lag the core by up to three ``ring_clk`` cycles.
+Bits 0 and 1 are cleared in the core when it takes an apply. Bit 6 is held
+in the ring node. It is cleared by a taken write to ``APPLY`` and by a ring
+reset.
 
 4.3 Apply
 ---------
 
 A taken write to ``APPLY`` toggles a request to the core and sets
-``APPLY_PENDING``. The core copies the registers into its shadow set at the
+``APPLY_PENDING``. The write is refused while an apply is pending or while
+``CORE_RESET`` is 1. A refusal of the second kind, or a core reset before
+the acknowledge returns, sets ``APPLY_FAILED``, and the configuration is not
+copied. The host must then write ``APPLY`` again once ``CORE_RESET`` reads
+0. The core copies the registers into its shadow set at the
 next symbol start, or at once when no symbol is in progress, and returns an
 acknowledge that clears ``APPLY_PENDING``. Writes are refused while an apply
 is pending. When the core is idle, the copy is made, and the FFT port takes
@@ -193,17 +204,20 @@ synchronizer of its own domain. ``test_mode`` bypasses both synchronizers.
 A core reset alone flushes the pipeline, clears the shadow configuration and
 the corrections, sets both sticky bits to 0 and starts a warm-up with the next
 symbol. FFT cells are dropped until an apply taken after the release. The
-ring keeps forwarding frames, and its registers keep their values.
+ring keeps forwarding frames and taking register writes, and its registers
+keep their values. ``APPLY`` is refused until ``CORE_RESET`` clears. An
+apply that was taken and not yet acknowledged is cancelled, so
+``APPLY_PENDING`` clears without a copy and ``APPLY_FAILED`` is set.
 
 A ring reset alone returns the registers to their defaults and drops every
 frame byte while it is asserted, with ``ring_out_valid`` at 0. The core keeps
-running on its shadow configuration.
+running on its shadow configuration. A pending apply is cancelled without a
+copy, and ``APPLY_FAILED`` reads 0 after the reset.
 
 Neither reset creates an apply or an acknowledge on the other side. On
 release, each side loads its handshake toggle from the synchronized toggle
-of the other side, and the core copies nothing while the synchronized ring
-reset is asserted. An apply that is pending when the core is reset is
-therefore dropped, and ``APPLY_PENDING`` clears without a copy.
+of the other side, and the core copies nothing while the ring is in reset
+or has not finished its release.
 
 5.2 First transfers after a reset
 ---------------------------------
@@ -219,6 +233,11 @@ FFT input       section 4.3     the port leaves reset at edge 3 but takes
                                 cells only after an apply taken after the
                                 release
 Ring input      3               byte 0 of a frame
+``APPLY``       3 to 7          byte 1 of the frame, in ``ring_clk`` edges
+                                after ``rst_n`` rises. Byte 1 at edge 2 or
+                                earlier is refused, from edge 7 it is taken,
+                                and in between either can happen.
+                                ``CORE_RESET`` clears within the same edges.
 Cell outputs    any             a cell is never lost or shortened by a
                                 reset of the ring
 ==============  ==============  ==============================================
@@ -243,8 +262,16 @@ Ring frame during an apply                Reads are taken. Writes, and a second
                                           apply, are refused without an
                                           acknowledge.
 Ring frame during a ring reset            Dropped, not forwarded.
-Ring frame during a core reset            Taken as usual. An apply written then
-                                          is dropped (section 5.1).
+Ring frame during a core reset            Reads and register writes are taken.
+                                          A write to ``APPLY`` is refused
+                                          without an acknowledge and sets
+                                          ``APPLY_FAILED`` (section 5.1).
+Core reset against a taken apply          The apply is cancelled without a
+                                          copy and sets ``APPLY_FAILED``, even
+                                          when the core had copied it, because
+                                          the reset clears the shadow set.
+Two or more applies between symbols       The next symbol is processed under
+                                          the last of them in every unit.
 Apply against a symbol start              An apply taken at least eight ``clk``
                                           edges before a symbol start takes
                                           effect with that symbol. Closer to

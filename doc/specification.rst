@@ -300,10 +300,12 @@ same rule decides by the cycle count.
 The configuration registers sit in the ring node, in the ``ring_clk``
 domain. An apply copies them into the core's front shadow set at the next
 symbol start, or at once when no symbol is in progress. Each cell carries a
-generation bit through the look-ahead buffer, and each unit behind the
-buffer takes the new set when the first cell of the new generation reaches
-it. Every cell is therefore processed under one configuration. The register
-map is in the interface specification.
+generation bit through the look-ahead buffer. The bit changes at the first
+symbol start after one or more copies, and each unit behind the buffer
+takes the new set when the first cell of the new generation reaches it.
+Every cell is therefore processed under one configuration, and the symbol
+after several copies takes the last of them. The register map is in the
+interface specification.
 
 4 Memories
 ==========
@@ -483,7 +485,8 @@ from two toggles and held data.
 
 * The ring side holds the request toggle. A taken write to ``APPLY`` inverts
   it, and ``APPLY_PENDING`` is 1 while it differs from the synchronized
-  acknowledge toggle.
+  acknowledge toggle. ``APPLY`` is taken only while the core's ready flag,
+  brought to the ring through a reset synchronizer, is set.
 * The core synchronizes the request through a two-stage synchronizer. When
   the synchronized request differs from the core's acknowledge toggle, an
   apply is pending in the core. The core copies the registers into the front
@@ -506,8 +509,9 @@ Signal                          Direction      Scheme
 Configuration, ``cfg_t``        ring to core   held data
 Apply request toggle            ring to core   two-stage synchronizer
 Apply acknowledge toggle        core to ring   two-stage synchronizer
-Status bits 0 to 3 and 5        core to ring   two-stage synchronizer each
-Ring reset                      ring to core   reset synchronizer
+Status bits 0 to 2 and 5        core to ring   two-stage synchronizer each
+Ring ready flag                 ring to core   reset synchronizer
+Core ready flag                 core to ring   reset synchronizer
 ==============================  =============  ==============================
 
 6.2 Shadow sets and generation
@@ -515,8 +519,9 @@ Ring reset                      ring to core   reset synchronizer
 
 The front shadow set serves the units that see a cell before the look-ahead
 buffer, which are the input stage, the pilot tracker and the tiles' pilot
-updates. A copy into the front set inverts the generation bit, and every
-look-ahead word carries the bit, whether it holds a valid cell or not.
+updates. The generation bit is inverted at the first symbol start after one
+or more copies into the front set, and every look-ahead word carries the
+bit, whether it holds a valid cell or not.
 
 Each unit behind the buffer keeps a back set and the generation it was
 loaded for. These units are the tiles' window reads and interpolators, the
@@ -526,20 +531,18 @@ set from the front set and takes that generation. Every cell is therefore
 processed under the set that was in force when it entered the block.
 
 A unit behind the buffer takes the front set as it stands when the change
-reaches it, so the scheme holds while two copies are further apart than the
-latency from the FFT port to the last output register. A full symbol is at
-least 1,540 cycles long (``NOC`` = 385), which that latency must stay below.
-Two copies can come closer only in two cases.
+reaches it, so the scheme holds while two changes of the bit are further
+apart than the latency from the FFT port to the last output register. A
+full symbol is at least 1,540 cycles long (``NOC`` = 385), which that
+latency must stay below. Copies made while no symbol is in progress give
+one change at the next symbol start, however many there are. The bit is not
+inverted at each copy, because two copies in one gap would then restore it,
+and the units behind the buffer would keep the set from before both.
 
-* Both copies are made while no symbol is in progress. No valid cell
-  carries the generation between them, but the bit can return to its old
-  value before the first change reaches the units behind the buffer. A unit
-  must therefore compare the bit on every word and not only on valid cells,
-  or it will miss both changes.
-* A symbol is cut by an early symbol start (section 2.11) while a second
-  apply is pending. The valid cells of the cut symbol are then processed
-  behind the buffer under the newer set. The outcome for these cells is not
-  given in sections 2 and 3.
+Two changes come closer only when a symbol is cut by an early symbol start
+(section 2.11) while a second apply is pending. The valid cells of the cut
+symbol are then processed behind the buffer under the newer set. The
+outcome for these cells is not given in sections 2 and 3.
 
 6.3 Resets
 ----------
@@ -547,15 +550,26 @@ Two copies can come closer only in two cases.
 The outcome of each reset is given in the interface specification, section
 5.1. The crossing meets it as follows.
 
+* A ring reset clears the ring ready flag at once, and the flag reaches the
+  core through a reset synchronizer of the ``clk`` domain, asserted
+  asynchronously. The core makes no copy while it is low. The request
+  toggle also clears at once, but it passes three ``clk`` stages before it
+  can start a copy. The configuration registers keep their values through
+  the reset and take their defaults at the second ``ring_clk`` edge after
+  the release, more than 80 ns after the core has stopped copying.
 * On the release of the ring reset, the request toggle is loaded from the
-  synchronized acknowledge toggle, so no request appears.
+  synchronized acknowledge toggle, so no request appears. The ready flag is
+  set two ``ring_clk`` edges after the last load, so the core sees the
+  loaded request before it sees the ring ready.
+* A core reset clears the core ready flag at once, and the flag reaches the
+  ring through a reset synchronizer of the ``ring_clk`` domain. While it is
+  low the ring refuses ``APPLY``, and an apply that was taken and not yet
+  acknowledged is cancelled. Both set ``APPLY_FAILED``.
 * On the release of the core reset, the acknowledge toggle is loaded from
-  the synchronized request toggle, so no apply appears and a pending one is
-  dropped. The shadow sets are cleared and ``CONFIG_VALID`` is 0 until the
-  next copy.
-* The ring reset reaches the core through a reset synchronizer of the
-  ``clk`` domain, asserted asynchronously, and the core makes no copy while
-  it is asserted.
+  the synchronized request toggle, so no apply appears. The ready flag is
+  set at the ``clk`` edge after the last load, and the ring takes ``APPLY``
+  again once it sees the flag. The shadow sets are cleared and
+  ``CONFIG_VALID`` is 0 until the next copy.
 
 The synchronizer that brings the other side's toggle must hold a current
 value when the load is taken. It is therefore not cleared by the receiving
