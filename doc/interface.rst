@@ -168,9 +168,11 @@ Bit    Name                 Meaning
                             taken apply
 =====  ===================  ===================================================
 
-Status bits 0 to 3 and 5 are taken from the core through two-stage
+Status bits 0 to 2 and 5 are taken from the core through two-stage
 synchronizers, so they lag the core by up to three ``ring_clk`` cycles.
-Bits 0 and 1 are cleared in the core when it takes an apply. Bit 6 is held
+Bit 3 is set as soon as a core reset is asserted and clears after the
+release as section 5.2 gives. Bits 0 and 1 are cleared in the core when it
+takes an apply. Bit 6 is held
 in the ring node. It is cleared by a taken write to ``APPLY`` and by a ring
 reset.
 
