@@ -452,8 +452,8 @@ module okehampton_che
   logic        core_sym_start;
   logic        core_zero;
   logic        core_gen;
-  logic [10:0] core_z_i;
-  logic [10:0] core_z_q;
+  logic [12:0] core_z_i;
+  logic [12:0] core_z_q;
   logic [17:0] core_power;
 
   logic        refine_valid;
@@ -553,7 +553,7 @@ module okehampton_che
 
   cell_output #(
     .ENHANCED    (1'b0),
-    .VALUE_WIDTH (11)
+    .VALUE_WIDTH (13)
   ) u_cl_out (
     .clk               (clk),
     .rst_n             (rst_core_n),
