@@ -20,7 +20,16 @@ set_thread_count $route_threads
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
     -output_drc $report_dir/droute_drc.rpt -drc_report_iter_step 5 -verbose 1
 
-check_antennas -report_file $report_dir/droute_antennas.rpt
+# Antennas left on the routed wires
+# Rerouted long nets can break the rule again, so repair and routing repeat.
+set antenna_rounds 0
+while {[check_antennas -report_file $report_dir/droute_antennas.rpt] > 0 && $antenna_rounds < 3} {
+    repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+        -output_drc $report_dir/droute_drc.rpt -verbose 1
+    incr antenna_rounds
+}
+puts "antenna_rounds $antenna_rounds"
 
 # ==============================================================================
 # Fill and supplies

@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 
 # Timing-driven placement rebuffers the design virtually at each of its steps,
 # which took over 20 minutes a step at this size.
-set place_density       0.70
+set place_density       0.60
 if {[info exists ::env(PLACE_DENSITY)] && $::env(PLACE_DENSITY) ne ""} {
     set place_density $::env(PLACE_DENSITY)
 }
@@ -22,7 +22,43 @@ set place_timing_driven 0
 # conb_1 abutting some cells breaks npc.2, so it keeps a site free on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# North tiles
+# A tile's ports to the hub are register to register with a whole cycle, yet
+# their nets drew the tile's logic down the strip, where its own nets then
+# filled the vertical tracks. Their far ends are detached while the placer runs,
+# so each tile gathers at its SRAM pair, and joined again afterwards.
+set hub_y1 [[odb::dbDoubleProperty_find $block hub_y1] getValue]
+set north_tiles {}
+foreach sram [sram_instances $grid_sram] {
+    if {[[$sram getBBox] yMin] >= $hub_y1 * [$block getDbUnitsPerMicron]} {
+        lappend north_tiles [lindex [split [$sram getName] /] 0]
+    }
+}
+set north_tiles [lsort -unique $north_tiles]
+set tile_pattern "^([join $north_tiles |])/"
+
+set detached {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} { continue }
+    set inside  {}
+    set outside {}
+    foreach term [$net getITerms] {
+        if {[regexp $tile_pattern [[$term getInst] getName]]} { lappend inside $term } else { lappend outside $term }
+    }
+    if {$inside eq ""} { continue }
+    foreach term $outside {
+        lappend detached [list $term $net]
+        $term disconnect
+    }
+}
+puts "Detached [llength $detached] pins from the nets of [join $north_tiles {, }]"
+
 global_placement -density $place_density {*}[expr {$place_timing_driven ? "-timing_driven" : ""}]
+
+foreach pair $detached {
+    lassign $pair term net
+    $term connect $net
+}
 
 # Timing-driven placement adds buffers of its own.
 global_connect

@@ -111,6 +111,16 @@ global_connect
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+
+# Second pass on the legal placement
+# Legalization moved cells far enough to undo slew repair on long nets, which
+# left the flow at -3.2 ns where a second pass met timing.
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_case_analysis [get_ports {test_mode scan_en}]
+detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $report_dir/resize_check.rpt
 

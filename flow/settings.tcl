@@ -17,11 +17,13 @@ set lookahead_sram sky130_sram_1kbyte_1rw1r_32x256_8
 # ==============================================================================
 
 # Outline
-# The east channel sets the outline at RTL freeze, where the synthesized cells
-# fill 45% of the free core. Each channel snaps up to the SRAM row grid below.
+# The east channel was set at RTL freeze, where the synthesized cells fill 45%
+# of the free core. The strip was then widened from 120.06 um, because the
+# north arm and the hub overflowed global routing on every vertical layer.
+# Each channel snaps up to the SRAM row grid below.
 set core_margin_x   12.42
 set core_margin_y   19.04
-set strip_width     120.06
+set strip_width     250.24
 set north_channel   100.0
 set east_channel    114.5
 set east_gap        40.02
@@ -57,7 +59,7 @@ set clock_layers   met3-met4
 set tap_distance   14
 
 # Share of each layer held back from global routing for the detailed router
-set routing_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+set routing_adjustments {met1 0.45 met2 0.25 met3 0.10 met4 0.10}
 
 # ==============================================================================
 # Scan

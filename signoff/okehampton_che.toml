@@ -81,7 +81,7 @@ reason = "the core's acknowledge toggle, taken by a two-stage synchronizer in th
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_config.cfg_valid", "u_input.input_error", "u_input.phase_mismatch", "u_input.warm_up", "u_core_reset.stages[1]"]
+from   = ["u_config.cfg_valid", "u_input.input_error", "u_input.phase_mismatch", "u_input.warm_up"]
 reason = "status levels read by the ring, each through its own bit of a two-stage synchronizer"
 
 [[crossing]]
