@@ -62,6 +62,11 @@ CONFIG_VALID   = 5
 STATUS_SETTLE  = 600
 ERROR_SETTLE   = 40
 
+# The core ready flag, which CORE_RESET shows, rises at the sixth clk edge after
+# the first edge that samples rst_n high: two edges of the reset synchronizer and
+# four of the release count, plus the flag's own.
+READY_EDGE     = 6
+
 # A symbol with a cell taken within this many cycles before a core reset may
 # lose output cells to the flush.
 CUT_LATENCY    = 1000
@@ -544,7 +549,7 @@ class CoreInput:
             self.first_edge = edge + 2
             if self.resets:
                 self.resets[-1]["release"] = edge
-            self._status(edge, edge + 2, CORE_RESET, 0)
+            self._status(edge, edge + READY_EDGE, CORE_RESET, 0)
         if edge < self.first_edge:
             return
 
