@@ -520,15 +520,18 @@ Core ready flag                 core to ring   reset synchronizer
 The front shadow set serves the units that see a cell before the look-ahead
 buffer, which are the input stage, the pilot tracker and the tiles' pilot
 updates. The generation bit is inverted at the first symbol start after one
-or more copies into the front set, and every look-ahead word carries the
-bit, whether it holds a valid cell or not.
+or more copies into the front set. Each valid cell carries the bit through
+the look-ahead buffer, and a word without a valid cell leaves the buffer
+with the bit at 0.
 
 Each unit behind the buffer keeps a back set and the generation it was
 loaded for. These units are the tiles' window reads and interpolators, the
 pre-combiners, the correction loop, the canceller and the cell outputs.
-When a word of the other generation reaches a unit, the unit loads its back
-set from the front set and takes that generation. Every cell is therefore
-processed under the set that was in force when it entered the block.
+When a valid cell of the other generation reaches a unit, the unit loads
+its back set from the front set and takes that generation. The tiles pass
+on the bit of the last valid cell, so a word without a valid cell never
+changes a unit's generation. Every cell is therefore processed under the
+set that was in force when it entered the block.
 
 A unit behind the buffer takes the front set as it stands when the change
 reaches it, so the scheme holds while two changes of the bit are further
