@@ -36,6 +36,11 @@ set macro_cluster_size 4
 set macro_diameter    150
 set clock_gate_cell   sky130_fd_sc_hd__sdlclkp_4
 
+# Gate copies and their balance against the ungated registers
+set gate_fanout       24
+set gate_span         150
+set gate_deadband     0.12
+
 # ==============================================================================
 # Timing repair
 # ==============================================================================
