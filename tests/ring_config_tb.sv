@@ -28,6 +28,7 @@ module ring_config_tb;
   localparam int         BIT_CORE_RESET     = 3;
   localparam int         BIT_APPLY_PENDING  = 4;
   localparam int         BIT_CONFIG_VALID   = 5;
+  localparam int         BIT_APPLY_FAILED   = 6;
 
   typedef logic [7:0] frame_t [$];
 
@@ -106,7 +107,6 @@ module ring_config_tb;
     .ring_ready     (ring_ready),
     .acknowledge    (acknowledge),
     .core_ready     (core_ready),
-    .rst_core_n     (rst_core_n),
     .input_error    (input_error),
     .phase_mismatch (phase_mismatch),
     .warm_up        (warm_up),
@@ -181,7 +181,6 @@ module ring_config_tb;
   realtime    copy_time;
   cfg_t       copied_cfg;
   logic       copied_changed;
-  logic       last_gen = 1'b0;
 
   always @(negedge clk) begin
     if (cfg_load === 1'b1) begin
@@ -190,13 +189,39 @@ module ring_config_tb;
       copy_time      = $realtime - CLK_HALF;
       copied_cfg     = front_cfg;
       copied_changed = dxdy_changed;
-      check(front_gen !== last_gen, "front_gen toggles with each copy");
       check(cfg_valid === 1'b1, "cfg_valid set by a copy");
     end
+  end
+
+  // Generation bit
+  // The bit may change only at a start cell, and must change at the first one after one or more copies, a copy
+  // taken with the start cell included. The start input is sampled on the rising edge to stay clear of the
+  // stimulus, which moves on the falling edge.
+  logic       start_at_edge = 1'b0;
+  logic       last_gen      = 1'b0;
+  bit         copy_waiting  = 1'b0;
+  int         gen_changes   = 0;
+
+  always @(posedge clk) begin
+    start_at_edge <= input_start;
+  end
+
+  always @(negedge clk) begin
+    logic expected_gen;
+
     if (rst_core_n === 1'b1) begin
-      last_gen = front_gen;
+      expected_gen = last_gen ^ (start_at_edge && (copy_waiting || cfg_load === 1'b1));
+      check(front_gen === expected_gen,
+            $sformatf("front_gen %b, expected %b (start %b, copy waiting %b, copy %b)", front_gen, expected_gen,
+                      start_at_edge, copy_waiting, cfg_load));
+      if (front_gen !== last_gen) begin
+        gen_changes++;
+      end
+      copy_waiting = !start_at_edge && (copy_waiting || cfg_load === 1'b1);
+      last_gen     = front_gen;
     end else begin
-      last_gen = 1'b0;
+      copy_waiting = 1'b0;
+      last_gen     = 1'b0;
     end
   end
 
@@ -365,7 +390,7 @@ module ring_config_tb;
 
   task automatic read_status(output logic [15:0] status, input string what);
     ring_read(ADDR_STATUS, status, 1'b1, what);
-    check(status[15:6] == 10'd0, {what, ": unused status bits read as 0"});
+    check(status[15:7] == 9'd0, {what, ": unused status bits read as 0"});
   endtask
 
   // ===========================================================================
@@ -652,6 +677,7 @@ module ring_config_tb;
     ring_write(ADDR_BOOST, 16'h0099, 1'b0, "write while pending");
     ring_write(ADDR_APPLY, 16'h0001, 1'b0, "second apply while pending");
     expect_all_registers("reads while pending");
+    expect_failed(1'b0, "APPLY refused while pending");
     check(copies == copies_before, "no copy inside a symbol");
 
     // The start cell takes the copy with it
@@ -688,6 +714,33 @@ module ring_config_tb;
     end
     input_idle = 1'b1;
     ring_frame('{NODE_ID, {2'b00, ADDR_ID}, 8'h00, 8'h00}, reply, last);
+  endtask
+
+  task automatic pulse_start();
+    @(negedge clk);
+    input_start = 1'b1;
+    @(negedge clk);
+    input_start = 1'b0;
+    #1;
+  endtask
+
+  // Two copies in one idle gap give one change of the generation bit, at the next start cell
+  task automatic test_generation();
+    logic held;
+    int   changes;
+
+    input_idle = 1'b1;
+    held    = front_gen;
+    changes = gen_changes;
+    write_taken(ADDR_QPSK, 16'h0021, "QPSK ahead of two idle applies");
+    apply_idle("first of two idle applies");
+    write_taken(ADDR_QPSK, 16'h0022, "QPSK");
+    apply_idle("second of two idle applies");
+    check(front_gen === held && gen_changes == changes, "generation kept over two idle copies");
+    pulse_start();
+    check(front_gen !== held && gen_changes == changes + 1, "one generation change at the start after two copies");
+    pulse_start();
+    check(gen_changes == changes + 1, "no generation change at a start without a copy");
   endtask
 
   // A ring reset alone, after one apply and after two
@@ -756,18 +809,28 @@ module ring_config_tb;
     read_status(status, what);
     check(!status[BIT_APPLY_PENDING] && !status[BIT_CORE_RESET] && !status[BIT_CONFIG_VALID],
           {what, ": no apply pending"});
+    check(!status[BIT_APPLY_FAILED], {what, ": APPLY_FAILED 0 without a pending apply"});
     expect_all_registers({what, ": registers kept"});
     write_taken(ADDR_BOOST, 16'h0044, {what, ": write accepted"});
     apply_idle({what, ": next apply"});
   endtask
 
-  // An apply pending at a reset is dropped, and one written during a core reset too
+  task automatic expect_failed(input bit expected, input string what);
+    logic [15:0] status;
+
+    read_status(status, what);
+    check(status[BIT_APPLY_FAILED] == expected, $sformatf("%s: APPLY_FAILED %0d, expected %0d", what,
+                                                          status[BIT_APPLY_FAILED], expected));
+  endtask
+
+  // A core reset cancels a pending apply, an APPLY during a core reset is refused, and a ring reset drops a
+  // pending apply
   task automatic test_pending_dropped();
     logic [15:0] status;
     int          start_edge;
     int          copies_before;
 
-    // Core reset
+    // Busy core reset with an apply pending
     input_idle = 1'b0;
     write_taken(ADDR_BOOST, 16'h0055, "BOOST");
     send_apply(start_edge, "apply ahead of a core reset");
@@ -777,22 +840,50 @@ module ring_config_tb;
     expect_no_copy(40, "pending apply at a core reset");
     read_status(status, "after a core reset with an apply pending");
     check(!status[BIT_APPLY_PENDING] && !status[BIT_CONFIG_VALID], "pending apply dropped by a core reset");
-    apply_idle("apply after a dropped one");
+    check(status[BIT_APPLY_FAILED], "APPLY_FAILED set by an apply cancelled in a core reset");
+    apply_idle("apply after a cancelled one");
+    expect_failed(1'b0, "APPLY_FAILED cleared by a taken APPLY");
 
-    // Apply written while the core is in reset
+    // Idle core reset after the copy and before the acknowledge returns
+    write_taken(ADDR_BOOST, 16'h0056, "BOOST");
+    copies_before = copies;
+    ring_drive('{NODE_ID, {2'b10, ADDR_APPLY}, 8'h00, 8'h01});
+    for (int i = 0; i < 12 && copies == copies_before; i++) begin
+      @(negedge clk);
+    end
+    #1;
+    rst_n = 1'b0;
+    check(copies == copies_before + 1, "apply copied ahead of the core reset");
+    check(u_ring.acknowledge_sync != u_ring.request_toggle, "core reset ahead of the returned acknowledge");
+    repeat (30) @(negedge clk);
+    rst_n = 1'b1;
+    wait_ring(12);
+    read_status(status, "after a core reset of a copied apply");
+    check(!status[BIT_APPLY_PENDING] && !status[BIT_CONFIG_VALID] && !cfg_valid,
+          "copied apply cancelled by a core reset");
+    check(status[BIT_APPLY_FAILED], "APPLY_FAILED set by a copied apply cancelled in a core reset");
+    pulse_ring_reset(3);
+    model = CFG_DEFAULT;
+    wait_ring(10);
+    expect_failed(1'b0, "APPLY_FAILED cleared by a ring reset");
+
+    // APPLY written while the core is in reset
+    copies_before = copies;
     fork
       pulse_core_reset(60);
       begin
         wait_ring(1);
-        send_apply(start_edge, "apply during a core reset");
+        ring_write(ADDR_APPLY, 16'h0001, 1'b0, "APPLY during a core reset refused");
       end
     join
     expect_no_copy(40, "apply during a core reset");
     read_status(status, "after an apply during a core reset");
     check(!status[BIT_APPLY_PENDING] && !status[BIT_CONFIG_VALID], "apply during a core reset dropped");
+    check(status[BIT_APPLY_FAILED], "APPLY_FAILED set by an APPLY refused in a core reset");
     apply_idle("apply after a core reset");
+    expect_failed(1'b0, "APPLY_FAILED cleared by a taken APPLY after a refused one");
 
-    // Ring reset
+    // Ring reset with an apply pending
     input_idle = 1'b0;
     send_apply(start_edge, "apply ahead of a ring reset");
     copies_before = copies;
@@ -803,20 +894,43 @@ module ring_config_tb;
     expect_no_copy(40, "pending apply at a ring reset");
     read_status(status, "after a ring reset with an apply pending");
     check(!status[BIT_APPLY_PENDING], "pending apply dropped by a ring reset");
+    check(!status[BIT_APPLY_FAILED], "APPLY_FAILED 0 after a ring reset with an apply pending");
     apply_idle("apply after a ring reset");
   endtask
 
-  // An apply sent at once after a reset pin rises takes effect
+  // An apply sent at once after a reset pin rises is either refused and reported, or taken and copied
   task automatic test_apply_after_release();
+    frame_t      reply;
+    logic [15:0] status;
+    int          last;
+    int          copies_before;
+    int          refused = 0;
+    string       what;
+
     for (int i = 0; i < 8; i++) begin
+      what = $sformatf("apply at once after a core reset, phase %0d", i);
       write_taken(ADDR_NOC, 16'(3000 + i), "NOC");
       @(negedge clk);
       rst_n = 1'b0;
       repeat (10 + i) @(negedge clk);
       #(1 + 4 * i);
       rst_n = 1'b1;
-      apply_idle($sformatf("apply at once after a core reset, phase %0d", i));
+      copies_before = copies;
+      ring_frame('{NODE_ID, {2'b10, ADDR_APPLY}, 8'h00, 8'h01}, reply, last);
+      wait_ring(12);
+      read_status(status, what);
+      check(!status[BIT_CORE_RESET] && !status[BIT_APPLY_PENDING], {what, ": settled"});
+      if (reply[1][6]) begin
+        check(copies == copies_before + 1 && copied_cfg == model && !status[BIT_APPLY_FAILED],
+              {what, ": acknowledged apply copied"});
+      end else begin
+        refused++;
+        check(copies == copies_before && status[BIT_APPLY_FAILED], {what, ": refused apply reported"});
+        apply_idle({what, ": repeated"});
+      end
     end
+    $display("applies at once after a core reset: %0d of 8 refused", refused);
+
     for (int i = 0; i < 4; i++) begin
       @(negedge ring_clk);
       ring_rst_n = 1'b0;
@@ -830,42 +944,58 @@ module ring_config_tb;
     end
   endtask
 
-  // An apply written in a core reset is dropped, and one written from the third ring edge after the pin rises
-  // is taken. Edges 1 and 2 depend on the phase and are only reported.
+  // Byte 1 of an APPLY frame at ring edge 2 or earlier after rst_n rises is refused, and from edge 7 it is
+  // taken. Edges 3 to 6 may go either way, but the outcome must agree with STATUS and the copies.
   task automatic test_apply_across_core_release();
-    int offsets [8] = '{-3, -1, 0, 1, 2, 3, 4, 5};
-    int start;
-    int copies_before;
+    logic [15:0] status;
+    int          base;
+    int          copies_before;
+    bit          taken;
+    string       what;
 
-    foreach (offsets[i]) begin
-      write_taken(ADDR_NOC, 16'(4000 + i), "NOC");
+    for (int position = -2; position <= 9; position++) begin
+      what = $sformatf("APPLY byte 1 at ring edge %0d of a core release", position);
+      write_taken(ADDR_NOC, 16'(4000 + position + 2), "NOC");
       @(negedge clk);
       rst_n = 1'b0;
       wait_ring(10);
       copies_before = copies;
-      start = ring_edge;
+      base = ring_edge + 12;
       fork
-        ring_drive('{NODE_ID, {2'b10, ADDR_APPLY}, 8'h00, 8'h01});
         begin
-          while (ring_edge < start + 6 - offsets[i]) begin
+          while (ring_edge < base) begin
+            @(negedge ring_clk);
+          end
+          ring_drive('{NODE_ID, {2'b10, ADDR_APPLY}, 8'h00, 8'h01});
+        end
+        begin
+          while (ring_edge < base + 3 - position) begin
             @(negedge ring_clk);
           end
           rst_n = 1'b1;
         end
       join
-      wait_ring(12);
-      if (offsets[i] == 1 || offsets[i] == 2) begin
-        $display("apply at ring edge %0d of a core release: %s", offsets[i],
-                 (copies == copies_before) ? "dropped" : "taken");
-        if (copies == copies_before) begin
-          apply_idle("apply after a dropped one");
-        end
-      end else if (offsets[i] <= 0) begin
-        check(copies == copies_before, $sformatf("apply at ring edge %0d of a core release dropped", offsets[i]));
-        apply_idle("apply after a dropped one");
+      wait_ring(14);
+      taken = out_data_at[base + 4][6];
+      read_status(status, what);
+      if (taken) begin
+        check(copies == copies_before + 1 && copied_cfg == model && !status[BIT_APPLY_FAILED],
+              {what, ": acknowledged apply copied"});
       end else begin
-        check(copies == copies_before + 1 && copied_cfg == model,
-              $sformatf("apply at ring edge %0d of a core release taken", offsets[i]));
+        check(copies == copies_before && status[BIT_APPLY_FAILED] && !status[BIT_APPLY_PENDING],
+              {what, ": refused apply reported in APPLY_FAILED"});
+      end
+      if (position <= 2) begin
+        check(!taken, {what, ": refused"});
+      end else if (position >= 7) begin
+        check(taken, {what, ": taken"});
+      end else if (taken) begin
+        $display("%s: taken", what);
+      end else begin
+        $display("%s: refused", what);
+      end
+      if (!taken) begin
+        apply_idle({what, ": repeated"});
       end
     end
   endtask
@@ -907,14 +1037,13 @@ module ring_config_tb;
     apply_idle("apply after the idle ring resets");
   endtask
 
-  // The ring leaves reset first and an apply is taken while the core is still
-  // in reset. The node may refuse it, but once acknowledged it must be copied.
+  // The ring leaves reset first, and an APPLY is written while the core is still in reset. It must be refused,
+  // so that no acknowledge is made up when the core is released.
   task automatic test_apply_before_core_release(input int releases);
     frame_t      reply;
     logic [15:0] status;
     int          last;
     int          copies_before;
-    bit          taken;
     string       what;
 
     for (int i = 0; i < releases; i++) begin
@@ -930,7 +1059,7 @@ module ring_config_tb;
       write_taken(ADDR_NOC, 16'(6001 + 16 * i), {what, ": NOC"});
       copies_before = copies;
       ring_frame('{NODE_ID, {2'b10, ADDR_APPLY}, 8'h00, 8'h01}, reply, last);
-      taken = reply[1][6];
+      check(!reply[1][6], {what, ": APPLY refused"});
       wait_ring(2 * i);
       @(negedge clk);
       #1;
@@ -938,17 +1067,12 @@ module ring_config_tb;
       what = $sformatf("apply in a core reset released %0d ring edges after byte 3", ring_edge - last);
       wait_ring(30);
       read_status(status, what);
-      if (taken) begin
-        check(copies == copies_before + 1 && copied_cfg == model,
-              $sformatf("%s: apply acknowledged without a copy (%0d copies)", what, copies - copies_before));
-        check(status[BIT_CONFIG_VALID] && !status[BIT_APPLY_PENDING],
-              {what, ": CONFIG_VALID 0 after an acknowledged apply, so FFT cells are dropped"});
-      end else begin
-        check(copies == copies_before && !status[BIT_APPLY_PENDING], {what, ": refused apply left pending"});
-      end
-      if (!cfg_valid) begin
-        apply_idle({what, ": next apply"});
-      end
+      check(copies == copies_before, $sformatf("%s: refused apply copied (%0d copies)", what,
+                                               copies - copies_before));
+      check(status[BIT_APPLY_FAILED] && !status[BIT_APPLY_PENDING] && !status[BIT_CONFIG_VALID],
+            {what, ": refusal reported in APPLY_FAILED"});
+      apply_idle({what, ": next apply"});
+      expect_failed(1'b0, {what, ": next apply clears APPLY_FAILED"});
     end
   endtask
 
@@ -993,6 +1117,7 @@ module ring_config_tb;
       expect_all_registers($sformatf("round %0d", r));
       write_taken(ADDR_QPSK, 16'(r), "QPSK");
       apply_idle($sformatf("apply after round %0d", r));
+      expect_failed(1'b0, $sformatf("round %0d, taken APPLY", r));
     end
   endtask
 
@@ -1007,6 +1132,7 @@ module ring_config_tb;
     test_status();
     test_apply_idle();
     test_apply_busy();
+    test_generation();
     first_frame_after_ring_reset(16'h00A7, "first frame after a ring reset");
     test_ring_reset(1, 1'b0);
     test_ring_reset(2, 1'b0);
@@ -1025,6 +1151,7 @@ module ring_config_tb;
       $display("cells taken from clk edge %0d after byte 3: %0d idle applies", l, latency_count[l]);
     end
     $display("%0d idle applies with the next clk edge 4 to 9 ns after byte 3", aligned_count);
+    $display("%0d generation changes", gen_changes);
     $display("%0d checks, %0d misses", checks, failures);
     if (failures == 0) begin
       $display("TEST PASS");
