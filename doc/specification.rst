@@ -938,7 +938,9 @@ Case                  Covers
                       0 to 12 cycles between symbols, and a symbol cut by an
                       early start followed by its warm-up
 ``pattern_16_2``      ``Dx`` = 16 and ``Dy`` = 2, the deepest look-ahead
-                      window, with band-edge clamping
+                      window, with band-edge clamping, and three loud cells
+                      in a fade whose core-layer value exceeds 1,023, so
+                      the output saturates
 ``pattern_change``    a change of ``Dx`` and ``Dy`` between symbols and the
                       warm-up that follows
 ``config_change``     QPSK to 16-point and a new injection level between two

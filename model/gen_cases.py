@@ -68,10 +68,11 @@ class Case:
         self.notes.append(f"core reset, rst_n low at clk edges {edge} to {edge + length - 1}")
         return edge + length
 
-    def send(self, edge, transmission, index, cut=None, gap_at=None, gap_length=0, retag=None):
+    def send(self, edge, transmission, index, cut=None, gap_at=None, gap_length=0, retag=None,
+             loud=None):
         if transmission not in self.transmissions:
             self.transmissions.append(transmission)
-        sent = send_symbol(transmission, self.channel, index, self.rng)
+        sent = send_symbol(transmission, self.channel, index, self.rng, loud)
         kinds = np.repeat(sent.kinds, 4)
         values_i = sent.cells_i.T.reshape(-1)
         values_q = sent.cells_q.T.reshape(-1)
@@ -262,9 +263,50 @@ def case_pattern_16_2():
                       "antenna 2 of carrier 656 as data and antenna 3 of carrier 912 as an edge "
                       "pilot, so those columns of those antennas keep their old word or take a "
                       "slope over one symbol")
+
+    # Loud data cells in the channel's deepest fade, around carrier 243
+    loud = {241: 5 + 5j, 243: -5 + 5j, 245: 5 - 5j}
+    case.notes.append(f"symbol 4: the data carriers {', '.join(str(c) for c in loud)}, in the "
+                      f"deepest fade of the channel, carry cells of magnitude 5 in I and Q, so that "
+                      f"their core-layer value lies beyond 11 bits and the output saturates")
     for index, gap in enumerate([0, 0, 2, 0, 13, 0]):
-        edge = case.send(edge, tx, index, retag=retag if index == 3 else None) + gap
+        start = edge
+        edge = case.send(edge, tx, index, retag=retag if index == 3 else None,
+                         loud=loud if index == 4 else None) + gap
+        if index == 4:
+            case.checks.append(lambda core, cells, start=start:
+                               saturated_core(case, core, cells, start, loud))
     return case
+
+
+# The design specification, section 2.7, gives the core-layer cell as sat(z, 10).
+# The check takes the value that the true channel equalizes each loud cell to, and
+# asks for a component beyond 1,100, so that z leaves 11 bits with a margin for the
+# channel estimate, and for the model's cell saturated in every such component.
+def saturated_core(case, core, cells, start, loud):
+    sent = case.sent[start]
+    symbol = next(symbol for symbol in core.symbols if symbol.start == start)
+    carriers = np.array(sorted(loud))
+    response = case.channel.response(sent.index, carriers)
+    received = sent.cells_i[:, carriers] + 1j * sent.cells_q[:, carriers]
+    equalized = (2 * (np.conj(response) * received).sum(axis=0)
+                 / (np.abs(response) ** 2).sum(axis=0))
+    for carrier, value in zip(carriers, equalized):
+        cell = next((cell for cell in cells
+                     if cell.symbol == symbol.number and cell.carrier == carrier), None)
+        if cell is None or not cell.full:
+            raise ModelError(f"loud carrier {carrier} of symbol {symbol.number} has no cell of "
+                             f"full weight")
+        wide = [(part, output) for part, output in zip((value.real, value.imag), cell.cl[:2])
+                if abs(part) > 1100]
+        if not wide:
+            raise ModelError(f"loud carrier {carrier} equalizes to {value:.0f}, inside 1,100")
+        for part, output in wide:
+            if output != (511 if part > 0 else -512):
+                raise ModelError(f"loud carrier {carrier} equalizes to {value:.0f}, but its core "
+                                 f"cell is {cell.cl[:2]}")
+        case.notes.append(f"loud carrier {carrier} equalizes to {value:.0f} with the true channel, "
+                          f"and its core cell is {cell.cl[:2]}")
 
 
 def case_pattern_change():
@@ -616,6 +658,8 @@ def quality(case, core, cells):
             continue
         symbol = by_number[cell.symbol]
         sent = case.sent[symbol.start]
+        if cell.carrier in sent.loud:
+            continue
         tx = sent.transmission
         config = symbol.config
         if (config.dx, config.dy, config.noc, config.constellation) != (

@@ -151,6 +151,7 @@ class SentSymbol:
     core_index: np.ndarray
     enhanced: np.ndarray
     clipped: int
+    loud: tuple = ()
 
 
 def continual_pilots(noc):
@@ -170,7 +171,7 @@ def pilot_kinds(transmission, phase):
     return kinds
 
 
-def send_symbol(transmission, channel, index, rng):
+def send_symbol(transmission, channel, index, rng, loud=None):
     noc = transmission.noc
     phase = index % transmission.dy
     kinds = pilot_kinds(transmission, phase)
@@ -196,6 +197,10 @@ def send_symbol(transmission, channel, index, rng):
     enhanced = ((1 - 2 * rng.integers(0, 2, count)) + 1j * (1 - 2 * rng.integers(0, 2, count))) \
         / math.sqrt(2)
     cells[data] = alpha * (core + beta * enhanced)
+    for carrier, value in (loud or {}).items():
+        if kinds[carrier] != DATA:
+            raise ModelError(f"loud carrier {carrier} is not a data carrier")
+        cells[carrier] = value
 
     response = channel.response(index, np.arange(noc))
     sigma = math.sqrt(10 ** (-transmission.snr_db / 10) / 2)
@@ -207,4 +212,4 @@ def send_symbol(transmission, channel, index, rng):
     cells_i = np.clip(scaled_i, -512, 511).astype(np.int64)
     cells_q = np.clip(scaled_q, -512, 511).astype(np.int64)
     return SentSymbol(index, phase, transmission, kinds, cells_i, cells_q, data, core,
-                      point_index, enhanced, clipped)
+                      point_index, enhanced, clipped, tuple(loud or ()))
