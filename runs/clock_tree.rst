@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. clock_tree.rst    First clock trees of the full block
+.. clock_tree.rst    Clock trees of the full block
 .. ----------------------------------------------------------------------------
 
 ======================
@@ -92,3 +92,143 @@ The tree misses the specification's insertion delay (3.5 ns) and skew
 (0.6 ns) at ss, and the port registers are not yet held to the mean. The
 gated branches need their gates placed at the centre of their registers, or
 a trunk of their own, before the next run.
+
+5 Gate copies and arm taps
+==========================
+
+This section covers the tree that ``flow/cts.tcl`` now builds. Its figures
+come from ``scripts/clock_figures.tcl`` at ss and at ff, with placement
+parasitics, on the repaired placement of the wider L outline
+(``build/pnr/resize.odb``). The stage was run alone on 4 threads in
+``build/cts-study``.
+
+5.1 Cause
+---------
+
+The register tree was rooted in the notch. The builder places the root of
+an H-tree at the centre of its sinks' box, which for the L lies outside the
+core, and it moved the root to the notch's edge at (806, 1450) um. The root
+buffer at the clock pin drove 0.34 pF to it, and the sinks in the hub were
+reached through the notch and back. Its own report reads::
+
+    [INFO CTS-0010]  Clock net "clk_root" has 4439 sinks.
+    [INFO CTS-0101]  Average sink wire length 3632.31 um
+    [INFO CTS-0102]  Path depth 6 - 7
+
+The gated branches were deeper still. Synthesis gives each enable one gate,
+and 37 of the 100 gates have registers spread over more than 200 um
+(``u_tile1/u_entry_gate`` spans 2.1 mm in half-perimeter). The builder built
+a full subtree below every gate, three levels for the 80 registers of
+``u_tile0/u_interp/u_window_gate``. With its latency balancing on, it then
+delayed the whole register tree to match the slowest gated branch, so the
+skew fell but the insertion delay rose. With ``-no_insertion_delay``, as in
+run 4, it balanced nothing and the gated registers came 1 ns late.
+
+5.2 Fix
+-------
+
+The script now does the following before the tree is built.
+
+* Each gate is copied, so that every copy drives at most 24 registers that
+  lie within about 150 um, and each copy is placed at the centroid of its
+  registers. The 100 enables get 193 gates. The copies' output nets are
+  given to ``set_cts_config -skip_nets``, so each gate drives its registers
+  directly and sits at the depth of a leaf buffer.
+* The core clock's sinks are split at the inner corner of the outline into
+  the hub, the north arm and the east arm, each on a ``clkbuf_16`` tap beside
+  the root buffer. Each arm then gets its own tree, rooted inside the arm,
+  and the builder balances the three.
+* The SRAM clock pins are taken off the clock, so that the builder's
+  latency balancing can stay on without adding the insertion delay that it
+  reads from the SRAM views. After the tree, each pin is put on the leaf net
+  with the register nearest to it.
+
+After the tree, each gate whose registers arrive more than 0.12 ns from the
+mean of the ungated registers is moved up its branch, to the net whose
+driver brings them nearest that mean. This moved 13 gates. The constraints,
+setup repair, hold repair and detailed placement that follow are unchanged.
+
+The gate names that the new copies take are the original name with a
+suffix (``u_tile1/u_entry_gate/u_cell_1``). Each copy has the same clock,
+enable and test enable as its original.
+
+5.3 Results
+-----------
+
+The table below gives the clock figures of each step. Run A is the tree of
+record from section 2. Runs B to D were trial sessions that stopped after the
+tree, and run E is the committed script, measured on ``build/cts-study/cts.odb``
+after timing repair.
+
+===  =================================================  =========  =====  =====  =========  =====  =====
+Run  Tree                                               ss insert  skew   port   ff insert  skew   port
+===  =================================================  =========  =====  =====  =========  =====  =====
+A    tree of record (run 4)                             6.804      3.348  0.638  2.769      1.348  0.229
+B    gates at their centroid, SRAM pins off, balancing  5.332      1.463  0.212  2.101      0.569  0.105
+C    B with arm taps half-way to each arm               6.373      2.190  0.496  2.563      0.915  0.183
+D    gate copies, arm taps at the pin, gates moved up   4.342      1.027  0.242  1.706      0.381  0.098
+E    committed script                                   4.516      1.355  0.392  1.845      0.611  0.177
+===  =================================================  =========  =====  =====  =========  =====  =====
+
+All figures are in ns. The bars are 3.5 ns of insertion, 0.6 ns of skew and
+0.3 ns from the mean for the port registers. Run C shows the cost of a tap
+placed away from the pin: the builder built a two-level tree to the three
+taps and then inserted four delay buffers (1.2 ns) on the north arm.
+
+The timing after repair is compared in the next table, at ss for setup and
+at ff for hold, from the stage summaries.
+
+=======================  ==========  ==========
+Figure                   Run A       Run E
+=======================  ==========  ==========
+Setup WNS, ns            -0.995      +0.162
+Setup TNS, ns            -5.210      0.000
+Hold WNS, ns             +0.092      +0.086
+Hold buffers             1,758       655
+Cell area, um2           648,008     631,921
+Stage run time           not kept    439 s
+=======================  ==========  ==========
+
+5.4 Open
+--------
+
+The tree still misses the insertion delay and the skew at ss, and the port
+registers at ss (0.39 ns, ``u_el_out/out_i[7]``). At ff only the skew is
+over, by 11 ps. The causes are the following.
+
+* A clock stage takes 0.2 to 0.6 ns at ss, and the latest ungated register
+  (``u_tile3/u_interp/step[1]``, at 4.46 ns) sits eleven stages from the
+  pin. The lines below are its clock path in run E's tree, with each cell's
+  location in um and its output arrival in ns. The builder spent 0.7 ns on a
+  tree to three taps that stand side by side, and the two delay buffers that
+  carry the clock from the pin into the east arm are the balancing buffers
+  (92 in all). A trunk of placed buffers along each arm, which would take
+  the place of both, was not built.
+
+  ::
+
+      clk_root_buffer/X                 (12, 715)     0.327
+      clkbuf_0_clk_root/X               (36, 699)     0.569
+      delaybuf_91_clk/X                 (13, 702)     0.791
+      clkbuf_1_1__f_clk_root/X          (13, 704)     1.004
+      clk_east_tap/X                    (12, 694)     1.586
+      delaybuf_22_clk/X                 (420, 672)    2.155
+      delaybuf_23_clk/X                 (798, 626)    2.556
+      clkbuf_regs_0_clk/X               (1235, 571)   2.840
+      clkbuf_0_clk_east_regs/X          (1231, 574)   3.251
+      clkbuf_2_2_0_clk_east_regs/X      (1443, 465)   3.857
+      clkbuf_leaf_25_clk_east_regs/X    (1512, 310)   4.450
+
+* The gate balance only moves a gate up its branch. Gates whose registers
+  arrive early, down to 3.2 ns in the hub, stay early. A trial that also let
+  a gate move to a later leaf net within 120 um made ss worse (4.72 ns of
+  insertion, 1.46 ns of skew).
+* Run D differs from run E in how the SRAM pins and the gates' copies were
+  chosen, and was better at ss. The difference was not traced.
+
+The following was not checked: the new placement of the final outline, the
+tree after global routing or extraction, the hold figures at ss and setup
+at ff, and whether sign-off's equivalence and structure checks accept the
+gate copies. Note that 35 gate nets whose names carry bus brackets
+(``u_loop/correction_clk[3]_1``) were not matched by ``-skip_nets`` and got
+a small tree of their own.
