@@ -45,6 +45,8 @@ INTERP_TAPS    Cells        Standard-cell area      Run
 6              90,248       0.561 mm2               after the loop's stage
                                                     rebalance
 4              82,849       0.517 mm2               synthesis at 4 taps
+4              83,330       0.520 mm2               after the review changes
+                                                    of section 7.5
 =============  ===========  ======================  ===========================
 
 2 Processing
@@ -754,6 +756,42 @@ Scan replacement and electrical repair add about 19% to the cell area (to
 614,187 um2 at the repaired placement of the frozen outline), so the placed
 cells fill about 54% of its free core. The frozen outline has been laid out
 through placement repair, and the clock tree and routing ran on the first L.
+
+After the freeze, four RTL changes were made for faults found by review and
+by lint, in the configuration crossing (commits 575f78a, 6d3403b and
+2df93b7) and in the width of the core-layer value (bdc95e9). The design
+then synthesizes to 83,330 cells and 519,966 um2 (run synth-4), 0.6% more
+than at the freeze, which leaves the outline's derivation unchanged.
+
+7.6 Outline for routing
+-----------------------
+
+The outline at RTL freeze could not be routed on met1 to met4. Its trial
+global route overflowed on 63,654 edges, almost all of them vertical, in the
+strip and at its foot. The north tiles' logic was spread along the strip and
+the correction loop spilled into it from the hub, and the strip's 120 um
+carry only about 300 vertical tracks. The flow now gathers each north tile at
+its SRAM pair during placement, and the strip is widened to 250.24 um, which
+also widens the hub. The east and north channels are unchanged. The two
+outlines are compared below, with lengths in um.
+
+=============================  =====================  =====================
+Dimension                      At RTL freeze          For routing
+=============================  =====================  =====================
+Die bounding box               2,234.22 x 2,869.54    2,364.40 x 2,869.54
+Bounding-box area              6,411,184 um2          6,784,740 um2
+Notch corner                   828.00, 985.84         958.18, 985.84
+Hub                            803.16 x 947.76        933.34 x 947.76
+Strip along the notch          120.06                 250.24
+Free core                      1,139,855 um2          1,508,108 um2
+Synthesized cells fill         45.3%                  34.5% (synth-4)
+=============================  =====================  =====================
+
+The L covers 4.14 mm2, above the planned 3.68 mm2 of section 7.2, because
+the design has 2.3 times the planned cells. With the north tiles gathered,
+the trial route of the wider strip overflowed on 672 edges, against 23,812
+for the frozen outline (``runs/north_tiles.rst``). After placement repair
+the cells fill 42.0% of the free core and 48.9% of the hub.
 
 8 Clocking and timing budgets
 =============================

@@ -18,6 +18,8 @@ Run         INTERP_TAPS  Cells         Cell area    Note
 synth-1     6            94,391        0.574 mm2    first synthesis
 synth-2     6            90,248        0.561 mm2    loop stages rebalanced
 synth-3     4            82,849        0.517 mm2    taps set to 4
+synth-4     4            83,330        0.520 mm2    configuration crossing and
+                                                    core-layer width changes
 ==========  ===========  ============  ===========  =============================
 
 The largest units at synth-1 were the correction loop (37,784 cells, against
