@@ -18,7 +18,8 @@ faults that a case can show. The plan was then changed as stated below, and
 the design specification holds the changed plan.
 
 A serious finding breaks the function, sign-off or the limits of
-revision B. A moderate one costs margin that the floorplan needs. A later
+revision B. Findings R10 to R14 come from a second review of the plan, made
+after RTL freeze; R13 showed no fault in the design. A moderate one costs margin that the floorplan needs. A later
 change to the architecture is reviewed in the same way and added here.
 
 2 Findings
@@ -149,6 +150,64 @@ refer to the design specification unless another document is named.
      - The floorplan picture and the global-route congestion map at the
        first placement.
      - placed: look-ahead SRAM on the west edge (runs/placed.png); congestion open
+   * - R10
+     - Two applies in one idle gap inverted the generation bit twice. The
+       next symbol's cells carried the value that the units behind the
+       look-ahead buffer had last seen, so they stayed on the first set
+       while the tracker used the second.
+     - serious
+     - The generation bit changes only at the first symbol start after one
+       or more copies, and the units behind the buffer then take the latest
+       front set (section 6.2).
+     - Run ``config_change`` with two applies 79 cycles apart in an idle
+       gap. ``make test-ring``, with the bit checked at every ``clk`` edge.
+     - fixed: failed before commit 575f78a (csi 92 for 99), passes since
+   * - R11
+     - A ring reset alone, with both toggles at 1 and the core idle, could
+       make the core copy default registers. The release path is gated by
+       the ring's ready flag, but at assertion the registers cleared at the
+       instant that the flag fell.
+     - serious
+     - The ring registers hold through a ring reset and take their defaults
+       at the second ``ring_clk`` edge after its release, so the core sees
+       the flag fall at least 260 ns before they change (section 6.3).
+     - ``make test-ring``, 24 ring resets of an idle core at different
+       ``clk`` phases.
+     - fixed: release path passed before and after; assertion race removed
+       in commit 6d3403b
+   * - R12
+     - An apply written while the core was in reset was acknowledged on the
+       core's release with no copy, and a core reset dropped a pending
+       apply without a report, so the block could drop every cell until the
+       host applied again.
+     - serious
+     - APPLY is refused until the core's ready flag reaches the ring, and a
+       refused or cancelled apply sets the sticky STATUS bit 6
+       ``APPLY_FAILED`` (interface specification, sections 4 and 5.1).
+     - ``make test-ring``, applies at six release delays and during a core
+       reset, with every acknowledged apply required to be copied.
+     - fixed: failed 6 of 6 before commit 2df93b7, passes since
+   * - R13
+     - A short gap between symbols was thought to put a pilot access and a
+       window read on port 0 of one SRAM in the same cycle.
+     - none
+     - The tile counts its slots from its own cells. A window read is issued
+       only in the cell's own cycle and pilot accesses only in cycles
+       without a cell, so a gap only delays a pilot access (section 4).
+     - Run ``pattern_8_4``, with gaps of 0 to 12 cycles at ``NOC`` = 385
+       and edge pilots, compared with the model.
+     - already handled: passes; the finding does not apply to this tile
+   * - R14
+     - After a symbol cut by an early start, stale columns would be
+       extrapolated with the wrong age at full weight.
+     - serious
+     - Every input error, an early symbol start included, starts a warm-up
+       at the next symbol (section 2.10).
+     - Run ``pattern_8_4``, with a ``Dy`` = 4 symbol cut at carrier 200,
+       which requires the ``Dy`` symbols after the cut to carry no cell of
+       full weight.
+     - already handled: passes; fails when the early-start restart is
+       removed from a scratch copy
 
 3 Cases without a fault
 =======================
