@@ -255,8 +255,10 @@ foreach sram [sram_instances] {
     }
 }
 
-# The tree builder finds no layout for its dummy loads here (CTS-0118).
-set_cts_config -skip_nets $gated_nets
+# The tree builder finds no layout for its dummy loads here (CTS-0118). The
+# root net is skipped too, because the builder otherwise puts three stages
+# (0.7 ns at ss) between the root buffer and the taps beside it.
+set_cts_config -skip_nets [concat $gated_nets clk_root]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
     -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
     -sink_clustering_max_diameter $sink_diameter -obstruction_aware \

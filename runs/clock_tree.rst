@@ -137,7 +137,9 @@ The script now does the following before the tree is built.
 * The core clock's sinks are split at the inner corner of the outline into
   the hub, the north arm and the east arm, each on a ``clkbuf_16`` tap beside
   the root buffer. Each arm then gets its own tree, rooted inside the arm,
-  and the builder balances the three.
+  and the builder balances the three. The root net is skipped as well,
+  because the builder otherwise put three stages (0.7 ns at ss) between the
+  root buffer and the taps beside it.
 * The SRAM clock pins are taken off the clock, so that the builder's
   latency balancing can stay on without adding the insertion delay that it
   reads from the SRAM views. After the tree, each pin is put on the leaf net
@@ -145,7 +147,7 @@ The script now does the following before the tree is built.
 
 After the tree, each gate whose registers arrive more than 0.12 ns from the
 mean of the ungated registers is moved up its branch, to the net whose
-driver brings them nearest that mean. This moved 13 gates. The constraints,
+driver brings them nearest that mean. This moved 12 gates. The constraints,
 setup repair, hold repair and detailed placement that follow are unchanged.
 
 The gate names that the new copies take are the original name with a
@@ -157,8 +159,9 @@ enable and test enable as its original.
 
 The table below gives the clock figures of each step. Run A is the tree of
 record from section 2. Runs B to D were trial sessions that stopped after the
-tree, and run E is the committed script, measured on ``build/cts-study/cts.odb``
-after timing repair.
+tree. Runs E and F are the whole stage, measured on ``build/cts-study/cts.odb``
+after timing repair. Run F is the committed script, and differs from run E
+only in the skipped root net.
 
 ===  =================================================  =========  =====  =====  =========  =====  =====
 Run  Tree                                               ss insert  skew   port   ff insert  skew   port
@@ -167,7 +170,8 @@ A    tree of record (run 4)                             6.804      3.348  0.638 
 B    gates at their centroid, SRAM pins off, balancing  5.332      1.463  0.212  2.101      0.569  0.105
 C    B with arm taps half-way to each arm               6.373      2.190  0.496  2.563      0.915  0.183
 D    gate copies, arm taps at the pin, gates moved up   4.342      1.027  0.242  1.706      0.381  0.098
-E    committed script                                   4.516      1.355  0.392  1.845      0.611  0.177
+E    script as first committed                          4.516      1.355  0.392  1.845      0.611  0.177
+F    E with the root net skipped                        4.096      1.380  0.399  1.685      0.622  0.180
 ===  =================================================  =========  =====  =====  =========  =====  =====
 
 All figures are in ns. The bars are 3.5 ns of insertion, 0.6 ns of skew and
@@ -178,32 +182,33 @@ taps and then inserted four delay buffers (1.2 ns) on the north arm.
 The timing after repair is compared in the next table, at ss for setup and
 at ff for hold, from the stage summaries.
 
-=======================  ==========  ==========
-Figure                   Run A       Run E
-=======================  ==========  ==========
-Setup WNS, ns            -0.995      +0.162
-Setup TNS, ns            -5.210      0.000
-Hold WNS, ns             +0.092      +0.086
-Hold buffers             1,758       655
-Cell area, um2           648,008     631,921
-Stage run time           not kept    439 s
-=======================  ==========  ==========
+=======================  ==========  ==========  ==========
+Figure                   Run A       Run E       Run F
+=======================  ==========  ==========  ==========
+Setup WNS, ns            -0.995      +0.162      +0.227
+Setup TNS, ns            -5.210      0.000       0.000
+Hold WNS, ns             +0.092      +0.086      +0.086
+Hold buffers             1,758       655         692
+Cell area, um2           648,008     631,921     632,254
+Stage run time           not kept    439 s       287 s
+=======================  ==========  ==========  ==========
 
 5.4 Open
 --------
 
-The tree still misses the insertion delay and the skew at ss, and the port
-registers at ss (0.39 ns, ``u_el_out/out_i[7]``). At ff only the skew is
-over, by 11 ps. The causes are the following.
+Run F still misses the insertion delay and the skew at ss, and the port
+registers at ss (0.40 ns, ``u_el_out/out_i[1]``). At ff only the skew is
+over, by 22 ps. The mean register arrival at ss is 3.47 ns. The causes are
+the following.
 
-* A clock stage takes 0.2 to 0.6 ns at ss, and the latest ungated register
-  (``u_tile3/u_interp/step[1]``, at 4.46 ns) sits eleven stages from the
-  pin. The lines below are its clock path in run E's tree, with each cell's
-  location in um and its output arrival in ns. The builder spent 0.7 ns on a
-  tree to three taps that stand side by side, and the two delay buffers that
-  carry the clock from the pin into the east arm are the balancing buffers
-  (92 in all). A trunk of placed buffers along each arm, which would take
-  the place of both, was not built.
+* A clock stage takes 0.2 to 0.6 ns at ss. The latest ungated registers are
+  at the far end of the east arm (``u_tile3/u_interp/step[1]``, 4.03 ns in
+  the trial session of run F). In run E, whose path is given below with
+  each cell's location in um and its output arrival in ns, such a register
+  sat eleven stages from the pin. Run F removed the first three. The two
+  delay buffers that carry the clock from the pin into the east arm are the
+  builder's balancing buffers (93 in all), and a trunk of placed buffers
+  along each arm, which would take their place, was not built.
 
   ::
 
@@ -219,12 +224,16 @@ over, by 11 ps. The causes are the following.
       clkbuf_2_2_0_clk_east_regs/X      (1443, 465)   3.857
       clkbuf_leaf_25_clk_east_regs/X    (1512, 310)   4.450
 
+* The builder balances the arms only roughly. In the trial session of run F
+  the ungated registers of the north arm arrive at 3.20 to 3.77 ns and those
+  of the east arm at 3.66 to 4.03 ns.
 * The gate balance only moves a gate up its branch. Gates whose registers
-  arrive early, down to 3.2 ns in the hub, stay early. A trial that also let
+  arrive early, down to 2.8 ns in the hub, stay early. A trial that also let
   a gate move to a later leaf net within 120 um made ss worse (4.72 ns of
-  insertion, 1.46 ns of skew).
+  insertion, 1.46 ns of skew, on the tree of run E).
 * Run D differs from run E in how the SRAM pins and the gates' copies were
-  chosen, and was better at ss. The difference was not traced.
+  chosen (213 copies against 193), and was better at ss. The difference was
+  not traced.
 
 The following was not checked: the new placement of the final outline, the
 tree after global routing or extraction, the hold figures at ss and setup
