@@ -195,12 +195,14 @@ $(BUILD)/views/okehampton_che_ff_n40C_1v95.lib: $(BUILD)/views.hash
 # Clock figures at ss and ff on the clock tree and on the routed database
 CLOCK_STAGES ?= cts final
 clock-figures:
-	@for stage in $(CLOCK_STAGES); do for corner in slow fast; do \
+	@failed=0; for stage in $(CLOCK_STAGES); do for corner in slow fast; do \
 	    log=$(BUILD)/logs/clock_figures_$${stage}_$$corner.log; \
+	    echo "$$stage, $$corner"; \
 	    CLOCK_STAGE=$$stage CLOCK_CORNER=$$corner $(STAGE_ENV) $(OPENROAD) -no_init -exit \
-	        -threads $(NUM_CORES) -log $$log scripts/clock_figures.tcl > /dev/null; \
-	    status=$$?; grep -E '^(PASS|FAIL|[0-9]+ passed)' $$log; [ $$status -eq 0 ] || exit 1; \
-	done; done
+	        -threads $(NUM_CORES) -log $$log scripts/clock_figures.tcl > /dev/null \
+	        || failed=$$((failed + 1)); \
+	    grep -E '^(PASS|FAIL|[0-9]+ passed)' $$log || failed=$$((failed + 1)); \
+	done; done; [ $$failed -eq 0 ]
 
 # ==============================================================================
 # RTL checks
