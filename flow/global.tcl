@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 
 # Timing-driven placement rebuffers the design virtually at each of its steps,
 # which took over 20 minutes a step at this size.
-set place_density       0.60
+set place_density       0.70
 if {[info exists ::env(PLACE_DENSITY)] && $::env(PLACE_DENSITY) ne ""} {
     set place_density $::env(PLACE_DENSITY)
 }

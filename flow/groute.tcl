@@ -36,7 +36,8 @@ set file [open $report_dir/groute_congestion.rpt]
 set overflow [regexp -all -line {^violation type} [read $file]]
 close $file
 puts "overflow $overflow"
-if {$overflow > 0} {
+set overflow_limit [expr {[info exists ::env(OVERFLOW_LIMIT)] && $::env(OVERFLOW_LIMIT) ne "" ? $::env(OVERFLOW_LIMIT) : 0}]
+if {$overflow > $overflow_limit} {
     write_db $build_dir/groute_overflow.odb
     write_def $build_dir/groute_overflow.def
     estimate_parasitics -global_routing

@@ -44,10 +44,13 @@ foreach antenna {2 3} {
 # North arm
 # ==============================================================================
 
-# One column against the west core edge, antenna 0 next to the hub
+# One column against the west core edge, antenna 0 next to the hub. Each SRAM
+# is also mirrored about the y axis, so that its port 0 control pins face the
+# strip. On the west edge they drew each tile's address logic to the channel's
+# west end, and its nets from the hub were then routed over the SRAMs.
 foreach antenna {0 1} {
-    place_sram $grid($antenna,even) $core_x0 $north_lower_y($antenna) MX
-    place_sram $grid($antenna,odd)  $core_x0 $north_upper_y($antenna) R0
+    place_sram $grid($antenna,even) $core_x0 $north_lower_y($antenna) R180
+    place_sram $grid($antenna,odd)  $core_x0 $north_upper_y($antenna) MY
 }
 
 # ==============================================================================

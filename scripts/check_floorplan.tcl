@@ -59,11 +59,11 @@ if {[llength $srams] != 9 || [llength $lookahead] != 1} {
 # ==============================================================================
 
 # A turned SRAM runs its met4 supply pins parallel to the met5 straps, which then
-# cannot reach them. Grid SRAMs stay upright or mirrored about the x axis.
+# cannot reach them. Every SRAM stays upright or mirrored.
 foreach inst $srams {
     set name   [$inst getName]
     set orient [$inst getOrient]
-    set allowed [expr {[$inst getName] in $lookahead ? {R0 MX MY R180} : {R0 MX}}]
+    set allowed {R0 MX MY R180}
     if {$orient ni $allowed} {
         fail "SRAM $name is $orient, allowed $allowed"
     }
