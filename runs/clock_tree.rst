@@ -241,3 +241,159 @@ at ff, and whether sign-off's equivalence and structure checks accept the
 gate copies. Note that 35 gate nets whose names carry bus brackets
 (``u_loop/correction_clk[3]_1``) were not matched by ``-skip_nets`` and got
 a small tree of their own.
+
+6 Placed trunk
+==============
+
+This section covers a trunk of placed buffers along the hub, the strip and
+the east channel, built by a study copy of the stage script in
+``build/cts2`` on a copy of ``build/pnr/resize.odb``. The copy is not part
+of the flow. Every run below was a whole stage on 4 threads, followed by
+``scripts/clock_figures.tcl`` at ss and at ff, while another flow run used
+8 threads of the machine, so the stage times are only comparable with each
+other.
+
+6.1 Cause
+---------
+
+On this placement the committed tree (run A below) misses the insertion
+delay and the skew at ss, and its port registers are 0.27 ns from the mean.
+The builder places its own balancing buffers between the pin and each arm
+(86 on this placement), so a trunk of placed buffers was tried in their
+place. The trunk showed
+that a stage of 600 um takes 0.47 to 0.63 ns at ss with the placement
+parasitics on met3, about 0.8 ns per mm. In run C the clock of a register
+on the fourth tap up the strip reads::
+
+    0.460 ^ clk_root_buffer/X (sky130_fd_sc_hd__clkbuf_16)
+    0.987 ^ clk_north_0/X (sky130_fd_sc_hd__clkbuf_16)
+    1.457 ^ clk_north_1/X (sky130_fd_sc_hd__clkbuf_16)
+    2.024 ^ clk_north_2/X (sky130_fd_sc_hd__clkbuf_16)
+    2.655 ^ clk_north_3/X (sky130_fd_sc_hd__clkbuf_16)
+    3.008 ^ clk_north_3_tap/X (sky130_fd_sc_hd__clkbuf_16)
+    3.371 ^ clkbuf_0_clk_north_3_tap/X (sky130_fd_sc_hd__clkbuf_16)
+    3.975 ^ clkbuf_1_0__f_clk_north_3_tap/X (sky130_fd_sc_hd__clkbuf_16)
+    4.493 ^ clkbuf_leaf_14_clk_north_3_tap/X (sky130_fd_sc_hd__clkbuf_16)
+
+A wider pitch did not help, because the longer wire slows each stage by as
+much as it saves. Stages of 900 um took 0.66 to 0.76 ns, and stages of
+450 um took 0.30 to 0.38 ns. The tree below a tap adds three or four
+stages. The builder reports a depth of two or three levels for each tap
+("Path depth 2 - 2" to "Path depth 3 - 3"), and the taps of several hundred
+registers get the third, such as::
+
+    [INFO CTS-0010]  Clock net "clk_north_3_tap" has 477 sinks.
+
+In run C the latest tap therefore arrives at 4.7 ns, and the earliest, at
+the root buffer, at 2.0 ns, before balancing. A gate copy of 24 registers
+takes 0.55 to 0.8 ns at ss, more than the tree level that it can move up.
+
+6.2 Fix
+-------
+
+The study script differs from ``flow/cts.tcl`` in the steps below. The
+root buffers, SRAM pins, constraints and repair are unchanged.
+
+* A ``clkbuf_16`` is placed every 600 um along three paths from the root
+  buffer: east along the pin's row into the middle of the strip and up it,
+  down to the east channel and along it, and from the strip west along each
+  of the two north channels. Each trunk buffer drives the next one and its
+  taps, which are ``clkbuf_16`` cells beside it. One more trunk point is the
+  root buffer itself.
+* Every register goes to its nearest trunk point. Where a point has more
+  than 180 registers, they are split by distance into groups, each on a tap
+  of its own, so that the builder puts two levels below most taps and not
+  three. Points without registers are removed, which leaves 30 taps with
+  31 to 229 registers.
+* ``clock_tree_synthesis -clk_nets`` lists the tap nets and
+  ``ring_clk_root``, so the builder builds a tree below each tap and leaves
+  the trunk and the gate copies alone. It inserted no balancing buffers.
+* The gates' clock pins are kept off the taps, because the builder otherwise
+  splits a tap into a register tree and a gate tree, each behind a buffer of
+  its own (0.22 ns). Each gate copy drives at most 12 registers, not 24,
+  which gives 259 gates for the 100 enables. After the tree, each gate is
+  put on its nearest leaf. A gate whose registers arrive late against the
+  ungated registers of its tap is moved up its branch, short of the tap, to
+  a net with a pin within 150 um of it and with at most six gates. A gate
+  whose registers arrive early gets ``clkbuf_4`` buffers ahead of its clock
+  pin (14 in all).
+* Every tap whose registers arrive early gets ``clkbuf_8`` buffers ahead of
+  it, by the delay that one buffer was seen to add in the round before
+  (0.18 to 0.20 ns), in three rounds. The taps at the root buffer arrive at
+  1.7 ns and the latest, in the second north channel, at 5.0 ns, so this
+  took 241 buffers.
+* Each ungated port register more than 0.12 ns from its clock's mean is
+  moved to the leaf net within 250 um whose registers arrive nearest that
+  mean. The step moved 26 registers. The same step was also added alone to
+  the committed script, as run D.
+
+6.3 Results
+-----------
+
+The table below compares the committed script (run A), the study script
+(run B), the study script without split taps (run C) and the committed
+script with the port-register step alone (run D), each run as a whole stage
+on the same placement. The clock figures are taken on ``cts.odb`` after
+timing repair, the setup figures at ss and the hold figures at ff from the
+stage summaries.
+
+=======================  ==========  ==========  ==========  ==========
+Figure                   Run A       Run B       Run C       Run D
+=======================  ==========  ==========  ==========  ==========
+ss insertion, ns         4.497       5.516       5.336       4.497
+ss skew, ns              1.341       0.951       1.316       1.341
+ss port offset, ns       0.272       0.170       0.172       0.115
+ff insertion, ns         1.829       2.180       2.112       1.829
+ff skew, ns              0.586       0.357       0.550       0.586
+ff port offset, ns       0.124       0.098       0.090       0.053
+Setup WNS, ns            +1.076      +1.082      +1.384      +1.076
+Setup TNS, ns            0.000       0.000       0.000       0.000
+Hold WNS, ns             +0.089      +0.090      +0.090      +0.089
+Hold buffers             735         475         473         732
+Cell area, um2           631,793     633,533     626,804     631,763
+Stage run time           288 s       491 s       471 s       392 s
+=======================  ==========  ==========  ==========  ==========
+
+The bars are 3.5 ns of insertion, 0.6 ns of skew and 0.3 ns from the mean.
+The trials that led to runs B and C stopped after the tree and are given in
+the next table, with the figures at ss and then at ff.
+
+===  ====================================================  =====  =====  =====  =====  =====  =====
+Run  Trunk and gates                                       ins.   skew   port   ins.   skew   port
+===  ====================================================  =====  =====  =====  =====  =====  =====
+E    600 um, gates free to move within 250 um              5.184  1.506  0.229  2.000  0.509  0.117
+F    E with taps split into groups of 180 registers        5.340  1.068  0.121  2.141  0.446  0.068
+G    E, gates only up their branch, early gates delayed    5.435  1.392  0.277  2.149  0.577  0.144
+H    G with copies of 12 registers and the port step       5.362  1.319  0.178  2.117  0.545  0.080
+===  ====================================================  =====  =====  =====  =====  =====  =====
+
+Run H is the tree of run C, and run B is run H with the taps of run F. The
+port step of runs E to G moved no register with brackets in its name, and
+so moved almost none.
+
+6.4 Open
+--------
+
+Run B cuts the skew of run A by 0.39 ns at ss and by 0.23 ns at ff, and its
+port registers meet the bar at both corners. It still misses the skew by
+0.35 ns and the insertion delay by 2.0 ns at ss, 1.0 ns later than run A.
+Run D, which keeps the committed tree, holds the port registers closest to
+the mean. The following remains.
+
+* At about 0.8 ns per mm, the trunk brings the fourth tap up the strip,
+  2.4 mm of route from the pin, to 3.0 ns, and the tree below adds 1.5 ns.
+  The north end of the strip lies 2.9 mm from the pin, so a trunk of
+  ``clkbuf_16`` on these estimates cannot reach its registers within 3.5 ns
+  at ss. The tap balance then delays every tap to the latest one, with
+  241 buffers in run B.
+* Gated registers still arrive up to 0.61 ns after the ungated registers of
+  their tap, as the gate balance predicts it, and set most of the skew.
+* The ring registers on ``ring_in_*`` and ``ring_out_*`` stay 0.16 to
+  0.18 ns before the mean of ``ring_clk``, because no leaf nearer the mean
+  lies within reach.
+
+The following was not checked: the trunk after global routing or
+extraction (its 600-um wires have no non-default rule), whether sign-off's
+equivalence and structure checks accept the 259 gate copies and the delay
+buffers, hold at ss, setup at ff, the clock slew at typical, and the stage
+run time on an idle machine.
