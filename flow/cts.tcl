@@ -369,6 +369,85 @@ for {set round 1} {$round <= 2} {incr round} {
     puts "gate balance round $round: $moved gates moved"
 }
 
+# ==============================================================================
+# Port registers
+# ==============================================================================
+
+# Port paths are timed against the mean register arrival, so each ungated port
+# register more than $port_window ns from its clock's mean is moved to the leaf
+# net within $port_reach um whose registers arrive nearest that mean.
+set port_window 0.12
+set port_reach  250
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+# A path stops at registers, so a cell among its pins is its start or end.
+proc path_cells {args} {
+    set cells {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 {*}$args] {
+        foreach pin [[$path_end path] pins] {
+            set cell [get_cells -quiet -of_objects $pin]
+            if {[llength $cell]} { lappend cells [sta::sta_to_db_inst $cell] }
+        }
+    }
+    return $cells
+}
+set port_registers [lsort -unique [concat \
+    [path_cells -from [get_ports {fft_* ring_in_*}]] [path_cells -to [get_ports {cl_* el_* ring_out_*}]]]]
+
+for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set moved 0
+    set missed {}
+    foreach root {clk_root ring_clk_root} {
+        set sinks [clock_sinks [$block findNet $root]]
+        set mean [mean_arrival $sinks]
+        array unset member
+        foreach term $sinks { set member($term) 1 }
+        set leaves {}
+        foreach net [leaf_nets [$block findNet $root]] {
+            set loads [lmap term [$net getITerms] {
+                if {![is_register_clock $term]} continue
+                set term
+            }]
+            lappend leaves [list $net [mean_arrival $loads] {*}[centroid $loads]]
+        }
+        foreach inst $port_registers {
+            set name [$inst getName]
+            set term [$inst findITerm CLK]
+            if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+            set net [$term getNet]
+            set arrival [mean_arrival [list $term]]
+            if {$arrival eq "" || ![info exists member($term)]} continue
+            if {abs($arrival - $mean) <= $port_window} continue
+            if {![is_tree_buffer [[$net getFirstOutput] getInst]]} {
+                lappend missed [format "%s %+.3f (gated)" $name [expr {$arrival - $mean}]]
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set best ""
+            set best_error [expr {abs($arrival - $mean) - 0.03}]
+            foreach leaf $leaves {
+                lassign $leaf candidate leaf_arrival leaf_x leaf_y
+                if {$leaf_arrival eq "" || abs($leaf_x - $x) + abs($leaf_y - $y) > $port_reach * $dbu} continue
+                if {abs($leaf_arrival - $mean) < $best_error} {
+                    set best $candidate
+                    set best_error [expr {abs($leaf_arrival - $mean)}]
+                }
+            }
+            if {$best eq "" || $best eq $net} {
+                lappend missed [format "%s %+.3f" $name [expr {$arrival - $mean}]]
+                continue
+            }
+            $term disconnect
+            $term connect $best
+            incr moved
+        }
+    }
+    puts "port registers round $round: [llength $port_registers] registers, $moved moved, [llength $missed] left"
+}
+foreach line $missed { puts "port register left: $line" }
+
 estimate_parasitics -placement
 detailed_placement
 report_clock_skew -setup -corner slow > $report_dir/cts_skew.rpt

@@ -76,6 +76,19 @@ source flow/macros.tcl
 # Rows are cut around every SRAM, so no cell is placed within the halo.
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
+# North channels
+# With the control pins at the strip, a tile's logic gathers at the east end of
+# its channel. The hub's overflow filled the rest, and its nets were routed
+# over antenna 0's SRAMs, so the placer is kept out of it.
+foreach antenna {0 1} {
+    set blockage [odb::dbBlockage_create $block \
+        [expr {round($core_x0 * $dbu)}] \
+        [expr {round(($north_lower_y($antenna) + $sram_height) * $dbu)}] \
+        [expr {round(($core_x0 + $sram_width - $channel_open) * $dbu)}] \
+        [expr {round($north_upper_y($antenna) * $dbu)}]]
+    $blockage setSoft
+}
+
 # ==============================================================================
 # Pins
 # ==============================================================================

@@ -41,6 +41,7 @@ set sram_top_offset 0.8
 
 # Keep-outs
 set sram_halo       8.0
+set channel_open    120.0
 
 # Pins
 set fft_pin_span    100.0
