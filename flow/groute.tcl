@@ -23,6 +23,14 @@ foreach {layer adjustment} $routing_adjustments {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Clock root rules
+# With overflow left, the router drops the tree's non-default rules one net
+# at a time and routes the whole block again after each, about 8 minutes a
+# round here. The rules are taken off first.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+
 file delete -force {*}[glob -nocomplain $report_dir/groute_congestion*.rpt]
 close [open $report_dir/groute_congestion.rpt w]
 pin_access
