@@ -24,6 +24,11 @@ outline, F5 and F6 the outline at RTL freeze, and F7 and F8 that outline with
 a strip of 250.24 um. F6 and F8 are trial global routes of F5 and F7 with 5
 extra iterations and the clock nets left out.
 
+Runs E2 to E4b are trial routes of global placements with the north tiles'
+nets detached during placement, and P3 to P6 are runs of the routing outline
+in ``build/pnr`` (P6 in ``build/pnrb``), whose overflow is that of a trial
+route of the placement (P3 after repair, the others before it).
+
 Runs P1 and P2 are a second electrical repair and timing repair on the
 legalized placements of run 1 (first outline) and run F5 (outline at RTL
 freeze), made by ``runs/placement_timing.tcl``.
@@ -46,4 +51,11 @@ F7         resize            +0.770    0.000      +0.065    n/a         n/a    6
 F8         trial groute      n/a       n/a        n/a       12,775      n/a    603,112     strip_study.rst
 P1         resize, repaired  +0.974    0.000      +0.076    n/a         n/a    n/a         placement_timing.rst
 P2         resize, repaired  +0.587    0.000      +0.060    n/a         n/a    n/a         placement_timing.rst
+E2         trial groute      n/a       n/a        n/a       23,812      n/a    n/a         north_tiles.rst
+E4         trial groute      n/a       n/a        n/a       3,078       n/a    n/a         north_tiles.rst
+E4b        trial groute      n/a       n/a        n/a       672         n/a    n/a         north_tiles.rst
+P3         cts               +1.076    0.000      +0.089    3,244       n/a    631,793     routing_outline.rst
+P4         trial groute      n/a       n/a        n/a       5,493       n/a    n/a         routing_outline.rst
+P5         trial groute      n/a       n/a        n/a       2,539       n/a    n/a         routing_outline.rst
+P6         trial groute      n/a       n/a        n/a       1,548       n/a    n/a         routing_outline.rst
 =========  ================  ========  =========  ========  ==========  =====  ==========  ======================
