@@ -17,15 +17,21 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $route_threads
 
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+# A route that starts with overflow can be cut short for a study
+# (DROUTE_END_ITER), and its antenna rounds left out (ANTENNA_ROUNDS).
+set end_iteration  [expr {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne "" ? $::env(DROUTE_END_ITER) : -1}]
+set antenna_limit  [expr {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) ne "" ? $::env(ANTENNA_ROUNDS) : 3}]
+set route_options  [expr {$end_iteration >= 0 ? [list -droute_end_iter $end_iteration] : {}}]
+
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 {*}$route_options \
     -output_drc $report_dir/droute_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # Antennas left on the routed wires
 # Rerouted long nets can break the rule again, so repair and routing repeat.
 set antenna_rounds 0
-while {[check_antennas -report_file $report_dir/droute_antennas.rpt] > 0 && $antenna_rounds < 3} {
+while {[check_antennas -report_file $report_dir/droute_antennas.rpt] > 0 && $antenna_rounds < $antenna_limit} {
     repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 {*}$route_options \
         -output_drc $report_dir/droute_drc.rpt -verbose 1
     incr antenna_rounds
 }
