@@ -45,12 +45,20 @@ set overflow [regexp -all -line {^violation type} [read $file]]
 close $file
 puts "overflow $overflow"
 set overflow_limit [expr {[info exists ::env(OVERFLOW_LIMIT)] && $::env(OVERFLOW_LIMIT) ne "" ? $::env(OVERFLOW_LIMIT) : 0}]
-if {$overflow > $overflow_limit} {
+if {$overflow > 0} {
     write_db $build_dir/groute_overflow.odb
     write_def $build_dir/groute_overflow.def
     estimate_parasitics -global_routing
     stage_summary groute_overflow
-    error "global route leaves $overflow overflowing edges"
+    if {$overflow > $overflow_limit} {
+        error "global route leaves $overflow overflowing edges"
+    }
+
+    # A study within the limit goes on to detailed routing as it stands.
+    # Antenna and timing repair would each route the overflow again.
+    file copy -force $build_dir/groute_overflow.odb $build_dir/groute.odb
+    puts "global route leaves $overflow overflowing edges, kept for a study"
+    exit
 }
 
 # ==============================================================================

@@ -10,14 +10,16 @@ patience = 4
 # Built views
 # ==============================================================================
 
-# The database of a stage before routing can be judged with -D stage=NAME.
+# The database of a stage before routing can be judged with -D stage=NAME,
+# and a study's folder with -D build=FOLDER.
 [vars]
 stage = "final"
+build = "build/pnr"
 
 [files]
-synth = "build/pnr/synth.v"
-odb   = "build/pnr/$stage.odb"
-gds   = "build/pnr/final.gds"
+synth = "$build/synth.v"
+odb   = "$build/$stage.odb"
+gds   = "$build/final.gds"
 
 # ==============================================================================
 # Modes
@@ -37,12 +39,12 @@ sdc  = ["constraints/shift.sdc", "constraints/okehampton_che.sdc"]
 
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef   = "build/pnr/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef   = "$build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"
 
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef   = "build/pnr/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef   = "$build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"
 
 # ==============================================================================
