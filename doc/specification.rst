@@ -790,8 +790,17 @@ Synthesized cells fill         45.3%                  34.5% (synth-4)
 The L covers 4.14 mm2, above the planned 3.68 mm2 of section 7.2, because
 the design has 2.3 times the planned cells. With the north tiles gathered,
 the trial route of the wider strip overflowed on 672 edges, against 23,812
-for the frozen outline (``runs/north_tiles.rst``). After placement repair
-the cells fill 42.0% of the free core and 48.9% of the hub.
+for the frozen outline (``runs/north_tiles.rst``).
+
+The north SRAMs are also mirrored about the y axis (``R180`` below each
+channel and ``MY`` above it), so that their port 0 control pins face the
+strip, and soft placement blockages keep the cells out of each north
+channel but its east 120 um. Both keep each north tile at the strip and the
+hub's cells out of the channels. After the clock tree the cells fill 42.7%
+of the free core and 55.4% of the hub. The global route of that placement
+still overflows on 5,976 edges, at the foot of the strip and over antenna
+0's lower SRAM (``runs/routing_outline.rst``), so the outline for routing is
+not final.
 
 8 Clocking and timing budgets
 =============================

@@ -23,7 +23,7 @@ set end_iteration  [expr {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_
 set antenna_limit  [expr {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) ne "" ? $::env(ANTENNA_ROUNDS) : 3}]
 set route_options  [expr {$end_iteration >= 0 ? [list -droute_end_iter $end_iteration] : {}}]
 
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 {*}$route_options \
+detailed_route {*}$route_options \
     -output_drc $report_dir/droute_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # Antennas left on the routed wires
@@ -31,7 +31,7 @@ detailed_route -bottom_routing_layer met1 -top_routing_layer met4 {*}$route_opti
 set antenna_rounds 0
 while {[check_antennas -report_file $report_dir/droute_antennas.rpt] > 0 && $antenna_rounds < $antenna_limit} {
     repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 {*}$route_options \
+    detailed_route {*}$route_options \
         -output_drc $report_dir/droute_drc.rpt -verbose 1
     incr antenna_rounds
 }
