@@ -130,7 +130,7 @@ refer to the design specification unless another document is named.
        arrival at ss and ff (section 8.2).
      - Clock-tree figures script after clock tree synthesis and on the
        routed database. The clocks check of the sign-off timing group.
-     - failed: 0.64 ns at ss on the clock-tree database (runs/clock_figures.rst)
+     - failed: 0.106 ns at ss and 0.053 ns at ff on the clock tree of run P6, but 0.353 ns at ss on its study route, where sign-off's clocks check puts u_cancel/sum_i[0] 0.83 ns from the mean (runs/clock_tree.rst, runs/routed_study.rst)
    * - R8
      - The hub held 31,500 of 36,500 cells in 0.64 mm2 of free area, 60 to
        67% full, while the channels ran at 23%.
@@ -140,7 +140,7 @@ refer to the design specification unless another document is named.
        planned at 44 to 49% (section 7.2).
      - ``scripts/check_floorplan`` (hub utilization). The placed density
        map at the first placement.
-     - measured: hub 59.0% at global placement of the frozen outline (runs/frozen_outline.rst)
+     - measured: hub 55.4% after the clock tree of the routing outline (run P6); the loop still spills out of the hub (runs/routing_outline.rst)
    * - R9
      - The look-ahead SRAM at the hub's north-east corner covered 63 um of
        one 80 um channel mouth.
@@ -149,7 +149,7 @@ refer to the design specification unless another document is named.
        into the hub (section 7.1).
      - The floorplan picture and the global-route congestion map at the
        first placement.
-     - placed: look-ahead SRAM on the west edge (runs/placed.png); congestion open
+     - placed: look-ahead SRAM on the west edge (runs/placed.png); the global route still overflows at the strip's foot (runs/routing_outline.rst)
    * - R10
      - Two applies in one idle gap inverted the generation bit twice. The
        next symbol's cells carried the value that the units behind the

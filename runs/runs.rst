@@ -58,4 +58,7 @@ P3         cts               +1.076    0.000      +0.089    3,244       n/a    6
 P4         trial groute      n/a       n/a        n/a       5,493       n/a    n/a         routing_outline.rst
 P5         trial groute      n/a       n/a        n/a       2,539       n/a    n/a         routing_outline.rst
 P6         trial groute      n/a       n/a        n/a       1,548       n/a    n/a         routing_outline.rst
+P6         cts               +1.497    0.000      +0.085    n/a         n/a    620,921     clock_tree.rst
+P6         groute, kept      n/a       n/a        n/a       5,976       n/a    620,921     routed_study.rst
+P6         droute, 3 iter.   SLACKS    SLACKT     HOLDS     5,976       23,527 AREAD       routed_study.rst
 =========  ================  ========  =========  ========  ==========  =====  ==========  ======================

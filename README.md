@@ -9,44 +9,60 @@ the enhanced layer. It is one flat block, `okehampton_che`, in sky130hd at
 79 MHz (12.66 ns at ss, 1.60 V, 100 C), with about 83,000 standard cells and
 nine SRAM macros in an L-shaped outline around the FFT.
 
-![Placement density of the frozen outline](runs/placed.png)
+![Placement density of the routing outline after the clock tree](runs/placed.png)
 
 ## Status
 
-The block is placed at full size on its L-shaped floorplan and meets
-12.66 ns at ss after placement. It is **not signed off**: the clock tree,
-routing, GDS and the whole `signoff` run are still open.
+The block is placed at full size on its L-shaped floorplan, its clock tree
+is built, and setup and hold are met after the tree. It is **not signed
+off**: global routing still overflows, so the routed layout and its GDS are
+a study, and the whole `signoff` run on them (run P6) leaves the routing,
+timing and layout checks open. The figures below come from commits 62a2145
+to c3457f3, as the table names them.
 
 Closed:
-- specification, interface, design review table and integration notes (`doc/`);
-- bit-exact reference model and twelve generated test cases (`model/`, `tests/cases/`);
-- RTL of every unit at full size, frozen at commit c06717f (`rtl/`);
+- specification, interface, design review table with the second review's
+  findings R10 to R14, and integration notes (`doc/`);
+- bit-exact reference model and twelve generated test cases (`model/`,
+  `tests/cases/`);
+- RTL of every unit at full size, frozen at commit c06717f and changed after
+  the freeze only for review and lint findings (configuration crossing,
+  core-layer width; `doc/specification.rst`, section 7.5);
 - self-checking testbench, all twelve runs passing, cell rate 100%, coverage
-  95.2% of lines and 94.2% of branches, mutants 29 of 30 and 17 of 20 caught;
-- constraints for `func` and `shift`, accepted by `signoff run --early` on the
-  placed database;
-- floorplan, power grid, scan (nine chains, 7,025 flops, shifted end to end by
-  `make scan-sim`), placement, and the own checks of floorplan, scan shift and
-  four-state simulation, all in CI.
+  and mutants above their bars, in CI;
+- constraints for `func` and `shift`, accepted by `signoff run --early` in CI;
+- floorplan, power grid, scan (nine chains, 7,016 flops, shifted end to end
+  by `make scan-sim`), placement with the north tiles gathered, the clock
+  tree with gate copies and port registers within 0.11 ns of the mean, and
+  the own checks of floorplan, scan shift, four-state simulation and clock
+  figures.
 
 Open:
-- clock tree: insertion delay 6.80 ns and skew 3.35 ns at ss against 3.5 ns
-  and 0.6 ns, port registers 0.64 ns from the mean against 0.3 ns
-  (`runs/clock_figures.rst`); setup after the tree -0.995 ns;
-- global routing of the clock-tree database overflowed, so detailed routing,
-  antenna repair, fill, GDS and the hand-off views were not run
-  (`runs/global_route.rst`);
-- the whole `signoff` run on a routed GDS in both modes: sign-off was run on
-  the database before routing, and each miss stands in `signoff/pending`;
-- the outline at RTL freeze (45.3% in a 2,234.22 x 2,869.54 um box) is laid
-  out through placement repair but not yet routed;
-- the bench's twelve runs took 72 s of CPU in the last CI run (on a loaded machine), over the 40 s aimed at;
+- global routing overflows (5,976 edges in run P6), mostly at the foot of the
+  strip and over antenna 0's lower SRAM, where the correction loop's spill
+  from the hub and the broadcast nets to the north tiles meet
+  (`runs/routing_outline.rst`);
+- the routed layout is a study: its global route was kept with its
+  overflow and its detailed route stopped after three iterations with 23,527
+  violations and 697 antenna misses (`runs/routed_study.rst`). The whole
+  `signoff` run on it passes the function, logic and placement checks and
+  fails routing, antenna, slack, clocks, electrical and the decks, each a
+  row in `signoff/pending` (`runs/signoff_routed.rst`);
+- the outline fixed at RTL freeze could not be routed, and the strip was
+  widened from 120.06 to 250.24 um (`doc/specification.rst`, section 7.6),
+  so the synthesized cells fill 34.5% of the free core, not 45%;
+- clock tree at ss: insertion 4.25 ns and skew 1.36 ns against 3.5 ns and
+  0.6 ns; at ff skew 0.619 ns against 0.6 ns (`runs/clock_tree.rst`);
+- the bench's twelve runs take about 76 s of CPU, over the 40 s aimed at;
 - the locked size limit (74,000 cells) is twice the statement of work's plan,
-  and the synthesized count of 82,849 exceeds 1.5 times the 37,000 planned
+  and the synthesized 83,330 cells exceed 1.5 times the 37,000 planned
   (`signoff/pending`, `runs/synthesis_size.rst`);
-- the placement stage does not yet include the second slew repair that
-  gives the placed timing above (`runs/placement_timing.rst`);
 - revision B has not been started.
+
+The routed study layout of run P6 is shown below (`runs/routed.png`, signal
+wires only).
+
+![Signal wires of the routed study layout](runs/routed.png)
 
 ## Targets and results
 
@@ -55,22 +71,24 @@ result, with the run and commit that produced it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at ss, placed on the frozen outline | 12.66 ns, WNS no worse than -0.63 ns | WNS +0.587 ns, TNS 0 | placement_timing P2, 1e501bc |
-| Core clock at ss, after the tree | WNS >= 0 | WNS -0.995 ns, TNS -5.21 ns | runs table run 3, a47f5af |
-| Hold at ff, after the tree | >= 0 | +0.092 ns | runs table run 3, a47f5af |
-| Insertion delay, ss | at most 3.5 ns | 6.80 ns | clock_figures, a47f5af |
-| Skew, ss | at most 0.6 ns | 3.35 ns | clock_figures, a47f5af |
-| Port registers from the mean, ss / ff | within 0.3 ns | 0.64 / 0.23 ns | clock_figures, a47f5af |
-| Sustained cell rate | 100% | 100% | bench workload, c06717f |
-| Coverage, lines / branches | 90% / 90% | 95.2% / 94.2% | signoff coverage, c06717f |
-| Mutants, all / control | 85% / 70% | 96.7% / 85% | signoff mutants, c06717f |
-| Cells | about 37,000 | 82,849 synthesized | synthesis_size synth-3, c06717f |
-| Utilization of the free core | 45% | 42.4% on the first L, 45.3% on the frozen outline | frozen_outline, 12b0e3a |
-| Pin edges, macro orientation, layers | as specified | pass | check_floorplan in CI, 10433b8 |
-| Scan chains | nine, no clock mixed | 8 in clk, 1 in ring_clk, all shift | own_checks, 2efe081 |
-| Global route overflow | none | overflow after 100 extra iterations | global_route, bbe5453 |
-| Static IR drop | 3% per rail | not measured | |
-| DRC, LVS | clean | not run | |
+| Core clock at ss, after the tree | WNS >= 0 | WNS +1.497 ns, TNS 0 (placement parasitics) | runs table P6, 62a2145 |
+| Hold at ff, after the tree | >= 0 | +0.085 ns | runs table P6, 62a2145 |
+| Core clock at ss, study route, extracted | WNS >= 0 | WNS -6.64 ns, 65 of 15,040 endpoints | signoff slack on P6, c3457f3 |
+| Hold at ff, study route, extracted | >= 0 | -0.027 ns, 7 endpoints | signoff slack on P6, c3457f3 |
+| Insertion delay, ss / ff | at most 3.5 ns | 4.253 / 1.736 ns | clock figures on P6, 62a2145 |
+| Skew, ss / ff | at most 0.6 ns | 1.362 / 0.619 ns | clock figures on P6, 62a2145 |
+| Port registers from the mean, ss / ff | within 0.3 ns | 0.106 / 0.053 ns | clock figures on P6, 62a2145 |
+| Sustained cell rate | 100% | 100% | bench workload in the CI dry run, 2808215 |
+| Coverage, lines / branches | 90% / 90% | 95.1% / 94.9% | signoff coverage in the CI dry run, 2808215 |
+| Mutants, all / control | 85% / 70% | 96.7% / 85% | signoff mutants in the CI dry run, 2808215 |
+| Cells | about 37,000 | 83,330 synthesized | synthesis_size synth-4, bdc95e9 |
+| Utilization of the free core | 45% | 34.5% synthesized, 42.7% after the tree; hub 55.4% | check_floorplan on P6, 62a2145 |
+| Pin edges, macro orientation, layers | as specified | pass | check_floorplan in CI, 2808215 |
+| Scan chains | nine, no clock mixed | 8 in clk, 1 in ring_clk, all shift | scan-sim in CI, 2808215 |
+| Global route overflow | none | 5,976 overflowing edges | routing_outline P6, b0d887b |
+| Detailed route | no violation | 23,527 after three iterations (a study) | routed_study P6, c3457f3 |
+| Static IR drop | 3% per rail | 0.05% (fed over all met5 straps, an estimate) | signoff ir on P6, c3457f3 |
+| DRC, LVS | clean | SIGNOFFDECKS | |
 
 ## Documents
 
@@ -78,7 +96,7 @@ result, with the run and commit that produced it.
 |---|---|
 | [doc/specification.rst](doc/specification.rst) | processing, number formats, memories, loop, floorplan, clocking, power, test |
 | [doc/interface.rst](doc/interface.rst) | ports, ring frames, registers, resets, first transfers, meeting requests |
-| [doc/design_review.rst](doc/design_review.rst) | review findings R1 to R9 and the test or run that covers each |
+| [doc/design_review.rst](doc/design_review.rst) | review findings R1 to R14 and the test or run that covers each |
 | [doc/integration.rst](doc/integration.rst) | hand-off views, pins, clocks, resets and power for chip integration |
 | [runs/](runs/) | table of runs and a record of each run that decided something |
 
@@ -107,6 +125,8 @@ simulation, and ends with one `N passed, N failed` line.
 | `make fourstate` | four-state Icarus run of the synthesized netlist (R2) |
 | `make scan-sim` | shift through every scan chain of the placed design |
 | `make ci` | everything CI runs |
+| `make signoff` | every stage to GDS and views in `build/pnr`, the whole `signoff` run and the own scripts |
+| `make clock-figures` | insertion delay, skew and port registers at ss and ff |
 
 The model and the test cases are rebuilt with `python3 model/gen_cases.py`.
 A stage of the flow reruns when the content of its inputs changes.
