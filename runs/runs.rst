@@ -27,7 +27,10 @@ extra iterations and the clock nets left out.
 Runs E2 to E4b are trial routes of global placements with the north tiles'
 nets detached during placement, and P3 to P6 are runs of the routing outline
 in ``build/pnr`` (P6 in ``build/pnrb``), whose overflow is that of a trial
-route of the placement (P3 after repair, the others before it).
+route of the placement (P3 after repair, the others before it). The last
+rows of P6 give the kept global route and the detailed route of the study,
+whose timing is sign-off's on extracted wires and whose area is the
+standard-cell area with taps and diodes (the design area less the SRAMs).
 
 Runs P1 and P2 are a second electrical repair and timing repair on the
 legalized placements of run 1 (first outline) and run F5 (outline at RTL
@@ -60,5 +63,5 @@ P5         trial groute      n/a       n/a        n/a       2,539       n/a    n
 P6         trial groute      n/a       n/a        n/a       1,548       n/a    n/a         routing_outline.rst
 P6         cts               +1.497    0.000      +0.085    n/a         n/a    620,921     clock_tree.rst
 P6         groute, kept      n/a       n/a        n/a       5,976       n/a    620,921     routed_study.rst
-P6         droute, 3 iter.   SLACKS    SLACKT     HOLDS     5,976       23,527 AREAD       routed_study.rst
+P6         droute, 3 iter.   -6.644    -180.5     -0.027    5,976       23,527 644,325     routed_study.rst
 =========  ================  ========  =========  ========  ==========  =====  ==========  ======================

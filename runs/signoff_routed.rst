@@ -53,12 +53,14 @@ clocks         fail     clock-pin slew 458 ps at tt (2,089 of 7,016 pins
                         over 150 ps), u_cancel/sum_i[0] 0.83 ns from the
                         mean at ss
 electrical     fail     7,178 pins over 0.75 ns of slew at ss, worst 9.1 ns
-drc, lvs       DECKS
+drc            fail     7,768 markers on 12 rules (4,622 m1.2, 1,885 m2.2)
+lvs            fail     886 shorts, VDD and VSS joined among them, and
+                        11,800 wires touching the grid SRAMs' inner met1
 =============  =======  ==================================================
 
-Six checks (corners, parasitics, sdc, constrained, exceptions, power, ir)
-failed only because their pending rows, written before routing, found
-nothing to cover. Those rows are removed, and every check that misses has a
+The verdict was SIGNOFF FAIL, because seven checks (corners, parasitics,
+sdc, constrained, exceptions, power, ir) passed but kept pending rows,
+written before routing, that then covered nothing. Those rows are removed, and every check that misses has a
 row with its figure in ``signoff/pending``.
 
 The own scripts gave the following on the same database. The clock figures
@@ -69,6 +71,12 @@ because registers on deep branches of the routed tree took the new value of
 registers on shallow ones in the same time step. With 0.1 ns on each
 register's Q it shifts all nine chains. The four-state simulation of the
 synthesized netlist passed.
+
+The run's figures include 145.9 mW of power at tt (83.1 mW of it the SRAMs'
+5 mW each and their views, so an estimate), 0.047% of static drop on VDD,
+3,177,563 um of signal wire, 22,854 router markers and a mean clock latency
+of 3.57 ns with 1.47 ns of skew at ss. The whole run took 37 minutes on 12
+cores, of which DRC took 37 and LVS 26, side by side.
 
 3 Cause
 =======

@@ -87,8 +87,9 @@ result, with the run and commit that produced it.
 | Scan chains | nine, no clock mixed | 8 in clk, 1 in ring_clk, all shift | scan-sim in CI, 2808215 |
 | Global route overflow | none | 5,976 overflowing edges | routing_outline P6, b0d887b |
 | Detailed route | no violation | 23,527 after three iterations (a study) | routed_study P6, c3457f3 |
-| Static IR drop | 3% per rail | 0.05% (fed over all met5 straps, an estimate) | signoff ir on P6, c3457f3 |
-| DRC, LVS | clean | SIGNOFFDECKS | |
+| Static IR drop | 3% per rail | 0.047% (fed over all met5 straps, an estimate) | signoff ir on P6, c3457f3 |
+| Power at tt | none given | 145.9 mW, an estimate (SRAMs 5 mW each) | signoff power on P6, c3457f3 |
+| DRC, LVS | clean | 7,768 DRC markers, 886 LVS shorts (study route) | signoff drc and lvs on P6, c3457f3 |
 
 ## Documents
 
