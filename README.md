@@ -32,10 +32,10 @@ Closed:
   and mutants above their bars, in CI;
 - constraints for `func` and `shift`, accepted by `signoff run --early` in CI;
 - floorplan, power grid, scan (nine chains, 7,016 flops, shifted end to end
-  by `make scan-sim`), placement with the north tiles gathered, the clock
-  tree with gate copies and port registers within 0.11 ns of the mean, and
-  the own checks of floorplan, scan shift, four-state simulation and clock
-  figures.
+  by `make scan-sim`, also on the routed study layout), placement with the
+  north tiles gathered, a clock tree whose port registers lie within
+  0.11 ns of the mean, and the own checks of floorplan, scan shift,
+  four-state simulation and clock figures.
 
 Open:
 - global routing overflows (5,976 edges in run P6), mostly at the foot of the
@@ -45,15 +45,19 @@ Open:
 - the routed layout is a study: its global route was kept with its
   overflow and its detailed route stopped after three iterations with 23,527
   violations and 697 antenna misses (`runs/routed_study.rst`). The whole
-  `signoff` run on it passes the function, logic and placement checks and
-  fails routing, antenna, slack, clocks, electrical and the decks, each a
-  row in `signoff/pending` (`runs/signoff_routed.rst`);
+  `signoff` run on it passes the function checks, equivalence, structure,
+  crossings, placement, macros, grid and the timing set-up checks, and fails
+  rtl (registers renamed by synthesis), routing, antenna, slack, clocks,
+  electrical and the decks, each a row in `signoff/pending`
+  (`runs/signoff_routed.rst`). On the study route the worst port register
+  is 0.35 ns from the mean at ss, and sign-off puts one 0.83 ns from it;
 - the outline fixed at RTL freeze could not be routed, and the strip was
   widened from 120.06 to 250.24 um (`doc/specification.rst`, section 7.6),
   so the synthesized cells fill 34.5% of the free core, not 45%;
 - clock tree at ss: insertion 4.25 ns and skew 1.36 ns against 3.5 ns and
   0.6 ns; at ff skew 0.619 ns against 0.6 ns (`runs/clock_tree.rst`);
-- the bench's twelve runs take about 76 s of CPU, over the 40 s aimed at;
+- the bench's twelve runs took 71 s of CPU in the CI dry run, over the 40 s
+  aimed at;
 - the locked size limit (74,000 cells) is twice the statement of work's plan,
   and the synthesized 83,330 cells exceed 1.5 times the 37,000 planned
   (`signoff/pending`, `runs/synthesis_size.rst`);
