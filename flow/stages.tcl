@@ -37,8 +37,11 @@ set macro_diameter    150
 set clock_gate_cell   sky130_fd_sc_hd__sdlclkp_4
 
 # Gate copies and their balance against the ungated registers
-set gate_fanout       24
-set gate_span         150
+# Sign-off holds clock-pin slew to 150 ps at tt. A copy of sdlclkp_4 reaches
+# that near 45 fF: eight registers within 50 um load it with about 35 fF,
+# where 24 within 150 um gave up to 458 ps (run P6).
+set gate_fanout       8
+set gate_span         50
 set gate_deadband     0.12
 
 # ==============================================================================
