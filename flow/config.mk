@@ -29,6 +29,7 @@ export SYNTH_ARGS             = -noabc
 export ABC_AREA               = 1
 export ADDER_MAP_FILE         =
 export ABC_CLOCK_PERIOD_IN_PS = 12660
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_registers.tcl
 export VERILOG_TOP_PARAMS     = $(if $(INTERP_TAPS),INTERP_TAPS $(INTERP_TAPS))
 
 # Machine
