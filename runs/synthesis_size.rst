@@ -20,6 +20,9 @@ synth-2     6            90,248        0.561 mm2    loop stages rebalanced
 synth-3     4            82,849        0.517 mm2    taps set to 4
 synth-4     4            83,330        0.520 mm2    configuration crossing and
                                                     core-layer width changes
+synth-5     4            83,432        0.519 mm2    register arrays mapped to
+                                                    flip-flops, look-ahead fill
+                                                    flags kept apart
 ==========  ===========  ============  ===========  =============================
 
 The largest units at synth-1 were the correction loop (37,784 cells, against
@@ -38,3 +41,13 @@ The locked size bar rests on ``cells = 74000``, so synthesis may hold up to
 111,000 cells, and synth-3 is within it. Against the statement of work's
 37,000 cells the usual bar would be 55,500, which synth-3 misses. This stands
 as an open item.
+
+synth-5 changes no RTL. Yosys's memory passes had folded each two-word
+register array of the interpolators (``operand``, ``product_low`` and the
+rest) into one wide word, and ``opt_merge`` had joined the look-ahead
+buffer's ``filled`` and ``read_usable[0]``, which load the same next state.
+Both left registers without an RTL name, and sign-off's ``rtl`` check found
+533 next states it could not match. ``flow/synth_registers.tcl`` now maps the
+arrays to flip-flops before synthesis and keeps the two flags apart. On a
+global placement of synth-5, ``rtl`` proved 6,958 of 6,963 next states (the
+other five rest on its random runs, with no difference) and ``equiv`` passed.
