@@ -769,38 +769,45 @@ than at the freeze, which leaves the outline's derivation unchanged.
 The outline at RTL freeze could not be routed on met1 to met4. Its trial
 global route overflowed on 63,654 edges, almost all of them vertical, in the
 strip and at its foot. The north tiles' logic was spread along the strip and
-the correction loop spilled into it from the hub, and the strip's 120 um
-carry only about 300 vertical tracks. The flow now gathers each north tile at
-its SRAM pair during placement, and the strip is widened to 250.24 um, which
-also widens the hub. The east and north channels are unchanged. The two
-outlines are compared below, with lengths in um.
+the correction loop spilled into it from the hub. The flow now gathers each
+north tile at its SRAM pair during placement, the strip is widened to
+250.24 um, and the east channel is raised to 204.38 um, which also raises
+the hub by 89.70 um. The north channels are unchanged. The two outlines are
+compared below, with lengths in um.
 
 =============================  =====================  =====================
 Dimension                      At RTL freeze          For routing
 =============================  =====================  =====================
-Die bounding box               2,234.22 x 2,869.54    2,364.40 x 2,869.54
-Bounding-box area              6,411,184 um2          6,784,740 um2
-Notch corner                   828.00, 985.84         958.18, 985.84
-Hub                            803.16 x 947.76        933.34 x 947.76
+Die bounding box               2,234.22 x 2,869.54    2,364.40 x 2,959.24
+Bounding-box area              6,411,184 um2          6,996,827 um2
+Notch corner                   828.00, 985.84         958.18, 1,075.54
+Hub                            803.16 x 947.76        933.34 x 1,037.46
 Strip along the notch          120.06                 250.24
-Free core                      1,139,855 um2          1,508,108 um2
-Synthesized cells fill         45.3%                  34.5% (synth-4)
+East channel                   114.68                 204.38
+Free core                      1,139,855 um2          1,718,107 um2
+Synthesized cells fill         45.3% (synth-4)        30.2% (synth-5)
 =============================  =====================  =====================
 
-The L covers 4.14 mm2, above the planned 3.68 mm2 of section 7.2, because
-the design has 2.3 times the planned cells. With the north tiles gathered,
-the trial route of the wider strip overflowed on 672 edges, against 23,812
-for the frozen outline (``runs/north_tiles.rst``).
+The L covers 4.35 mm2, above the planned 3.68 mm2 of section 7.2, because
+the design has 2.3 times the planned cells and the correction loop alone
+fills most of the hub.
 
-The north SRAMs are also mirrored about the y axis (``R180`` below each
-channel and ``MY`` above it), so that their port 0 control pins face the
-strip, and soft placement blockages keep the cells out of each north
-channel but its east 120 um. Both keep each north tile at the strip and the
-hub's cells out of the channels. After the clock tree the cells fill 42.7%
-of the free core and 55.4% of the hub. The global route of that placement
-still overflows on 5,976 edges, at the foot of the strip and over antenna
-0's lower SRAM (``runs/routing_outline.rst``), so the outline for routing is
-not final.
+The north SRAMs are mirrored about the y axis (``R180`` below each channel
+and ``MY`` above it), so that their port 0 control pins face the strip, and
+soft placement blockages keep the cells out of each north channel but its
+east 120 um. Both keep each north tile at the strip and the hub's cells out
+of the channels. During global placement a partial blockage holds the strip's
+foot, from 150 um below the hub's top edge to 250 um above it, to 65% of its
+sites, and is removed before legalization.
+
+With the strip alone widened, the hub was full at the placement density and
+about 60,000 um2 of the loop lay in the strip's foot, which reached 96% after
+the clock tree. Global routing then overflowed on 5,976 to 8,955 edges, on
+wires detoured over antenna 0's lower SRAM, the notch and antenna 2's upper
+SRAM. With the taller east channel, tile 3 lies wholly in its channel, the
+loop keeps all but about 17,000 um2 in the hub, and the global route
+overflows on a few dozen edges of one or two tracks each
+(``runs/hub_height.rst``).
 
 8 Clocking and timing budgets
 =============================

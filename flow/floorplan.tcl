@@ -79,10 +79,12 @@ cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 # North channels
 # With the control pins at the strip, a tile's logic gathers at the east end of
 # its channel. The hub's overflow filled the rest, and its nets were routed
-# over antenna 0's SRAMs, so the placer is kept out of it.
+# over antenna 0's SRAMs, so the placer is kept out of it. The west end stays
+# open for the diodes and buffers of the port 1 pins on the SRAMs' west edges,
+# which had no free row within the detailed placer's reach.
 foreach antenna {0 1} {
     set blockage [odb::dbBlockage_create $block \
-        [expr {round($core_x0 * $dbu)}] \
+        [expr {round(($core_x0 + $channel_west) * $dbu)}] \
         [expr {round(($north_lower_y($antenna) + $sram_height) * $dbu)}] \
         [expr {round(($core_x0 + $sram_width - $channel_open) * $dbu)}] \
         [expr {round($north_upper_y($antenna) * $dbu)}]]

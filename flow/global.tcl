@@ -53,7 +53,23 @@ foreach net [$block getNets] {
 }
 puts "Detached [llength $detached] pins from the nets of [join $north_tiles {, }]"
 
+# Strip foot: a partial blockage holds the placer's fill there down.
+set foot ""
+if {$foot_density ne ""} {
+    set dbu [$block getDbUnitsPerMicron]
+    set hub_x1 [[odb::dbDoubleProperty_find $block hub_x1] getValue]
+    set strip_x0 [expr {$hub_x1 - $strip_width}]
+    set foot [odb::dbBlockage_create $block \
+        [expr {round($strip_x0 * $dbu)}] [expr {round(($hub_y1 - $foot_below) * $dbu)}] \
+        [expr {round($hub_x1 * $dbu)}] [expr {round(($hub_y1 + $foot_above) * $dbu)}]]
+    $foot setMaxDensity $foot_density
+    puts "Strip foot held to $foot_density% of its sites"
+}
+
 global_placement -density $place_density {*}[expr {$place_timing_driven ? "-timing_driven" : ""}]
+
+# The detailed placer reads a partial blockage as a hard one.
+if {$foot ne ""} { odb::dbBlockage_destroy $foot }
 
 foreach pair $detached {
     lassign $pair term net

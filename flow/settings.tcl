@@ -17,22 +17,27 @@ set lookahead_sram sky130_sram_1kbyte_1rw1r_32x256_8
 # ==============================================================================
 
 # Outline
-# The east channel was set at RTL freeze, where the synthesized cells fill 45%
-# of the free core. The strip was then widened from 120.06 um, because the
-# north arm and the hub overflowed global routing on every vertical layer.
-# Each channel snaps up to the SRAM row grid below.
+# The outline at RTL freeze (strip 120.06 um, east channel 114.5 um) filled 45%
+# of the free core and overflowed global routing. The strip was widened first,
+# and the east channel then raised the hub, whose loop had spilled up the strip
+# and whose nets to the north arm crossed antenna 0's SRAM. Each channel snaps
+# up to the SRAM row grid below.
 set core_margin_x   12.42
 set core_margin_y   19.04
 set strip_width     250.24
 set north_channel   100.0
-set east_channel    114.5
+set east_channel    200.0
 set east_gap        40.02
 set pair_gap        10.0
 set lookahead_lift  60.0
 
-# Outline studies may widen the strip (STRIP_WIDTH, in um).
+# Outline studies may widen the strip and the east channel (STRIP_WIDTH,
+# EAST_CHANNEL, in um).
 if {[info exists ::env(STRIP_WIDTH)] && $::env(STRIP_WIDTH) ne ""} {
     set strip_width $::env(STRIP_WIDTH)
+}
+if {[info exists ::env(EAST_CHANNEL)] && $::env(EAST_CHANNEL) ne ""} {
+    set east_channel $::env(EAST_CHANNEL)
 }
 
 # SRAM rows route cleanly with each top edge just above a multiple of 6.9 um.
@@ -42,6 +47,19 @@ set sram_top_offset 0.8
 # Keep-outs
 set sram_halo       8.0
 set channel_open    120.0
+set channel_west    40.0
+
+# Strip foot
+# Global placement fills the strip's foot, where the hub's loop, the north
+# tiles and the nets between them meet, to at most this share of each site
+# (percent, over the strip from foot_below um under the hub's top edge to
+# foot_above um over it).
+set foot_density    65
+set foot_below      150.0
+set foot_above      250.0
+if {[info exists ::env(FOOT_DENSITY)] && $::env(FOOT_DENSITY) ne ""} {
+    set foot_density $::env(FOOT_DENSITY)
+}
 
 # Pins
 set fft_pin_span    100.0

@@ -19,6 +19,31 @@ set utilization_window    0.10
 set hub_utilization_limit 0.65
 
 proc fail {message} { lappend ::failures $message }
+
+# Listed misses
+# A target that the layout misses on purpose is listed with its reason in
+# scripts/floorplan_pending (a name, then the reason). It is still printed,
+# and a listed name that no longer misses fails, so the list stays current.
+set pending {}
+set pending_file [expr {[info exists ::env(FLOORPLAN_PENDING)] ? $::env(FLOORPLAN_PENDING) : "scripts/floorplan_pending"}]
+if {[file exists $pending_file]} {
+    set file [open $pending_file]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        regexp {^(\S+)\s+(.*)$} $line -> name reason
+        dict set pending $name $reason
+    }
+    close $file
+}
+set missed {}
+proc miss {name message} {
+    if {[dict exists $::pending $name]} {
+        lappend ::missed $name
+        puts "MISS $name: $message (listed: [dict get $::pending $name])"
+    } else {
+        fail $message
+    }
+}
 proc um {value} { return [expr {$value / double($::dbu)}] }
 proc figure {name value} { puts [format "  %-28s %s" $name $value] }
 proc overlaps {a b} {
@@ -156,7 +181,7 @@ figure cell_area_um2       [format %.0f $cell_area]
 figure free_core_area_um2  [format %.0f [expr {$core_area - $macro_area}]]
 
 if {abs($utilization - $utilization_target) > $utilization_window} {
-    fail [format "utilization %.1f%% lies over %.0f points from %.0f%%" [expr {100 * $utilization}] \
+    miss utilization [format "utilization %.1f%% lies over %.0f points from %.0f%%" [expr {100 * $utilization}] \
         [expr {100 * $utilization_window}] [expr {100 * $utilization_target}]]
 }
 if {$hub_utilization > $hub_utilization_limit} {
@@ -340,9 +365,17 @@ if {$stitched == 0 && $stage in {floorplan grid scan}} {
 # Verdict
 # ==============================================================================
 
+dict for {name reason} $pending {
+    if {$name ni $missed} { fail "$name is listed as a miss in $pending_file but is met" }
+}
+
 foreach failure $failures { puts "FAIL $failure" }
 if {[llength $failures]} {
     puts "check_floorplan: [llength $failures] failures on $database"
     exit 1
 }
-puts "check_floorplan: $database meets the floorplan and scan targets"
+if {[llength $missed]} {
+    puts "check_floorplan: $database meets the floorplan and scan targets but the listed misses: [join $missed {, }]"
+} else {
+    puts "check_floorplan: $database meets the floorplan and scan targets"
+}
