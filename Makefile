@@ -19,6 +19,8 @@ OPENROAD    ?= openroad
 # Empty study settings leave the scripts' own values.
 PLACE_DENSITY ?=
 STRIP_WIDTH   ?=
+EAST_CHANNEL  ?=
+FOOT_DENSITY  ?=
 
 SRAM_VIEWS   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -36,7 +38,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_RESULTS = $(BUILD)/orfs/results/sky130hd/okehampton_che/base
 
 STAGE_ENV = BUILD=$(BUILD) KIT_DIR=$(KIT_DIR) NUM_CORES=$(NUM_CORES) \
-    PLACE_DENSITY=$(PLACE_DENSITY) STRIP_WIDTH=$(STRIP_WIDTH)
+    PLACE_DENSITY=$(PLACE_DENSITY) STRIP_WIDTH=$(STRIP_WIDTH) \
+    EAST_CHANNEL=$(EAST_CHANNEL) FOOT_DENSITY=$(FOOT_DENSITY)
 RUN_STAGE = mkdir -p $(BUILD)/logs $(BUILD)/reports && \
     $(STAGE_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/$(1).tcl \
     > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 5 $(BUILD)/logs/$(1).log; exit 1; }
@@ -53,14 +56,14 @@ place:     $(BUILD)/resize.odb $(BUILD)/logs/congestion.log
 # A stage reruns when the content of its inputs changes. Each .hash file is
 # rewritten only when the digest differs, so dates alone never start a stage.
 COMMON_TCL       = flow/settings.tcl
-HASH_synth       = $(RTL_FILES) flow/config.mk $(KIT_VIEWS)
+HASH_synth       = $(RTL_FILES) flow/config.mk flow/synth_registers.tcl $(KIT_VIEWS)
 HASH_floorplan   = $(BUILD)/synth.v $(COMMON_TCL) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(wildcard constraints/*.sdc)
 HASH_grid        = $(BUILD)/floorplan.odb $(COMMON_TCL) flow/grid.tcl
 HASH_scan        = $(BUILD)/grid.odb $(COMMON_TCL) flow/scan.tcl
 HASH_global      = $(BUILD)/scan.odb $(COMMON_TCL) flow/global.tcl flow/scan_stitch.tcl
 VARS_synth       = INTERP_TAPS=$(INTERP_TAPS)
-VARS_floorplan   = STRIP_WIDTH=$(STRIP_WIDTH)
-VARS_global      = PLACE_DENSITY=$(PLACE_DENSITY)
+VARS_floorplan   = STRIP_WIDTH=$(STRIP_WIDTH) EAST_CHANNEL=$(EAST_CHANNEL)
+VARS_global      = PLACE_DENSITY=$(PLACE_DENSITY) FOOT_DENSITY=$(FOOT_DENSITY)
 
 $(BUILD)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -135,7 +138,7 @@ check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
 	@log=$(BUILD)/logs/check_floorplan_$(CHECK_STAGE).log; \
 	$(RUN_CHECK) scripts/check_floorplan.tcl > $$log 2>&1 \
 	    || { grep -E '^FAIL|^check_floorplan|Error' $$log; exit 1; }; \
-	grep -E '^ ' $$log; tail -1 $$log
+	grep -E '^ |^MISS' $$log; tail -1 $$log
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -146,11 +149,12 @@ clean-flow:
 
 BACK_TCL = $(COMMON_TCL) flow/stages.tcl
 
-.PHONY: resize cts groute droute final views clock-figures
+.PHONY: resize cts groute droute eco final views clock-figures
 resize: $(BUILD)/resize.odb
 cts:    $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
 droute: $(BUILD)/droute.odb
+eco:    $(BUILD)/eco.odb
 final:  $(BUILD)/final.gds
 views:  $(BUILD)/views/okehampton_che_ff_n40C_1v95.lib
 
@@ -159,14 +163,16 @@ HASH_resize = $(BUILD)/global.odb $(BACK_TCL) flow/resize.tcl
 HASH_cts    = $(BUILD)/resize.odb $(BACK_TCL) flow/cts.tcl $(wildcard constraints/*.sdc)
 HASH_groute = $(BUILD)/cts.odb $(BACK_TCL) flow/groute.tcl
 HASH_droute = $(BUILD)/groute.odb $(BACK_TCL) flow/droute.tcl
-HASH_final  = $(BUILD)/droute.odb $(BACK_TCL) flow/final.tcl flow/pin_layers.py
+HASH_eco    = $(BUILD)/droute.odb $(BACK_TCL) flow/eco.tcl
+HASH_final  = $(BUILD)/eco.odb $(BACK_TCL) flow/final.tcl flow/pin_layers.py
 HASH_views  = $(BUILD)/final.gds $(BACK_TCL) flow/views.tcl $(wildcard constraints/*.sdc)
 
 $(BUILD)/resize.hash: $(BUILD)/global.odb
 $(BUILD)/cts.hash:    $(BUILD)/resize.odb
 $(BUILD)/groute.hash: $(BUILD)/cts.odb
 $(BUILD)/droute.hash: $(BUILD)/groute.odb
-$(BUILD)/final.hash:  $(BUILD)/droute.odb
+$(BUILD)/eco.hash:    $(BUILD)/droute.odb
+$(BUILD)/final.hash:  $(BUILD)/eco.odb
 $(BUILD)/views.hash:  $(BUILD)/final.gds
 
 # Stages
@@ -181,6 +187,9 @@ $(BUILD)/groute.odb: $(BUILD)/groute.hash
 
 $(BUILD)/droute.odb: $(BUILD)/droute.hash
 	$(call RUN_STAGE,droute)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.hash
+	$(call RUN_STAGE,eco)
 
 $(BUILD)/final.gds: $(BUILD)/final.hash
 	$(call RUN_STAGE,final)

@@ -5,7 +5,7 @@
 source flow/settings.tcl
 source flow/stages.tcl
 
-read_db $build_dir/droute.odb
+read_db $build_dir/eco.odb
 
 # ==============================================================================
 # Database and DEF

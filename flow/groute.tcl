@@ -37,9 +37,10 @@ pin_access
 global_route -allow_congestion -congestion_iterations 20 -verbose \
     -congestion_report_file $report_dir/groute_congestion.rpt
 
-# A route with overflow is kept under another name for its pictures and
-# reports, and the stage stops before repair. The congestion report holds one
-# marker for each overflowing edge.
+# A route with overflow is also kept under another name for its pictures and
+# reports. The congestion report holds one marker for each overflowing edge.
+# Overflow within OVERFLOW_LIMIT goes on to repair and detailed routing, which
+# the records name.
 set file [open $report_dir/groute_congestion.rpt]
 set overflow [regexp -all -line {^violation type} [read $file]]
 close $file
@@ -47,18 +48,12 @@ puts "overflow $overflow"
 set overflow_limit [expr {[info exists ::env(OVERFLOW_LIMIT)] && $::env(OVERFLOW_LIMIT) ne "" ? $::env(OVERFLOW_LIMIT) : 0}]
 if {$overflow > 0} {
     write_db $build_dir/groute_overflow.odb
-    write_def $build_dir/groute_overflow.def
     estimate_parasitics -global_routing
     stage_summary groute_overflow
     if {$overflow > $overflow_limit} {
         error "global route leaves $overflow overflowing edges"
     }
-
-    # A study within the limit goes on to detailed routing as it stands.
-    # Antenna and timing repair would each route the overflow again.
-    file copy -force $build_dir/groute_overflow.odb $build_dir/groute.odb
-    puts "global route leaves $overflow overflowing edges, kept for a study"
-    exit
+    puts "global route leaves $overflow overflowing edges, within the limit of $overflow_limit"
 }
 
 # ==============================================================================
