@@ -16,7 +16,15 @@ proc is_clock_gate {inst} {
 }
 
 proc is_tree_buffer {inst} {
-    return [expr {[lsearch $::tree_buffers [[$inst getMaster] getName]] >= 0}]
+    return [expr {[lsearch [concat $::tree_buffers $::tree_inverters] [[$inst getMaster] getName]] >= 0}]
+}
+
+# Output pin of a tree buffer or inverter
+proc tree_output {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} { return $term }
+    }
+    return NULL
 }
 
 proc is_register_clock {term} {
@@ -42,7 +50,7 @@ proc clock_sinks {net} {
         if {[$term isOutputSignal]} continue
         set inst [$term getInst]
         if {[is_tree_buffer $inst]} {
-            lappend sinks {*}[clock_sinks [[$inst findITerm X] getNet]]
+            lappend sinks {*}[clock_sinks [[tree_output $inst] getNet]]
         } elseif {[is_clock_gate $inst]} {
             lappend sinks {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
         } elseif {[is_register_clock $term]} {
@@ -62,6 +70,91 @@ proc mean_arrival {terms} {
     }
     if {![llength $values]} { return "" }
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Groups of points by distance, seeded along the longer side of their box.
+# Returns the group of each point and the centre of each group.
+proc group_points {points count} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set total [llength $points]
+    set order [lsort -integer -indices -index [expr {$width >= $height ? 0 : 1}] $points]
+    set centers {}
+    for {set group 0} {$group < $count} {incr group} {
+        lappend centers [lindex $points [lindex $order [expr {int(($group + 0.5) * $total / $count)}]]]
+    }
+    for {set round 0} {$round < 8} {incr round} {
+        set assignment {}
+        foreach point $points {
+            set nearest 0
+            set nearest_distance inf
+            for {set group 0} {$group < $count} {incr group} {
+                lassign [lindex $centers $group] x y
+                set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+                if {$distance < $nearest_distance} {
+                    set nearest $group
+                    set nearest_distance $distance
+                }
+            }
+            lappend assignment $nearest
+        }
+        for {set group 0} {$group < $count} {incr group} {
+            set members {}
+            foreach point $points owner $assignment {
+                if {$owner == $group} { lappend members $point }
+            }
+            if {[llength $members]} {
+                lset centers $group [list \
+                    [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 0}]] / [llength $members]}] \
+                    [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 1}]] / [llength $members]}]]
+            }
+        }
+    }
+    return [list $assignment $centers]
+}
+
+# Nearest point to x y inside the core, off the notch and the SRAM keep-outs
+proc free_point {x y} {
+    set core  [[ord::get_db_block] getCoreArea]
+    set clear [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    foreach sram [sram_instances] {
+        set box [$sram getBBox]
+        set x0 [expr {[$box xMin] - $clear}]
+        set y0 [expr {[$box yMin] - $clear}]
+        set x1 [expr {[$box xMax] + $clear}]
+        set y1 [expr {[$box yMax] + $clear}]
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+        set moves [lmap move $moves {
+            lassign $move distance move_x move_y
+            if {$move_x < [$core xMin] || $move_x > [$core xMax] ||
+                $move_y < [$core yMin] || $move_y > [$core yMax]} continue
+            set move
+        }]
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+    if {$x > $::notch_x - $clear && $y > $::notch_y - $clear} {
+        if {$x - $::notch_x < $y - $::notch_y} {
+            set x [expr {$::notch_x - $clear}]
+        } else {
+            set y [expr {$::notch_y - $clear}]
+        }
+    }
+    return [list [expr {min(max($x, [$core xMin]), [$core xMax])}] \
+                 [expr {min(max($y, [$core yMin]), [$core yMax])}]]
+}
+
+# Placed clock buffer from input net to output net
+proc insert_clock_buffer {name master x y input output} {
+    set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+    [$buffer findITerm A] connect $input
+    [tree_output $buffer] connect $output
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
 }
 
 # ==============================================================================
@@ -103,45 +196,38 @@ foreach gate $gates {
     }
     if {![llength $loads]} continue
 
-    # Copies by distance, seeded along the longer side of the registers' box
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set span  [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
     set count [llength $loads]
-    set copies [expr {max(int(ceil($count / double($gate_fanout))), int(ceil(max($width, $height) / ($gate_span * $dbu))))}]
+    set copies [expr {max(int(ceil($count / double($gate_fanout))), int(ceil($span / ($gate_span * $dbu))))}]
     set copies [expr {max(1, min($copies, $count))}]
-    set order [lsort -integer -indices -index [expr {$width >= $height ? 0 : 1}] $points]
-    set centers {}
+    lassign [group_points $points $copies] assignment centers
+
+    # k-means can leave a copy with registers far apart, which breaks the
+    # clock-pin slew: such a copy is split in two.
     for {set copy 0} {$copy < $copies} {incr copy} {
-        lappend centers [lindex $points [lindex $order [expr {int(($copy + 0.5) * $count / $copies)}]]]
-    }
-    for {set round 0} {$round < 8} {incr round} {
-        set assignment {}
-        foreach point $points {
-            set nearest 0
-            set nearest_distance inf
-            for {set copy 0} {$copy < $copies} {incr copy} {
-                lassign [lindex $centers $copy] x y
-                set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-                if {$distance < $nearest_distance} {
-                    set nearest $copy
-                    set nearest_distance $distance
-                }
-            }
-            lappend assignment $nearest
+        set members {}
+        foreach point $points owner $assignment {
+            if {$owner == $copy} { lappend members $point }
         }
-        for {set copy 0} {$copy < $copies} {incr copy} {
-            set members {}
-            foreach point $points owner $assignment {
-                if {$owner == $copy} { lappend members $point }
-            }
-            if {[llength $members]} {
-                lset centers $copy [list \
-                    [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 0}]] / [llength $members]}] \
-                    [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 1}]] / [llength $members]}]]
-            }
+        if {[llength $members] < 2} continue
+        set xs [lmap point $members {lindex $point 0}]
+        set ys [lmap point $members {lindex $point 1}]
+        set spread [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                              [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+        if {$spread <= 2 * $gate_span * $dbu && [llength $members] <= $gate_fanout} continue
+        lassign [group_points $members 2] halves halves_centers
+        set index 0
+        for {set i 0} {$i < $count} {incr i} {
+            if {[lindex $assignment $i] != $copy} continue
+            if {[lindex $halves $index]} { lset assignment $i $copies }
+            incr index
         }
+        lset centers $copy [lindex $halves_centers 0]
+        lappend centers [lindex $halves_centers 1]
+        incr copies
     }
 
     for {set copy 0} {$copy < $copies} {incr copy} {
@@ -186,20 +272,12 @@ foreach port {clk ring_clk} {
         $term disconnect
         $term connect $output
     }
-    set buffer [odb::dbInst_create $block $root_master ${port}_root_buffer]
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm X] connect $output
     lassign [$bterm getFirstPinLocation] found x y
-    $buffer setLocation [expr {max($x, [[$block getCoreArea] xMin])}] $y
-    $buffer setPlacementStatus PLACED
+    insert_clock_buffer ${port}_root_buffer $root_master \
+        [expr {max($x, [[$block getCoreArea] xMin])}] $y $input $output
 }
 
-# Trunk taps
-# The tree builder roots a tree at the centre of its sinks' box, which for the
-# L lies in the notch, 1.5 mm from the clock pin. The core clock's sinks are
-# split at the notch's inner corner into the hub, the north arm and the east
-# arm, each on a tap buffer beside the root buffer, so that each arm gets a
-# tree of its own, rooted in the arm, and the builder balances the three.
+# Notch corner of the L
 set outline [die_outline]
 set xs [lmap {x y} $outline {set x}]
 set ys [lmap {x y} $outline {set y}]
@@ -210,59 +288,212 @@ foreach {x y} $outline {
         set notch_y $y
     }
 }
-set root_net    [$block findNet clk_root]
-set root_buffer [$block findInst clk_root_buffer]
-array set arm_sinks {hub {} north {} east {}}
-foreach term [$root_net getITerms] {
-    if {[$term getInst] eq $root_buffer} continue
-    lassign [[$term getInst] getLocation] x y
-    if {$y >= $notch_y} {
-        lappend arm_sinks(north) $term
-    } elseif {$x >= $notch_x} {
-        lappend arm_sinks(east) $term
-    } else {
-        lappend arm_sinks(hub) $term
-    }
-}
-foreach arm {hub north east} {
-    if {![llength $arm_sinks($arm)]} continue
-    set net [odb::dbNet_create $block clk_$arm]
-    set tap [odb::dbInst_create $block $root_master clk_${arm}_tap]
-    [$tap findITerm A] connect $root_net
-    [$tap findITerm X] connect $net
-    foreach term $arm_sinks($arm) {
-        $term disconnect
-        $term connect $net
-    }
-    $tap setLocation {*}[$root_buffer getLocation]
-    $tap setPlacementStatus PLACED
-    puts "clk_$arm: [llength $arm_sinks($arm)] sinks"
-}
 
-detailed_placement
-
-# SRAM clock pins off the tree
+# SRAM and gate clock pins off the tree
 # The tree builder reads an insertion delay from the SRAM views and delayed
-# every other sink by up to 4 ns to match it. The SRAM clock pins are taken off
-# the clock before the tree and put on its leaves after it.
+# every other sink by up to 4 ns to match it, and it puts a gate one stage
+# above the registers beside it. Both are taken off the core clock here and
+# hung on the finished tree below.
+set root_net [$block findNet clk_root]
 set sram_pins {}
 foreach sram [sram_instances] {
     foreach term [$sram getITerms] {
         if {[$term isClocked] && [$term getNet] ne "NULL"} {
-            lappend sram_pins [list $term [$term getNet]]
+            lappend sram_pins $term
             $term disconnect
         }
     }
 }
+set gate_pins {}
+foreach term [$root_net getITerms] {
+    if {[is_clock_gate [$term getInst]]} {
+        lappend gate_pins $term
+        $term disconnect
+    }
+}
 
-# The tree builder finds no layout for its dummy loads here (CTS-0118). The
-# root net is skipped too, because the builder otherwise puts three stages
-# (0.7 ns at ss) between the root buffer and the taps beside it.
-set_cts_config -skip_nets [concat $gated_nets clk_root]
+# Arm of a point
+proc arm {x y} {
+    if {$y >= $::notch_y} { return north }
+    if {$x >= $::notch_x} { return east }
+    return hub
+}
+
+# Buffers for groups
+# Nodes (register clock pins, or the input pins of cells) are grouped by
+# distance, at most $fanout to a group, and each group gets a buffer at its
+# centroid. A group that k-means leaves over a quarter larger is split.
+proc buffer_groups {prefix nodes fanout master} {
+    set points [lmap node $nodes {[$node getInst] getLocation}]
+    lassign [group_points $points [expr {int(ceil([llength $nodes] / double($fanout)))}]] assignment centers
+    set groups {}
+    foreach center $centers { lappend groups {} }
+    foreach node $nodes owner $assignment {
+        lset groups $owner [concat [lindex $groups $owner] [list $node]]
+    }
+    set buffers {}
+    foreach members $groups {
+        if {![llength $members]} continue
+        set parts [list $members]
+        if {[llength $members] > 1.25 * $fanout} {
+            set count [expr {int(ceil([llength $members] / double($fanout)))}]
+            lassign [group_points [lmap node $members {[$node getInst] getLocation}] $count] owners
+            set parts [lrepeat $count {}]
+            foreach node $members owner $owners {
+                lset parts $owner [concat [lindex $parts $owner] [list $node]]
+            }
+        }
+        foreach part $parts {
+            if {![llength $part]} continue
+            set points [lmap node $part {[$node getInst] getLocation}]
+            set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+            set name ${prefix}_[llength $buffers]
+            set net [odb::dbNet_create [ord::get_db_block] $name]
+            set buffer [insert_clock_buffer $name $master {*}[free_point $x $y] $::root_net $net]
+            foreach node $part {
+                $node disconnect
+                $node connect $net
+            }
+            lappend buffers $buffer
+        }
+    }
+    return $buffers
+}
+
+# Leaf buffers
+# The registers of each arm are grouped into leaves of at most $leaf_sinks.
+array set arm_sinks {hub {} north {} east {}}
+foreach term [$root_net getITerms] {
+    if {[$term isOutputSignal]} continue
+    lappend arm_sinks([arm {*}[[$term getInst] getLocation]]) $term
+}
+array set arm_leaves {hub {} north {} east {}}
+foreach arm {hub north east} {
+    if {![llength $arm_sinks($arm)]} continue
+    set arm_leaves($arm) [buffer_groups clk_leaf_$arm $arm_sinks($arm) $leaf_sinks $root_master]
+}
+set leaf_buffers [concat $arm_leaves(hub) $arm_leaves(north) $arm_leaves(east)]
+
+# SRAM drivers
+# An SRAM clock pin can lie 650 um from the nearest register (clk1 of the
+# north SRAMs, at the west edge). Each pin gets a buffer of its own, level
+# with the leaves, at the nearest free place, so that the pin sees a sharp
+# edge and the long wire lies on the branch net above it.
+set sram_master [[ord::get_db] findMaster $sram_driver_cell]
+set sram_drivers {}
+foreach term $sram_pins {
+    lassign [$term getAvgXY] found pin_x pin_y
+    set name clk_sram_[llength $sram_drivers]
+    set net [odb::dbNet_create $block $name]
+    set driver [insert_clock_buffer $name $sram_master {*}[free_point $pin_x $pin_y] $root_net $net]
+    $term connect $net
+    lappend sram_drivers $driver
+}
+
+# Branches
+# Leaves, gate copies and SRAM drivers all sit one stage above the registers,
+# and are grouped within each arm, at most $branch_fanout to a branch inverter.
+array set arm_cells {hub {} north {} east {}}
+foreach arm {hub north east} {
+    foreach leaf $arm_leaves($arm) { lappend arm_cells($arm) [$leaf findITerm A] }
+}
+foreach term $gate_pins {
+    $term connect $root_net
+    lappend arm_cells([arm {*}[[$term getInst] getLocation]]) $term
+}
+foreach driver $sram_drivers {
+    lappend arm_cells([arm {*}[$driver getLocation]]) [$driver findITerm A]
+}
+set branch_master [[ord::get_db] findMaster $branch_inverter]
+set trunk_master  [[ord::get_db] findMaster $trunk_inverter]
+set branches {}
+array set arm_levels {}
+foreach arm {hub north east} {
+    if {![llength $arm_cells($arm)]} continue
+    set arm_branches($arm) [buffer_groups clk_branch_$arm $arm_cells($arm) $branch_fanout $branch_master]
+    lappend branches {*}$arm_branches($arm)
+}
+
+# Arm trunks
+# Within each arm the branches are grouped again, at most $trunk_fanout to an
+# inverter, until one remains at the head of the arm. The first level uses
+# the branches' smaller inverter, whose input loads the level above half as
+# much. A shorter arm gets inverters in series above its head, so that every
+# register sits behind the same number of inversions.
+foreach arm [array names arm_branches] {
+    set nodes $arm_branches($arm)
+    set level 1
+    while {[llength $nodes] > 1} {
+        set master [expr {$level == 1 ? $branch_master : $trunk_master}]
+        set nodes [buffer_groups clk_${arm}_$level [lmap node $nodes {$node findITerm A}] $trunk_fanout $master]
+        incr level
+    }
+    set arm_head($arm) [lindex $nodes 0]
+    set arm_levels($arm) [expr {$level - 1}]
+}
+set levels [tcl::mathfunc::max {*}[lmap arm [array names arm_levels] {set arm_levels($arm)}]]
+foreach arm [array names arm_head] {
+    for {set level [expr {$arm_levels($arm) + 1}]} {$level <= $levels} {incr level} {
+        set input [$arm_head($arm) findITerm A]
+        set name clk_${arm}_$level
+        set net [odb::dbNet_create $block $name]
+        set arm_head($arm) [insert_clock_buffer $name $trunk_master {*}[$arm_head($arm) getLocation] [$input getNet] $net]
+        $input disconnect
+        $input connect $net
+    }
+}
+
+# Arm drivers
+# Each arm head is driven from the pin by a chain of its own that starts
+# beside the root buffer, so that the long wire to each arm carries no
+# branches. The first cell inverts when the count below it is even, so that
+# the registers see the clock upright, and pairs of inverters split a long
+# wire into stages of about $arm_stage um. The chain runs along the side of
+# its L-shaped path that stays clear of the SRAMs.
+set driver_master [expr {$levels % 2 ? $root_master : $trunk_master}]
+lassign [[$block findInst clk_root_buffer] getLocation] root_x root_y
+foreach arm [lsort [array names arm_head]] {
+    lassign [$arm_head($arm) getLocation] head_x head_y
+    set length [expr {abs($head_x - $root_x) + abs($head_y - $root_y)}]
+    set pairs  [expr {max(0, int(round(($length / ($arm_stage * $dbu) - 1) / 2.0)))}]
+    set stages [expr {1 + 2 * $pairs}]
+    set corner [list $head_x $root_y]
+    if {[free_point {*}$corner] ne $corner} { set corner [list $root_x $head_y] }
+    set input [$arm_head($arm) findITerm A]
+    for {set stage $stages} {$stage >= 1} {incr stage -1} {
+        # Point at this share of the path, from the root
+        set share [expr {($stage - 1) * $length / double($stages)}]
+        lassign $corner corner_x corner_y
+        set first [expr {abs($corner_x - $root_x) + abs($corner_y - $root_y)}]
+        if {$share <= $first} {
+            set f [expr {$first ? $share / $first : 0}]
+            set x [expr {$root_x + $f * ($corner_x - $root_x)}]
+            set y [expr {$root_y + $f * ($corner_y - $root_y)}]
+        } else {
+            set f [expr {($share - $first) / ($length - $first)}]
+            set x [expr {$corner_x + $f * ($head_x - $corner_x)}]
+            set y [expr {$corner_y + $f * ($head_y - $corner_y)}]
+        }
+        set name clk_${arm}_drive_$stage
+        set net [odb::dbNet_create $block $name]
+        set master [expr {$stage == 1 ? $driver_master : $trunk_master}]
+        set cell [insert_clock_buffer $name $master {*}[free_point $x $y] $root_net $net]
+        $input disconnect
+        $input connect $net
+        set input [$cell findITerm A]
+    }
+}
+puts "[llength $leaf_buffers] leaves, [llength $branches] branches, $levels arm levels, drivers [$driver_master getName]"
+
+detailed_placement
+
+# The builder grows only the register ring's tree. The core clock's tree is
+# complete, and the gates' nets are left alone.
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
+    -clk_nets ring_clk_root \
     -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
-    -sink_clustering_max_diameter $sink_diameter -obstruction_aware \
-    -macro_clustering_size $macro_cluster_size -macro_clustering_max_diameter $macro_diameter \
+    -sink_clustering_max_diameter $sink_diameter \
     -repair_clock_nets -dont_use_dummy_load
 
 # Leaf nets of each tree, below the net that the root buffer drives
@@ -272,7 +503,7 @@ proc leaf_nets {net} {
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} continue
         if {[is_tree_buffer [$term getInst]]} {
-            lappend leaves {*}[leaf_nets [[[$term getInst] findITerm X] getNet]]
+            lappend leaves {*}[leaf_nets [[tree_output [$term getInst]] getNet]]
         } elseif {[is_register_clock $term]} {
             set registers 1
         }
@@ -281,93 +512,73 @@ proc leaf_nets {net} {
     return $leaves
 }
 
-# SRAM clock pins on the nearest leaf
-foreach entry $sram_pins {
-    lassign $entry term root
-    lassign [$term getAvgXY] found pin_x pin_y
-    set nearest ""
-    set nearest_distance inf
-    foreach net [leaf_nets $root] {
-        foreach load [$net getITerms] {
-            if {![is_register_clock $load]} continue
-            lassign [[$load getInst] getLocation] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$distance < $nearest_distance} {
-                set nearest $net
-                set nearest_distance $distance
-            }
-        }
+# Delay buffers in series ahead of an input pin, beside its cell
+set delay_master [[ord::get_db] findMaster $delay_buffer_cell]
+set delays 0
+proc insert_delays {input count} {
+    set added {}
+    for {set i 0} {$i < $count} {incr i} {
+        set name clk_delay_$::delays
+        set output [odb::dbNet_create [ord::get_db_block] $name]
+        lappend added [insert_clock_buffer $name $::delay_master {*}[[$input getInst] getLocation] [$input getNet] $output]
+        $input disconnect
+        $input connect $output
+        incr ::delays
     }
-    $term connect $nearest
+    return $added
 }
 
-# Gate balance
-# The builder balances the gates' clock pins against the registers, so a gated
-# register arrives one gate delay late. Each gate whose registers arrive over
-# $gate_deadband ns from the mean of the ungated registers is moved up the tree,
-# to the net whose driver's arrival brings them nearest that mean.
-for {set round 1} {$round <= 2} {incr round} {
+# Branch balance
+# Branches near the pin arrive first. Each branch whose registers arrive early
+# against the latest branch gets delay buffers ahead of it, sized by the delay
+# that such buffers were seen to add. Counts lean toward fewer buffers,
+# because a branch made late raises the insertion delay of the whole tree.
+set delay_step 0.22
+set latest     ""
+for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
-    set gated_pins {}
-    foreach net $gated_nets {
-        lappend gated_pins {*}[clock_sinks [$block findNet $net]]
+    set arrivals {}
+    foreach branch $branches {
+        lappend arrivals [mean_arrival [clock_sinks [[tree_output $branch] getNet]]]
     }
-    array unset gated
-    foreach term $gated_pins { set gated($term) 1 }
-    array unset ungated_mean
-    foreach root {clk_root ring_clk_root} {
-        set ungated {}
-        foreach term [clock_sinks [$block findNet $root]] {
-            if {![info exists gated($term)]} { lappend ungated $term }
-        }
-        set ungated_mean($root) [mean_arrival $ungated]
+    if {$latest eq ""} { set latest [tcl::mathfunc::max {*}$arrivals] }
+    set added {}
+    foreach branch $branches arrival $arrivals {
+        set count [expr {int(($latest - $arrival) / $delay_step + 0.35)}]
+        lappend added {*}[insert_delays [$branch findITerm A] $count]
     }
+    puts [format "branch balance round %d: branches %.3f to %.3f ns, %d delay buffers" \
+        $round [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $added]]
+    if {![llength $added]} break
 
-    set moved 0
-    foreach net $gated_nets {
-        set output [$block findNet $net]
-        set gate   [[$output getFirstOutput] getInst]
-        set input  [$gate findITerm CLK]
-        set arrival [mean_arrival [clock_sinks $output]]
-        if {$arrival eq ""} continue
-
-        # Nets up to the root, each with its driver's arrival
-        set chain {}
-        set walk [$input getNet]
-        set root ""
-        while {[set driver [$walk getFirstOutput]] ne "NULL"} {
-            lappend chain [list $walk [mean_arrival [list $driver]]]
-            set cell [$driver getInst]
-            if {![is_tree_buffer $cell] || [string match *_root_buffer [$cell getName]]} {
-                set root [$walk getName]
-                break
-            }
-            set walk [[$cell findITerm A] getNet]
-        }
-        if {![info exists ungated_mean($root)]} continue
-        set error [expr {$arrival - $ungated_mean($root)}]
-        if {abs($error) < $gate_deadband} continue
-
-        set current [lindex $chain 0 1]
-        set best ""
-        set best_error [expr {abs($error) - 0.02}]
-        foreach link $chain {
-            lassign $link candidate driver_arrival
-            set predicted [expr {abs($error - ($current - $driver_arrival))}]
-            if {$predicted < $best_error} {
-                set best $candidate
-                set best_error $predicted
-            }
-        }
-        if {$best ne "" && $best ne [$input getNet]} {
-            $input disconnect
-            $input connect $best
-            incr moved
-        }
-    }
-    puts "gate balance round $round: $moved gates moved"
+    # Delay of one buffer as seen in this round
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set delay_step [expr {([mean_arrival [lmap buffer $added {tree_output $buffer}]] -
+                           [mean_arrival [lmap buffer $added {$buffer findITerm A}]])}]
 }
+
+# Leaf balance
+# Within a branch a gate copy takes about 0.2 ns longer than a leaf buffer at
+# ss. Each cell one stage above the registers whose pins arrive half a delay
+# or more before the branches' target gets delay buffers ahead of it.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set leaf_cells [concat $leaf_buffers $sram_drivers [lmap term $gate_pins {$term getInst}]]
+set added {}
+foreach cell $leaf_cells {
+    set loads [lmap term [[[tree_output $cell] getNet] getITerms] {
+        if {[$term isOutputSignal]} continue
+        set term
+    }]
+    set arrival [mean_arrival $loads]
+    if {$arrival eq ""} continue
+    set count [expr {int(($latest - $arrival) / $delay_step + 0.5)}]
+    set input [$cell findITerm [expr {[is_clock_gate $cell] ? "CLK" : "A"}]]
+    lappend added {*}[insert_delays $input $count]
+}
+puts "leaf balance: [llength $added] delay buffers"
 
 # ==============================================================================
 # Port registers

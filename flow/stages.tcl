@@ -32,17 +32,25 @@ set tree_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky13
 set tree_root_buffer  sky130_fd_sc_hd__clkbuf_16
 set sink_cluster_size 30
 set sink_diameter     100
-set macro_cluster_size 4
-set macro_diameter    150
 set clock_gate_cell   sky130_fd_sc_hd__sdlclkp_4
+set sram_driver_cell  sky130_fd_sc_hd__clkbuf_16
+set delay_buffer_cell sky130_fd_sc_hd__clkbuf_8
+set branch_inverter   sky130_fd_sc_hd__clkinv_8
+set trunk_inverter    sky130_fd_sc_hd__clkinv_16
+set tree_inverters    [list $branch_inverter $trunk_inverter]
 
-# Gate copies and their balance against the ungated registers
+# Tree shape
+set leaf_sinks        24
+set branch_fanout     10
+set trunk_fanout      5
+set arm_stage         700
+
+# Gate copies
 # Sign-off holds clock-pin slew to 150 ps at tt. A copy of sdlclkp_4 reaches
 # that near 45 fF: eight registers within 50 um load it with about 35 fF,
 # where 24 within 150 um gave up to 458 ps (run P6).
 set gate_fanout       8
 set gate_span         50
-set gate_deadband     0.12
 
 # ==============================================================================
 # Timing repair
