@@ -679,6 +679,12 @@ stage_summary cts_before_repair
 # Timing repair
 # ==============================================================================
 
+# Enable and test-enable nets
+# Each gate copy adds a load to its gate's enable and to scan_en, and an
+# enable that reached one gate can now reach twenty, with slews near 3 ns.
+# The slew, capacitance and fanout repair of placement is run again on them.
+repair_design
+
 # Setup is repaired in functional mode. The flow constraints leave test_mode
 # and scan_en free and so time them at the core period, which no signed-off
 # mode does.
