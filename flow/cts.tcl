@@ -580,6 +580,25 @@ foreach cell $leaf_cells {
 }
 puts "leaf balance: [llength $added] delay buffers"
 
+# Ring balance
+# Most ring registers sit behind gates, so the ring's ungated leaves, which
+# hold its port registers, arrived 0.23 ns before the ring's mean at ss. Each
+# early leaf gets delay buffers ahead of its buffer.
+set ring_root [$block findNet ring_clk_root]
+set ring_mean [mean_arrival [clock_sinks $ring_root]]
+set added {}
+foreach net [leaf_nets $ring_root] {
+    set driver [[$net getFirstOutput] getInst]
+    if {$driver eq [$block findInst ring_clk_root_buffer]} continue
+    set loads [lmap term [$net getITerms] {
+        if {![is_register_clock $term]} continue
+        set term
+    }]
+    set count [expr {int(($ring_mean - [mean_arrival $loads]) / $delay_step + 0.5)}]
+    lappend added {*}[insert_delays [$driver findITerm A] $count]
+}
+puts "ring balance: [llength $added] delay buffers"
+
 # ==============================================================================
 # Port registers
 # ==============================================================================
