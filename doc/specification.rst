@@ -843,6 +843,17 @@ the east channel. The farthest sinks, at the top of the north arm, are
 about 2.9 mm of route from the pin, because the tree must pass the SRAM
 column by the strip. ``ring_clk`` serves the ring node in the hub alone.
 
+The ``clk`` tree is built from the placement by the flow's own script.
+Registers are grouped into leaves of at most 24 on ``clkbuf_16``, and each
+clock gate is copied for at most eight registers within 50 um, so that no
+clock pin sees over 150 ps of slew at tt. Leaves, gate copies and one driver
+for each SRAM clock pin hang on ``clkinv_8`` branches and ``clkinv_16`` trunks
+within each arm. Each arm's head is driven from the pin by a chain of its own,
+with a pair of inverters every 700 um, and delay buffers ahead of the early
+branches balance the arms. An inverter tree is used because a ``clkbuf_16``
+stage costs at least 0.18 ns at ss, and eight of them leave too little of the
+3.5 ns. The ``ring_clk`` tree comes from the tree builder.
+
 The limits below hold for each clock, over every register and SRAM clock
 pin.
 

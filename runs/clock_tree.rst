@@ -397,3 +397,175 @@ extraction (its 600-um wires have no non-default rule), whether sign-off's
 equivalence and structure checks accept the 259 gate copies and the delay
 buffers, hold at ss, setup at ff, the clock slew at typical, and the stage
 run time on an idle machine.
+
+7 Inverter tree
+===============
+
+This section covers the tree that ``flow/cts.tcl`` now builds for ``clk``.
+Every run below started from the repaired placement of run P6 (rebuilt, with
+gate copies of eight registers)
+and was measured by ``make clock-figures`` (``scripts/clock_figures.tcl``)
+with placement parasitics. Runs T1 to T9 were trial sessions that stopped
+after the tree and the port-register step, before timing repair. Run C is the
+whole stage. Each ran alone on 4 threads.
+
+7.1 Cause
+---------
+
+The tree of section 5 (run A below) reached 4.825 ns at ss, and its
+earliest pin arrived at 3.47 ns, so the whole tree was about 1.3 ns slow as
+well as 1.4 ns wide. The latest register of the east arm sat twelve stages
+from the pin. The lines below are the arrivals at ss of each stage's
+output, with its place in um::
+
+    clk_root_buffer/X              (22, 685)     0.333
+    delaybuf_110_clk/X ... 113     (12, 688)     1.189
+    clk_east_tap/X                 (12, 690)     1.770   slew 0.535
+    delaybuf_20_clk/X ... 22       (1024, 538)   3.058
+    clkbuf_regs_0_clk/X            (1365, 538)   3.318
+    clkbuf_0_clk_east_regs/X       (1351, 538)   3.635
+    clkbuf_1_1__f_clk_east_regs/X  (1535, 538)   4.079
+    clkbuf_leaf_4_clk_east_regs/X  (1622, 473)   4.709   slew 0.483
+
+Seven of the stages are the builder's balancing buffers (2.15 ns), four at
+the pin and three along the channel. Each tap sat at the pin and drove up to
+1.8 mm of wire with a slew near 0.6 ns, which slowed the next stage by
+another 0.3 ns. The north SRAMs' ``clk1`` pins lie at the west edge, 650 um
+from the nearest leaf, and had up to 0.77 ns of slew at tt.
+
+The library sets the floor on each stage. At ss a ``clkbuf_16`` takes
+0.18 ns with no load and about 1.1 ns for each pF, while a ``clkinv_16``
+takes 0.04 ns and about 0.66 ns for each pF. A tree of eight buffer stages
+can therefore not come in under about 3 ns at ss, whatever the builder does.
+
+7.2 Fix
+-------
+
+The script now builds the core clock's tree itself, from the placement, and
+the builder grows only the ``ring_clk`` tree. The gate copies, the root
+buffers and the port-register step are kept. From the registers up, the tree
+is as follows.
+
+* Leaves. The registers of each arm are grouped by k-means into leaves of
+  at most 24 (a group over 30 is split), each on a ``clkbuf_16`` at its
+  centroid.
+* Gates and SRAMs. The gate copies and a ``clkbuf_16`` for each SRAM clock
+  pin, placed at the nearest free place to the pin, stand level with the
+  leaves. A gate copy whose registers lie over 100 um apart, or that has
+  over eight, is split again, because k-means left some with four registers
+  309 um apart.
+* Branches. The cells one stage above the registers are grouped into
+  branches of at most 10, each on a ``clkinv_8``.
+* Arm trunks. Within each arm the branches are grouped by five, the first
+  level on ``clkinv_8`` and the others on ``clkinv_16``, until one head
+  remains. A shorter arm gets inverters in series above its head, so that
+  every register sits behind the same number of inversions.
+* Arm drivers. Each head is driven from the pin by a chain of its own, with
+  no branches on it: a ``clkbuf_16`` beside the root buffer (an inverter
+  where the count below is even) and pairs of ``clkinv_16`` every 700 um
+  along the side of the path that stays clear of the SRAMs.
+* Balance. Each branch whose registers arrive early against the latest
+  branch gets ``clkbuf_8`` delay buffers ahead of it, in three rounds, with
+  the delay of one buffer as measured in the round before. Each cell one
+  stage above the registers that is still half a buffer early gets one
+  more.
+
+After the port-register step, the slew, capacitance and fanout repair of
+placement runs again, because each gate copy adds a load to its gate's
+enable and to ``scan_en``. In run C it found 64 slew violations and added
+45 buffers. Setup and hold repair follow as before.
+
+Most ring registers sit behind gates, so the ring's ungated leaves, which
+hold its port registers, arrived 0.23 ns before the ring's mean at ss. Each
+such leaf now gets a delay buffer ahead of it (four in all).
+
+The inverters are what brought the insertion delay down. The balancing
+buffers take the place of the builder's, and only the early branches carry
+them. In run C the tree has 227 leaves, 488 gate copies, 18 SRAM drivers,
+88 branches, 30 trunk and head inverters, 7 driver cells and 325 delay
+buffers.
+
+7.3 Results
+-----------
+
+The table below gives the trial runs in order, each with the change that it
+added, and the figures at ss and then at ff.
+
+===  ======================================================  =====  =====  =====  =====  =====  =====
+Run  Tree                                                    ins.   skew   port   ins.   skew   port
+===  ======================================================  =====  =====  =====  =====  =====  =====
+A    tree of section 5, as committed                         4.825  1.356  0.159  1.989  0.635  0.085
+T1   taps of 200 under a k-means trunk, builder below taps   4.424  0.955
+T2   own leaves, branches and trunk, all ``clkbuf_16``       4.311  0.504
+T3   T2 with inverter branches and trunk, one junction       4.012  0.423
+T4   T3 with an arm driver at the pin for each arm           3.209  0.500  0.237  1.452  0.286  0.079
+T5   T4 with the leaf balance                                3.209  0.362  0.237  1.443  0.272  0.107
+T6   T5 with SRAM drivers at their pins, wide copies split   3.456  0.330  0.237  1.549  0.287  0.115
+T7   T6 with chains of 700 um stages to the arm heads        3.403  0.308  0.225  1.463  0.208  0.069
+T8   T7 with ``clkinv_8`` on the first trunk level           3.394  0.302  0.234  1.480  0.200  0.073
+T9   T8 with branches of 10 and trunk groups of 5            3.350  0.352  0.234  1.458  0.244  0.073
+===  ======================================================  =====  =====  =====  =====  =====  =====
+
+All figures are in ns, and the bars are 3.5, 0.6 and 0.3 ns. Runs T1 to T3
+were read with a script of the same sums as ``clock_figures.tcl``, at ss
+only. In T1 the builder still put its own ``clkbuf_0`` beside each tap, and
+two levels below it (1.55 ns from tap to register). In T3 the one junction
+drove 2.5 mm of wire to the three heads and took 0.95 ns. T6 cut the clock
+pins over 150 ps at tt from 111 to 56 (worst 0.366 to 0.161 ns), but its
+extra gate copies deepened the north arm's trunk, which T7 to T9 won back. T8,
+which splits leaves over 30, left none over 150 ps.
+The port figure at ss is set by ``u_ring/in_data[0]``, which stays 0.23 ns
+before the mean of ``ring_clk`` in every run, as in section 6.
+
+The whole stage is compared with the tree of record in the next table,
+setup at ss and hold at ff from the stage summaries, the slew limit from
+``report_check_types -max_slew -violators`` (in ``cts_timing.rpt`` for
+run C, and in a session of its own on the database for run A), and the
+clock-pin slew
+at tt from a session that read ``cts.odb`` with the tt Liberty and
+placement parasitics and took the largest slew at every register and SRAM
+clock pin.
+
+=============================  ==========  ==========
+Figure                         Run A       Run C
+=============================  ==========  ==========
+ss insertion, ns               4.825       3.342
+ss skew, ns                    1.356       0.351
+ss port offset, ns             0.159       0.103
+ff insertion, ns               1.989       1.457
+ff skew, ns                    0.635       0.249
+ff port offset, ns             0.085       0.069
+Setup WNS, ns                  +1.111      +1.674
+Setup TNS, ns                  0.000       0.000
+Hold WNS, ns                   +0.090      +0.097
+Hold buffers                   not kept    37
+Worst clock-pin slew at tt     0.771       0.143
+Clock pins over 150 ps at tt   489         0
+Pins over the 0.75 ns slew     1,240       126
+Cell area, um2                 not kept    623,649
+Stage run time                 not kept    359 s
+=============================  ==========  ==========
+
+7.4 Open
+--------
+
+Run C meets the bars at both corners on placement parasitics, with 0.16 ns
+of insertion delay and 0.25 ns of skew to spare at ss. The following remains.
+
+* The latest branches are in the middle of the north strip. In run T7 the
+  trunk inside the arm (head and two levels) took 1.3 ns there, against
+  0.9 ns for the chain of 1.75 mm that leads to it, because its k-means
+  groups spread each stage's loads along the strip. A spine along the strip
+  was not tried.
+* The slew limit. The tree of record left 1,240 pins over 0.75 ns at ss,
+  202 of them the ``GATE`` pins of gate copies (``u_tile0/u_update_gate``,
+  3.02 ns). Run C leaves 126, none over by more than 0.01 ns. A run without
+  the second repair (the committed script's first version) left 1,258 and
+  had the same clock figures, setup and hold.
+* The port register furthest from its mean is ``u_ring/in_data[0]`` at ss
+  (0.103 ns) and ``u_input/port_i[8]`` at ff (0.069 ns).
+
+The following was not checked: the tree after global routing and
+extraction, the clock-pin slew with sign-off's extraction, hold at ss and
+setup at ff, and whether sign-off's equivalence check accepts the gate
+copies and the inverter pairs.

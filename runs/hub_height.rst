@@ -58,6 +58,7 @@ H4     H3 with the foot held to 50%                         460       hub's cent
 H5     H3 with the foot held to 65%                         88        hub, east mouth
 H6     H5, met1 and met3 adjustments 0.38 and 0.05          60        hub
 H7     H5 with synth-5                                      63        hub
+H8     H7 at a placement density of 0.62                    49        hub
 =====  ===================================================  ========  ==============
 
 The partial blockage of H2 halved the overflow but moved the loop up the
@@ -77,5 +78,6 @@ density and not capacity. The layers' usage in H7 is 39%, 47%, 30% and 35%.
 3 Not checked
 =============
 
-No density below 0.70 in global placement was routed in time for the
-routed layout of H7, and no other arrangement of the hub was tried.
+A placement density of 0.62 (H8) left 49 edges, but setup after the tree fell
+from +1.042 to +0.123 ns, so the routed layout keeps 0.70. No other
+arrangement of the hub was tried.

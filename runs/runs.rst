@@ -32,6 +32,13 @@ rows of P6 give the kept global route and the detailed route of the study,
 whose timing is sign-off's on extracted wires and whose area is the
 standard-cell area with taps and diodes (the design area less the SRAMs).
 
+Runs H1 to H8 are global routes of the raised-hub study, each with the clock
+nets and 20 extra iterations. Their timing and area are those of the clock
+tree stage before it.
+
+Run C is the clock tree stage alone with the inverter tree of section 7 of
+``clock_tree.rst``, on the repaired placement of run P6.
+
 Runs P1 and P2 are a second electrical repair and timing repair on the
 legalized placements of run 1 (first outline) and run F5 (outline at RTL
 freeze), made by ``runs/placement_timing.tcl``.
@@ -64,4 +71,13 @@ P6         trial groute      n/a       n/a        n/a       1,548       n/a    n
 P6         cts               +1.497    0.000      +0.085    n/a         n/a    620,921     clock_tree.rst
 P6         groute, kept      n/a       n/a        n/a       5,976       n/a    620,921     routed_study.rst
 P6         droute, 3 iter.   -6.644    -180.5     -0.027    5,976       23,527 644,325     routed_study.rst
+C          cts (inverter)    +1.674    0.000      +0.097    n/a         n/a    623,649     clock_tree.rst
+H1         groute, 20 iter.  +1.111    0.000      +0.090    8,955       n/a    632,683     hub_height.rst
+H2         groute, 20 iter.  +0.807    0.000      +0.089    4,502       n/a    635,567     hub_height.rst
+H3         groute, 20 iter.  +1.039    0.000      +0.089    157         n/a    626,729     hub_height.rst
+H4         groute, 20 iter.  +0.590    0.000      +0.090    460         n/a    n/a         hub_height.rst
+H5         groute, 20 iter.  +0.981    0.000      +0.085    88          n/a    627,659     hub_height.rst
+H6         groute, 20 iter.  +0.981    0.000      +0.085    60          n/a    627,659     hub_height.rst
+H7         groute, 20 iter.  +1.042    0.000      +0.091    63          n/a    n/a         hub_height.rst
+H8         groute, 20 iter.  +0.123    0.000      +0.092    49          n/a    642,156     hub_height.rst
 =========  ================  ========  =========  ========  ==========  =====  ==========  ======================
