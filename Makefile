@@ -161,9 +161,9 @@ views:  $(BUILD)/views/okehampton_che_ff_n40C_1v95.lib
 # Stage inputs
 HASH_resize = $(BUILD)/global.odb $(BACK_TCL) flow/resize.tcl
 HASH_cts    = $(BUILD)/resize.odb $(BACK_TCL) flow/cts.tcl $(wildcard constraints/*.sdc)
-HASH_groute = $(BUILD)/cts.odb $(BACK_TCL) flow/groute.tcl
-HASH_droute = $(BUILD)/groute.odb $(BACK_TCL) flow/droute.tcl
-HASH_eco    = $(BUILD)/droute.odb $(BACK_TCL) flow/eco.tcl
+HASH_groute = $(BUILD)/cts.odb $(BACK_TCL) flow/groute.tcl flow/antennas.tcl
+HASH_droute = $(BUILD)/groute.odb $(BACK_TCL) flow/droute.tcl flow/antennas.tcl
+HASH_eco    = $(BUILD)/droute.odb $(BACK_TCL) flow/eco.tcl flow/antennas.tcl
 HASH_final  = $(BUILD)/eco.odb $(BACK_TCL) flow/final.tcl flow/pin_layers.py
 HASH_views  = $(BUILD)/final.gds $(BACK_TCL) flow/views.tcl $(wildcard constraints/*.sdc)
 
@@ -327,16 +327,16 @@ ci-fourstate: $(BUILD)/synth.v
 # rebuilt there before the whole run and the project's own scripts.
 SIGNOFF_BUILD ?= build/pnr
 
-# Global routing still overflows, so the sign-off build keeps the route as it
-# stands and cuts the detailed route short. Empty these once routing closes.
-SIGNOFF_STUDY ?= OVERFLOW_LIMIT=1000000 DROUTE_END_ITER=3 ANTENNA_ROUNDS=0
+# Global routing leaves a few dozen edges over by one or two tracks, which the
+# detailed router clears, so the sign-off build allows up to 100.
+SIGNOFF_FLOW ?= OVERFLOW_LIMIT=100
 
 .PHONY: signoff
 
 signoff:
 	@passed=0; failed=0; \
 	run() { if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; }; \
-	run $(MAKE) --no-print-directory final views BUILD=$(SIGNOFF_BUILD) $(SIGNOFF_STUDY); \
+	run $(MAKE) --no-print-directory final views BUILD=$(SIGNOFF_BUILD) $(SIGNOFF_FLOW); \
 	run signoff run signoff/okehampton_che.toml; \
 	run $(MAKE) --no-print-directory fourstate BUILD=$(SIGNOFF_BUILD); \
 	run $(MAKE) --no-print-directory scan-sim BUILD=$(SIGNOFF_BUILD) SCAN_DB=$(SIGNOFF_BUILD)/final.odb; \

@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/stages.tcl
+source flow/antennas.tcl
 
 read_db $build_dir/groute.odb
 read_timing_views
@@ -30,7 +31,7 @@ detailed_route {*}$route_options \
 # Rerouted long nets can break the rule again, so repair and routing repeat.
 set antenna_rounds 0
 while {[check_antennas -report_file $report_dir/droute_antennas.rpt] > 0 && $antenna_rounds < $antenna_limit} {
-    repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+    repair_antenna_diodes
     detailed_route {*}$route_options \
         -output_drc $report_dir/droute_drc.rpt -verbose 1
     incr antenna_rounds

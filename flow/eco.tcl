@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/stages.tcl
+source flow/antennas.tcl
 
 read_db $build_dir/droute.odb
 read_timing_views
@@ -19,9 +20,9 @@ set block [ord::get_db_block]
 # ==============================================================================
 
 # Each corner is extracted with its own rules and read back as its own SPEF.
+define_process_corner -ext_model_index 0 X
 proc extract_corners {tag} {
     foreach corner {slow fast} {
-        define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::rc_rules($corner)
         write_spef $::build_dir/${tag}_$corner.spef
     }
@@ -70,10 +71,12 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # Nets whose pins changed or moved lose their wires and are routed again.
+set changed 0
 set touched 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    incr changed
     foreach term [$inst getITerms] {
         set net [$term getNet]
         if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
@@ -84,7 +87,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [llength $locked]}] cells new, resized or moved, $touched nets unrouted"
+puts "eco: $changed cells new, resized or moved, $touched nets unrouted"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
 # ==============================================================================
@@ -94,7 +97,7 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 set antenna_rounds 0
 while {[check_antennas -report_file $report_dir/eco_antennas.rpt] > 0 && $antenna_rounds < 3} {
-    repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+    repair_antenna_diodes
     detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
     incr antenna_rounds
 }

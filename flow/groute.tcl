@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/stages.tcl
+source flow/antennas.tcl
 
 read_db $build_dir/cts.odb
 read_timing_views
@@ -60,7 +61,7 @@ if {$overflow > 0} {
 # Antennas
 # ==============================================================================
 
-repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+repair_antenna_diodes
 check_placement -verbose -report_file_name $report_dir/groute_check.rpt
 check_antennas -report_file $report_dir/groute_antennas.rpt
 

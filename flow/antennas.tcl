@@ -1,0 +1,31 @@
+# ------------------------------------------------------------------------------
+# antennas.tcl    Antenna repair with a wider diode legalization
+# ------------------------------------------------------------------------------
+
+# repair_antennas legalizes its diodes within 500 sites and 100 rows, and
+# stops (DPL-0036) where an SRAM pin has no free row that near. Those diodes
+# are legalized again within 1,000 um, and every diode's net is routed again.
+proc repair_antenna_diodes {} {
+    set diode_master [[ord::get_db] findMaster $::diode_cell]
+    set code [catch {repair_antennas $::diode_cell -iterations $::antenna_iterations \
+                         -ratio_margin $::antenna_ratio_margin} message]
+    if {!$code} return
+    if {![string match *DPL-0036* $message]} { error $message }
+
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    detailed_placement -max_displacement {1000 1000}
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $diode_master} continue
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            $term disconnect
+            $term connect $net
+            incr count
+        }
+    }
+    global_route -end_incremental
+    puts "antenna repair stopped at $message: diodes legalized within 1,000 um, $count diode nets routed again"
+}
