@@ -4,14 +4,20 @@
 
 # repair_antennas legalizes its diodes within 500 sites and 100 rows, and
 # stops (DPL-0036) where an SRAM pin has no free row that near. Those diodes
-# are legalized again within 1,000 um, and every diode's net is routed again.
-proc repair_antenna_diodes {} {
+# are legalized again within 1,000 um. On a global route every diode's net is
+# then routed again, and on a detailed route the next detailed_route does it.
+proc repair_antenna_diodes {global_routed} {
     set diode_master [[ord::get_db] findMaster $::diode_cell]
     set code [catch {repair_antennas $::diode_cell -iterations $::antenna_iterations \
                          -ratio_margin $::antenna_ratio_margin} message]
     if {!$code} return
     if {![string match *DPL-0036* $message]} { error $message }
 
+    if {!$global_routed} {
+        detailed_placement -max_displacement {1000 1000}
+        puts "antenna repair stopped at $message: diodes legalized within 1,000 um"
+        return
+    }
     set block [ord::get_db_block]
     global_route -start_incremental
     detailed_placement -max_displacement {1000 1000}

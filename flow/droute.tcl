@@ -31,7 +31,7 @@ detailed_route {*}$route_options \
 # Rerouted long nets can break the rule again, so repair and routing repeat.
 set antenna_rounds 0
 while {[check_antennas -report_file $report_dir/droute_antennas.rpt] > 0 && $antenna_rounds < $antenna_limit} {
-    repair_antenna_diodes
+    repair_antenna_diodes 0
     detailed_route {*}$route_options \
         -output_drc $report_dir/droute_drc.rpt -verbose 1
     incr antenna_rounds

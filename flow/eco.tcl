@@ -97,7 +97,7 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 set antenna_rounds 0
 while {[check_antennas -report_file $report_dir/eco_antennas.rpt] > 0 && $antenna_rounds < 3} {
-    repair_antenna_diodes
+    repair_antenna_diodes 0
     detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
     incr antenna_rounds
 }

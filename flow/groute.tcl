@@ -40,8 +40,10 @@ global_route -allow_congestion -congestion_iterations 20 -verbose \
 
 # A route with overflow is also kept under another name for its pictures and
 # reports. The congestion report holds one marker for each overflowing edge.
-# Overflow within OVERFLOW_LIMIT goes on to repair and detailed routing, which
-# the records name.
+# Overflow within OVERFLOW_LIMIT goes straight on to detailed routing, which
+# the records name. Every incremental route after it reran the congestion
+# iterations on one thread, and one after antenna repair had not ended after
+# 28 minutes, so antenna and timing repair then follow the detailed route.
 set file [open $report_dir/groute_congestion.rpt]
 set overflow [regexp -all -line {^violation type} [read $file]]
 close $file
@@ -55,13 +57,15 @@ if {$overflow > 0} {
         error "global route leaves $overflow overflowing edges"
     }
     puts "global route leaves $overflow overflowing edges, within the limit of $overflow_limit"
+    file copy -force $build_dir/groute_overflow.odb $build_dir/groute.odb
+    exit
 }
 
 # ==============================================================================
 # Antennas
 # ==============================================================================
 
-repair_antenna_diodes
+repair_antenna_diodes 1
 check_placement -verbose -report_file_name $report_dir/groute_check.rpt
 check_antennas -report_file $report_dir/groute_antennas.rpt
 
