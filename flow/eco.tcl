@@ -94,12 +94,16 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 # Route
 # ==============================================================================
 
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-set antenna_rounds 0
-while {[check_antennas -report_file $report_dir/eco_antennas.rpt] > 0 && $antenna_rounds < 3} {
-    repair_antenna_diodes 0
+# A detailed route of the whole block takes over ten minutes however small the
+# change, so a clean database skips it.
+if {$changed} {
     detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-    incr antenna_rounds
+    set antenna_rounds 0
+    while {[check_antennas -report_file $report_dir/eco_antennas.rpt] > 0 && $antenna_rounds < 3} {
+        repair_antenna_diodes 0
+        detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+        incr antenna_rounds
+    }
 }
 filler_placement $fill_cells
 global_connect
