@@ -75,7 +75,56 @@ left 88 edges of one or two tracks each. Giving the router more of met1 and
 met3 (H6) removed a third of those, so the remaining overflow is local
 density and not capacity. The layers' usage in H7 is 39%, 47%, 30% and 35%.
 
-3 Not checked
+3 Routed layout (run Q1)
+========================
+
+Run Q1 is the whole flow from synthesis in ``build/pnr`` at eight threads,
+with synth-5, the raised hub, the foot held to 65%, the north channels' west
+ends open and the inverter clock tree of ``clock_tree.rst`` (section 7).
+After the tree, setup is +0.846 ns, hold +0.100 ns and the cell area
+625,041 um2. The clock figures on placement parasitics are 3.272, 0.283 and
+0.108 ns at ss (insertion, skew, port registers) and 1.432, 0.220 and
+0.051 ns at ff, all within their bars. Its global route left 43 overflowing
+edges, along the look-ahead SRAM's top edge and at the strip's foot::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            294580        111047           37.70%             0 /  0 /  0
+    met2            355992        165324           46.44%             0 /  2 / 37
+    met3            319393         94402           29.56%             2 /  1 / 50
+    met4            203909         69795           34.23%             1 /  1 / 31
+    Total          1173874        440568           37.53%             3 /  4 / 118
+
+The flow then stopped twice before the detailed route.
+
+* Antenna repair found 1,163 violations, put in 239 jumpers and diodes for
+  the rest, and its own legalization failed on two diodes
+  (``DPL-0036 Detailed placement failed``, ``ANTENNA_1296`` and
+  ``ANTENNA_888``). A diode beside an SRAM pin may have no free row within
+  the placer's reach of 500 sites and 100 rows. ``flow/antennas.tcl`` now
+  legalizes such diodes within 1,000 um, which placed both, 455 um from
+  their pins at most.
+* The incremental route of the diodes' nets then reran the congestion
+  iterations of the whole block on one thread, and had not ended after
+  28 minutes (``grt::GlobalRouter::endIncremental`` in ``mazeRouteMSMD``).
+  A global route within the overflow limit now goes straight to the detailed
+  route, and antenna and timing repair follow it. The global route of Q1
+  was taken from the stage's overflow database, which the same commands had
+  written before the stage was changed.
+
+The detailed route started at 14:14 on eight threads. Its first iterations
+are below, with the violations by kind in the third.
+
+=========  ==========  ============  ===============================
+Iteration  Violations  Elapsed, min  Most common
+=========  ==========  ============  ===============================
+0          52,353      about 10      met1 shorts
+1          34,198      10.9          21,170 met1 shorts, 6,719 met1
+                                     spacing, 3,305 met2 shorts
+2          32,228      9.5           20,046 met1 shorts, 6,238 met1
+                                     spacing, 3,021 met2 shorts
+=========  ==========  ============  ===============================
+
+4 Not checked
 =============
 
 A placement density of 0.62 (H8) left 49 edges, but setup after the tree fell

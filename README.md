@@ -9,16 +9,19 @@ the enhanced layer. It is one flat block, `okehampton_che`, in sky130hd at
 79 MHz (12.66 ns at ss, 1.60 V, 100 C), with about 83,000 standard cells and
 nine SRAM macros in an L-shaped outline around the FFT.
 
-![Placement density of the routing outline after the clock tree](runs/placed.png)
+![Placement density of the raised-hub outline after placement repair, run Q1](runs/placed.png)
 
 ## Status
 
-The block is placed at full size on its L-shaped floorplan, its clock tree
-is built, and setup and hold are met after the tree. It is **not signed
-off**: global routing still overflows, so the routed layout and its GDS are
-a study, and the whole `signoff` run on them (run P6) leaves the routing,
-timing and layout checks open. The figures below come from commits 62a2145
-to c3457f3, as the table names them.
+The block is synthesized, placed and clock-tree synthesized at full size on
+its L-shaped floorplan, with setup, hold and the clock-tree targets met after
+the tree. It is **not signed off**: its global route leaves 43 edges over by
+one or two tracks, and the detailed route of that layout (run Q1) had not
+converged when this state was committed, so no routed GDS of the current
+flow exists yet. The last whole `signoff` run on a routed GDS is that of the
+study layout P6 of the earlier flow (`runs/signoff_routed.rst`), whose
+misses stand in `signoff/pending`. Figures below come from commits 21771a9
+to a76b7e1, as the table names them.
 
 Closed:
 - specification, interface, design review table with the second review's
@@ -30,41 +33,42 @@ Closed:
   core-layer width; `doc/specification.rst`, section 7.5);
 - self-checking testbench, all twelve runs passing, cell rate 100%, coverage
   and mutants above their bars, in CI;
+- synthesis that keeps every register's RTL name (synth-5): sign-off's `rtl`,
+  `equiv`, `structure` and `crossings` pass on the netlist after the clock
+  tree (`runs/synthesis_size.rst`);
 - constraints for `func` and `shift`, accepted by `signoff run --early` in CI;
-- floorplan, power grid, scan (nine chains, 7,016 flops, shifted end to end
-  by `make scan-sim`, also on the routed study layout), placement with the
-  north tiles gathered, a clock tree whose port registers lie within
-  0.11 ns of the mean, and the own checks of floorplan, scan shift,
-  four-state simulation and clock figures.
+- floorplan with a raised hub, power grid, scan (nine chains, 7,017 flops,
+  shifted end to end by `make scan-sim`), placement with the north tiles
+  gathered and the strip's foot held to 65% (`runs/hub_height.rst`);
+- a clock tree of placed inverters that meets insertion, skew and the port
+  registers' offset at ss and ff on placement parasitics
+  (`runs/clock_tree.rst`, section 7), and the own checks of floorplan, scan
+  shift, four-state simulation and clock figures.
 
 Open:
-- global routing overflows (5,976 edges in run P6), mostly at the foot of the
-  strip and over antenna 0's lower SRAM, where the correction loop's spill
-  from the hub and the broadcast nets to the north tiles meet
-  (`runs/routing_outline.rst`);
-- the routed layout is a study: its global route was kept with its
-  overflow and its detailed route stopped after three iterations with 23,527
-  violations and 697 antenna misses (`runs/routed_study.rst`). The whole
-  `signoff` run on it passes the function checks, equivalence, structure,
-  crossings, placement, macros, grid and the timing set-up checks, and fails
-  rtl (registers renamed by synthesis), routing, antenna, slack, clocks,
-  electrical and the decks, each a row in `signoff/pending`
-  (`runs/signoff_routed.rst`). On the study route the worst port register
-  is 0.35 ns from the mean at ss, and sign-off puts one 0.83 ns from it;
-- the outline fixed at RTL freeze could not be routed, and the strip was
-  widened from 120.06 to 250.24 um (`doc/specification.rst`, section 7.6),
-  so the synthesized cells fill 34.5% of the free core, not 45%;
-- clock tree at ss: insertion 4.25 ns and skew 1.36 ns against 3.5 ns and
-  0.6 ns; at ff skew 0.619 ns against 0.6 ns (`runs/clock_tree.rst`);
-- the bench's twelve runs took 71 s of CPU in the CI dry run, over the 40 s
-  aimed at;
+- global routing leaves 43 overflowing edges (118 tracks in all), along the
+  look-ahead SRAM's top edge and at the strip's foot; 60 extra iterations
+  took a like placement from 49 to 25, not to 0 (`runs/hub_height.rst`);
+- the detailed route of run Q1 still had about 32,000 violations after its
+  third iteration, most of them met1 shorts, and had not finished; antenna
+  repair, the repair stage on extracted wires (`flow/eco.tcl`, not yet run on
+  a routed database), the GDS and the whole `signoff` run on this flow follow
+  it. Until then `signoff/pending` lists the misses of the P6 study layout;
+- the outline fixed at RTL freeze could not be routed: the strip is widened
+  to 250.24 um and the east channel to 204.38 um (`doc/specification.rst`,
+  section 7.6), so the synthesized cells fill 30.2% of the free core, not
+  45%, a miss that `check_floorplan` lists (`scripts/floorplan_pending`);
+- the clock figures on extracted wires of the new tree are not yet known
+  (0.16 ns of insertion margin at ss on placement parasitics);
+- the bench's twelve runs took 61 s of simulation in the CI dry run, over
+  the 40 s aimed at;
 - the locked size limit (74,000 cells) is twice the statement of work's plan,
-  and the synthesized 83,330 cells exceed 1.5 times the 37,000 planned
+  and the synthesized 83,432 cells exceed 1.5 times the 37,000 planned
   (`signoff/pending`, `runs/synthesis_size.rst`);
 - revision B has not been started.
 
-The routed study layout of run P6 is shown below (`runs/routed.png`, signal
-wires only).
+The routed study layout of run P6 (the earlier flow) is shown below
+(`runs/routed.png`, signal wires only).
 
 ![Signal wires of the routed study layout](runs/routed.png)
 
@@ -75,25 +79,25 @@ result, with the run and commit that produced it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at ss, after the tree | WNS >= 0 | WNS +1.497 ns, TNS 0 (placement parasitics) | runs table P6, 62a2145 |
-| Hold at ff, after the tree | >= 0 | +0.085 ns | runs table P6, 62a2145 |
-| Core clock at ss, study route, extracted | WNS >= 0 | WNS -6.64 ns, 65 of 15,040 endpoints | signoff slack on P6, c3457f3 |
-| Hold at ff, study route, extracted | >= 0 | -0.027 ns, 7 endpoints | signoff slack on P6, c3457f3 |
-| Insertion delay, ss / ff | at most 3.5 ns | 4.253 / 1.736 ns | clock figures on P6, 62a2145 |
-| Skew, ss / ff | at most 0.6 ns | 1.362 / 0.619 ns | clock figures on P6, 62a2145 |
-| Port registers from the mean, ss / ff | within 0.3 ns | 0.106 / 0.053 ns | clock figures on P6, 62a2145 |
-| Sustained cell rate | 100% | 100% | bench workload in the CI dry run, 2808215 |
-| Coverage, lines / branches | 90% / 90% | 95.1% / 94.9% | signoff coverage in the CI dry run, 2808215 |
-| Mutants, all / control | 85% / 70% | 96.7% / 85% | signoff mutants in the CI dry run, 2808215 |
-| Cells | about 37,000 | 83,330 synthesized | synthesis_size synth-4, bdc95e9 |
-| Utilization of the free core | 45% | 34.5% synthesized, 42.7% after the tree; hub 55.4% | check_floorplan on P6, 62a2145 |
-| Pin edges, macro orientation, layers | as specified | pass | check_floorplan in CI, 2808215 |
-| Scan chains | nine, no clock mixed | 8 in clk, 1 in ring_clk, all shift | scan-sim in CI, 2808215 |
-| Global route overflow | none | 5,976 overflowing edges | routing_outline P6, b0d887b |
-| Detailed route | no violation | 23,527 after three iterations (a study) | routed_study P6, c3457f3 |
-| Static IR drop | 3% per rail | 0.047% (fed over all met5 straps, an estimate) | signoff ir on P6, c3457f3 |
-| Power at tt | none given | 145.9 mW, an estimate (SRAMs 5 mW each) | signoff power on P6, c3457f3 |
-| DRC, LVS | clean | 7,768 DRC markers, 886 LVS shorts (study route) | signoff drc and lvs on P6, c3457f3 |
+| Core clock at ss, after the tree | WNS >= 0 | WNS +0.846 ns, TNS 0 (placement parasitics) | Q1 cts, 21771a9 |
+| Hold at ff, after the tree | >= 0 | +0.100 ns | Q1 cts, 21771a9 |
+| Core clock at ss, routed, extracted | WNS >= 0 | not yet measured on this flow (P6 study: -6.64 ns) | signoff slack on P6, c3457f3 |
+| Insertion delay, ss / ff | at most 3.5 ns | 3.272 / 1.432 ns (placement parasitics) | clock figures on Q1 cts, 21771a9 |
+| Skew, ss / ff | at most 0.6 ns | 0.283 / 0.220 ns (placement parasitics) | clock figures on Q1 cts, 21771a9 |
+| Port registers from the mean, ss / ff | within 0.3 ns | 0.108 / 0.051 ns (placement parasitics) | clock figures on Q1 cts, 21771a9 |
+| Clock-pin slew at tt | at most 150 ps | 0.143 ns worst, placement parasitics (an estimate) | clock_tree.rst run C, 24dd2f2 |
+| Sustained cell rate | 100% | 100% | bench workload in the CI dry run, 21771a9 |
+| Coverage, lines / branches | 90% / 90% | 95.1% / 94.9% | signoff coverage in the CI dry run, 21771a9 |
+| Mutants, all / control | 85% / 70% | 96.7% / 85% | signoff mutants in the CI dry run, 21771a9 |
+| Cells | about 37,000 | 83,432 synthesized | synthesis_size synth-5, ae5a85a |
+| Utilization of the free core | 45% | 30.2% synthesized, 34.3% placed; hub 46.5% | check_floorplan on Q1 global, 21771a9 |
+| Pin edges, macro orientation, layers | as specified | pass | check_floorplan in the CI dry run, 21771a9 |
+| Scan chains | nine, no clock mixed | 8 in clk, 1 in ring_clk, all shift | scan-sim in the CI dry run, 21771a9 |
+| Global route overflow | none | 43 overflowing edges | hub_height Q1, 21771a9 |
+| Detailed route | no violation | 32,228 after three iterations, not finished | hub_height Q1, a76b7e1 |
+| Static IR drop | 3% per rail | 0.047% on the P6 study (an estimate) | signoff ir on P6, c3457f3 |
+| Power at tt | none given | 145.9 mW on the P6 study, an estimate (SRAMs 5 mW each) | signoff power on P6, c3457f3 |
+| DRC, LVS | clean | not yet run on this flow (P6 study: 7,768 DRC markers, 886 LVS shorts) | signoff drc and lvs on P6, c3457f3 |
 
 ## Documents
 
