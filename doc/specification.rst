@@ -47,6 +47,8 @@ INTERP_TAPS    Cells        Standard-cell area      Run
 4              82,849       0.517 mm2               synthesis at 4 taps
 4              83,330       0.520 mm2               after the review changes
                                                     of section 7.5
+4              83,432       0.519 mm2               register arrays mapped to
+                                                    flip-flops (synth-5)
 =============  ===========  ======================  ===========================
 
 2 Processing

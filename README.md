@@ -134,8 +134,12 @@ simulation, and ends with one `N passed, N failed` line.
 | `make fourstate` | four-state Icarus run of the synthesized netlist (R2) |
 | `make scan-sim` | shift through every scan chain of the placed design |
 | `make ci` | everything CI runs |
+| `make resize`, `cts`, `groute`, `droute`, `eco`, `final`, `views` | back-end stages, with `BUILD=build/pnr` as sign-off reads it |
 | `make signoff` | every stage to GDS and views in `build/pnr`, the whole `signoff` run and the own scripts |
 | `make clock-figures` | insertion delay, skew and port registers at ss and ff |
 
 The model and the test cases are rebuilt with `python3 model/gen_cases.py`.
-A stage of the flow reruns when the content of its inputs changes.
+A stage of the flow reruns when the content of its inputs changes. The flow
+runs at eight threads (`NUM_CORES`), at which its results repeat; on this
+machine the stages to the clock tree take about 12 minutes, the global route
+about 15 and the detailed route over an hour.
