@@ -44,6 +44,15 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+proc net_pins {net} {
+    return [lsort [lmap term [$net getITerms] {
+        string cat [[$term getInst] getName] / [[$term getMTerm] getName]
+    }]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+}
 
 set eco_slew_margin 10
 set eco_cap_margin  10
@@ -52,8 +61,10 @@ set eco_hold_margin 0.05
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+# Pin swaps and buffer removal rewire nets without moving a cell, which left
+# the old wires bent off the grid (DRT-1010) on a study route.
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_timing -hold -hold_margin $eco_hold_margin
 
@@ -85,6 +96,15 @@ foreach inst [$block getInsts] {
             odb::dbWire_destroy $wire
             incr touched
         }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr touched
     }
 }
 puts "eco: $changed cells new, resized or moved, $touched nets unrouted"
