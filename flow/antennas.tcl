@@ -6,9 +6,13 @@
 # stops (DPL-0036) where an SRAM pin has no free row that near. Those diodes
 # are legalized again within 1,000 um. On a global route every diode's net is
 # then routed again, and on a detailed route the next detailed_route does it.
+# On detailed routing one iteration is made (GRT-0121): each further one
+# legalized the whole block again, and the next detailed route restarted
+# from 31,000 violations.
 proc repair_antenna_diodes {global_routed} {
     set diode_master [[ord::get_db] findMaster $::diode_cell]
-    set code [catch {repair_antennas $::diode_cell -iterations $::antenna_iterations \
+    set iterations [expr {$global_routed ? $::antenna_iterations : 1}]
+    set code [catch {repair_antennas $::diode_cell -iterations $iterations \
                          -ratio_margin $::antenna_ratio_margin} message]
     if {!$code} return
     if {![string match *DPL-0036* $message]} { error $message }

@@ -26,6 +26,7 @@ set route_options  [expr {$end_iteration >= 0 ? [list -droute_end_iter $end_iter
 
 detailed_route {*}$route_options \
     -output_drc $report_dir/droute_drc.rpt -drc_report_iter_step 5 -verbose 1
+write_db $build_dir/droute_main.odb
 
 # Antennas left on the routed wires
 # Rerouted long nets can break the rule again, so repair and routing repeat.

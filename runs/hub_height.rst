@@ -111,8 +111,12 @@ The flow then stopped twice before the detailed route.
   was taken from the stage's overflow database, which the same commands had
   written before the stage was changed.
 
-The detailed route started at 14:14 on eight threads. Its first iterations
-are below, with the violations by kind in the third.
+The detailed route started at 14:14 on eight threads and reached no
+violation after 15 iterations, in 1 h 32 min (7 h 57 min of CPU), with
+3,125 mm of wire and 648,270 vias. The first iterations left mostly met1
+shorts in the hub's densest bins (over 70% after the tree), and the
+iteration report after the fifth placed the remaining 2,398 there and at the
+east channel's mouth.
 
 =========  ==========  ============  ===============================
 Iteration  Violations  Elapsed, min  Most common
@@ -122,7 +126,48 @@ Iteration  Violations  Elapsed, min  Most common
                                      spacing, 3,305 met2 shorts
 2          32,228      9.5           20,046 met1 shorts, 6,238 met1
                                      spacing, 3,021 met2 shorts
+3          12,602
+4          4,571
+5          2,398       4.5           1,313 met1 shorts, 633 met1
+                                     spacing
+8          1,093
+11         149
+14         0           1.9
 =========  ==========  ============  ===============================
+
+Antenna checking on the routed wires then found 805 nets and 943 pins over
+the rule, none of them repaired before, since the overflow path skips the
+global route's antenna repair. ``repair_antennas`` ran five iterations
+although it warned against more than one on detailed routing::
+
+    [WARNING GRT-0121] repair_antennas should perform only one iteration when the routing source is detailed routing.
+    [INFO GRT-0012] Found 1074 antenna violations.
+    [INFO GRT-0015] Inserted 3667 diodes.
+    [INFO GRT-0012] Found 131 antenna violations.
+    [INFO GRT-0015] Inserted 825 diodes.
+    [INFO GRT-0012] Found 258 antenna violations.
+    [INFO GRT-0012] Found 91 antenna violations.
+
+The first iteration legalized 951 cells, but each later one legalized all
+90,443 again, and the detailed route that followed restarted from 31,416
+violations. It was stopped after ten minutes, because it could not end
+before this state was committed, and with it the routed database: the stage
+wrote nothing until its antenna rounds ended. The stage now writes
+``droute_main.odb`` after the main route, and repair on detailed routing
+makes one iteration. Neither change has run yet.
+
+A study of the density: the placement of H8 (0.62) was routed for three
+iterations in the same way and left 46,478, 25,798 and 23,930 violations,
+against 52,353, 34,198 and 32,228 here.
+
+The repair stage on extracted wires (``flow/eco.tcl``) was tried on that
+three-iteration study route. Repair resized 1,740 cells, added 135 slew
+buffers and 25 hold buffers, and unrouted the 4,876 nets of changed cells,
+but the detailed route then read bent wires on 36 nets that it had not
+unrouted (``DRT-1010 Unsupported non-orthogonal wire``). Pin swaps and
+buffer removal had rewired those nets without moving a cell. The stage now
+leaves both moves out and unroutes every net whose pins changed; that
+version has not yet run on a routed database.
 
 4 Not checked
 =============
