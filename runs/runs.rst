@@ -33,8 +33,8 @@ whose timing is sign-off's on extracted wires and whose area is the
 standard-cell area with taps and diodes (the design area less the SRAMs).
 
 Run Q1 is the whole flow of the raised hub in ``build/pnr``, with the
-inverter clock tree; its detailed route had not finished when the table was
-written. Runs H1 to H8 are global routes of the raised-hub study, each with the clock
+inverter clock tree; its detailed route reached no violation before antenna
+repair, and was then stopped and not kept. Runs H1 to H8 are global routes of the raised-hub study, each with the clock
 nets and 20 extra iterations. Their timing and area are those of the clock
 tree stage before it.
 
@@ -84,5 +84,5 @@ H7         groute, 20 iter.  +1.042    0.000      +0.091    63          n/a    n
 H8         groute, 20 iter.  +0.123    0.000      +0.092    49          n/a    642,156     hub_height.rst
 Q1         cts               +0.846    0.000      +0.100    n/a         n/a    625,041     hub_height.rst
 Q1         groute, 20 iter.  n/a       n/a        n/a       43          n/a    625,041     hub_height.rst
-Q1         droute, 3 iter.   n/a       n/a        n/a       43          32,228 n/a         hub_height.rst
+Q1         droute, 15 iter.  n/a       n/a        n/a       43          0      n/a         hub_height.rst
 =========  ================  ========  =========  ========  ==========  =====  ==========  ======================

@@ -15,13 +15,15 @@ nine SRAM macros in an L-shaped outline around the FFT.
 
 The block is synthesized, placed and clock-tree synthesized at full size on
 its L-shaped floorplan, with setup, hold and the clock-tree targets met after
-the tree. It is **not signed off**: its global route leaves 43 edges over by
-one or two tracks, and the detailed route of that layout (run Q1) had not
-converged when this state was committed, so no routed GDS of the current
-flow exists yet. The last whole `signoff` run on a routed GDS is that of the
-study layout P6 of the earlier flow (`runs/signoff_routed.rst`), whose
-misses stand in `signoff/pending`. Figures below come from commits 21771a9
-to a76b7e1, as the table names them.
+the tree. Its global route leaves 43 edges over by one or two tracks, and the
+detailed route of that layout (run Q1) reached no violation after 15
+iterations. It is **not signed off**: the antenna repair that followed
+legalized the whole block again and restarted the route, which was stopped
+before it ended, so no routed GDS of the current flow was kept. The last
+whole `signoff` run on a routed GDS is that of the study layout P6 of the
+earlier flow (`runs/signoff_routed.rst`), whose misses stand in
+`signoff/pending`. Figures below come from commits 21771a9 to 3403e4a, as
+the table names them.
 
 Closed:
 - specification, interface, design review table with the second review's
@@ -49,11 +51,14 @@ Open:
 - global routing leaves 43 overflowing edges (118 tracks in all), along the
   look-ahead SRAM's top edge and at the strip's foot; 60 extra iterations
   took a like placement from 49 to 25, not to 0 (`runs/hub_height.rst`);
-- the detailed route of run Q1 still had about 32,000 violations after its
-  third iteration, most of them met1 shorts, and had not finished; antenna
-  repair, the repair stage on extracted wires (`flow/eco.tcl`, not yet run on
-  a routed database), the GDS and the whole `signoff` run on this flow follow
-  it. Until then `signoff/pending` lists the misses of the P6 study layout;
+- the routed database: run Q1's detailed route reached 0 violations in
+  1 h 32 min, but it was not saved before its antenna rounds, whose repair
+  made five iterations and restarted the route from 31,416 violations. The
+  stage now saves the main route and makes one antenna iteration on detailed
+  routing; neither change has run. The repair stage on extracted wires
+  (`flow/eco.tcl`) stopped on bent wires (DRT-1010) on a study route and is
+  changed but not yet run on a routed database. The GDS and the whole
+  `signoff` run on this flow follow (`runs/hub_height.rst`, section 3);
 - the outline fixed at RTL freeze could not be routed: the strip is widened
   to 250.24 um and the east channel to 204.38 um (`doc/specification.rst`,
   section 7.6), so the synthesized cells fill 30.2% of the free core, not
@@ -94,7 +99,7 @@ result, with the run and commit that produced it.
 | Pin edges, macro orientation, layers | as specified | pass | check_floorplan in the CI dry run, 21771a9 |
 | Scan chains | nine, no clock mixed | 8 in clk, 1 in ring_clk, all shift | scan-sim in the CI dry run, 21771a9 |
 | Global route overflow | none | 43 overflowing edges | hub_height Q1, 21771a9 |
-| Detailed route | no violation | 32,228 after three iterations, not finished | hub_height Q1, a76b7e1 |
+| Detailed route | no violation | 0 after 15 iterations, before antenna repair; not kept | hub_height Q1, a76b7e1 |
 | Static IR drop | 3% per rail | 0.047% on the P6 study (an estimate) | signoff ir on P6, c3457f3 |
 | Power at tt | none given | 145.9 mW on the P6 study, an estimate (SRAMs 5 mW each) | signoff power on P6, c3457f3 |
 | DRC, LVS | clean | not yet run on this flow (P6 study: 7,768 DRC markers, 886 LVS shorts) | signoff drc and lvs on P6, c3457f3 |
