@@ -61,8 +61,8 @@ set eco_hold_margin 0.05
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-# Pin swaps and buffer removal rewire nets without moving a cell, which left
-# the old wires bent off the grid (DRT-1010) on a study route.
+# Pin swaps and buffer removal rewire nets without moving a cell, so they are
+# left out, and every net whose pins changed is unrouted below.
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 unset_case_analysis [get_ports {test_mode scan_en}]

@@ -164,10 +164,13 @@ The repair stage on extracted wires (``flow/eco.tcl``) was tried on that
 three-iteration study route. Repair resized 1,740 cells, added 135 slew
 buffers and 25 hold buffers, and unrouted the 4,876 nets of changed cells,
 but the detailed route then read bent wires on 36 nets that it had not
-unrouted (``DRT-1010 Unsupported non-orthogonal wire``). Pin swaps and
-buffer removal had rewired those nets without moving a cell. The stage now
-leaves both moves out and unroutes every net whose pins changed; that
-version has not yet run on a routed database.
+unrouted (``DRT-1010 Unsupported non-orthogonal wire``). The stage was
+then changed to leave out pin swaps and buffer removal, which rewire nets
+without moving a cell, and to unroute every net whose pins changed. Run
+again on the same study route, it unrouted 4,879 nets and the detailed route
+still read bent wires on 39 nets (``net169`` at the west edge among them),
+so the cause is not found. Whether a converged route shows them is not
+known, since no converged route was kept.
 
 4 Not checked
 =============

@@ -56,8 +56,8 @@ Open:
   made five iterations and restarted the route from 31,416 violations. The
   stage now saves the main route and makes one antenna iteration on detailed
   routing; neither change has run. The repair stage on extracted wires
-  (`flow/eco.tcl`) stopped on bent wires (DRT-1010) on a study route and is
-  changed but not yet run on a routed database. The GDS and the whole
+  (`flow/eco.tcl`) meets bent wires (DRT-1010, 39 nets) in its detailed
+  route on a study route, for a cause not yet found. The GDS and the whole
   `signoff` run on this flow follow (`runs/hub_height.rst`, section 3);
 - the outline fixed at RTL freeze could not be routed: the strip is widened
   to 250.24 um and the east channel to 204.38 um (`doc/specification.rst`,
