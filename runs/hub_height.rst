@@ -171,7 +171,7 @@ again on the same study route, it unrouted 4,879 nets and the detailed route
 still read bent wires on 39 nets (``net169`` at the west edge among them),
 so the cause is not found. Both runs list the same first wire, on
 ``net169`` from (27.37, 779.79) to (19.09, 780.13) um. Eight of the 39 lie
-at the west edge and the rest in the hub. Whether the wires were in the
+at the west edge, 15 in the hub and 16 in the north arm. Whether the wires were in the
 three-iteration study route before the repair, and whether a converged route
 shows them, was not checked.
 
