@@ -797,7 +797,8 @@ fills most of the hub.
 The north SRAMs are mirrored about the y axis (``R180`` below each channel
 and ``MY`` above it), so that their port 0 control pins face the strip, and
 soft placement blockages keep the cells out of each north channel but its
-east 120 um. Both keep each north tile at the strip and the hub's cells out
+east 120 um and its west 40 um. The west end holds the repair cells of the
+SRAMs' port 1 pins on the die's west edge. Both keep each north tile at the strip and the hub's cells out
 of the channels. During global placement a partial blockage holds the strip's
 foot, from 150 um below the hub's top edge to 250 um above it, to 65% of its
 sites, and is removed before legalization.
