@@ -22,8 +22,8 @@ legalized the whole block again and restarted the route, which was stopped
 before it ended, so no routed GDS of the current flow was kept. The last
 whole `signoff` run on a routed GDS is that of the study layout P6 of the
 earlier flow (`runs/signoff_routed.rst`), whose misses stand in
-`signoff/pending`. Figures below come from commits 21771a9 to 3403e4a, as
-the table names them.
+`signoff/pending`. Each figure below names the run and commit that made
+it.
 
 Closed:
 - specification, interface, design review table with the second review's
