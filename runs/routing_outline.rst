@@ -57,3 +57,6 @@ rules off before it routes.
 
 No blockage over the strip's foot, no density above 0.70 in the hub alone,
 and no other arrangement of the hub's SRAM were tried.
+
+The strip's foot and a taller hub were tried afterwards, in
+``hub_height.rst``.
