@@ -6,23 +6,39 @@
 # stops (DPL-0036) where an SRAM pin has no free row that near. Those diodes
 # are legalized again within 1,000 um. On a global route every diode's net is
 # then routed again, and on a detailed route the next detailed_route does it.
-# On detailed routing one iteration is made (GRT-0121): each further one
-# legalized the whole block again, and the next detailed route restarted
-# from 31,000 violations.
+# On detailed routing one iteration is made (GRT-0121), and every placed
+# cell is locked around it so that only the new diodes move: unlocked, the
+# legalization moved neighbours of the diodes all over the block, and the
+# next detailed route restarted from 31,000 violations.
 proc repair_antenna_diodes {global_routed} {
     set diode_master [[ord::get_db] findMaster $::diode_cell]
+    set block [ord::get_db_block]
     set iterations [expr {$global_routed ? $::antenna_iterations : 1}]
+    set locked {}
+    if {!$global_routed} {
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        puts "antenna repair: [llength $locked] placed cells locked"
+    }
     set code [catch {repair_antennas $::diode_cell -iterations $iterations \
                          -ratio_margin $::antenna_ratio_margin} message]
-    if {!$code} return
-    if {![string match *DPL-0036* $message]} { error $message }
-
+    if {$code && ![string match *DPL-0036* $message]} {
+        foreach inst $locked { $inst setPlacementStatus PLACED }
+        error $message
+    }
     if {!$global_routed} {
-        detailed_placement -max_displacement {1000 1000}
-        puts "antenna repair stopped at $message: diodes legalized within 1,000 um"
+        if {$code} {
+            detailed_placement -max_displacement {1000 1000}
+            puts "antenna repair stopped at $message: diodes legalized within 1,000 um"
+        }
+        foreach inst $locked { $inst setPlacementStatus PLACED }
         return
     }
-    set block [ord::get_db_block]
+    if {!$code} return
     global_route -start_incremental
     detailed_placement -max_displacement {1000 1000}
     set count 0
