@@ -201,6 +201,43 @@ $(BUILD)/views/okehampton_che_ff_n40C_1v95.lib: $(BUILD)/views.hash
 	        -log $(BUILD)/logs/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	done
 
+# ==============================================================================
+# Revision B
+# ==============================================================================
+
+# Revision B is an ECO on revision A's final database (flow/revision_b.tcl),
+# built in a folder of its own with revision A's kit views. Its final stage
+# and views are revision A's scripts, run on the ECO's database.
+REVB      = $(BUILD)/revision_b
+REVB_SDC  = constraints/revision_b/revision_b.sdc
+REVB_ENV  = BUILD=$(REVB) KIT_DIR=$(KIT_DIR) NUM_CORES=$(NUM_CORES) REVISION_A=$(BUILD) REVISION=B
+RUN_REVB  = mkdir -p $(REVB)/logs $(REVB)/reports && \
+    $(REVB_ENV) FINAL_INPUT=revision_b $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/$(1).tcl \
+    > $(REVB)/logs/$(1).log 2>&1 || { tail -n 5 $(REVB)/logs/$(1).log; exit 1; }
+
+HASH_revision_b = $(BUILD)/final.gds $(BACK_TCL) flow/revision_b.tcl flow/antennas.tcl $(REVB_SDC)
+HASH_final_b    = $(REVB)/revision_b.odb $(BACK_TCL) flow/final.tcl flow/pin_layers.py
+HASH_views_b    = $(REVB)/final.gds $(BACK_TCL) flow/views.tcl $(wildcard constraints/*.sdc) $(REVB_SDC)
+
+$(BUILD)/revision_b.hash: $(BUILD)/final.gds
+$(BUILD)/final_b.hash:    $(REVB)/revision_b.odb
+$(BUILD)/views_b.hash:    $(REVB)/final.gds
+
+$(REVB)/revision_b.odb: $(BUILD)/revision_b.hash
+	$(call RUN_REVB,revision_b)
+
+$(REVB)/final.gds: $(BUILD)/final_b.hash
+	$(call RUN_REVB,final)
+
+$(REVB)/views/okehampton_che_ff_n40C_1v95.lib: $(BUILD)/views_b.hash
+	@for corner in slow typical fast; do \
+	    VIEW_CORNER=$$corner $(REVB_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+	        -log $(REVB)/logs/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	done
+
+.PHONY: revision-b
+revision-b: $(REVB)/final.gds $(REVB)/views/okehampton_che_ff_n40C_1v95.lib
+
 # Clock figures at ss and ff on the clock tree and on the routed database
 CLOCK_STAGES ?= cts final
 clock-figures:
@@ -338,6 +375,8 @@ signoff:
 	run() { if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; }; \
 	run $(MAKE) --no-print-directory final views BUILD=$(SIGNOFF_BUILD) $(SIGNOFF_FLOW); \
 	run signoff run signoff/okehampton_che.toml; \
+	run $(MAKE) --no-print-directory revision-b BUILD=$(SIGNOFF_BUILD); \
+	run signoff run signoff/okehampton_che_b.toml; \
 	run $(MAKE) --no-print-directory fourstate BUILD=$(SIGNOFF_BUILD); \
 	run $(MAKE) --no-print-directory scan-sim BUILD=$(SIGNOFF_BUILD) SCAN_DB=$(SIGNOFF_BUILD)/final.odb; \
 	run $(MAKE) --no-print-directory clock-figures BUILD=$(SIGNOFF_BUILD); \

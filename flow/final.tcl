@@ -5,7 +5,10 @@
 source flow/settings.tcl
 source flow/stages.tcl
 
-read_db $build_dir/eco.odb
+# Revision A finishes the repair stage's database, revision B its own
+# (FINAL_INPUT).
+set final_input [expr {[info exists ::env(FINAL_INPUT)] && $::env(FINAL_INPUT) ne "" ? $::env(FINAL_INPUT) : "eco"}]
+read_db $build_dir/$final_input.odb
 set block [ord::get_db_block]
 
 # ==============================================================================

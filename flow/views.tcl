@@ -22,6 +22,10 @@ set ::sdc_mode func
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 read_sdc constraints/okehampton_che.sdc
+set revision_b [expr {[info exists ::env(REVISION)] && $::env(REVISION) eq "B"}]
+if {$revision_b} {
+    read_sdc constraints/revision_b/revision_b.sdc
+}
 
 # ==============================================================================
 # Parasitics
@@ -47,6 +51,9 @@ if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/okehampton_che.lef
     foreach sdc {func.sdc shift.sdc okehampton_che.sdc} {
         file copy -force constraints/$sdc $view_dir/$sdc
+    }
+    if {$revision_b} {
+        file copy -force constraints/revision_b/revision_b.sdc $view_dir/revision_b.sdc
     }
     file copy -force $build_dir/final.gds $view_dir/okehampton_che.gds
 }

@@ -1,0 +1,272 @@
+# ------------------------------------------------------------------------------
+# revision_b.tcl    Revision B: the enhanced-layer bus to the east edge
+# ------------------------------------------------------------------------------
+
+# An ECO on revision A's final database (specification, section 7.4). The 30
+# enhanced-layer pins move from the south edge to the east edge below the
+# notch, at the end of the east channel, where revision A kept a band of met3
+# tracks free; the FFT input and enhanced output delays tighten
+# (constraints/revision_b/revision_b.sdc). Only the bus nets may be buffered
+# and only the cells on them resized; the clock tree, the SRAMs, the outline
+# and every other pin stay as they are. The stage writes the list of changed
+# instances beside its database.
+
+source flow/settings.tcl
+source flow/stages.tcl
+source flow/antennas.tcl
+
+set revision_a $::env(REVISION_A)
+read_db $revision_a/final.odb
+read_timing_views
+set ::clock_tree_built 1
+read_constraints
+read_sdc constraints/revision_b/revision_b.sdc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $route_threads
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Revision A as it stands
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# ==============================================================================
+# Timing before the change
+# ==============================================================================
+
+# Revision A's own extraction, one SPEF for each corner
+define_process_corner -ext_model_index 0 X
+proc extract_corners {tag} {
+    foreach corner {slow fast} {
+        extract_parasitics -ext_model_file $::rc_rules($corner)
+        write_spef $::build_dir/${tag}_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::build_dir/${tag}_$corner.spef
+    }
+}
+
+proc port_slack {tag} {
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    set lines {}
+    foreach {name direction ports} [list fft -from [get_ports fft_*] el -to [get_ports el_*]] {
+        set paths [find_timing_paths $direction $ports -path_delay max -group_path_count 1 -corner slow]
+        set slack [expr {[llength $paths] ? [format %.3f [sta::time_sta_ui [[lindex $paths 0] slack]]] : "none"}]
+        lappend lines [format "%s_setup_slack_ns %s" $name $slack]
+    }
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    set file [open $::report_dir/${tag}_ports.txt w]
+    puts $file [join $lines \n]
+    close $file
+    puts [join $lines \n]
+}
+
+extract_corners revision_b_before
+port_slack revision_b_before
+
+# The global route records from here on which nets the change touches.
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# ==============================================================================
+# Pins
+# ==============================================================================
+
+# The enhanced-layer ports in bus order, and the nets between each port and
+# the register behind it
+set el_ports {}
+foreach pattern {el_valid el_first el_i* el_q* el_csi*} {
+    set names {}
+    foreach bterm [$block getBTerms] {
+        if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+    }
+    lappend el_ports {*}[lsort -dictionary $names]
+}
+if {[llength $el_ports] != 30} { error "[llength $el_ports] enhanced-layer ports, not 30" }
+
+# The free band of met3 tracks along the east channel, whose blockage
+# revision A kept. It lies within the channel and reaches the die's east edge;
+# the router's own obstructions are left alone.
+set met3 [[ord::get_db_tech] findLayer met3]
+set channel_y0 [expr {[[odb::dbDoubleProperty_find $block east_channel_y0] getValue] * $dbu}]
+set channel_y1 [expr {[[odb::dbDoubleProperty_find $block east_channel_y1] getValue] * $dbu}]
+set band {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$obstruction isSystemReserved] || [$box getTechLayer] ne $met3} continue
+    if {[$box xMax] != [[$block getDieArea] xMax] || [$box yMin] < $channel_y0 || [$box yMax] > $channel_y1} continue
+    if {[llength $band]} { error "two met3 bands along the east channel" }
+    set band [list [$box yMin] [$box yMax]]
+    odb::dbObstruction_destroy $obstruction
+}
+if {![llength $band]} { error "no met3 band along the east channel" }
+lassign $band band_y0 band_y1
+puts [format "bus band from y = %.2f to %.2f um" [expr {$band_y0 / double($dbu)}] [expr {$band_y1 / double($dbu)}]]
+
+# One pin on each met3 track, centred in the band, lowest bit at the bottom
+set die_x1     [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set track      0.68
+set band_mid   [expr {($band_y0 + $band_y1) / 2.0 / $dbu}]
+set first_y    [expr {round(($band_mid - ([llength $el_ports] - 1) * $track / 2.0 - 0.34) / $track) * $track + 0.34}]
+set bus_nets {}
+set y $first_y
+foreach name $el_ports {
+    place_pin -pin_name $name -layer met3 -location [list [expr {$die_x1 - 0.6}] $y] -pin_size {1.2 0.30}
+    set net [[$block findBTerm $name] getNet]
+    lappend bus_nets $net
+    set y [expr {$y + $track}]
+}
+
+# The port nets and, where a buffer drives the port, the net into that buffer
+# carry the bus.
+foreach net $bus_nets {
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {![$term isOutputSignal] || ![string match *__buf_* [[$inst getMaster] getName]]} continue
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend bus_nets [$input getNet]
+            }
+        }
+    }
+}
+set bus {}
+foreach net $bus_nets { dict set bus [$net getName] $net }
+set bus_names [dict keys $bus]
+puts "[llength $bus_names] bus nets"
+
+# ==============================================================================
+# Repair of the bus
+# ==============================================================================
+
+# Every net but the bus's is left as it is, the clock tree's among them.
+set untouched {}
+foreach net [$block getNets] {
+    if {[dict exists $bus [$net getName]]} continue
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    $net setDoNotTouch 1
+    lappend untouched $net
+}
+dict for {name net} $bus {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
+remove_fillers
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+
+# Only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Nets of new, resized or moved cells lose their wires and are routed again.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+}
+global_route -end_incremental -congestion_report_file $report_dir/revision_b_congestion.rpt
+foreach net $untouched { $net setDoNotTouch 0 }
+
+# ==============================================================================
+# Route
+# ==============================================================================
+
+detailed_route -output_drc $report_dir/revision_b_drc.rpt -verbose 1
+set antenna_rounds 0
+while {[check_antennas -report_file $report_dir/revision_b_antennas.rpt] > 0 && $antenna_rounds < 3} {
+    repair_antenna_diodes 0
+    detailed_route -output_drc $report_dir/revision_b_drc.rpt -verbose 1
+    incr antenna_rounds
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose -report_file_name $report_dir/revision_b_check.rpt
+write_db $build_dir/revision_b.odb
+
+# ==============================================================================
+# Changed instances
+# ==============================================================================
+
+# Fill cells are left out: they are removed and placed again around any change.
+set added {}
+set resized {}
+set moved {}
+set kept 0
+set after {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set after $name 1
+    if {![dict exists $before $name]} {
+        lappend added "added    $name [lindex $now 0] [lindex $now 1]"
+    } elseif {[lindex [dict get $before $name] 0] ne [lindex $now 0]} {
+        lappend resized "resized  $name [lindex [dict get $before $name] 0] -> [lindex $now 0]"
+    } elseif {[lindex [dict get $before $name] 1] ne [lindex $now 1]} {
+        lappend moved "moved    $name [lindex [dict get $before $name] 1] -> [lindex $now 1]"
+    } else {
+        incr kept
+    }
+}
+set removed {}
+set start_count 0
+dict for {name state} $before {
+    if {[string match sky130_fd_sc_hd__fill_* [lindex $state 0]]} continue
+    incr start_count
+    if {![dict exists $after $name]} { lappend removed "removed  $name [lindex $state 0]" }
+}
+set changed [expr {[llength $added] + [llength $resized] + [llength $moved] + [llength $removed]}]
+set share [expr {100.0 * $changed / $start_count}]
+set file [open $report_dir/revision_b_changes.txt w]
+puts $file "# Instances that revision B added, resized, moved or removed against revision A"
+puts $file "# (fill cells left out), written by flow/revision_b.tcl"
+puts $file [format "# %d of %d instances changed (%.2f%%; at most 2%% allowed): %d added, %d resized, %d moved, %d removed" \
+                $changed $start_count $share [llength $added] [llength $resized] [llength $moved] [llength $removed]]
+foreach line [concat $added $resized $moved $removed] { puts $file $line }
+close $file
+puts [format "revision B changed %d of %d instances (%.2f%%)" $changed $start_count $share]
+if {$share > 2.0} { puts "revision B changed more than 2% of the instances" }
+
+# ==============================================================================
+# Timing after the change
+# ==============================================================================
+
+extract_corners revision_b_after
+port_slack revision_b_after
+stage_summary revision_b
+set timing $report_dir/revision_b_timing.rpt
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+report_checks -path_delay max -corner slow -to [get_ports el_*] -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $timing
+report_checks -path_delay max -corner slow -from [get_ports fft_*] -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 >> $timing
+unset_case_analysis [get_ports {test_mode scan_en}]
+report_checks -path_delay min -corner fast -to [get_ports el_*] -digits 3 >> $timing
+report_check_types -max_slew -max_capacitance -violators >> $timing
