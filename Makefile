@@ -163,7 +163,7 @@ HASH_resize = $(BUILD)/global.odb $(BACK_TCL) flow/resize.tcl
 HASH_cts    = $(BUILD)/resize.odb $(BACK_TCL) flow/cts.tcl $(wildcard constraints/*.sdc)
 HASH_groute = $(BUILD)/cts.odb $(BACK_TCL) flow/groute.tcl flow/antennas.tcl
 HASH_droute = $(BUILD)/groute.odb $(BACK_TCL) flow/droute.tcl flow/antennas.tcl
-HASH_eco    = $(BUILD)/droute.odb $(BACK_TCL) flow/eco.tcl flow/antennas.tcl
+HASH_eco    = $(BUILD)/droute.odb $(BACK_TCL) flow/eco.tcl flow/extract.tcl flow/antennas.tcl
 HASH_final  = $(BUILD)/eco.odb $(BACK_TCL) flow/final.tcl flow/pin_layers.py
 HASH_views  = $(BUILD)/final.gds $(BACK_TCL) flow/views.tcl $(wildcard constraints/*.sdc)
 
@@ -215,7 +215,7 @@ RUN_REVB  = mkdir -p $(REVB)/logs $(REVB)/reports && \
     $(REVB_ENV) FINAL_INPUT=revision_b $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/$(1).tcl \
     > $(REVB)/logs/$(1).log 2>&1 || { tail -n 5 $(REVB)/logs/$(1).log; exit 1; }
 
-HASH_revision_b = $(BUILD)/final.gds $(BACK_TCL) flow/revision_b.tcl flow/antennas.tcl $(REVB_SDC)
+HASH_revision_b = $(BUILD)/final.gds $(BACK_TCL) flow/revision_b.tcl flow/extract.tcl flow/antennas.tcl $(REVB_SDC)
 HASH_final_b    = $(REVB)/revision_b.odb $(BACK_TCL) flow/final.tcl flow/pin_layers.py
 HASH_views_b    = $(REVB)/final.gds $(BACK_TCL) flow/views.tcl $(wildcard constraints/*.sdc) $(REVB_SDC)
 

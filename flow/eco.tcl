@@ -31,7 +31,19 @@ proc extract_corners {tag} {
     }
 }
 
-extract_corners eco_before
+# Extraction reorders every net's wires in place, and a detailed route of the
+# same session then stops on the reordered paths (DRT-1010, non-orthogonal
+# wire). Before routing, the database on disk is extracted in a session of its
+# own.
+proc extract_apart {database tag} {
+    exec env EXTRACT_DB=$database EXTRACT_PREFIX=$::build_dir/$tag \
+        openroad -no_init -exit -threads $::num_cores flow/extract.tcl >@ stdout 2>@ stderr
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::build_dir/${tag}_$corner.spef
+    }
+}
+
+extract_apart $build_dir/droute.odb eco_before
 stage_summary eco_before
 report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_before_electrical.rpt
 

@@ -50,6 +50,18 @@ proc extract_corners {tag} {
     }
 }
 
+# Extraction reorders every net's wires in place, and a detailed route of the
+# same session then stops on the reordered paths (DRT-1010, non-orthogonal
+# wire). Before routing, the database on disk is extracted in a session of its
+# own.
+proc extract_apart {database tag} {
+    exec env EXTRACT_DB=$database EXTRACT_PREFIX=$::build_dir/$tag \
+        openroad -no_init -exit -threads $::num_cores flow/extract.tcl >@ stdout 2>@ stderr
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::build_dir/${tag}_$corner.spef
+    }
+}
+
 proc port_slack {tag} {
     set_case_analysis 0 [get_ports {test_mode scan_en}]
     set lines {}
@@ -65,7 +77,7 @@ proc port_slack {tag} {
     puts [join $lines \n]
 }
 
-extract_corners revision_b_before
+extract_apart $revision_a/final.odb revision_b_before
 port_slack revision_b_before
 
 # The global route records from here on which nets the change touches.
