@@ -169,11 +169,20 @@ then changed to leave out pin swaps and buffer removal, which rewire nets
 without moving a cell, and to unroute every net whose pins changed. Run
 again on the same study route, it unrouted 4,879 nets and the detailed route
 still read bent wires on 39 nets (``net169`` at the west edge among them),
-so the cause is not found. Both runs list the same first wire, on
+so the cause was not in the repair. Both runs list the same first wire, on
 ``net169`` from (27.37, 779.79) to (19.09, 780.13) um. Eight of the 39 lie
-at the west edge, 15 in the hub and 16 in the north arm. Whether the wires were in the
-three-iteration study route before the repair, and whether a converged route
-shows them, was not checked.
+at the west edge, 15 in the hub and 16 in the north arm.
+
+The cause is the extraction at the start of the stage. ``extract_parasitics``
+orders each net's wires into one path from its driver, in the database of
+the session. The DEF of the study route written before and after it held the
+same nets, but its NETS section fell from 1.37 to 0.39 million lines, and
+``net169`` became one path through the segments that the router had written
+apart. The detailed route of the same session then read those paths. The
+stage now extracts the database on disk in a session of its own
+(``flow/extract.tcl``) and reads back the SPEF. Run so on the same study
+route, the revision B stage (which extracts, changes the bus and routes
+again) passed its first detailed-route iteration with no ``DRT-1010``.
 
 4 Not checked
 =============
