@@ -235,8 +235,15 @@ $(REVB)/views/okehampton_che_ff_n40C_1v95.lib: $(BUILD)/views_b.hash
 	        -log $(REVB)/logs/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	done
 
-.PHONY: revision-b
+.PHONY: revision-b check-floorplan-b
 revision-b: $(REVB)/final.gds $(REVB)/views/okehampton_che_ff_n40C_1v95.lib
+
+# The floorplan check with the enhanced-layer pins on the east edge
+check-floorplan-b: $(REVB)/final.gds
+	@log=$(REVB)/logs/check_floorplan.log; \
+	REVISION=B CHECK_DB=$(REVB)/final.odb $(RUN_CHECK) scripts/check_floorplan.tcl > $$log 2>&1 \
+	    || { grep -E '^FAIL|^check_floorplan|Error' $$log; exit 1; }; \
+	grep -E '^ |^MISS' $$log; tail -1 $$log
 
 # Clock figures at ss and ff on the clock tree and on the routed database
 CLOCK_STAGES ?= cts final
@@ -375,8 +382,10 @@ signoff:
 	run() { if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; }; \
 	run $(MAKE) --no-print-directory final views BUILD=$(SIGNOFF_BUILD) $(SIGNOFF_FLOW); \
 	run signoff run signoff/okehampton_che.toml; \
+	run $(MAKE) --no-print-directory check-floorplan BUILD=$(SIGNOFF_BUILD) CHECK_STAGE=final; \
 	run $(MAKE) --no-print-directory revision-b BUILD=$(SIGNOFF_BUILD); \
 	run signoff run signoff/okehampton_che_b.toml; \
+	run $(MAKE) --no-print-directory check-floorplan-b BUILD=$(SIGNOFF_BUILD); \
 	run $(MAKE) --no-print-directory fourstate BUILD=$(SIGNOFF_BUILD); \
 	run $(MAKE) --no-print-directory scan-sim BUILD=$(SIGNOFF_BUILD) SCAN_DB=$(SIGNOFF_BUILD)/final.odb; \
 	run $(MAKE) --no-print-directory clock-figures BUILD=$(SIGNOFF_BUILD); \

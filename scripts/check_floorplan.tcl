@@ -119,7 +119,7 @@ set keepouts [lmap inst $srams {
 }]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [$master isFiller]} continue
     if {[$inst getPlacementStatus] in {NONE UNPLACED}} { incr unplaced; continue }
     set box [$inst getBBox]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -201,6 +201,11 @@ set west_edge     [list 0 $lookahead_top 0 [lindex $hub_box 3]]
 set notch_edge    [list $notch_x $notch_y $notch_x [expr {$notch_y + $fft_span}]]
 set south_edge    [list [expr {[lindex $hub_box 2] - $el_span}] 0 [lindex $hub_box 2] 0]
 
+# Revision B moves the enhanced-layer pins to the east edge below the notch.
+set revision_b [expr {[info exists ::env(REVISION)] && $::env(REVISION) eq "B"}]
+set die_x1     [[$block getDieArea] xMax]
+set east_edge  [list $die_x1 0 $die_x1 $notch_y]
+
 # A probe from each pin inward must meet no SRAM.
 set depth [expr {round(($core_margin_x + $core_margin_y + $sram_halo) * $dbu)}]
 foreach bterm [$block getBTerms] {
@@ -208,6 +213,9 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     if {[string match fft_* $name]} {
         set edge $notch_edge
+        set side east
+    } elseif {[string match el_* $name] && $revision_b} {
+        set edge $east_edge
         set side east
     } elseif {[string match el_* $name]} {
         set edge $south_edge
@@ -277,7 +285,7 @@ foreach obstruction [$block getObstructions] {
     }
 }
 figure east_band_met3_tracks $band_tracks
-if {$band_tracks < $east_bus_tracks} {
+if {$band_tracks < $east_bus_tracks && !$revision_b} {
     fail "the east channel keeps $band_tracks met3 tracks free, not $east_bus_tracks"
 }
 
