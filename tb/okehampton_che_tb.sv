@@ -15,7 +15,7 @@ module okehampton_che_tb;
   localparam int  CELL_LINES     = 1 << 16;
   localparam int  SYMBOLS        = 1 << 16;
   localparam int  REPORTED       = 8;
-  localparam int  QUIET_CYCLES   = 2000;
+  localparam int  QUIET_CYCLES   = 1000;
   localparam int  MISSING_CYCLES = 5000;
   localparam int  SPARE_CYCLES   = 20000;
   localparam int  WHOLE_MIN      = 4 * 385;
