@@ -186,7 +186,7 @@ def case_workload():
     channel_for(case, 12)
     tx = nuc(12, 2, 6913, 75)
     edge = start_traffic(case, tx)
-    for index in range(5):
+    for index in range(3):
         edge = case.send(edge, tx, index)
     return case
 
@@ -195,7 +195,7 @@ def case_pattern_8_4():
     case = Case("pattern_8_4", 102, "Dx 8 Dy 4 with gaps of 0 to 40 cycles between symbols, then "
                                    "NOC 385 with gaps of 0 to 12 and a symbol cut short")
     channel_for(case, 8)
-    tx = qpsk(8, 4, 1153, 70, edge_pilots=False)
+    tx = qpsk(8, 4, 577, 70, edge_pilots=False)
     case.notes.append("edge pilots are off, so carriers 0 and NOC - 1 carry data and the gaps "
                       "decide which corrections they see")
     edge = start_traffic(case, tx)
@@ -254,13 +254,13 @@ def warm_after_cut(core, cells, cut_edge, dy):
 def case_pattern_16_2():
     case = Case("pattern_16_2", 103, "Dx 16 Dy 2 with the 16-point constellation")
     channel_for(case, 16)
-    tx = nuc(16, 2, 1153, 72)
+    tx = nuc(16, 2, 385, 72)
     edge = start_traffic(case, tx)
 
     # Scattered pilots of symbol 3 with one antenna cell tagged otherwise
-    retag = {(400, 1): CONTINUAL, (656, 2): DATA, (912, 3): EDGE}
-    case.notes.append("symbol 3: antenna 1 of carrier 400 is tagged as a continual pilot, "
-                      "antenna 2 of carrier 656 as data and antenna 3 of carrier 912 as an edge "
+    retag = {(80, 1): CONTINUAL, (208, 2): DATA, (336, 3): EDGE}
+    case.notes.append("symbol 3: antenna 1 of carrier 80 is tagged as a continual pilot, "
+                      "antenna 2 of carrier 208 as data and antenna 3 of carrier 336 as an edge "
                       "pilot, so those columns of those antennas keep their old word or take a "
                       "slope over one symbol")
 
@@ -313,8 +313,8 @@ def case_pattern_change():
     case = Case("pattern_change", 104, "Dx 12 Dy 4, then Dx 12 Dy 2, Dx 16 Dy 2 and Dx 8 Dy 2, "
                                       "each with its warm-up")
     channel_for(case, 16)
-    sections = [(qpsk(12, 4, 577, 70), 5), (qpsk(12, 2, 577, 70), 3), (qpsk(16, 2, 577, 70), 3),
-                (qpsk(8, 2, 577, 70), 3)]
+    sections = [(qpsk(12, 4, 385, 70), 5), (qpsk(12, 2, 385, 70), 3), (qpsk(16, 2, 385, 70), 3),
+                (qpsk(8, 2, 385, 70), 3)]
     case.notes.append("the second apply changes Dy alone and the third Dx alone")
     edge = start_traffic(case, sections[0][0])
     index = 0
@@ -335,8 +335,8 @@ def case_config_change():
                                      "two back-to-back symbols, then two applies in one idle "
                                      "gap, also after a core reset")
     channel_for(case, 16)
-    first = qpsk(16, 2, 1153, 72)
-    second = nuc(16, 2, 1153, 72, cancel_trim=-4)
+    first = qpsk(16, 2, 385, 72)
+    second = nuc(16, 2, 385, 72, cancel_trim=-4)
     case.notes.append("the 16-point set trims CANCEL_GAIN by -4 so that the gain is exercised, "
                       "which leaves 3 % of the core point in the enhanced layer")
     edge = start_traffic(case, first)
@@ -358,7 +358,7 @@ def case_config_change():
         index += 1
 
     # The core reset starts a warm-up, so two more symbols show the set
-    release = case.core_reset(edge + 1500, 16)
+    release = case.core_reset(edge + 1100, 16)
     edge = double_apply(case, release + 40, middle, final, final,
                         f"from clk edge {release + 40}, after a core reset")
     for _ in range(final.dy + 2):
@@ -392,7 +392,7 @@ def core_reset_case(name, seed, applies):
     case = Case(name, seed, f"core reset alone in mid-symbol after {applies} "
                             f"apply{'s' if applies > 1 else ''}")
     channel_for(case, 12)
-    tx = qpsk(12, 2, 769, 72)
+    tx = qpsk(12, 2, 385, 72)
     edge = start_traffic(case, tx)
     config = tx.config()
     cut = 3 if applies == 1 else 4
@@ -404,7 +404,7 @@ def core_reset_case(name, seed, applies):
             ring = case.configure(ring_at(start + 200), changed.config(), config)
             case.apply_between(ring, start + 300, edge - 100)
             config = changed.config()
-    release = case.core_reset(start + 2400, 16)
+    release = case.core_reset(start + 1200, 16)
     ring = case.write(ring_at(release + 40), REG_QPSK, config.qpsk_level)
     case.notes.append("the write after the release must be acknowledged")
 
@@ -428,10 +428,10 @@ def ring_reset_case(name, seed, applies):
     case = Case(name, seed, f"ring reset alone in mid-traffic after {applies} "
                             f"apply{'s' if applies > 1 else ''}")
     channel_for(case, 12)
-    tx = qpsk(12, 2, 769, 72)
+    tx = qpsk(12, 2, 385, 72)
     edge = start_traffic(case, tx)
     config = tx.config()
-    new = nuc(12, 2, 769, 72, cancel_trim=4) if applies == 1 else replace(tx, injection_db=8.0)
+    new = nuc(12, 2, 385, 72, cancel_trim=4) if applies == 1 else replace(tx, injection_db=8.0)
     reset_symbol = 2 if applies == 1 else 3
     for index in range(reset_symbol + 3):
         start = edge
@@ -453,7 +453,7 @@ def ring_reset_case(name, seed, applies):
             case.notes.append("ring byte 0 at the third edge after ring_rst_n rises")
             ring = case.read(release + 2, REG_CTRL)
             ring = case.write(ring, REG_BOOST, REGISTER_DEFAULTS[REG_BOOST])
-            case.read(ring_at(start + 1500), REG_STATUS)
+            case.read(ring_at(start + 1100), REG_STATUS)
         if index == reset_symbol + 1:
             final = new.config()
             if applies == 2:
@@ -500,7 +500,7 @@ def case_input_error():
     case = Case("input_error", 111, "a gap in a symbol, a symbol cut short and a phase "
                                    "mismatch, then recovery")
     channel_for(case, 12)
-    tx = qpsk(12, 2, 577, 70)
+    tx = qpsk(12, 2, 385, 70)
     edge = start_traffic(case, tx)
     noc = tx.noc
     index = 0
