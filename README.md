@@ -34,7 +34,8 @@ Closed:
   the freeze only for review and lint findings (configuration crossing,
   core-layer width; `doc/specification.rst`, section 7.5);
 - self-checking testbench, all twelve runs passing, cell rate 100%, coverage
-  and mutants above their bars, in CI;
+  and mutants above their bars, in CI; the twelve runs take 30 s of
+  simulation together, within the 40 s aimed at (`runs/bench_time.rst`);
 - synthesis that keeps every register's RTL name (synth-5): sign-off's `rtl`,
   `equiv`, `structure` and `crossings` pass on the netlist after the clock
   tree (`runs/synthesis_size.rst`);
@@ -65,8 +66,6 @@ Open:
   45%, a miss that `check_floorplan` lists (`scripts/floorplan_pending`);
 - the clock figures on extracted wires of the new tree are not yet known
   (0.16 ns of insertion margin at ss on placement parasitics);
-- the bench's twelve runs took 61 s of simulation in the CI dry run, over
-  the 40 s aimed at;
 - the locked size limit (74,000 cells) is twice the statement of work's plan,
   and the synthesized 83,432 cells exceed 1.5 times the 37,000 planned
   (`signoff/pending`, `runs/synthesis_size.rst`);
@@ -91,9 +90,9 @@ result, with the run and commit that produced it.
 | Skew, ss / ff | at most 0.6 ns | 0.283 / 0.220 ns (placement parasitics) | clock figures on Q1 cts, 21771a9 |
 | Port registers from the mean, ss / ff | within 0.3 ns | 0.108 / 0.051 ns (placement parasitics) | clock figures on Q1 cts, 21771a9 |
 | Clock-pin slew at tt | at most 150 ps | 0.143 ns worst, placement parasitics (an estimate) | clock_tree.rst run C, 24dd2f2 |
-| Sustained cell rate | 100% | 100% | bench workload in the CI dry run, 21771a9 |
-| Coverage, lines / branches | 90% / 90% | 95.1% / 94.9% | signoff coverage in the CI dry run, 21771a9 |
-| Mutants, all / control | 85% / 70% | 96.7% / 85% | signoff mutants in the CI dry run, 21771a9 |
+| Sustained cell rate | 100% | 100% | bench workload, bench_time, 2493c28 |
+| Coverage, lines / branches | 90% / 90% | 95.1% / 94.9% | signoff coverage, bench_time, 2493c28 |
+| Mutants, all / control | 85% / 70% | 96.7% / 85% | signoff mutants, bench_time, 2493c28 |
 | Cells | about 37,000 | 83,432 synthesized | synthesis_size synth-5, ae5a85a |
 | Utilization of the free core | 45% | 30.2% synthesized, 34.3% placed; hub 46.5% | check_floorplan on Q1 global, 21771a9 |
 | Pin edges, macro orientation, layers | as specified | pass | check_floorplan in the CI dry run, 21771a9 |
