@@ -175,7 +175,7 @@ class RingNode:
             return
 
         if self.frame is None:
-            self.frame = {"edges": [], "address": data, "pending": []}
+            self.frame = {"edges": [], "address": data, "pending": [], "first_edge": self.first_edge}
         frame = self.frame
         index = len(frame["edges"])
         frame["edges"].append(edge)
@@ -258,7 +258,7 @@ class RingNode:
             states = frame["pending"]
             ready = self._core_ready(frame["edges"][2])
             failed = self._failed(frame["edges"][2])
-            if first < self.first_edge + 4 or value is None or UNKNOWN in states \
+            if first < frame["first_edge"] + 4 or value is None or UNKNOWN in states \
                     or len(set(states)) > 1 or ready is UNKNOWN or failed is None:
                 frame["value"] = None
                 self.expected[frame["edges"][2]] = None
