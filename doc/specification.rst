@@ -1020,8 +1020,9 @@ Case                  Covers
 ``ring_reset_one``    a ring reset alone in mid-traffic after one apply
 ``ring_reset_two``    a ring reset alone in mid-traffic after two applies
 ``first_cycle``       a cell in the first cycle the FFT port takes after
-                      ``rst_n``, and a ring frame in the first cycle after
-                      ``ring_rst_n``
+                      ``rst_n``, a ring frame in the first cycle after
+                      ``ring_rst_n``, and an APPLY at each ring edge of a
+                      core release in which it may be taken or refused
 ``input_error``       a missing cell and an early symbol start, the zero
                       weight, the sticky bit and the warm-up after it
 ``ring_access``       reads, writes, frames for other nodes, cut frames, and

@@ -22,6 +22,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 
 START_MARGIN = 24           # clk edges from an apply to the symbol start it serves
+RISE_DELAY   = 100          # the bench changes an input 1 ns after its clock edge
 
 
 # -----------------------------------------------------------------------------
@@ -39,6 +40,7 @@ class Case:
         self.ring = []
         self.sent = {}
         self.exact = []
+        self.open = []
         self.transmissions = []
         self.channel = None
         self.notes = []
@@ -128,6 +130,11 @@ class Case:
         if exact:
             self.exact.append(edge + 3)
         return after, apply_edge(edge + 3)
+
+    # An APPLY whose byte 1 may meet a core release, with the acknowledge left unchecked
+    def open_apply(self, edge):
+        self.open.append(edge + 1)
+        return self.frame(edge, [NODE_ID, 0x80 | REG_APPLY, 0, 0], [True, False, True, True])
 
     def apply_between(self, earliest, low, high):
         edge = max(earliest, self.ring_free)
@@ -492,8 +499,40 @@ def case_first_cycle():
         start = edge
         edge = case.send(edge, tx, index)
         if index == 6:
-            case.read(ring_at(start + 800), REG_STATUS)
+            ring = case.read(ring_at(start + 800), REG_STATUS)
+
+    # APPLY at each edge of the release window, with rst_n rising late and early in a ring cycle.
+    # A ring reset inside each core reset makes the ring wait for the core's release.
+    edge = max(edge + 1000, clk_after(ring_time(ring)))
+    for byte_edge in range(3, 7):
+        for phase in ("late", "early"):
+            release = release_at_phase(edge + 40, phase)
+            case.core_reset(release - 24, 24)
+            first = ring_after(clk_time(release - 1) + RISE_DELAY)
+            case.ring_to(first - 6)
+            case.ring_to(first - 3, rst_n=0)
+            ring = case.open_apply(first + byte_edge - 2)
+            ring = case.read(ring + 8, REG_STATUS, check=[True, True, False, False])
+            edge = clk_after(ring_time(ring))
+    case.notes.append("after symbol 6, eight core resets of 24 cycles, each with a ring reset "
+                      "that ends three ring edges before rst_n rises, then an APPLY whose byte 1 "
+                      "comes at ring edge 3, 4, 5 or 6 after rst_n rises, which the interface "
+                      "leaves open, and a STATUS read that must show the apply pending, copied "
+                      "or refused")
+    case.notes.append("rst_n rises within 5 ns before a ring_clk edge (late) or within 5 ns after "
+                      "one (early), so that the ready flag meets the ring at both ends of its range")
     return case
+
+
+# First clk edge of a release at or after `edge` whose rst_n rise lies within
+# 5 ns before a ring_clk edge (late) or within 5 ns after one (early)
+def release_at_phase(edge, phase):
+    while True:
+        rise = clk_time(edge - 1) + RISE_DELAY
+        before = ring_time(ring_after(rise)) - rise
+        if (phase == "late" and before <= 500) or (phase == "early" and before >= 3500):
+            return edge
+        edge += 1
 
 
 def case_input_error():
@@ -723,7 +762,7 @@ def generate(name, taps, directory):
     started = time.time()
     case = CASE_BUILDERS[name]()
     core = CoreInput()
-    ring = cosimulate(case.fft, [row[:3] for row in case.ring], core, case.exact)
+    ring = cosimulate(case.fft, [row[:3] for row in case.ring], core, case.exact, case.open)
     cells = Datapath(taps).run(core.symbols)
     ring_words = expected_ring(case, ring)
     quality_lines = quality(case, core, cells)

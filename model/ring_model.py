@@ -34,9 +34,10 @@ def pack_ring(rst_n, valid, data, check=0, expect_valid=0, expect_data=0):
 
 class RingNode:
 
-    def __init__(self, core, exact_edges=()):
+    def __init__(self, core, exact_edges=(), open_edges=()):
         self.core = core
         self.exact_edges = set(exact_edges)
+        self.open_edges = set(open_edges)
         self.registers = dict(REGISTER_DEFAULTS)
         self.in_reset = False
         self.first_edge = 0
@@ -194,6 +195,14 @@ class RingNode:
                 if UNKNOWN in states or len(set(states)) > 1:
                     raise AmbiguityError(f"write at ring edge {edge} against a clearing apply")
                 taken = not states[-1]
+                if taken and register == REG_APPLY and edge in self.open_edges:
+                    # Byte 1 in the edges of a core release that the interface leaves open.
+                    # The outcome is not modelled, so no later STATUS value is determined.
+                    frame["taken"] = False
+                    self.failed_events.append((edge + 1, edge + 1, None))
+                    self.log.append((edge, "APPLY against a core release, outcome open"))
+                    self.expected[edge] = (1, UNKNOWN)
+                    return
                 if taken and register == REG_APPLY:
                     ready = self._core_ready(edge)
                     if ready is UNKNOWN:
@@ -272,8 +281,8 @@ class RingNode:
             self.expected[frame["edges"][3]] = (1, value & 0xFF)
 
 
-def cosimulate(fft_words, ring_inputs, core, exact_edges=()):
-    ring = RingNode(core, exact_edges)
+def cosimulate(fft_words, ring_inputs, core, exact_edges=(), open_edges=()):
+    ring = RingNode(core, exact_edges, open_edges)
     n = m = 0
     while n < len(fft_words) or m < len(ring_inputs):
         if m < len(ring_inputs) and ring_time(m) < clk_time(n):

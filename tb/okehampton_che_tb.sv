@@ -24,6 +24,11 @@ module okehampton_che_tb;
   localparam real RING_PERIOD_NS = 40.0;
   localparam int  CL             = 0;
   localparam int  EL             = 1;
+  localparam int  APPLY_SETTLE   = 8;
+
+  localparam logic [7:0] NODE_ID        = 8'h2C;
+  localparam logic [5:0] ADDRESS_APPLY  = 6'h0A;
+  localparam logic [5:0] ADDRESS_STATUS = 6'h0B;
 
   // ---------------------------------------------------------------------------
   // Ports of the design
@@ -438,6 +443,56 @@ module okehampton_che_tb;
       end
       if (m >= ring_count - 1)
         ring_checks_done = 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Apply outcome
+  // ---------------------------------------------------------------------------
+
+  // An APPLY that meets a core release may be taken or refused but never lost,
+  // so a later STATUS read must show it pending, copied or failed. The read is
+  // judged from 8 ring cycles after the frame, which covers an idle core's copy
+  // and the status synchronizers. Either reset clears the record, because both
+  // may cancel an apply without a trace.
+  int         frame_length = 0;
+  logic [7:0] frame_bytes [4];
+  bit         apply_sent   = 1'b0;
+  longint     apply_cycle  = 0;
+
+  always @(negedge rst_n or negedge ring_rst_n)
+    apply_sent = 1'b0;
+
+  task automatic judge_frame();
+    logic [7:0]  command;
+    logic [15:0] status;
+    command = frame_bytes[1];
+    status  = {frame_bytes[2], frame_bytes[3]};
+    if (frame_bytes[0] != NODE_ID)
+      return;
+    if (command[7] && command[5:0] == ADDRESS_APPLY) begin
+      apply_sent  = 1'b1;
+      apply_cycle = ring_cycle;
+    end
+    else if (!command[7] && command[6] && command[5:0] == ADDRESS_STATUS && apply_sent
+             && ring_cycle - 3 >= apply_cycle + APPLY_SETTLE && status[6:3] == 4'd0) begin
+      report_error($sformatf("ring cycle %0d: STATUS reads %04h, so the APPLY of ring cycle %0d is neither pending, copied nor refused",
+                             ring_cycle, status, apply_cycle));
+    end
+  endtask
+
+  always @(negedge ring_clk) begin
+    if (loaded && !finished && ring_reset_seen) begin
+      if (ring_out_valid !== 1'b1) begin
+        frame_length = 0;
+      end
+      else begin
+        if (frame_length < 4)
+          frame_bytes[frame_length] = ring_out_data;
+        frame_length++;
+        if (frame_length == 4)
+          judge_frame();
+      end
     end
   end
 
