@@ -163,8 +163,8 @@ HASH_resize = $(BUILD)/global.odb $(BACK_TCL) flow/resize.tcl
 HASH_cts    = $(BUILD)/resize.odb $(BACK_TCL) flow/cts.tcl $(wildcard constraints/*.sdc)
 HASH_groute = $(BUILD)/cts.odb $(BACK_TCL) flow/groute.tcl flow/antennas.tcl
 HASH_droute = $(BUILD)/groute.odb $(BACK_TCL) flow/droute.tcl flow/antennas.tcl
-HASH_eco    = $(BUILD)/droute.odb $(BACK_TCL) flow/eco.tcl flow/extract.tcl flow/antennas.tcl
-HASH_final  = $(BUILD)/eco.odb $(BACK_TCL) flow/final.tcl flow/pin_layers.py
+HASH_eco    = $(BUILD)/droute.odb $(BACK_TCL) flow/eco.tcl flow/extract.tcl flow/antennas.tcl flow/names.tcl
+HASH_final  = $(BUILD)/eco.odb $(BACK_TCL) flow/final.tcl flow/names.tcl flow/pin_layers.py
 HASH_views  = $(BUILD)/final.gds $(BACK_TCL) flow/views.tcl $(wildcard constraints/*.sdc)
 
 $(BUILD)/resize.hash: $(BUILD)/global.odb
@@ -216,7 +216,7 @@ RUN_REVB  = mkdir -p $(REVB)/logs $(REVB)/reports && \
     > $(REVB)/logs/$(1).log 2>&1 || { tail -n 5 $(REVB)/logs/$(1).log; exit 1; }
 
 HASH_revision_b = $(BUILD)/final.gds $(BACK_TCL) flow/revision_b.tcl flow/extract.tcl flow/antennas.tcl $(REVB_SDC)
-HASH_final_b    = $(REVB)/revision_b.odb $(BACK_TCL) flow/final.tcl flow/pin_layers.py
+HASH_final_b    = $(REVB)/revision_b.odb $(BACK_TCL) flow/final.tcl flow/names.tcl flow/pin_layers.py
 HASH_views_b    = $(REVB)/final.gds $(BACK_TCL) flow/views.tcl $(wildcard constraints/*.sdc) $(REVB_SDC)
 
 $(BUILD)/revision_b.hash: $(BUILD)/final.gds

@@ -19,9 +19,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $route_threads
 
 # A route that starts with overflow can be cut short for a study
-# (DROUTE_END_ITER), and its antenna rounds left out (ANTENNA_ROUNDS).
+# (DROUTE_END_ITER). Antenna rounds on the routed wires are left out unless
+# ANTENNA_ROUNDS asks for them: the first round's 3,667 diodes on 1,074 nets
+# restarted the route from 34,370 violations even with every other cell
+# locked, about another hour of routing.
 set end_iteration  [expr {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne "" ? $::env(DROUTE_END_ITER) : -1}]
-set antenna_limit  [expr {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) ne "" ? $::env(ANTENNA_ROUNDS) : 3}]
+set antenna_limit  [expr {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) ne "" ? $::env(ANTENNA_ROUNDS) : 0}]
 set route_options  [expr {$end_iteration >= 0 ? [list -droute_end_iter $end_iteration] : {}}]
 
 detailed_route {*}$route_options \

@@ -5,6 +5,7 @@
 source flow/settings.tcl
 source flow/stages.tcl
 source flow/antennas.tcl
+source flow/names.tcl
 
 read_db $build_dir/droute.odb
 read_timing_views
@@ -43,7 +44,9 @@ proc extract_apart {database tag} {
     }
 }
 
-extract_apart $build_dir/droute.odb eco_before
+rename_nets_apart_from_cells
+write_db $build_dir/eco_start.odb
+extract_apart $build_dir/eco_start.odb eco_before
 stage_summary eco_before
 report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_before_electrical.rpt
 

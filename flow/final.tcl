@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/stages.tcl
+source flow/names.tcl
 
 # Revision A finishes the repair stage's database, revision B its own
 # (FINAL_INPUT).
@@ -15,20 +16,7 @@ set block [ord::get_db_block]
 # Database and DEF
 # ==============================================================================
 
-# Net names
-# The clock tree names each leaf and branch net after its driver, and a
-# Verilog reader refuses a net that shares its name with a cell, so such nets
-# take a suffix before any view is written.
-set cell_names {}
-foreach inst [$block getInsts] { dict set cell_names [$inst getName] 1 }
-set renamed 0
-foreach net [$block getNets] {
-    if {![dict exists $cell_names [$net getName]]} continue
-    if {[$block findNet [$net getName]_net] ne "NULL"} { error "net [$net getName]_net exists" }
-    $net rename [$net getName]_net
-    incr renamed
-}
-puts "$renamed nets renamed apart from their cells"
+rename_nets_apart_from_cells
 
 write_db  $build_dir/final.odb
 write_def $build_dir/final.def
