@@ -133,8 +133,10 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 # change, so a clean database skips it.
 if {$changed} {
     detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+    # Antenna rounds as in the detailed-route stage (ANTENNA_ROUNDS)
+    set antenna_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) ne "" ? $::env(ANTENNA_ROUNDS) : 0}]
     set antenna_rounds 0
-    while {[check_antennas -report_file $report_dir/eco_antennas.rpt] > 0 && $antenna_rounds < 3} {
+    while {[check_antennas -report_file $report_dir/eco_antennas.rpt] > 0 && $antenna_rounds < $antenna_limit} {
         repair_antenna_diodes 0
         detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
         incr antenna_rounds
