@@ -211,8 +211,10 @@ foreach net $untouched { $net setDoNotTouch 0 }
 # ==============================================================================
 
 detailed_route -output_drc $report_dir/revision_b_drc.rpt -verbose 1
+# Antenna rounds as in revision A's detailed-route stage (ANTENNA_ROUNDS)
+set antenna_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) ne "" ? $::env(ANTENNA_ROUNDS) : 0}]
 set antenna_rounds 0
-while {[check_antennas -report_file $report_dir/revision_b_antennas.rpt] > 0 && $antenna_rounds < 3} {
+while {[check_antennas -report_file $report_dir/revision_b_antennas.rpt] > 0 && $antenna_rounds < $antenna_limit} {
     repair_antenna_diodes 0
     detailed_route -output_drc $report_dir/revision_b_drc.rpt -verbose 1
     incr antenna_rounds
