@@ -712,7 +712,7 @@ on its edge and off every macro.
 -------------------------
 
 Revision B moves the 30 enhanced-layer pins to the east edge below the
-notch (x = 2,210 um), at the east end of the east channel, with no change
+notch (x = 2,364.40 um), at the east end of the east channel, with no change
 to the clock tree, the SRAMs, the outline or any other pin. Revision A is
 laid out for that move.
 
@@ -720,11 +720,15 @@ laid out for that move.
   beside the mouth of the east channel. In revision A they drive the
   south-edge pins close by, and in revision B they stay on their clock
   leaves and drive the bus along the channel.
-* The east channel keeps 40 free met3 tracks, 27.2 um at the 0.68 um pitch,
-  for the bus to reach the east edge about 1.4 mm away.
-* Repeaters for the bus go in the channel's free rows. At one repeater about
-  every 0.3 mm, the 30 nets need about 150 instances, well inside the 2% of
-  about 100,000 placed instances that revision B may add or move.
+* The east channel keeps 40 free met3 tracks, 27.2 um at the 0.68 um pitch
+  (y from 523.60 to 550.80 um), for the bus to reach the east edge about
+  1.4 mm away. Revision B removes that blockage and places one pin on each
+  of the middle 30 tracks, ``el_valid`` lowest and ``el_csi[7]`` highest.
+* Repeaters for the bus go in the channel's free rows. The revision B script
+  lets only the 60 bus nets (each port net and the net into its port
+  buffer) be buffered, and only their cells be resized. Every other cell is
+  locked while the new and resized ones are legalized. The limit is 2% of
+  the placed instances, fill aside.
 * The FFT input registers sit at the pins, so the tighter input budget of
   revision B (section 8.3) leaves no logic to move.
 

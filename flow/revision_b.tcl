@@ -170,9 +170,12 @@ dict for {name net} $bus {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
+# Placement parasitics take the bus's 1.4 mm as a light load: with only its
+# port buffers sized up, the extracted wires gave 1.8 ns of slew at the pins.
+# Repeaters therefore go in at least every 350 um.
 remove_fillers
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 350
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
 unset_case_analysis [get_ports {test_mode scan_en}]
