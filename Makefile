@@ -16,6 +16,11 @@ NUM_CORES   ?= 8
 INTERP_TAPS ?=
 OPENROAD    ?= openroad
 
+# The repair stage on extracted wires restarted the detailed route from
+# 90,449 violations (run R1), so the final stage takes the detailed route's
+# database unless FINAL_INPUT=eco.
+FINAL_INPUT ?= droute
+
 # Empty study settings leave the scripts' own values.
 PLACE_DENSITY ?=
 STRIP_WIDTH   ?=
@@ -39,7 +44,7 @@ ORFS_RESULTS = $(BUILD)/orfs/results/sky130hd/okehampton_che/base
 
 STAGE_ENV = BUILD=$(BUILD) KIT_DIR=$(KIT_DIR) NUM_CORES=$(NUM_CORES) \
     PLACE_DENSITY=$(PLACE_DENSITY) STRIP_WIDTH=$(STRIP_WIDTH) \
-    EAST_CHANNEL=$(EAST_CHANNEL) FOOT_DENSITY=$(FOOT_DENSITY)
+    EAST_CHANNEL=$(EAST_CHANNEL) FOOT_DENSITY=$(FOOT_DENSITY) FINAL_INPUT=$(FINAL_INPUT)
 RUN_STAGE = mkdir -p $(BUILD)/logs $(BUILD)/reports && \
     $(STAGE_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/$(1).tcl \
     > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 5 $(BUILD)/logs/$(1).log; exit 1; }
@@ -164,7 +169,8 @@ HASH_cts    = $(BUILD)/resize.odb $(BACK_TCL) flow/cts.tcl $(wildcard constraint
 HASH_groute = $(BUILD)/cts.odb $(BACK_TCL) flow/groute.tcl flow/antennas.tcl
 HASH_droute = $(BUILD)/groute.odb $(BACK_TCL) flow/droute.tcl flow/antennas.tcl
 HASH_eco    = $(BUILD)/droute.odb $(BACK_TCL) flow/eco.tcl flow/extract.tcl flow/antennas.tcl flow/names.tcl
-HASH_final  = $(BUILD)/eco.odb $(BACK_TCL) flow/final.tcl flow/names.tcl flow/pin_layers.py
+HASH_final  = $(BUILD)/$(FINAL_INPUT).odb $(BACK_TCL) flow/final.tcl flow/names.tcl flow/pin_layers.py
+VARS_final  = FINAL_INPUT=$(FINAL_INPUT)
 HASH_views  = $(BUILD)/final.gds $(BACK_TCL) flow/views.tcl $(wildcard constraints/*.sdc)
 
 $(BUILD)/resize.hash: $(BUILD)/global.odb
@@ -172,7 +178,7 @@ $(BUILD)/cts.hash:    $(BUILD)/resize.odb
 $(BUILD)/groute.hash: $(BUILD)/cts.odb
 $(BUILD)/droute.hash: $(BUILD)/groute.odb
 $(BUILD)/eco.hash:    $(BUILD)/droute.odb
-$(BUILD)/final.hash:  $(BUILD)/eco.odb
+$(BUILD)/final.hash:  $(BUILD)/$(FINAL_INPUT).odb
 $(BUILD)/views.hash:  $(BUILD)/final.gds
 
 # Stages

@@ -1075,6 +1075,9 @@ layout, the grid, IR drop and the DRC and LVS decks. Continuous integration
 runs ``signoff run --only lock,design,bench``, ``signoff run --early`` on
 the placed database and the floorplan script. ``make signoff`` rebuilds both
 revisions from a clean checkout and runs the command and the scripts above.
-Revision B has its own configuration with the same limits, a ``[frozen]``
-table and its own port targets. Every figure that passes through an SRAM's
+Revision B has its own configuration with the same limits and a
+``[frozen]`` table against revision A. Its tighter port budgets stand in
+its SDC, from which the ``slack`` check times them. The locked limits' port
+entries bind first, so the ``sdc`` check holds revision B's SDC to revision
+A's budgets only. Every figure that passes through an SRAM's
 timing or power rests on the typical-only views and is an estimate.

@@ -6,9 +6,9 @@ source flow/settings.tcl
 source flow/stages.tcl
 source flow/names.tcl
 
-# Revision A finishes the repair stage's database, revision B its own
-# (FINAL_INPUT).
-set final_input [expr {[info exists ::env(FINAL_INPUT)] && $::env(FINAL_INPUT) ne "" ? $::env(FINAL_INPUT) : "eco"}]
+# Revision A finishes the detailed route's or the repair stage's database,
+# revision B its own (FINAL_INPUT).
+set final_input [expr {[info exists ::env(FINAL_INPUT)] && $::env(FINAL_INPUT) ne "" ? $::env(FINAL_INPUT) : "droute"}]
 read_db $build_dir/$final_input.odb
 set block [ord::get_db_block]
 
