@@ -38,6 +38,12 @@ repair, and was then stopped and not kept. Runs H1 to H8 are global routes of th
 nets and 20 extra iterations. Their timing and area are those of the clock
 tree stage before it.
 
+Run R1 repeats Q1 to the detailed route, whose final database (with fill
+and no repair after routing) is signed off whole; its setup and hold
+figures are sign-off's on extracted wires. Its repair stage met timing on
+extracted wires, but the detailed route after it started from 90,449
+violations and was stopped. Run B1 is revision B made from R1.
+
 Run C is the clock tree stage alone with the inverter tree of section 7 of
 ``clock_tree.rst``, on the repaired placement of run P6.
 
@@ -85,4 +91,7 @@ H8         groute, 20 iter.  +0.123    0.000      +0.092    49          n/a    6
 Q1         cts               +0.846    0.000      +0.100    n/a         n/a    625,041     hub_height.rst
 Q1         groute, 20 iter.  n/a       n/a        n/a       43          n/a    625,041     hub_height.rst
 Q1         droute, 15 iter.  n/a       n/a        n/a       43          0      n/a         hub_height.rst
+R1         droute, 22 iter.  -1.913    -31.5      -0.149    43          0      625,041     routed_r1.rst
+R1         eco, stopped      +0.089    0.000      +0.063    43          90,449 n/a         routed_r1.rst
+B1         revision B        -1.913    n/a        -0.149    n/a         0      n/a         revision_b.rst
 =========  ================  ========  =========  ========  ==========  =====  ==========  ======================

@@ -1,0 +1,119 @@
+.. ----------------------------------------------------------------------------
+.. revision_b.rst    Revision B on run R1
+.. ----------------------------------------------------------------------------
+
+====================
+Revision B on run R1
+====================
+
+1 Change
+========
+
+Revision B moves the 30 enhanced-layer pins from the south edge to the east
+edge below the notch and tightens the FFT input delay to 6.9 ns and the
+enhanced output delay to 6.3 ns (specification, sections 7.4 and 8.3). It
+is made by ``flow/revision_b.tcl`` on the final database of run R1
+(``build/r1u``, revision A), with the budgets in
+``constraints/revision_b/revision_b.sdc``. The script:
+
+* reads revision A's parasitics from an extraction in a session of its own;
+* removes the met3 blockage that revision A kept along the east channel
+  (y from 523.60 to 550.80 um) and places one pin on each of its middle 30
+  tracks at x = 2,364.40 um;
+* marks every net but the 60 bus nets dont-touch (the port nets and the nets
+  into their port buffers), the clock tree's among them, and unroutes the
+  bus;
+* repairs the bus on placement parasitics, legalizes with every unchanged
+  cell locked, routes the changed nets, fills, and writes the changed
+  instances to ``revision_b_changes.txt`` (committed here as
+  ``runs/revision_b_changes.txt``, a generated file).
+
+2 First attempt
+===============
+
+The first run let ``repair_design`` work alone. On placement parasitics the
+bus needed only its 30 port buffers sized up (``buf_4`` to ``buf_12``), and
+the detailed route ended clean after four iterations (310, 30, 20, 0). On
+the extracted wires the enhanced outputs met their budget with 2.781 ns to
+spare, but each pin saw 1.8 ns of slew, over the 0.75 ns limit::
+
+     1    0.064    0.215    0.530    5.291 ^ wire1851/X (sky130_fd_sc_hd__buf_6)
+     1    0.446    0.540    0.347    5.638 ^ output211/X (sky130_fd_sc_hd__buf_12)
+                   1.794    0.923    6.561 ^ el_csi[0] (out)
+
+Placement parasitics take the 1.4 mm bus as a light load. The script now
+asks ``repair_design`` for a repeater at least every 350 um
+(``-max_wire_length 350``). Only the bus nets can take them.
+
+3 Second run
+============
+
+With the 350 um repeater distance, ``repair_design`` found the 30 long
+wires and put 169 buffers on them (``buf_4`` and ``buf_8``) besides sizing
+up the 30 port buffers. Legalization moved no locked cell, and the detailed
+route of the changed nets ended clean after five iterations (696, 86, 61, 8,
+0). The script reports:
+
+=========================================  ============  ============
+Figure                                     Revision A    Revision B
+=========================================  ============  ============
+Enhanced outputs, setup slack at ss, ns    +3.434        +1.087
+FFT inputs, setup slack at ss, ns          +2.773        +2.773
+Slew at the ``el_*`` pins, worst, ns       n/a           0.181
+Instances changed (fill aside)             n/a           199 of 108,331 (0.18%)
+Wire length, um                            3,125,431     3,206,051
+Nets over the antenna rule                 805           806
+=========================================  ============  ============
+
+Both revision columns use revision B's budgets (6.9 and 6.3 ns): revision
+A's enhanced outputs met them from the south edge with 3.434 ns to spare.
+Of the 199 changed instances, 169 are new repeaters and 30 are port
+buffers sized from ``buf_4`` to ``buf_12``. No clock cell, SRAM or other
+pin changed, and no register left its leaf.
+
+The whole ``signoff run signoff/okehampton_che_b.toml -D build=build/r1u``
+ran on revision B's final database and GDS. The ``[frozen]`` comparison with
+revision A passed all six items (logic, clock tree, outline, pins and pin
+order but for the 30 ``el_*`` pins, which the configuration excepts)::
+
+    PASS  frozen       6 of 6 items passed, 457 s
+            note: pins: frozen.except allows 30 changes
+            note: pin_order: frozen.except allows 30 changes
+
+Equivalence, rtl, crossings, routing, LVS, grid, IR drop and power passed
+as in revision A. The checks that fail are revision A's, with the bus's own
+share where it has one:
+
+===========  ==============================================================
+Check        Revision B (B1)
+===========  ==============================================================
+antenna      806 nets over the rule (revision A 805)
+electrical   6,354 pins over 0.75 ns of slew at ss (revision A 6,308); 12
+             of them are pins of the new repeaters, at up to 0.831 ns
+slack        setup -1.912 ns at ss (69 endpoints), hold -0.149 ns at ff,
+             none on the bus
+clocks       port register u_loop/combine_a_q[14] 0.568 ns from the mean at
+             ss (limit 0.5), as in revision A
+===========  ==============================================================
+
+The bench took 41 s in this run, which shared the machine with another
+sign-off run (30 s alone). The run was repeated with ``--record``.
+
+4 Not checked
+=============
+
+* Twelve pins of the new repeaters exceed the slew limit by up to 81 ps at
+  ss, because the repair ran on placement parasitics. A second repair of
+  the bus on the extracted wires, or a shorter repeater distance, was not
+  tried.
+* Revision B inherits revision A's misses (no repair after routing,
+  antennas, clock skew), which stand in ``signoff/pending`` under
+  ``okehampton_che_b``.
+* Sign-off's ``sdc`` check holds revision B's SDC to the revision A port
+  budgets only: the locked limits' entries for ``fft_*`` and ``el_*`` bind
+  first, and tighter entries in the revision B configuration, placed there
+  or in an included file ahead of the limits, still passed an SDC that kept
+  5.7 and 5.1 ns on an early run. The tighter budgets are timed from the SDC
+  by the ``slack`` check.
+* The views of revision B (``make revision-b``) were not written in this
+  run; its sign-off reads the database and GDS.

@@ -9,21 +9,23 @@ the enhanced layer. It is one flat block, `okehampton_che`, in sky130hd at
 79 MHz (12.66 ns at ss, 1.60 V, 100 C), with about 83,000 standard cells and
 nine SRAM macros in an L-shaped outline around the FFT.
 
-![Placement density of the raised-hub outline after placement repair, run Q1](runs/placed.png)
+![Routed layout of run R1, revision A](runs/routed.png)
 
 ## Status
 
-The block is synthesized, placed and clock-tree synthesized at full size on
-its L-shaped floorplan, with setup, hold and the clock-tree targets met after
-the tree. Its global route leaves 43 edges over by one or two tracks, and the
-detailed route of that layout (run Q1) reached no violation after 15
-iterations. It is **not signed off**: the antenna repair that followed
-legalized the whole block again and restarted the route, which was stopped
-before it ended, so no routed GDS of the current flow was kept. The last
-whole `signoff` run on a routed GDS is that of the study layout P6 of the
-earlier flow (`runs/signoff_routed.rst`), whose misses stand in
-`signoff/pending`. Each figure below names the run and commit that made
-it.
+The block is routed at full size on its L-shaped floorplan (run R1): the
+detailed route ends with no violation, and sign-off's DRC, LVS, routing,
+equivalence, crossings, power-grid and IR checks pass on its GDS. It is
+**not signed off**. The flow has no repair after routing yet, so the
+routed block misses setup by 1.913 ns at ss, hold by 0.149 ns at ff and the
+slew limit on 6,308 pins, and it keeps 805 nets over the antenna rule. These
+misses stand in `signoff/pending` with their figures. Revision B, the
+enhanced-layer bus moved to the east edge, is built from R1 as an ECO that
+changes 0.18% of the instances (`runs/revision_b.rst`). Its sign-off passes
+the comparison with revision A and carries revision A's misses, with 12
+slew misses of its own on the new repeaters. Each figure below names
+the run and commit that made it; the figures of run R1 come from commit
+2b603c3 and its sign-off run in `runs/routed_r1.rst`.
 
 Closed:
 - specification, interface, design review table with the second review's
@@ -34,74 +36,80 @@ Closed:
   the freeze only for review and lint findings (configuration crossing,
   core-layer width; `doc/specification.rst`, section 7.5);
 - self-checking testbench, all twelve runs passing, cell rate 100%, coverage
-  and mutants above their bars, in CI; the twelve runs take 30 s of
-  simulation together, within the 40 s aimed at (`runs/bench_time.rst`);
+  and mutants above their bars, in CI; the twelve runs take about 30 s of
+  simulation together (`runs/bench_time.rst`); of four surviving mutants one
+  is now caught, and three are shown to change only cells of zero weight
+  (`runs/mutant_survivors.rst`);
 - synthesis that keeps every register's RTL name (synth-5): sign-off's `rtl`,
-  `equiv`, `structure` and `crossings` pass on the netlist after the clock
-  tree (`runs/synthesis_size.rst`);
-- constraints for `func` and `shift`, accepted by `signoff run --early` in CI;
-- floorplan with a raised hub, power grid, scan (nine chains, 7,017 flops,
-  shifted end to end by `make scan-sim`), placement with the north tiles
-  gathered and the strip's foot held to 65% (`runs/hub_height.rst`);
-- a clock tree of placed inverters that meets insertion, skew and the port
-  registers' offset at ss and ff on placement parasitics
-  (`runs/clock_tree.rst`, section 7), and the own checks of floorplan, scan
-  shift, four-state simulation and clock figures.
+  `equiv`, `structure` and `crossings` pass on the routed netlist;
+- constraints for `func` and `shift`, and for revision B's tighter port
+  budgets (`constraints/revision_b/`);
+- floorplan with a raised hub, power grid, scan (nine chains, 7,017 flops),
+  placement, a clock tree of placed inverters, global and detailed route,
+  fill and GDS; DRC, LVS, routing, grid, IR drop (0.047%, an estimate) and
+  power (141.75 mW at tt, an estimate) pass in sign-off (run R1);
+- revision B as a script on revision A's final database
+  (`flow/revision_b.tcl`), changing 0.03% of the instances, with its own
+  sign-off configuration and a `[frozen]` comparison with revision A.
 
 Open:
-- global routing leaves 43 overflowing edges (118 tracks in all), along the
-  look-ahead SRAM's top edge and at the strip's foot; 60 extra iterations
-  took a like placement from 49 to 25, not to 0 (`runs/hub_height.rst`);
-- the routed database: run Q1's detailed route reached 0 violations in
-  1 h 32 min, but it was not saved before its antenna rounds, whose repair
-  made five iterations and restarted the route from 31,416 violations. The
-  stage now saves the main route and makes one antenna iteration on detailed
-  routing; neither change has run. The repair stage on extracted wires
-  (`flow/eco.tcl`) meets bent wires (DRT-1010, 39 nets) in its detailed
-  route on a study route, for a cause not yet found. The GDS and the whole
-  `signoff` run on this flow follow (`runs/hub_height.rst`, section 3);
+- no repair after routing: the global route leaves 43 overflowing edges,
+  so the flow goes straight to the detailed route without timing, slew or
+  antenna repair. On R1's extracted wires, setup misses by 1.913 ns at ss
+  (69 endpoints), hold by 0.149 ns at ff (5 endpoints), and 6,308 pins
+  exceed 0.75 ns of slew at ss. The repair stage on extracted wires met them
+  (1,880 resized cells, 89 buffers, 22 hold buffers), but its detailed route
+  restarted from 90,449 violations and was stopped (`runs/routed_r1.rst`),
+  so the final stage takes the detailed route's database unless
+  `FINAL_INPUT=eco` is given;
+- antennas: 805 nets over the rule; one repair round on the routed wires
+  put in 3,667 diodes and restarted the route from 34,370 violations;
+- clock tree on extracted wires: skew 0.863 ns at ss (target 0.6), and a
+  port register 0.573 ns from the mean in sign-off's count (limit 0.5); the
+  tree was balanced on placement parasitics, where it read 0.283 ns;
 - the outline fixed at RTL freeze could not be routed: the strip is widened
   to 250.24 um and the east channel to 204.38 um (`doc/specification.rst`,
   section 7.6), so the synthesized cells fill 30.2% of the free core, not
   45%, a miss that `check_floorplan` lists (`scripts/floorplan_pending`);
-- the clock figures on extracted wires of the new tree are not yet known
-  (0.16 ns of insertion margin at ss on placement parasitics);
 - the locked size limit (74,000 cells) is twice the statement of work's plan,
-  and the synthesized 83,432 cells exceed 1.5 times the 37,000 planned
+  and the synthesized 83,423 cells exceed 1.5 times the 37,000 planned
   (`signoff/pending`, `runs/synthesis_size.rst`);
-- revision B has not been started.
-
-The routed study layout of run P6 (the earlier flow) is shown below
-(`runs/routed.png`, signal wires only).
-
-![Signal wires of the routed study layout](runs/routed.png)
+- revision B: 12 pins of the bus repeaters exceed the slew limit by up to
+  81 ps at ss, since the bus was repaired on placement parasitics;
+- the bench took 41 s in revision B's sign-off run, which shared the machine
+  with another run (30 s alone; the aim is 40 s);
+- sign-off's `sdc` check holds revision B's SDC to the revision A port
+  budgets only, because the locked limits' port entries bind first; the
+  tighter budgets are timed by the `slack` check from the SDC.
 
 ## Targets and results
 
 The table gives each target of the statement of work against the measured
-result, with the run and commit that produced it.
+result, with the run and commit that produced it. Run R1 is revision A.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at ss, after the tree | WNS >= 0 | WNS +0.846 ns, TNS 0 (placement parasitics) | Q1 cts, 21771a9 |
-| Hold at ff, after the tree | >= 0 | +0.100 ns | Q1 cts, 21771a9 |
-| Core clock at ss, routed, extracted | WNS >= 0 | not yet measured on this flow (P6 study: -6.64 ns) | signoff slack on P6, c3457f3 |
-| Insertion delay, ss / ff | at most 3.5 ns | 3.272 / 1.432 ns (placement parasitics) | clock figures on Q1 cts, 21771a9 |
-| Skew, ss / ff | at most 0.6 ns | 0.283 / 0.220 ns (placement parasitics) | clock figures on Q1 cts, 21771a9 |
-| Port registers from the mean, ss / ff | within 0.3 ns | 0.108 / 0.051 ns (placement parasitics) | clock figures on Q1 cts, 21771a9 |
-| Clock-pin slew at tt | at most 150 ps | 0.143 ns worst, placement parasitics (an estimate) | clock_tree.rst run C, 24dd2f2 |
-| Sustained cell rate | 100% | 100% | bench workload, bench_time, 2493c28 |
-| Coverage, lines / branches | 90% / 90% | 95.1% / 94.9% | signoff coverage, bench_time, 2493c28 |
-| Mutants, all / control | 85% / 70% | 96.7% / 85% | signoff mutants, bench_time, 2493c28 |
-| Cells | about 37,000 | 83,432 synthesized | synthesis_size synth-5, ae5a85a |
+| Core clock at ss, routed, extracted | WNS >= 0 | -1.913 ns, 69 endpoints (no repair after routing) | signoff slack on R1, 2b603c3 |
+| Hold at ff and tt, routed | >= 0 | -0.149 ns at ff, -0.122 ns at tt, 5 endpoints | signoff slack on R1, 2b603c3 |
+| Core clock at ss, after the tree | WNS >= 0 | +0.846 ns, TNS 0 (placement parasitics) | Q1 cts, 21771a9 |
+| Insertion delay, ss / ff | at most 3.5 ns | 2.469 / 0.931 ns (extracted) | clock figures on R1, 2b603c3 |
+| Skew, ss / ff | at most 0.6 ns | 0.863 / 0.295 ns (extracted) | clock figures on R1, 2b603c3 |
+| Port registers from the mean, ss / ff | within 0.3 ns | 0.165 / 0.064 ns (own count); 0.573 ns at ss in sign-off's count (limit 0.5) | clock figures and signoff clocks on R1, 2b603c3 |
+| Clock-pin slew at tt | at most 150 ps | pass | signoff clocks on R1, 2b603c3 |
+| Sustained cell rate | 100% | 100% | signoff bench on R1, 2b603c3 |
+| Coverage, lines / branches | 90% / 90% | 95.3% / 95.1% | signoff coverage, mutant_survivors, eadd247 |
+| Mutants, all / control | 85% / 70% | 100% / 85% | signoff mutants, mutant_survivors, eadd247 |
+| Cells | about 37,000 | 83,423 synthesized | signoff size on R1, 2b603c3 |
 | Utilization of the free core | 45% | 30.2% synthesized, 34.3% placed; hub 46.5% | check_floorplan on Q1 global, 21771a9 |
 | Pin edges, macro orientation, layers | as specified | pass | check_floorplan in the CI dry run, 21771a9 |
 | Scan chains | nine, no clock mixed | 8 in clk, 1 in ring_clk, all shift | scan-sim in the CI dry run, 21771a9 |
-| Global route overflow | none | 43 overflowing edges | hub_height Q1, 21771a9 |
-| Detailed route | no violation | 0 after 15 iterations, before antenna repair; not kept | hub_height Q1, a76b7e1 |
-| Static IR drop | 3% per rail | 0.047% on the P6 study (an estimate) | signoff ir on P6, c3457f3 |
-| Power at tt | none given | 145.9 mW on the P6 study, an estimate (SRAMs 5 mW each) | signoff power on P6, c3457f3 |
-| DRC, LVS | clean | not yet run on this flow (P6 study: 7,768 DRC markers, 886 LVS shorts) | signoff drc and lvs on P6, c3457f3 |
+| Global route overflow | none | 43 overflowing edges | groute on R1, 2b603c3 |
+| Detailed route, DRC, LVS | clean | 0 router violations; DRC and LVS pass | droute and signoff on R1, 2b603c3 |
+| Antenna rule | no violation | 805 nets over | signoff antenna on R1, 2b603c3 |
+| Static IR drop | 3% per rail | 0.047% (an estimate) | signoff ir on R1, 2b603c3 |
+| Power at tt | none given | 141.75 mW, an estimate (SRAMs 5 mW each) | signoff power on R1, 2b603c3 |
+| Revision B disturbance | at most 2% of instances | 199 of 108,331 instances (0.18%): 169 repeaters added, 30 port buffers resized | revision_b on R1 (B1), 2b603c3 |
+| Revision B port budgets | FFT 6.9 ns, enhanced 6.3 ns | enhanced outputs +1.087 ns, FFT inputs +2.773 ns at ss on extracted wires; pin slew 0.181 ns | revision_b on R1 (B1), 2b603c3 |
 
 ## Documents
 
@@ -139,7 +147,9 @@ simulation, and ends with one `N passed, N failed` line.
 | `make scan-sim` | shift through every scan chain of the placed design |
 | `make ci` | everything CI runs |
 | `make resize`, `cts`, `groute`, `droute`, `eco`, `final`, `views` | back-end stages, with `BUILD=build/pnr` as sign-off reads it |
-| `make signoff` | every stage to GDS and views in `build/pnr`, the whole `signoff` run and the own scripts |
+| `make revision-b` | revision B from revision A's final database, in `build/pnr/revision_b` |
+| `make check-floorplan-b` | the floorplan check with the enhanced-layer pins on the east edge |
+| `make signoff` | both revisions to GDS and views in `build/pnr`, the whole `signoff` run of each and the own scripts |
 | `make clock-figures` | insertion delay, skew and port registers at ss and ff |
 
 The model and the test cases are rebuilt with `python3 model/gen_cases.py`.
