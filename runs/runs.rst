@@ -44,6 +44,10 @@ figures are sign-off's on extracted wires. Its repair stage met timing on
 extracted wires, but the detailed route after it started from 90,449
 violations and was stopped. Run B1 is revision B made from R1.
 
+``runs/signoff.csv`` holds the main figures of the recorded sign-off runs,
+written by ``signoff run --record`` on run R1 (revision A) and B1
+(revision B); the ``record`` check compares later runs with it.
+
 Run C is the clock tree stage alone with the inverter tree of section 7 of
 ``clock_tree.rst``, on the repaired placement of run P6.
 
