@@ -55,9 +55,11 @@ SDC      ``okehampton_che_func.sdc``,         the block's constraints by
 The SDC files are written by the timer after the clock tree is built, so
 their clock references are plain numbers and they need no script of the
 project. Timing through the SRAMs rests on the macros' typical-only views,
-so the Liberty arcs that pass through them are estimates. Each folder also
-holds the revision's timing and IR reports, and the revision B folder the
-list of instances that the ECO changed.
+so the Liberty arcs that pass through them are estimates. The timing and IR
+reports of each revision are those of its sign-off run
+(``build/signoff/okehampton_che`` and ``build/signoff/okehampton_che_b``),
+with excerpts under ``runs/``. The list of instances that revision B changed
+is written beside its database and kept in ``runs/revision_b_changes.txt``.
 
 3 Pins
 ======
