@@ -130,7 +130,7 @@ refer to the design specification unless another document is named.
        arrival at ss and ff (section 8.2).
      - Clock-tree figures script after clock tree synthesis and on the
        routed database. The clocks check of the sign-off timing group.
-     - failed: 0.106 ns at ss and 0.053 ns at ff on the clock tree of run P6, but 0.353 ns at ss on its study route, where sign-off's clocks check puts u_cancel/sum_i[0] 0.83 ns from the mean (runs/clock_tree.rst, runs/routed_study.rst)
+     - failed: on the routed run R1, 0.165 ns at ss and 0.064 ns at ff in the clock-tree figures script, but sign-off's clocks check puts u_loop/combine_a_q[14] 0.573 ns from the mean at ss, over its 0.5 ns limit with macros (runs/routed_r1.rst, section 5)
    * - R8
      - The hub held 31,500 of 36,500 cells in 0.64 mm2 of free area, 60 to
        67% full, while the channels ran at 23%.
