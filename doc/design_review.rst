@@ -140,7 +140,7 @@ refer to the design specification unless another document is named.
        planned at 44 to 49% (section 7.2).
      - ``scripts/check_floorplan`` (hub utilization). The placed density
        map at the first placement.
-     - measured: hub 55.4% after the clock tree of the routing outline (run P6); the loop still spills out of the hub (runs/routing_outline.rst)
+     - measured: hub 46.5% after global placement of the raised hub (run Q1, the placement that run R1 routes), within the plan's 44 to 49% (runs/hub_height.rst)
    * - R9
      - The look-ahead SRAM at the hub's north-east corner covered 63 um of
        one 80 um channel mouth.
