@@ -52,7 +52,7 @@ Closed:
   fill and GDS; DRC, LVS, routing, grid, IR drop (0.047%, an estimate) and
   power (141.75 mW at tt, an estimate) pass in sign-off (run R1);
 - revision B as a script on revision A's final database
-  (`flow/revision_b.tcl`), changing 0.03% of the instances, with its own
+  (`flow/revision_b.tcl`), changing 0.18% of the instances, with its own
   sign-off configuration and a `[frozen]` comparison with revision A.
 
 Open:
