@@ -158,7 +158,10 @@ figures::
 
 Power (141.75 mW at tt) and IR drop rest on the SRAMs' typical-only views
 and the 5 mW each that the limits give them, so they are estimates. The run
-was repeated with ``--record`` to write ``runs/signoff.csv``.
+was repeated with ``--record`` to write ``runs/signoff.csv``, and once more
+with the pending rows rewritten, which ended::
+
+    SIGNOFF OPEN okehampton_che (not signed off): 26 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
 
 7 Not checked, and next
 =======================

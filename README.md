@@ -23,10 +23,8 @@ misses stand in `signoff/pending` with their figures. Revision B, the
 enhanced-layer bus moved to the east edge, is built from R1 as an ECO that
 changes 0.18% of the instances (`runs/revision_b.rst`). Its sign-off passes
 the comparison with revision A and carries revision A's misses, with 12
-slew misses of its own on the new repeaters. Revision B's recorded run ends
-in SIGNOFF OPEN, every failure listed. Revision A's run failed otherwise
-only on the study's stale pending rows for routing, DRC and LVS, which
-passed and are now removed. Each figure below names
+slew misses of its own on the new repeaters. Both revisions' last whole runs end
+in SIGNOFF OPEN: 26 checks pass, and every failure is listed. Each figure below names
 the run and commit that made it; the figures of run R1 come from commit
 2b603c3 and its sign-off run in `runs/routed_r1.rst`.
 
