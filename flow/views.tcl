@@ -31,8 +31,12 @@ if {$revision_b} {
 # Parasitics
 # ==============================================================================
 
+# The timer reads the parasitics back from the SPEF: annotated in the session
+# that extracts them, the clock tree's wires read no capacitance (run R1:
+# 2.469 ns of insertion at ss, where the SPEF gives 4.238 ns).
 extract_parasitics -ext_model_file $rc_rules($corner)
 write_spef $view_dir/okehampton_che_$cell_corner($corner).spef
+read_spef $view_dir/okehampton_che_$cell_corner($corner).spef
 
 # ==============================================================================
 # Timing model

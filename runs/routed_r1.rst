@@ -96,25 +96,39 @@ overflow.
 5 Clock figures on the routed wires
 ===================================
 
-``scripts/clock_figures.tcl`` was run on ``droute_main.odb`` with its own
-extraction. Skew misses at ss:
+The first figures in this section were wrong. ``scripts/clock_figures.tcl``
+then annotated the extraction in the session that made it, and in that
+session the clock tree's nets read no wire capacitance (``report_net`` on
+``clk_branch_north_1``: wire capacitance 0.0000), which gave an insertion
+delay of 2.469 ns and a skew of 0.863 ns at ss. The script now writes the
+SPEF and reads it back, as sign-off does; the same database then gives:
 
 ==========================================  ===========  ===========  =======
 Figure                                      ss           ff           Target
 ==========================================  ===========  ===========  =======
-Insertion delay, ns                         2.469        0.931        3.5
-Skew over register and SRAM clock pins, ns  0.863        0.295        0.6
-Port registers from the mean, ns            0.165        0.064        0.3
+Insertion delay, ns                         4.238        1.629        3.5
+Skew over register and SRAM clock pins, ns  1.243        0.495        0.6
+Port registers from the mean, ns            0.559        0.249        0.3
 ==========================================  ===========  ===========  =======
 
-At ss the earliest pins are the north SRAMs' ``clk1`` (1.606 ns) and the
-registers of antenna 3 at the east end of the south arm (1.617 to 1.8 ns,
-about 440 pins), and the latest are registers of antenna 2 and of the
-correction loop in the hub (2.41 to 2.47 ns). On placement parasitics after
-the tree the same tree read 0.283 ns, so the tree's balance rests on wire
-estimates that differ from the extracted wires by about 0.6 ns between the
-arms. The tree is to be balanced again with clock-wire parasitics that
-match the extraction.
+(ss from the script on ``droute_main.odb``; ff from the same script reading
+``eco_before_fast.spef``, the SPEF that the repair stage extracted from the
+same wires.) Sign-off read a mean latency of 3.39 ns and a port register
+0.573 ns from the mean at ss (section 6), in line with these.
+
+At ss the late pins are the north tiles' (antennas 0 and 1: means of 4.03
+and 4.10 ns) and the early ones those of antenna 3 at the east end of the
+south arm (2.995 ns and up). The north arm's driver chain is routed round
+the SRAMs: the net from ``clk_north_drive_2`` runs 2,520 um for a span of
+587 um (``report_wire_length``), and the tree stage had given the north
+branches two delay buffers each, balancing on placement estimates. Those
+estimates follow the extracted arrivals poorly (correlation 0.22 over the
+6,867 pins); global-route parasitics follow them closely (correlation 0.98,
+standard deviation of the difference 0.065 ns). Both figures are from
+``scripts/clock_compare.py`` on the pin dumps (``CLOCK_DUMP``) of the
+clock-tree database with placement parasitics, of R1's global route, and of
+the extracted wires above. The tree is therefore
+balanced again on the global route (``flow/clock_balance.tcl``, run R2).
 
 6 Sign-off
 ==========

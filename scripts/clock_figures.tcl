@@ -31,8 +31,22 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 read_sdc constraints/okehampton_che.sdc
 
-if {$stage eq "final"} {
+# CLOCK_SPEF reads parasitics that another session extracted from the database
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    read_spef $::env(CLOCK_SPEF)
+} elseif {$stage eq "final"} {
+    # Nets that share their driver's name are renamed first (flow/names.tcl),
+    # and the timer reads the parasitics back from a SPEF: annotated in the
+    # session that extracts them, the clock tree's wires read no capacitance
+    # (run R1: 2.469 ns of insertion at ss, where the SPEF gives 4.238 ns).
+    source flow/names.tcl
+    rename_nets_apart_from_cells
     extract_parasitics -ext_model_file $rc_rules($corner)
+    set spef $build_dir/clock_figures_$corner.spef
+    write_spef $spef
+    read_spef $spef
+} elseif {$stage eq "groute"} {
+    estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
 }
@@ -83,6 +97,21 @@ foreach inst [sram_instances] {
         set pin [get_pins -quiet [$inst getName]/$name]
         if {[llength $pin]} { lappend sinks [pin_arrival $pin $clk_period] }
     }
+}
+
+# Arrival of every pin, for a study, where CLOCK_DUMP names a file
+if {[info exists ::env(CLOCK_DUMP)] && $::env(CLOCK_DUMP) ne ""} {
+    set dump [open $::env(CLOCK_DUMP) w]
+    foreach clock {clk ring_clk} {
+        dict for {name arrival} $registers($clock) { puts $dump "$clock $name $arrival" }
+    }
+    foreach inst [sram_instances] {
+        foreach name {clk0 clk1} {
+            set pin [get_pins -quiet [$inst getName]/$name]
+            if {[llength $pin]} { puts $dump "sram [$inst getName]/$name [pin_arrival $pin $clk_period]" }
+        }
+    }
+    close $dump
 }
 
 set insertion [tcl::mathfunc::max {*}$sinks]
