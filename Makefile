@@ -154,9 +154,10 @@ clean-flow:
 
 BACK_TCL = $(COMMON_TCL) flow/stages.tcl
 
-.PHONY: resize cts groute droute eco final views clock-figures
+.PHONY: resize cts balance groute droute eco final views clock-figures
 resize: $(BUILD)/resize.odb
 cts:    $(BUILD)/cts.odb
+balance: $(BUILD)/balance.odb
 groute: $(BUILD)/groute.odb
 droute: $(BUILD)/droute.odb
 eco:    $(BUILD)/eco.odb
@@ -165,8 +166,9 @@ views:  $(BUILD)/views/okehampton_che_ff_n40C_1v95.lib
 
 # Stage inputs
 HASH_resize = $(BUILD)/global.odb $(BACK_TCL) flow/resize.tcl
-HASH_cts    = $(BUILD)/resize.odb $(BACK_TCL) flow/cts.tcl $(wildcard constraints/*.sdc)
-HASH_groute = $(BUILD)/cts.odb $(BACK_TCL) flow/groute.tcl flow/antennas.tcl
+HASH_cts    = $(BUILD)/resize.odb $(BACK_TCL) flow/cts.tcl flow/clock_procs.tcl $(wildcard constraints/*.sdc)
+HASH_balance = $(BUILD)/cts.odb $(BACK_TCL) flow/balance.tcl flow/clock_procs.tcl flow/clock_balance.tcl flow/global_route.tcl
+HASH_groute = $(BUILD)/balance.odb $(BACK_TCL) flow/groute.tcl flow/antennas.tcl flow/clock_procs.tcl flow/clock_balance.tcl flow/global_route.tcl
 HASH_droute = $(BUILD)/groute.odb $(BACK_TCL) flow/droute.tcl flow/antennas.tcl
 HASH_eco    = $(BUILD)/droute.odb $(BACK_TCL) flow/eco.tcl flow/extract.tcl flow/antennas.tcl flow/names.tcl
 HASH_final  = $(BUILD)/$(FINAL_INPUT).odb $(BACK_TCL) flow/final.tcl flow/names.tcl flow/pin_layers.py
@@ -175,7 +177,8 @@ HASH_views  = $(BUILD)/final.gds $(BACK_TCL) flow/views.tcl $(wildcard constrain
 
 $(BUILD)/resize.hash: $(BUILD)/global.odb
 $(BUILD)/cts.hash:    $(BUILD)/resize.odb
-$(BUILD)/groute.hash: $(BUILD)/cts.odb
+$(BUILD)/balance.hash: $(BUILD)/cts.odb
+$(BUILD)/groute.hash: $(BUILD)/balance.odb
 $(BUILD)/droute.hash: $(BUILD)/groute.odb
 $(BUILD)/eco.hash:    $(BUILD)/droute.odb
 $(BUILD)/final.hash:  $(BUILD)/$(FINAL_INPUT).odb
@@ -187,6 +190,9 @@ $(BUILD)/resize.odb: $(BUILD)/resize.hash
 
 $(BUILD)/cts.odb: $(BUILD)/cts.hash
 	$(call RUN_STAGE,cts)
+
+$(BUILD)/balance.odb: $(BUILD)/balance.hash
+	$(call RUN_STAGE,balance)
 
 $(BUILD)/groute.odb: $(BUILD)/groute.hash
 	$(call RUN_STAGE,groute)

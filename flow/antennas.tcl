@@ -13,45 +13,59 @@
 proc repair_antenna_diodes {global_routed} {
     set diode_master [[ord::get_db] findMaster $::diode_cell]
     set block [ord::get_db_block]
-    set iterations [expr {$global_routed ? $::antenna_iterations : 1}]
-    set locked {}
-    if {!$global_routed} {
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
+    if {$global_routed} {
+        # Rounds on the global route. The repair stops at the first diode that
+        # cannot be legalized near its pin, so a round that stops legalizes
+        # wider, routes every diode's net again, and the next round goes on.
+        for {set round 1} {$round <= $::antenna_rounds} {incr round} {
+            # A global route may keep overflow within the flow's limit, so the
+            # incremental routes of the repair allow it and make few extra
+            # iterations (flow/groute.tcl).
+            grt::set_congestion_iterations $::incremental_iterations
+            set code [catch {repair_antennas $::diode_cell -iterations $::antenna_iterations \
+                                 -ratio_margin $::antenna_ratio_margin -allow_congestion} message]
+            if {$code && ![string match *DPL-0036* $message]} { error $message }
+            if {$code} {
+                global_route -start_incremental -allow_congestion -congestion_iterations $::incremental_iterations
+                detailed_placement -max_displacement {1000 1000}
+                set count 0
+                foreach inst [$block getInsts] {
+                    if {[$inst getMaster] ne $diode_master} continue
+                    foreach term [$inst getITerms] {
+                        set net [$term getNet]
+                        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                        $term disconnect
+                        $term connect $net
+                        incr count
+                    }
+                }
+                global_route -end_incremental -allow_congestion -congestion_iterations $::incremental_iterations
+                puts "antenna round $round stopped at $message: diodes legalized within 1,000 um, $count diode nets routed again"
             }
+            set left [check_antennas]
+            puts "antenna round $round: $left nets over the rule"
+            if {!$left} break
         }
-        puts "antenna repair: [llength $locked] placed cells locked"
+        return
     }
-    set code [catch {repair_antennas $::diode_cell -iterations $iterations \
+    # One round on the detailed route with every placed cell locked
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    puts "antenna repair: [llength $locked] placed cells locked"
+    set code [catch {repair_antennas $::diode_cell -iterations 1 \
                          -ratio_margin $::antenna_ratio_margin} message]
     if {$code && ![string match *DPL-0036* $message]} {
         foreach inst $locked { $inst setPlacementStatus PLACED }
         error $message
     }
-    if {!$global_routed} {
-        if {$code} {
-            detailed_placement -max_displacement {1000 1000}
-            puts "antenna repair stopped at $message: diodes legalized within 1,000 um"
-        }
-        foreach inst $locked { $inst setPlacementStatus PLACED }
-        return
+    if {$code} {
+        detailed_placement -max_displacement {1000 1000}
+        puts "antenna repair stopped at $message: diodes legalized within 1,000 um"
     }
-    if {!$code} return
-    global_route -start_incremental
-    detailed_placement -max_displacement {1000 1000}
-    set count 0
-    foreach inst [$block getInsts] {
-        if {[$inst getMaster] ne $diode_master} continue
-        foreach term [$inst getITerms] {
-            set net [$term getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            $term disconnect
-            $term connect $net
-            incr count
-        }
-    }
-    global_route -end_incremental
-    puts "antenna repair stopped at $message: diodes legalized within 1,000 um, $count diode nets routed again"
+    foreach inst $locked { $inst setPlacementStatus PLACED }
 }

@@ -11,66 +11,7 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc is_clock_gate {inst} {
-    return [string match *__sdlclkp_* [[$inst getMaster] getName]]
-}
-
-proc is_tree_buffer {inst} {
-    return [expr {[lsearch [concat $::tree_buffers $::tree_inverters] [[$inst getMaster] getName]] >= 0}]
-}
-
-# Output pin of a tree buffer or inverter
-proc tree_output {inst} {
-    foreach term [$inst getITerms] {
-        if {[$term isOutputSignal]} { return $term }
-    }
-    return NULL
-}
-
-proc is_register_clock {term} {
-    set inst [$term getInst]
-    return [expr {[$term isClocked] && [[$inst getMaster] isSequential] && ![is_clock_gate $inst]}]
-}
-
-proc centroid {terms} {
-    set x 0
-    set y 0
-    foreach term $terms {
-        lassign [[$term getInst] getLocation] term_x term_y
-        incr x $term_x
-        incr y $term_y
-    }
-    return [list [expr {$x / [llength $terms]}] [expr {$y / [llength $terms]}]]
-}
-
-# Register clock pins below a clock net, through tree buffers and clock gates
-proc clock_sinks {net} {
-    set sinks {}
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} continue
-        set inst [$term getInst]
-        if {[is_tree_buffer $inst]} {
-            lappend sinks {*}[clock_sinks [[tree_output $inst] getNet]]
-        } elseif {[is_clock_gate $inst]} {
-            lappend sinks {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
-        } elseif {[is_register_clock $term]} {
-            lappend sinks $term
-        }
-    }
-    return $sinks
-}
-
-# Latest rising arrival at each pin, averaged, or "" where no clock reaches
-proc mean_arrival {terms} {
-    set values {}
-    foreach term $terms {
-        set vertex [lindex [[sta::find_pin [$term getName /]] vertices] 0]
-        set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-        if {$path ne "NULL"} { lappend values [sta::time_sta_ui [$path arrival]] }
-    }
-    if {![llength $values]} { return "" }
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
+source flow/clock_procs.tcl
 
 # Groups of points by distance, seeded along the longer side of their box.
 # Returns the group of each point and the centre of each group.
@@ -145,16 +86,6 @@ proc free_point {x y} {
     }
     return [list [expr {min(max($x, [$core xMin]), [$core xMax])}] \
                  [expr {min(max($y, [$core yMin]), [$core yMax])}]]
-}
-
-# Placed clock buffer from input net to output net
-proc insert_clock_buffer {name master x y input output} {
-    set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
-    [$buffer findITerm A] connect $input
-    [tree_output $buffer] connect $output
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    return $buffer
 }
 
 # ==============================================================================
@@ -512,21 +443,8 @@ proc leaf_nets {net} {
     return $leaves
 }
 
-# Delay buffers in series ahead of an input pin, beside its cell
 set delay_master [[ord::get_db] findMaster $delay_buffer_cell]
 set delays 0
-proc insert_delays {input count} {
-    set added {}
-    for {set i 0} {$i < $count} {incr i} {
-        set name clk_delay_$::delays
-        set output [odb::dbNet_create [ord::get_db_block] $name]
-        lappend added [insert_clock_buffer $name $::delay_master {*}[[$input getInst] getLocation] [$input getNet] $output]
-        $input disconnect
-        $input connect $output
-        incr ::delays
-    }
-    return $added
-}
 
 # Branch balance
 # Branches near the pin arrive first. Each branch whose registers arrive early

@@ -5,8 +5,11 @@
 source flow/settings.tcl
 source flow/stages.tcl
 source flow/antennas.tcl
+source flow/clock_procs.tcl
+source flow/clock_balance.tcl
+source flow/global_route.tcl
 
-read_db $build_dir/cts.odb
+read_db $build_dir/balance.odb
 read_timing_views
 set ::clock_tree_built 1
 read_constraints
@@ -16,38 +19,13 @@ set_dont_use $dont_use_cells
 # Global route
 # ==============================================================================
 
-# The placer keeps its own view of these adjustments, so they are set here and
-# not before placement.
-foreach {layer adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
-# Clock root rules
-# With overflow left, the router drops the tree's non-default rules one net
-# at a time and routes the whole block again after each, about 8 minutes a
-# round here. The rules are taken off first.
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
-}
-
-file delete -force {*}[glob -nocomplain $report_dir/groute_congestion*.rpt]
-close [open $report_dir/groute_congestion.rpt w]
-pin_access
-global_route -allow_congestion -congestion_iterations 20 -verbose \
-    -congestion_report_file $report_dir/groute_congestion.rpt
+file delete -force {*}[glob -nocomplain $report_dir/groute*_congestion*.rpt]
+set overflow [route_globally $report_dir/groute_congestion.rpt]
 
 # A route with overflow is also kept under another name for its pictures and
 # reports. The congestion report holds one marker for each overflowing edge.
-# Overflow within OVERFLOW_LIMIT goes straight on to detailed routing, which
-# the records name. Every incremental route after it reran the congestion
-# iterations on one thread, and one after antenna repair had not ended after
-# 28 minutes, so antenna and timing repair then follow the detailed route.
-set file [open $report_dir/groute_congestion.rpt]
-set overflow [regexp -all -line {^violation type} [read $file]]
-close $file
-puts "overflow $overflow"
+# Overflow within OVERFLOW_LIMIT goes on to repair and detailed routing, which
+# the records name.
 set overflow_limit [expr {[info exists ::env(OVERFLOW_LIMIT)] && $::env(OVERFLOW_LIMIT) ne "" ? $::env(OVERFLOW_LIMIT) : 0}]
 if {$overflow > 0} {
     write_db $build_dir/groute_overflow.odb
@@ -57,37 +35,74 @@ if {$overflow > 0} {
         error "global route leaves $overflow overflowing edges"
     }
     puts "global route leaves $overflow overflowing edges, within the limit of $overflow_limit"
-    file copy -force $build_dir/groute_overflow.odb $build_dir/groute.odb
-    exit
 }
 
 # ==============================================================================
-# Antennas
+# Settings of the stages on the global route
 # ==============================================================================
 
-repair_antenna_diodes 1
-check_placement -verbose -report_file_name $report_dir/groute_check.rpt
-check_antennas -report_file $report_dir/groute_antennas.rpt
+# Incremental routes
+# An incremental route reruns the congestion iterations over the whole block
+# on one thread while any overflow is left (about a minute each here), and
+# without -allow_congestion it never stops on the first route's edges. Each
+# incremental route below therefore allows the overflow and makes
+# $incremental_iterations extra iterations.
+set incremental_iterations 3
+
+# Margins of the repair on global-route wires: slew and capacitance in
+# percent, setup in ns (see the repair below)
+set groute_slew_margin  10
+set groute_cap_margin   10
+set groute_setup_margin 0.25
+
+# Antenna rounds
+set antenna_rounds 3
 
 # ==============================================================================
-# Routed timing
+# Antennas and repair on global-route wires
 # ==============================================================================
 
 estimate_parasitics -global_routing
 stage_summary groute_before_repair
 
-# Repair on routed wires, then legalize and route the changed nets again
-global_route -start_incremental
-# Setup is repaired in functional mode. The flow constraints leave test_mode
-# and scan_en free and so time them at the core period, which no signed-off
-# mode does.
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -setup_margin $setup_margin -verbose
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_timing -hold -hold_margin $hold_margin -verbose
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_repair.rpt
-global_connect
+set clock_root [[ord::get_db_block] findNet clk_root]
+balance_clock_tree $clock_root $clock_balance_step $clock_balance_add 0
+
+# Without the repair the routed block read 2,021 slew and 53 capacitance
+# misses and -1.906 ns of setup at ss on extracted wires (run R1). The margins
+# cover the difference between the route's estimate and extraction.
+proc repair_on_global_route {stage} {
+    global_route -start_incremental -allow_congestion -congestion_iterations $::incremental_iterations
+    repair_design -slew_margin $::groute_slew_margin -cap_margin $::groute_cap_margin -verbose
+    # Setup is repaired in functional mode. The flow constraints leave
+    # test_mode and scan_en free and so time them at the core period, which
+    # no signed-off mode does.
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    repair_timing -setup -setup_margin $::groute_setup_margin -repair_tns 100 -verbose
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    repair_timing -hold -hold_margin $::hold_margin -verbose
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_iterations $::incremental_iterations \
+        -congestion_report_file $::report_dir/${stage}_congestion.rpt
+    global_connect
+    estimate_parasitics -global_routing
+    stage_summary $stage
+    balance_clock_tree $::clock_root $::clock_balance_step $::clock_balance_add 0
+}
+
+# The repair comes first, since it works only in the session's first
+# incremental route: started after the antenna rounds' routes, or after any
+# other, it stopped with EST-0104 (inconsistent parasitics state). Its setup
+# margin covers the diodes' load, which cost 0.24 ns of setup at ss on a trial
+# route with the repair ahead of the antennas and a margin of 0.05 ns.
+repair_on_global_route groute_repair
+
+# Diodes are placed on the global route, before the detailed route: each round
+# on the routed wires restarts the detailed route (run R1).
+repair_antenna_diodes 1
+check_placement -verbose -report_file_name $report_dir/groute_check.rpt
+check_antennas -report_file $report_dir/groute_antennas.rpt
 
 # ==============================================================================
 # Database

@@ -172,10 +172,12 @@ dict for {name net} $bus {
 
 # Placement parasitics take the bus's 1.4 mm as a light load: with only its
 # port buffers sized up, the extracted wires gave 1.8 ns of slew at the pins.
-# Repeaters therefore go in at least every 350 um.
+# Repeaters therefore go in at least every 350 um. With no slew margin, 12
+# repeater pins read up to 0.831 ns of slew at ss on the extracted wires, 11%
+# over the 0.75 ns limit, so the repair keeps a margin of 25%.
 remove_fillers
 estimate_parasitics -placement
-repair_design -max_wire_length 350
+repair_design -max_wire_length 350 -slew_margin 25 -cap_margin 25
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
 unset_case_analysis [get_ports {test_mode scan_en}]
