@@ -134,11 +134,15 @@ proc path_pins {args} {
 }
 
 # A path stops at registers, so a register among its pins is its start or end.
+# The port itself is passed over: the cells of a port are those on its net,
+# an antenna diode beside the port buffer among them.
 set port_registers {}
 foreach pins [concat [path_pins -from [get_ports {fft_* ring_in_*}]] [path_pins -to [get_ports {cl_* el_* ring_out_*}]]] {
     foreach pin $pins {
+        if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
         set cell [get_cells -quiet -of_objects $pin]
-        if {[llength $cell]} { lappend port_registers [get_full_name $cell] }
+        if {[llength $cell] != 1} { error "pin [get_full_name $pin] belongs to [llength $cell] cells" }
+        lappend port_registers [get_full_name $cell]
     }
 }
 
