@@ -857,7 +857,11 @@ clock pin sees over 150 ps of slew at tt. Leaves, gate copies and one driver
 for each SRAM clock pin hang on ``clkinv_8`` branches and ``clkinv_16`` trunks
 within each arm. Each arm's head is driven from the pin by a chain of its own,
 with a pair of inverters every 700 um, and delay buffers ahead of the early
-branches balance the arms. An inverter tree is used because a ``clkbuf_16``
+branches balance the arms on placement estimates. Those estimates miss the
+detours that the tree's long nets take round the SRAMs, so a stage of its own
+balances the tree again on a first global route, whose parasitics follow the
+extracted arrivals (``flow/clock_balance.tcl``): it takes delay buffers out
+of late chains and adds them ahead of early cells. An inverter tree is used because a ``clkbuf_16``
 stage costs at least 0.18 ns at ss, and eight of them leave too little of the
 3.5 ns. The ``ring_clk`` tree comes from the tree builder.
 

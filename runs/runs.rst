@@ -44,6 +44,12 @@ figures are sign-off's on extracted wires. Its repair stage met timing on
 extracted wires, but the detailed route after it started from 90,449
 violations and was stopped. Run B1 is revision B made from R1.
 
+Run R2 starts from a clock tree database equal to R1's. Its balance stage
+balances the clock tree on a first global route (overflow and area of that
+route), and its global-route stage repairs timing and places antenna diodes
+on the global route of the balanced tree; its figures there are on
+global-route parasitics (``runs/routed_r2.rst``).
+
 ``runs/signoff.csv`` holds the main figures of the recorded sign-off runs,
 written by ``signoff run --record`` on run R1 (revision A) and B1
 (revision B); the ``record`` check compares later runs with it.
@@ -98,4 +104,7 @@ Q1         droute, 15 iter.  n/a       n/a        n/a       43          0      n
 R1         droute, 22 iter.  -1.913    -31.5      -0.149    43          0      625,041     routed_r1.rst
 R1         eco, stopped      +0.089    0.000      +0.063    43          90,449 n/a         routed_r1.rst
 B1         revision B        -1.913    n/a        -0.149    n/a         0      n/a         revision_b.rst
+R2         balance           n/a       n/a        n/a       43          n/a    625,041     routed_r2.rst
+R2         groute, balanced  -0.532    -5.066     +0.005    44          n/a    625,674     routed_r2.rst
+R2         groute, repaired  +0.038    0.000      +0.095    44          n/a    651,032     routed_r2.rst
 =========  ================  ========  =========  ========  ==========  =====  ==========  ======================

@@ -65,9 +65,14 @@ Open:
   `FINAL_INPUT=eco` is given;
 - antennas: 805 nets over the rule; one repair round on the routed wires
   put in 3,667 diodes and restarted the route from 34,370 violations;
-- clock tree on extracted wires: skew 0.863 ns at ss (target 0.6), and a
-  port register 0.573 ns from the mean in sign-off's count (limit 0.5); the
-  tree was balanced on placement parasitics, where it read 0.283 ns;
+- clock tree on R1's extracted wires: insertion 4.238 ns and skew 1.243 ns
+  at ss (targets 3.5 and 0.6), and a port register 0.573 ns from the mean in
+  sign-off's count (limit 0.5). The tree was balanced on placement
+  estimates, which miss the detours of its long nets round the SRAMs; run R2
+  balances it again on a first global route (0.924 to 0.413 ns there,
+  `runs/routed_r2.rst`). The figures first given for R1 (2.469 and 0.863 ns)
+  were wrong: annotated in the session that extracted them, the clock nets
+  read no wire capacitance (`runs/routed_r1.rst`, section 5);
 - the outline fixed at RTL freeze could not be routed: the strip is widened
   to 250.24 um and the east channel to 204.38 um (`doc/specification.rst`,
   section 7.6), so the synthesized cells fill 30.2% of the free core, not
@@ -93,9 +98,9 @@ result, with the run and commit that produced it. Run R1 is revision A.
 | Core clock at ss, routed, extracted | WNS >= 0 | -1.913 ns, 69 endpoints (no repair after routing) | signoff slack on R1, 2b603c3 |
 | Hold at ff and tt, routed | >= 0 | -0.149 ns at ff, -0.122 ns at tt, 5 endpoints | signoff slack on R1, 2b603c3 |
 | Core clock at ss, after the tree | WNS >= 0 | +0.846 ns, TNS 0 (placement parasitics) | Q1 cts, 21771a9 |
-| Insertion delay, ss / ff | at most 3.5 ns | 2.469 / 0.931 ns (extracted) | clock figures on R1, 2b603c3 |
-| Skew, ss / ff | at most 0.6 ns | 0.863 / 0.295 ns (extracted) | clock figures on R1, 2b603c3 |
-| Port registers from the mean, ss / ff | within 0.3 ns | 0.165 / 0.064 ns (own count); 0.573 ns at ss in sign-off's count (limit 0.5) | clock figures and signoff clocks on R1, 2b603c3 |
+| Insertion delay, ss / ff | at most 3.5 ns | 4.238 / 1.629 ns (R1, extracted); 3.834 / 1.635 ns (R2, global route) | clock figures on R1 and R2, c1cbbfe |
+| Skew, ss / ff | at most 0.6 ns | 1.243 / 0.495 ns (R1, extracted); 0.430 / 0.279 ns (R2, global route) | clock figures on R1 and R2, c1cbbfe |
+| Port registers from the mean, ss / ff | within 0.3 ns | 0.559 / 0.249 ns (R1, extracted; 0.573 ns at ss in sign-off's count, limit 0.5); 0.180 / 0.107 ns (R2, global route) | clock figures on R1 and R2, c1cbbfe; signoff clocks on R1, 2b603c3 |
 | Clock-pin slew at tt | at most 150 ps | pass | signoff clocks on R1, 2b603c3 |
 | Sustained cell rate | 100% | 100% | signoff bench on R1, 2b603c3 |
 | Coverage, lines / branches | 90% / 90% | 95.3% / 95.1% | signoff coverage, mutant_survivors, eadd247 |
