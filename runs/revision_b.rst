@@ -103,9 +103,10 @@ sign-off run (30 s alone). The run was repeated with ``--record``.
 =============
 
 * Twelve pins of the new repeaters exceed the slew limit by up to 81 ps at
-  ss, because the repair ran on placement parasitics. A second repair of
-  the bus on the extracted wires, or a shorter repeater distance, was not
-  tried.
+  ss, because the repair ran on placement parasitics, 11% over the limit.
+  ``flow/revision_b.tcl`` now repairs the bus with a slew and capacitance
+  margin of 25%; that script has not been run yet, since revision A's run
+  R2 did not reach a final database (``runs/routed_r2.rst``).
 * Revision B inherits revision A's misses (no repair after routing,
   antennas, clock skew), which stand in ``signoff/pending`` under
   ``okehampton_che_b``.

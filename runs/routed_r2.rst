@@ -107,3 +107,73 @@ Clock figures on the stage's database (``make clock-figures`` with
 ``CLOCK_STAGES=groute``, global-route parasitics): at ss insertion 3.834 ns
 (over the 3.5 ns target), skew 0.430 ns, port registers 0.180 ns from the
 mean; at ff 1.635, 0.279 and 0.107 ns.
+
+4 Detailed route
+================
+
+The detailed route of the stage's database (``flow/droute.tcl``, eight
+threads) converged far more slowly than R1's. Violations after each
+iteration, against R1's::
+
+    R2: 54638 42616 40887 18660 8895 6236 4829 3991 3592 3173 2459 1825 1261
+    R1: 45506 34198 32228 12602 4571 2398 1657 1272 1093  865  396  149  106
+        (R1 went on: 87 87 48 28 28 10 7 3 3 0)
+
+Iterations took 10 to 18 minutes each, against R1's 1 h 38 min for all 23.
+The route was stopped in its fourteenth iteration, 3 h 38 min after it
+started, so that the session's records could land; R2 has no detailed-route
+database, and nothing after this stage was run on it.
+After five iterations (``droute_drc.rpt-5.rpt``) the 6,236 violations were
+4,140 shorts, 2,081 metal spacings and 15 cut spacings, 79% of them on met1
+(the pin layer) and 20% on met2, and they crowded into the hub: 1,782 in the
+200 um square at x 800 to 1,000 um and y 600 to 800 um, at the mouth of the
+east channel, and 785 in the square below it.
+
+Diagnosis. The antenna rounds put their diodes beside the gates of long
+nets, and the nets that run from the hub to the arms end there. Cells in
+four of the crowded squares, from the clock tree database to the stage's
+(``scripts/square_density.tcl`` on ``cts.odb`` and ``groute.odb``):
+
+=========================  ===========  ===========  =======  ============
+Square (um)                Cells before Cells after  Diodes   Cell area
+=========================  ===========  ===========  =======  ============
+x 800-1000, y 600-800      2,576        3,335        741      50.7 to 56.1%
+x 800-1000, y 800-1000     1,654        2,225        589      37.1 to 40.7%
+x 1600-1800, y 400-600     1,692        2,424        689      39.7 to 45.6%
+x 800-1000, y 200-400      2,778        3,135        337      41.1 to 43.8%
+=========================  ===========  ===========  =======  ============
+
+Each diode adds a pin to reach on met1 among cells that were already the
+densest of the block, while its area is small. R1, with no diode and no
+repair, routed the same placement in 23 iterations.
+
+Study: repeaters every 500 um. A copy of the global-route stage on the
+same balanced database, with ``repair_design -max_wire_length 500`` in the
+repair (scratch folder, six threads), was run to see whether shorter nets
+need fewer diodes:
+
+=========================================  ============  ============
+Global-route stage                         R2            500 um study
+=========================================  ============  ============
+Instances after repair                     108,838       109,704
+Antenna violations before the rounds       1,211         1,188
+Diode nets routed again in round 1         3,236         2,381
+Instances after the antenna rounds         114,609       113,407
+Diodes in the square x 800-1000, y 600-800 741           366
+Cell area in that square                   56.1%         54.3%
+Setup WNS at ss after the diodes, ns       +0.038        -0.873
+Hold WNS at ff after the diodes, ns        +0.095        +0.076
+=========================================  ============  ============
+
+The repeaters halve the diodes in the crowded square but leave nearly as
+many nets over the rule, since a 500 um segment on met3 still exceeds the
+ratio at a small gate, and setup falls to -0.873 ns once the diodes are in,
+which the repair, held to the session's first incremental route, cannot
+answer. Its detailed route was not tried.
+
+Next. Keep the diodes out of the hub's crowded squares (a placement padding
+or a soft blockage there during the antenna rounds), and repair setup after
+the antenna rounds in a session of its own (whose fresh global route must
+then be checked for antennas again); judge the diode count, the
+squares' density and setup at the global route before another detailed
+route.

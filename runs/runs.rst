@@ -48,7 +48,8 @@ Run R2 starts from a clock tree database equal to R1's. Its balance stage
 balances the clock tree on a first global route (overflow and area of that
 route), and its global-route stage repairs timing and places antenna diodes
 on the global route of the balanced tree; its figures there are on
-global-route parasitics (``runs/routed_r2.rst``).
+global-route parasitics (``runs/routed_r2.rst``). Its detailed route was
+stopped after 13 iterations with 1,261 violations left.
 
 ``runs/signoff.csv`` holds the main figures of the recorded sign-off runs,
 written by ``signoff run --record`` on run R1 (revision A) and B1
@@ -107,4 +108,5 @@ B1         revision B        -1.913    n/a        -0.149    n/a         0      n
 R2         balance           n/a       n/a        n/a       43          n/a    625,041     routed_r2.rst
 R2         groute, balanced  -0.532    -5.066     +0.005    44          n/a    625,674     routed_r2.rst
 R2         groute, repaired  +0.038    0.000      +0.095    44          n/a    651,032     routed_r2.rst
+R2         droute, stopped   n/a       n/a        n/a       44          1,261  n/a         routed_r2.rst
 =========  ================  ========  =========  ========  ==========  =====  ==========  ======================
