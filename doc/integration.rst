@@ -27,9 +27,13 @@ of sign-off for each revision.
 2 Hand-off views
 ================
 
-``make handoff`` builds the views of both revisions from the routed
-databases, into ``build/handoff/revision_a/`` and
-``build/handoff/revision_b/``. The views in each folder are listed below.
+``make views BUILD=build/pnr`` writes revision A's views from its routed
+database into ``build/pnr/views/``, and ``make revision-b BUILD=build/pnr``
+writes revision B's into ``build/pnr/revision_b/views/``. The timing views
+are written from the extracted SPEF read back into the timer, since
+parasitics annotated in the session that extracts them left the clock
+tree's wires without capacitance. The views in each folder are listed
+below.
 
 =======  ===================================  ================================
 View     Files                                Content
