@@ -168,7 +168,7 @@ views:  $(BUILD)/views/okehampton_che_ff_n40C_1v95.lib
 HASH_resize = $(BUILD)/global.odb $(BACK_TCL) flow/resize.tcl
 HASH_cts    = $(BUILD)/resize.odb $(BACK_TCL) flow/cts.tcl flow/clock_procs.tcl $(wildcard constraints/*.sdc)
 HASH_balance = $(BUILD)/cts.odb $(BACK_TCL) flow/balance.tcl flow/clock_procs.tcl flow/clock_balance.tcl flow/global_route.tcl
-HASH_groute = $(BUILD)/balance.odb $(BACK_TCL) flow/groute.tcl flow/antennas.tcl flow/clock_procs.tcl flow/clock_balance.tcl flow/global_route.tcl
+HASH_groute = $(BUILD)/balance.odb $(BACK_TCL) flow/groute.tcl flow/antennas.tcl flow/diodes.tcl flow/clock_procs.tcl flow/clock_balance.tcl flow/global_route.tcl
 HASH_droute = $(BUILD)/groute.odb $(BACK_TCL) flow/droute.tcl flow/antennas.tcl
 HASH_eco    = $(BUILD)/droute.odb $(BACK_TCL) flow/eco.tcl flow/extract.tcl flow/antennas.tcl flow/names.tcl
 HASH_final  = $(BUILD)/$(FINAL_INPUT).odb $(BACK_TCL) flow/final.tcl flow/names.tcl flow/pin_layers.py

@@ -5,6 +5,7 @@
 source flow/settings.tcl
 source flow/stages.tcl
 source flow/antennas.tcl
+source flow/diodes.tcl
 source flow/clock_procs.tcl
 source flow/clock_balance.tcl
 source flow/global_route.tcl
@@ -55,8 +56,11 @@ set groute_slew_margin  10
 set groute_cap_margin   10
 set groute_setup_margin 0.25
 
-# Antenna rounds
-set antenna_rounds 3
+# Antenna rounds: with the other cells locked, a round whose diodes find no
+# free site near their gates ends after one iteration, so more rounds are
+# allowed than run R2's three.
+set antenna_rounds 6
+set spread_rounds  3
 
 # ==============================================================================
 # Antennas and repair on global-route wires
@@ -101,6 +105,15 @@ repair_on_global_route groute_repair
 # Diodes are placed on the global route, before the detailed route: each round
 # on the routed wires restarts the detailed route (run R1).
 repair_antenna_diodes 1
+
+# Diodes out of the crowded squares (flow/diodes.tcl); nets that their move
+# leaves over the rule get diodes beside their gates again.
+# A study may leave the move out (DIODE_SPREAD=0).
+set spread [expr {![info exists ::env(DIODE_SPREAD)] || $::env(DIODE_SPREAD) ne "0"}]
+if {$spread && [spread_diodes $report_dir/groute_spread_congestion.rpt]} {
+    set antenna_rounds $spread_rounds
+    repair_antenna_diodes 1
+}
 check_placement -verbose -report_file_name $report_dir/groute_check.rpt
 check_antennas -report_file $report_dir/groute_antennas.rpt
 
