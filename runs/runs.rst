@@ -109,4 +109,7 @@ R2         balance           n/a       n/a        n/a       43          n/a    6
 R2         groute, balanced  -0.532    -5.066     +0.005    44          n/a    625,674     routed_r2.rst
 R2         groute, repaired  +0.038    0.000      +0.095    44          n/a    651,032     routed_r2.rst
 R2         droute, stopped   n/a       n/a        n/a       44          1,261  n/a         routed_r2.rst
+R3n        groute, locked    +0.263    0.000      +0.073    44          n/a    654,122     routed_r3.rst
+R3n        droute, stopped   n/a       n/a        n/a       44          7,890  n/a         routed_r3.rst
+R3         groute, spread    -0.044    -0.044     +0.055    44          n/a    656,139     routed_r3.rst
 =========  ================  ========  =========  ========  ==========  =====  ==========  ======================

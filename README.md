@@ -9,27 +9,27 @@ the enhanced layer. It is one flat block, `okehampton_che`, in sky130hd at
 79 MHz (12.66 ns at ss, 1.60 V, 100 C), with about 83,000 standard cells and
 nine SRAM macros in an L-shaped outline around the FFT.
 
-![Routed layout of run R1, revision A](runs/routed.png)
+![Routed layout of run R3, revision A](runs/routed.png)
 
 ## Status
 
-The block is routed at full size on its L-shaped floorplan (run R1): the
-detailed route ends with no violation, and sign-off's DRC, LVS, routing,
-equivalence, crossings, power-grid and IR checks pass on its GDS. It is
-**not signed off**. R1 has no repair after routing, so it misses setup by
-1.913 ns at ss, hold by 0.149 ns at ff and the slew limit on 6,308 pins, and
-it keeps 805 nets over the antenna rule; its clock tree reads 1.243 ns of
-skew at ss. Run R2 (`runs/routed_r2.rst`) balances the clock tree again on
-a first global route and repairs timing, slew and antennas on the global
-route: there it reads setup +0.038 ns, hold +0.095 ns, no net over the
-antenna rule and 0.430 ns of skew. Its detailed route converged slowly on
-the diodes crowded into the hub and did not finish in the session, so R1
-remains the last routed and signed-off database. Revision B, the
-enhanced-layer bus moved to the east edge, is built from R1 as an ECO that
-changes 0.18% of the instances (`runs/revision_b.rst`). Both revisions'
-last whole sign-off runs (on R1) end in SIGNOFF OPEN: 26 checks pass, and
-every failure is listed in `signoff/pending`. Each figure below names the
-run and commit that made it.
+The block is routed at full size on its L-shaped floorplan (run R3,
+`runs/routed_r3.rst`): the clock tree is balanced on a global route, slew,
+capacitance, setup and hold are repaired on global-route parasitics, antenna
+diodes are placed there with every other cell locked and moved out of the
+crowded squares, and the detailed route ends with no violation after 35
+iterations. It is **not signed off**. Its whole sign-off run ends in SIGNOFF
+OPEN: DRC, LVS, routing, equivalence, crossings, grid, IR drop, power and
+the function checks pass, and hold now passes at every corner, but setup
+misses by 0.370 ns at ss on 5 endpoints, 2,087 pins exceed the slew limit
+at ss and 40 their capacitance limit, 68 nets break the antenna rule on the
+routed wires, and 45 register clock pins exceed 150 ps of slew at tt, all
+with no repair after routing. Run R1, the previous routed database, missed
+setup by 1.913 ns, hold by 0.149 ns, slew on 6,308 pins and the antenna
+rule on 805 nets. Revision B, the enhanced-layer bus moved to the east
+edge, is built from R3 as an ECO that changes 0.17% of the instances
+(`runs/revision_b.rst`). Every failure is listed in `signoff/pending`.
+Each figure below names the run and commit that made it.
 
 Closed:
 - specification, interface, design review table with the second review's
@@ -49,39 +49,36 @@ Closed:
 - constraints for `func` and `shift`, and for revision B's tighter port
   budgets (`constraints/revision_b/`);
 - floorplan with a raised hub, power grid, scan (nine chains, 7,017 flops),
-  placement, a clock tree of placed inverters, global and detailed route,
-  fill and GDS; DRC, LVS, routing, grid, IR drop (0.047%, an estimate) and
-  power (141.75 mW at tt, an estimate) pass in sign-off (run R1);
+  placement, a clock tree of placed inverters balanced on a global route,
+  repair and antenna diodes on the global route, detailed route, fill and
+  GDS; DRC, LVS, routing, grid, IR drop (0.047%, an estimate), power
+  (143.40 mW at tt, an estimate), port-register skew and hold pass in
+  sign-off (run R3);
 - revision B as a script on revision A's final database
-  (`flow/revision_b.tcl`), changing 0.18% of the instances, with its own
+  (`flow/revision_b.tcl`), changing 0.17% of the instances, with its own
   sign-off configuration and a `[frozen]` comparison with revision A.
 
 Open:
-- R2's detailed route was stopped after 13 iterations and 3 h 38 min at
-  1,261 violations (R1: 106 at that point, clean after 23); after five
-  iterations 79% were on met1, crowded into the hub, where the antenna
-  rounds put 741 diodes into one 200 um square at the east channel's mouth.
-  Repeaters every 500 um halved those diodes in a study but cost 0.9 ns of
-  setup once the diodes were in. Next: keep the diodes out of the crowded
-  squares and repair setup after the antenna rounds, judged at the global
-  route;
-- no signed-off repair after routing yet: R1's extracted wires miss setup
-  by 1.913 ns at ss (69 endpoints), hold by 0.149 ns at ff (5 endpoints),
-  and 6,308 pins exceed 0.75 ns of slew at ss. R2 repairs them on the
-  global route; R1's repair stage on extracted wires restarted the detailed
-  route from 90,449 violations and was stopped (`runs/routed_r1.rst`);
-- antennas: R1 keeps 805 nets over the rule; R2's rounds on the global
-  route leave none there, at the cost above;
-- clock tree on R1's extracted wires: insertion 4.238 ns and skew 1.243 ns
-  at ss (targets 3.5 and 0.6), and a port register 0.573 ns from the mean in
-  sign-off's count (limit 0.5). The tree was balanced on placement
-  estimates, which miss the detours of its long nets round the SRAMs; run R2
-  balances it again on a first global route (0.924 to 0.413 ns there,
-  `runs/routed_r2.rst`), where the insertion delay still reads 3.834 ns,
-  since the north arm's driver chain is routed round the SRAMs (2,520 um
-  for a span of 587 um in R1). The figures first given for R1 (2.469 and 0.863 ns)
-  were wrong: annotated in the session that extracted them, the clock nets
-  read no wire capacitance (`runs/routed_r1.rst`, section 5);
+- no repair after routing yet. On R3's extracted wires setup misses by
+  0.370 ns at ss on 5 endpoints (global route: -0.044 ns), 2,087 pins
+  exceed 0.75 ns of slew at ss (worst 3.43 ns, a capture register in the
+  loop) and 40 their capacitance limit (worst an SRAM output at 121 fF).
+  The repair stage on extracted wires (`flow/eco.tcl`) restarted R1's
+  detailed route from 90,449 violations after changing 1,992 cells; it has
+  not been run on R3;
+- antennas: 68 nets over the rule on R3's routed wires (worst ratio 7,525 on
+  met4 at an SRAM input, 3,669 allowed with its diodes); the diodes are
+  placed on the global route, where no net is over, and a round on the
+  routed wires would restart the detailed route;
+- clock tree on R3's extracted wires: insertion 4.084 ns and skew 0.763 ns
+  at ss (targets 3.5 and 0.6); at ff 1.492 and 0.243 ns, and the port
+  registers (0.207 ns at ss, 0.073 ns at ff) pass. The balance on the global
+  route read 0.430 ns of skew there; the detailed route's wires differ. The
+  north arm's driver chain is still routed round the SRAMs. 45 register
+  clock pins exceed 150 ps of slew at tt (426.76 ps behind a clock-gate copy
+  that drives 13 registers over 195 by 193 um);
+- R3's detailed route took 3 h 10 min and 35 iterations (R1: 1 h 38 min,
+  23), its last 33 violations in one 40 by 80 um patch of the canceller;
 - the outline fixed at RTL freeze could not be routed: the strip is widened
   to 250.24 um and the east channel to 204.38 um (`doc/specification.rst`,
   section 7.6), so the synthesized cells fill 30.2% of the free core, not
@@ -101,30 +98,30 @@ Open:
 ## Targets and results
 
 The table gives each target of the statement of work against the measured
-result, with the run and commit that produced it. Run R1 is revision A.
+result, with the run and commit that produced it. Run R3 is revision A.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at ss, routed, extracted | WNS >= 0 | -1.913 ns, 69 endpoints (no repair after routing) | signoff slack on R1, 2b603c3 |
-| Hold at ff and tt, routed | >= 0 | -0.149 ns at ff, -0.122 ns at tt, 5 endpoints | signoff slack on R1, 2b603c3 |
-| Setup at ss and hold at ff, global route | >= 0 | +0.038 ns and +0.095 ns (global-route parasitics, after repair and diodes) | groute on R2, a10a966 |
+| Core clock at ss, routed, extracted | WNS >= 0 | -0.370 ns, 5 endpoints, -1.146 ns in all (no repair after routing) | signoff slack on R3, 11376df |
+| Hold at every corner, routed | >= 0 | +0.047 ns, pass | signoff slack on R3, 11376df |
+| Setup at ss and hold at ff, global route | >= 0 | -0.044 ns and +0.055 ns (global-route parasitics, after repair and diodes) | groute on R3, 11376df |
 | Core clock at ss, after the tree | WNS >= 0 | +0.846 ns, TNS 0 (placement parasitics) | Q1 cts, 21771a9 |
-| Insertion delay, ss / ff | at most 3.5 ns | 4.238 / 1.629 ns (R1, extracted); 3.834 / 1.635 ns (R2, global route) | clock figures on R1 and R2, c1cbbfe |
-| Skew, ss / ff | at most 0.6 ns | 1.243 / 0.495 ns (R1, extracted); 0.430 / 0.279 ns (R2, global route) | clock figures on R1 and R2, c1cbbfe |
-| Port registers from the mean, ss / ff | within 0.3 ns | 0.559 / 0.249 ns (R1, extracted; 0.573 ns at ss in sign-off's count, limit 0.5); 0.180 / 0.107 ns (R2, global route) | clock figures on R1 and R2, c1cbbfe; signoff clocks on R1, 2b603c3 |
-| Clock-pin slew at tt | at most 150 ps | pass | signoff clocks on R1, 2b603c3 |
-| Sustained cell rate | 100% | 100% | signoff bench on R1, 2b603c3 |
+| Insertion delay, ss / ff | at most 3.5 ns | 4.084 / 1.492 ns (extracted) | clock figures on R3, 11376df |
+| Skew, ss / ff | at most 0.6 ns | 0.763 / 0.243 ns (extracted) | clock figures on R3, 11376df |
+| Port registers from the mean, ss / ff | within 0.3 ns | 0.207 / 0.073 ns (extracted; 0.200 ns at ss in sign-off's count, limit 0.5) | clock figures on R3 and signoff clocks on R3, 11376df |
+| Clock-pin slew at tt | at most 150 ps | 426.76 ps, 45 of 7,017 pins over | signoff clocks on R3, 11376df |
+| Sustained cell rate | 100% | 100% | signoff bench on R3, 11376df |
 | Coverage, lines / branches | 90% / 90% | 95.3% / 95.1% | signoff coverage, mutant_survivors, eadd247 |
 | Mutants, all / control | 85% / 70% | 100% / 85% | signoff mutants, mutant_survivors, eadd247 |
-| Cells | about 37,000 | 83,423 synthesized | signoff size on R1, 2b603c3 |
+| Cells | about 37,000 | 83,423 synthesized | signoff size on R3, 11376df |
 | Utilization of the free core | 45% | 30.2% synthesized, 34.3% placed; hub 46.5% | check_floorplan on Q1 global, 21771a9 |
 | Pin edges, macro orientation, layers | as specified | pass | check_floorplan in the CI dry run, 21771a9 |
 | Scan chains | nine, no clock mixed | 8 in clk, 1 in ring_clk, all shift | scan-sim in the CI dry run, 21771a9 |
-| Global route overflow | none | 43 overflowing edges (R1); 44 (R2) | groute on R1, 2b603c3; groute on R2, a10a966 |
-| Detailed route, DRC, LVS | clean | 0 router violations; DRC and LVS pass (R1); R2 stopped at 1,261 violations after 13 iterations | droute and signoff on R1, 2b603c3; droute on R2, a10a966 |
-| Antenna rule | no violation | 805 nets over (R1); none on R2's global route | signoff antenna on R1, 2b603c3; groute on R2, a10a966 |
-| Static IR drop | 3% per rail | 0.047% (an estimate) | signoff ir on R1, 2b603c3 |
-| Power at tt | none given | 141.75 mW, an estimate (SRAMs 5 mW each) | signoff power on R1, 2b603c3 |
+| Global route overflow | none | 44 overflowing edges (first route of the balanced tree) | groute on R3, 11376df |
+| Detailed route, DRC, LVS | clean | 0 router violations after 35 iterations; DRC and LVS pass | droute and signoff on R3, 11376df |
+| Antenna rule | no violation | 68 nets over on the routed wires; none on the global route | signoff antenna and groute on R3, 11376df |
+| Static IR drop | 3% per rail | 0.047% (an estimate) | signoff ir on R3, 11376df |
+| Power at tt | none given | 143.40 mW, an estimate (SRAMs 5 mW each) | signoff power on R3, 11376df |
 | Revision B disturbance | at most 2% of instances | 199 of 108,331 instances (0.18%): 169 repeaters added, 30 port buffers resized | revision_b on R1 (B1), 2b603c3 |
 | Revision B port budgets | FFT 6.9 ns, enhanced 6.3 ns | enhanced outputs +1.087 ns, FFT inputs +2.773 ns at ss on extracted wires; pin slew 0.181 ns | revision_b on R1 (B1), 2b603c3 |
 
@@ -174,5 +171,5 @@ A stage of the flow reruns when the content of its inputs changes. The flow
 runs at eight threads (`NUM_CORES`), at which its results repeat; on this
 machine the stages to the clock tree take about 12 minutes, the clock
 balance about 10, the global route with its repair and antenna rounds about
-20, and the detailed route over an hour (R1: 1 h 38 min; R2 was stopped
-unfinished after 3 h 38 min).
+40, and the detailed route over three hours (R3: 3 h 10 min; R1, with no
+repair and no diode: 1 h 38 min).
