@@ -178,8 +178,16 @@ Slew and capacitance. The worst slew pin is
 ``u_loop/g_capture[0].w_q[0]/D`` (3.431 ns at ss), a capture register of the
 loop at the end of a long net from a tile, and the worst capacitance an SRAM
 output, ``u_tile2/u_grid_even/u_sram/dout0[23]`` (121 fF, at most 27.56).
-The repair on global-route parasitics met these nets there; the routed wires
-are longer.
+The repair on global-route parasitics ran before the antenna rounds (a
+repair after them stopped with EST-0104, ``runs/routed_r2.rst``), so it saw
+none of the diodes, nor the branches to the diodes that the spread moved
+away from their gates. The worst slew net, ``net1288`` (a ``buf_12``
+driving that one register), carries 46 diodes and 4,044 um of wire; the last
+net of the worst setup path, ``u_loop/slice_v[5]`` (a ``nand2_1`` driving
+one register), carries 24 diodes, 465 um of wire and 128 fF, and its 1.66 ns
+stage is most of the miss (``runs/routed_r3_paths.txt``). Of the 297 nets
+whose pins exceed the slew limit at ss, 99 carry diodes, 33 of them ten or
+more; the other 198 carry none, and their cause was not traced.
 
 Clock-pin slew. 45 register clock pins exceed 150 ps at tt, the worst
 426.76 ps at ``u_loop/g_capture[0].q[3]/CLK``. Its clock gate copy

@@ -51,9 +51,18 @@ on the global route of the balanced tree; its figures there are on
 global-route parasitics (``runs/routed_r2.rst``). Its detailed route was
 stopped after 13 iterations with 1,261 violations left.
 
+Run R3 starts from R2's balance database. Its global-route stage locks the
+other cells while antenna diodes legalize and moves diodes out of crowded
+squares; R3n is the same stage without the move (scratch folder, seven
+threads), whose detailed route was stopped after five iterations. R3's
+detailed route ended with no violation; its final database is signed off
+whole, and its droute row gives sign-off's figures on extracted wires
+(``runs/routed_r3.rst``). Run B2 is revision B made from R3.
+
 ``runs/signoff.csv`` holds the main figures of the recorded sign-off runs,
-written by ``signoff run --record`` on run R1 (revision A) and B1
-(revision B); the ``record`` check compares later runs with it.
+written by ``signoff run --record`` on run R3 (revision A) and, for
+revision B, on B1 until B2's run is recorded; the ``record`` check compares
+later runs with it.
 
 Run C is the clock tree stage alone with the inverter tree of section 7 of
 ``clock_tree.rst``, on the repaired placement of run P6.
@@ -112,4 +121,5 @@ R2         droute, stopped   n/a       n/a        n/a       44          1,261  n
 R3n        groute, locked    +0.263    0.000      +0.073    44          n/a    654,122     routed_r3.rst
 R3n        droute, stopped   n/a       n/a        n/a       44          7,890  n/a         routed_r3.rst
 R3         groute, spread    -0.044    -0.044     +0.055    44          n/a    656,139     routed_r3.rst
+R3         droute, 35 iter.  -0.370    -1.146     +0.047    44          0      656,139     routed_r3.rst
 =========  ================  ========  =========  ========  ==========  =====  ==========  ======================
