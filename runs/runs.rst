@@ -60,9 +60,8 @@ whole, and its droute row gives sign-off's figures on extracted wires
 (``runs/routed_r3.rst``). Run B2 is revision B made from R3.
 
 ``runs/signoff.csv`` holds the main figures of the recorded sign-off runs,
-written by ``signoff run --record`` on run R3 (revision A) and, for
-revision B, on B1 until B2's run is recorded; the ``record`` check compares
-later runs with it.
+written by ``signoff run --record`` on runs R3 (revision A) and B2
+(revision B); the ``record`` check compares later runs with it.
 
 Run C is the clock tree stage alone with the inverter tree of section 7 of
 ``clock_tree.rst``, on the repaired placement of run P6.
@@ -122,4 +121,5 @@ R3n        groute, locked    +0.263    0.000      +0.073    44          n/a    6
 R3n        droute, stopped   n/a       n/a        n/a       44          7,890  n/a         routed_r3.rst
 R3         groute, spread    -0.044    -0.044     +0.055    44          n/a    656,139     routed_r3.rst
 R3         droute, 35 iter.  -0.370    -1.146     +0.047    44          0      656,139     routed_r3.rst
+B2         revision B        -0.370    -1.146     +0.047    n/a         0      659,067     revision_b.rst
 =========  ================  ========  =========  ========  ==========  =====  ==========  ======================

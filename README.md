@@ -63,9 +63,12 @@ Open:
   0.370 ns at ss on 5 endpoints (global route: -0.044 ns), 2,087 pins
   exceed 0.75 ns of slew at ss (worst 3.43 ns, a capture register in the
   loop) and 40 their capacitance limit (worst an SRAM output at 121 fF).
-  The repair stage on extracted wires (`flow/eco.tcl`) restarted R1's
-  detailed route from 90,449 violations after changing 1,992 cells; it has
-  not been run on R3;
+  The repair on the global route runs before the antenna rounds and never
+  sees the diodes: the worst slew net carries 46 diodes and 4,044 um of
+  wire for one register input, and 99 of the 297 nets over the slew limit
+  carry diodes (`runs/routed_r3.rst`, section 5). The repair stage on
+  extracted wires (`flow/eco.tcl`) restarted R1's detailed route from
+  90,449 violations after changing 1,992 cells;
 - antennas: 68 nets over the rule on R3's routed wires (worst ratio 7,525 on
   met4 at an SRAM input, 3,669 allowed with its diodes); the diodes are
   placed on the global route, where no net is over, and a round on the
@@ -86,11 +89,13 @@ Open:
 - the locked size limit (74,000 cells) is twice the statement of work's plan,
   and the synthesized 83,423 cells exceed 1.5 times the 37,000 planned
   (`signoff/pending`, `runs/synthesis_size.rst`);
-- revision B: 12 pins of the bus repeaters exceed the slew limit by up to
-  81 ps at ss, since the bus was repaired on placement parasitics; its
-  repair now keeps a 25% slew margin, which has not been run yet;
-- the bench took 41 s in revision B's sign-off run, which shared the machine
-  with another run (30 s alone; the aim is 40 s);
+- revision B (B2, on R3): 22 pins of the bus repeaters exceed the slew
+  limit, at up to 0.954 ns at ss, although the bus repair keeps a 25% slew
+  margin, since it runs on placement parasitics before the bus is routed
+  (B1 on R1: 12 pins at up to 0.831 ns);
+- the bench took 33.7 s and 39.5 s of simulation in R3's sign-off runs of
+  revisions A and B, each sharing the machine with a flow run (30 s alone;
+  the aim is 40 s);
 - sign-off's `sdc` check holds revision B's SDC to the revision A port
   budgets only, because the locked limits' port entries bind first; the
   tighter budgets are timed by the `slack` check from the SDC.
@@ -122,8 +127,8 @@ result, with the run and commit that produced it. Run R3 is revision A.
 | Antenna rule | no violation | 68 nets over on the routed wires; none on the global route | signoff antenna and groute on R3, 11376df |
 | Static IR drop | 3% per rail | 0.047% (an estimate) | signoff ir on R3, 11376df |
 | Power at tt | none given | 143.40 mW, an estimate (SRAMs 5 mW each) | signoff power on R3, 11376df |
-| Revision B disturbance | at most 2% of instances | 199 of 108,331 instances (0.18%): 169 repeaters added, 30 port buffers resized | revision_b on R1 (B1), 2b603c3 |
-| Revision B port budgets | FFT 6.9 ns, enhanced 6.3 ns | enhanced outputs +1.087 ns, FFT inputs +2.773 ns at ss on extracted wires; pin slew 0.181 ns | revision_b on R1 (B1), 2b603c3 |
+| Revision B disturbance | at most 2% of instances | 197 of 116,650 instances (0.17%): 167 repeaters added, 30 port buffers resized | revision_b on R3 (B2), 11376df |
+| Revision B port budgets | FFT 6.9 ns, enhanced 6.3 ns | enhanced outputs +0.829 ns, FFT inputs +2.059 ns at ss on extracted wires; 22 repeater pins over the slew limit, at up to 0.954 ns | revision_b and signoff on R3 (B2), 11376df |
 
 ## Documents
 
