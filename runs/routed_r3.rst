@@ -211,3 +211,46 @@ R1's were 4.238, 1.243 and 0.559 ns at ss. The balance on the global route
 read a skew of 0.430 ns there; the detailed route's wires differ from the
 global route's, and the north arm's driver chain is still routed round the
 SRAMs.
+
+6 Repair on extracted wires, stopped
+====================================
+
+The repair stage (``flow/eco.tcl``, ``make eco``) ran on R3's detailed-route
+database once both sign-off runs had been started. On its extracted wires
+it read setup -0.368 ns at ss and hold +0.046 ns at ff, as sign-off did::
+
+    [INFO RSZ-0034] Found 882 slew violations.
+    [INFO RSZ-0036] Found 58 capacitance violations.
+    [INFO RSZ-0039] Resized 781 instances.
+    [INFO RSZ-0038] Inserted 139 buffers in 415 nets.
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    eco: 921 cells new, resized or moved, 2542 nets unrouted
+
+The detailed route of the unrouted nets started from 100,199 violations in
+its first iteration (R1's repair: 90,449 after 1,992 changed cells), a
+route of hours, and was stopped. The repair therefore still belongs before
+the detailed route, after the diodes: on the global route that needs a
+session whose first incremental route follows the antenna rounds, or a
+repair that does not use the incremental route.
+
+7 Own scripts on the final database
+===================================
+
+* ``make scan-sim SCAN_DB=build/pnr/final.odb``: all nine chains shift 128
+  bits with none wrong (8 in ``clk`` of 850 to 870 flops, 1 in ``ring_clk``
+  of 177), 79 s of simulation.
+* ``make fourstate``: no control output unknown after reset (6 passed).
+* ``make check-floorplan CHECK_STAGE=final`` and ``make check-floorplan-b``
+  fail, each on one item::
+
+      utilization_pct              39.8
+      hub_utilization_pct          52.9
+      FAIL utilization is listed as a miss in scripts/floorplan_pending but is met
+
+  The script measures the cells of the stage it reads. With R3's repair
+  buffers, delay buffers and diodes they fill 39.8% of the free core, within
+  its 10-point window round 45%, so the listed miss, written for the
+  synthesized (30.2%) and placed (34.3%) figures, reads as stale. The
+  outline still follows from the synthesized area at 30.2%; the pending
+  entry is not stage-aware, which is left open.

@@ -86,6 +86,13 @@ Open:
   to 250.24 um and the east channel to 204.38 um (`doc/specification.rst`,
   section 7.6), so the synthesized cells fill 30.2% of the free core, not
   45%, a miss that `check_floorplan` lists (`scripts/floorplan_pending`);
+- `make check-floorplan CHECK_STAGE=final` (and `check-floorplan-b`)
+  fails on R3: its utilization figure counts the final cells (39.8% of the
+  free core with repair buffers and diodes, hub 52.9%), which lie within 10
+  points of 45%, so the utilization row of `scripts/floorplan_pending`,
+  written for the synthesized and placed figures, reads as a stale entry.
+  The scan shift simulation on R3's final database (9 chains, 0 wrong bits)
+  and the four-state simulation pass;
 - the locked size limit (74,000 cells) is twice the statement of work's plan,
   and the synthesized 83,423 cells exceed 1.5 times the 37,000 planned
   (`signoff/pending`, `runs/synthesis_size.rst`);
@@ -119,9 +126,9 @@ result, with the run and commit that produced it. Run R3 is revision A.
 | Coverage, lines / branches | 90% / 90% | 95.3% / 95.1% | signoff coverage, mutant_survivors, eadd247 |
 | Mutants, all / control | 85% / 70% | 100% / 85% | signoff mutants, mutant_survivors, eadd247 |
 | Cells | about 37,000 | 83,423 synthesized | signoff size on R3, 11376df |
-| Utilization of the free core | 45% | 30.2% synthesized, 34.3% placed; hub 46.5% | check_floorplan on Q1 global, 21771a9 |
+| Utilization of the free core | 45% | 30.2% synthesized, 34.3% placed; hub 46.5%; 39.8% with the final cells, hub 52.9% | check_floorplan on Q1 global, 21771a9; on R3 final, 11376df |
 | Pin edges, macro orientation, layers | as specified | pass | check_floorplan in the CI dry run, 21771a9 |
-| Scan chains | nine, no clock mixed | 8 in clk, 1 in ring_clk, all shift | scan-sim in the CI dry run, 21771a9 |
+| Scan chains | nine, no clock mixed | 8 in clk, 1 in ring_clk, all shift | scan-sim in the CI dry run, 21771a9; on R3 final, 11376df |
 | Global route overflow | none | 44 overflowing edges (first route of the balanced tree) | groute on R3, 11376df |
 | Detailed route, DRC, LVS | clean | 0 router violations after 35 iterations; DRC and LVS pass | droute and signoff on R3, 11376df |
 | Antenna rule | no violation | 68 nets over on the routed wires; none on the global route | signoff antenna and groute on R3, 11376df |
