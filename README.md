@@ -29,7 +29,8 @@ setup by 1.913 ns, hold by 0.149 ns, slew on 6,308 pins and the antenna
 rule on 805 nets. Revision B, the enhanced-layer bus moved to the east
 edge, is built from R3 as an ECO that changes 0.17% of the instances
 (`runs/revision_b.rst`). Every failure is listed in `signoff/pending`.
-Each figure below names the run and commit that made it.
+R3 and B2 were built by the flow at commit 11376df, and each figure below
+names the run and commit that made it.
 
 Closed:
 - specification, interface, design review table with the second review's
