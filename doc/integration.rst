@@ -105,6 +105,11 @@ Clock         Functional        Scan shift         Notes
 ``ring_clk``  25 MHz, 40 ns     25 MHz, 40 ns      serves the ring node only
 ============  ================  =================  =========================
 
+The insertion delay and skew in the table are targets. On the routed wires
+of run R3 the core clock measures 4.084 ns of insertion delay and 0.763 ns
+of skew at ss (1.492 and 0.243 ns at ff), over both targets at ss
+(``runs/routed_r3.rst``, section 5); the views carry the measured delays.
+
 The external delays that the chip may use at the ports are given below.
 They count from the clock edge at the block's mean register arrival, which
 lies about the block's insertion delay after its clock pin. The Liberty
