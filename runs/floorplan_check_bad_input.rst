@@ -31,3 +31,25 @@ The check exited with status 1 and printed::
     check_floorplan: 3 failures on build/flow/bad/spoiled.odb
 
 The unspoiled database passed the same check.
+
+3. Entries for named stages
+---------------------------
+
+An entry of ``scripts/floorplan_pending`` may name the stages it is listed for
+(``stages=global,place``); at another stage it is left out and the target is
+checked as it stands. On run R3's final database (a copy, checked with
+``CHECK_STAGE=final CHECK_DB=...``) the committed list, whose utilization
+entry names ``global,place``, gave::
+
+    pending utilization left out at stage final (listed for global,place)
+      utilization_pct              39.8
+      hub_utilization_pct          52.9
+    check_floorplan: .../r3_final.odb meets the floorplan and scan targets
+
+and a copy of the list whose entry also names ``final`` gave exit status 1::
+
+    FAIL utilization is listed as a miss in .../bad_pending but is met
+    check_floorplan: 1 failures on .../r3_final.odb
+
+On the global placement of the same run (``CHECK_STAGE=global``) the entry
+holds: ``MISS utilization: utilization 34.3% lies over 10 points from 45%``.

@@ -22,15 +22,26 @@ proc fail {message} { lappend ::failures $message }
 
 # Listed misses
 # A target that the layout misses on purpose is listed with its reason in
-# scripts/floorplan_pending (a name, then the reason). It is still printed,
-# and a listed name that no longer misses fails, so the list stays current.
+# scripts/floorplan_pending (a name, optionally 'stages=' and the stages it
+# holds for, then the reason). It is still printed, and a listed name that no
+# longer misses at a stage it names fails, so the list stays current. An entry
+# for other stages is left out at this one: the utilization miss holds for the
+# synthesized and placed cells, while the final cells, with the tree, repair
+# buffers and diodes, lie within the window.
 set pending {}
 set pending_file [expr {[info exists ::env(FLOORPLAN_PENDING)] ? $::env(FLOORPLAN_PENDING) : "scripts/floorplan_pending"}]
 if {[file exists $pending_file]} {
     set file [open $pending_file]
     foreach line [split [read $file] \n] {
         if {[regexp {^\s*(#|$)} $line]} continue
-        regexp {^(\S+)\s+(.*)$} $line -> name reason
+        if {![regexp {^(\S+)\s+(.*)$} $line -> name reason]} { error "unparsed line in $pending_file: $line" }
+        if {[regexp {^stages=(\S+)\s+(.*)$} $reason -> stages rest]} {
+            set reason $rest
+            if {$stage ni [split $stages ,]} {
+                puts "pending $name left out at stage $stage (listed for $stages)"
+                continue
+            }
+        }
         dict set pending $name $reason
     }
     close $file
