@@ -6,8 +6,11 @@ source flow/settings.tcl
 source flow/stages.tcl
 source flow/antennas.tcl
 source flow/names.tcl
+source flow/clock_repair.tcl
 
-read_db $build_dir/droute.odb
+exec env ECO_FROM=$build_dir/droute.odb ECO_TO=$build_dir/eco_start.odb \
+    openroad -no_init -exit -threads $::num_cores flow/eco_start.tcl >@ stdout 2>@ stderr
+read_db $build_dir/eco_start.odb
 read_timing_views
 set ::clock_tree_built 1
 read_constraints
@@ -44,8 +47,9 @@ proc extract_apart {database tag} {
     }
 }
 
-rename_nets_apart_from_cells
-write_db $build_dir/eco_start.odb
+# Nets that the repair changes lose their extracted parasitics, and the
+# resizer times them by wire-load models (EST-0027). Placement estimates ahead
+# of the SPEF stopped the repair (EST-0104, inconsistent parasitics state).
 extract_apart $build_dir/eco_start.odb eco_before
 stage_summary eco_before
 report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_before_electrical.rpt
@@ -73,8 +77,14 @@ set eco_slew_margin 10
 set eco_cap_margin  10
 set eco_hold_margin 0.05
 
+# Clock drivers over the clock-pin slew limit at tt, timed in a session of
+# its own (flow/clock_slew.tcl) with a 10 ps margin below sign-off's 150 ps
+exec env CLOCK_SLEW_DB=$build_dir/eco_start.odb CLOCK_SLEW_OUT=$report_dir/eco_clock_slew_before.txt \
+    CLOCK_SLEW_LIMIT=0.140 \
+    openroad -no_init -exit -threads $::num_cores flow/clock_slew.tcl >@ stdout 2>@ stderr
+
 remove_fillers
-global_route -start_incremental
+repair_clock_slew $report_dir/eco_clock_slew_before.txt
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 # Pin swaps and buffer removal rewire nets without moving a cell, so they are
 # left out, and every net whose pins changed is unrouted below.
@@ -97,33 +107,74 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # Nets whose pins changed or moved lose their wires and are routed again.
-set changed 0
-set touched 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    incr changed
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+proc unroute_changed {before pins_before} {
+    set block [ord::get_db_block]
+    set changed 0
+    set touched 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        incr changed
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr touched
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
             incr touched
         }
     }
+    return [list $changed $touched]
 }
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr touched
+
+# Guides for the nets routed again. The detailed route works from the guides
+# of every net that has them, so the nets that keep their wires must have
+# none. The first runs of this stage repaired inside an incremental global
+# route (global_route -start_incremental / -end_incremental), as revision B
+# does. On this block the end of that route rerouted, and stripped of their
+# wires, far more nets than the repair had changed (on a study route 10,614
+# more than the 2,666 it unrouted, since every trial move of the setup repair
+# marks its nets), and it gave every net new guides, so that the detailed
+# route assigned tracks to the whole block again (342,331 vertical wires)
+# and restarted from 100,199 violations. The repair therefore runs with no
+# global route open; a whole global route of the block then makes guides for
+# every net without touching any wire (73 s on the study route), and the nets
+# that keep their wires lose their guides. The detailed router still rips up
+# and reroutes a kept net where it meets a violation: on the study route,
+# with 175 nets routed again and the others without guides, its first
+# iteration took 1 min 48 s and 597 vertical wires of track assignment
+# (runs/routed_r4.rst).
+proc route_guides {report} {
+    foreach {layer adjustment} $::routing_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
     }
+    global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $report
+    set cleared 0
+    set routed_again 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[$net getWire] eq "NULL"} { incr routed_again; continue }
+        $net clearGuides
+        incr cleared
+    }
+    set total 0
+    foreach net [[ord::get_db_block] getNets] { incr total [llength [$net getGuides]] }
+    puts "guides: $cleared nets keep their wires and lose their guides, $routed_again to route with $total guides"
 }
+
+lassign [unroute_changed $before $pins_before] changed touched
 puts "eco: $changed cells new, resized or moved, $touched nets unrouted"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+route_guides $report_dir/eco_congestion.rpt
 
 # ==============================================================================
 # Route
@@ -133,19 +184,43 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 # change, so a clean database skips it.
 if {$changed} {
     detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-    # Antenna rounds as in the detailed-route stage (ANTENNA_ROUNDS)
-    set antenna_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) ne "" ? $::env(ANTENNA_ROUNDS) : 0}]
+    # Antenna rounds on the routed wires (ANTENNA_ROUNDS, 1 by default): the
+    # diodes' nets lose their wires and get guides from a global route
+    # before the next detailed route. Each round costs a detailed route
+    # (about 7 minutes of pin access before its iterations), so one round is
+    # made unless more are asked for.
+    set antenna_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) ne "" ? $::env(ANTENNA_ROUNDS) : 1}]
     set antenna_rounds 0
-    while {[check_antennas -report_file $report_dir/eco_antennas.rpt] > 0 && $antenna_rounds < $antenna_limit} {
-        repair_antenna_diodes 0
-        detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+    while {[set left [check_antennas -report_file $report_dir/eco_antennas.rpt]] > 0 && $antenna_rounds < $antenna_limit} {
         incr antenna_rounds
+        puts "eco antenna round $antenna_rounds: $left nets over the rule"
+        set before {}
+        foreach inst [$block getInsts] {
+            dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        }
+        set pins_before {}
+        foreach net [$block getNets] {
+            dict set pins_before [$net getName] [net_pins $net]
+        }
+        repair_antenna_diodes 0
+        lassign [unroute_changed $before $pins_before] changed touched
+        puts "eco antenna round $antenna_rounds: $changed diodes, $touched nets unrouted"
+        route_guides $report_dir/eco_antenna_congestion.rpt
+        detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
     }
+    puts "eco antenna rounds $antenna_rounds, [check_antennas -report_file $report_dir/eco_antennas.rpt] nets over the rule"
 }
 filler_placement $fill_cells
 global_connect
 check_placement -verbose -report_file_name $report_dir/eco_check.rpt
 write_db $build_dir/eco.odb
+set drc_count 0
+if {[file exists $report_dir/eco_drc.rpt]} {
+    set file [open $report_dir/eco_drc.rpt]
+    set drc_count [regexp -all -line {^violation type} [read $file]]
+    close $file
+}
+puts "drc_count $drc_count"
 
 # ==============================================================================
 # Reports
@@ -159,3 +234,8 @@ report_checks -path_delay max -corner slow -group_path_count 5 \
     -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $timing
 report_checks -path_delay min -corner fast -group_path_count 5 \
     -format full_clock_expanded -digits 3 >> $timing
+
+# Clock-pin slew at tt after the repair, in a session of its own
+exec env CLOCK_SLEW_DB=$build_dir/eco.odb CLOCK_SLEW_OUT=$report_dir/eco_clock_slew_after.txt \
+    CLOCK_SLEW_LIMIT=0.150 \
+    openroad -no_init -exit -threads $::num_cores flow/clock_slew.tcl >@ stdout 2>@ stderr
