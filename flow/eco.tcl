@@ -137,39 +137,60 @@ proc unroute_changed {before pins_before} {
     return [list $changed $touched]
 }
 
-# Guides for the nets routed again. The detailed route works from the guides
-# of every net that has them, so the nets that keep their wires must have
-# none. The first runs of this stage repaired inside an incremental global
-# route (global_route -start_incremental / -end_incremental), as revision B
-# does. On this block the end of that route rerouted, and stripped of their
-# wires, far more nets than the repair had changed (on a study route 10,614
-# more than the 2,666 it unrouted, since every trial move of the setup repair
-# marks its nets), and it gave every net new guides, so that the detailed
-# route assigned tracks to the whole block again (342,331 vertical wires)
-# and restarted from 100,199 violations. The repair therefore runs with no
-# global route open; a whole global route of the block then makes guides for
-# every net without touching any wire (73 s on the study route), and the nets
-# that keep their wires lose their guides. The detailed router still rips up
-# and reroutes a kept net where it meets a violation: on the study route,
-# with 175 nets routed again and the others without guides, its first
-# iteration took 1 min 48 s and 597 vertical wires of track assignment
-# (runs/routed_r4.rst).
+# Guides for the detailed route. The first runs of this stage repaired inside
+# an incremental global route (global_route -start_incremental /
+# -end_incremental), as revision B does. On this block the end of that route
+# stripped far more nets of their wires than the repair had changed (on a
+# study route 10,614 more than the 2,666 it unrouted, since every trial move
+# of the setup repair marks its nets) and gave them new guides, and the
+# detailed route restarted from about 100,000 violations. The repair
+# therefore runs with no global route open. A whole global route of the
+# block then makes guides for the nets routed again without touching any
+# wire (73 s on the study route), and every net that keeps its wires gets
+# back the guides it had, which its wires follow. Nets left without guides
+# (a first version of this fix) made the router's track assignment small,
+# but on the flow's small example design (gcd) its route then stuck at 13
+# violations, where with the guides kept it ended clean in four or five
+# iterations (runs/routed_r4.rst, section 3).
+proc guide_list {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                            [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    return $guides
+}
 proc route_guides {report} {
+    set block [ord::get_db_block]
+    set kept {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+        dict set kept [$net getName] [guide_list $net]
+    }
     foreach {layer adjustment} $::routing_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $report
-    set cleared 0
     set routed_again 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-        if {[$net getWire] eq "NULL"} { incr routed_again; continue }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"} { incr routed_again }
+    }
+    dict for {name list} $kept {
+        set net [$block findNet $name]
         $net clearGuides
-        incr cleared
+        foreach guide $list {
+            lassign $guide layer via_layer x0 y0 x1 y1 congested to_term jumper
+            set box [odb::Rect]
+            $box init $x0 $y0 $x1 $y1
+            set created [odb::dbGuide_create $net $layer $via_layer $box $congested]
+            $created setIsConnectedToTerm $to_term
+            $created setIsJumper $jumper
+        }
     }
     set total 0
-    foreach net [[ord::get_db_block] getNets] { incr total [llength [$net getGuides]] }
-    puts "guides: $cleared nets keep their wires and lose their guides, $routed_again to route with $total guides"
+    foreach net [$block getNets] { incr total [llength [$net getGuides]] }
+    puts "guides: [dict size $kept] nets keep their wires and their guides, $routed_again to route, $total guides"
 }
 
 lassign [unroute_changed $before $pins_before] changed touched

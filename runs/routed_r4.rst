@@ -20,9 +20,10 @@ start.
 2 Where R4 leaves R3
 ====================
 
-Up to the clock tree R4 gives R3's figures (setup +0.846 ns and hold +0.100
-ns after the tree, 108,331 instances, as run Q1). The clock balance stage
-reads a different first global route of the same tree::
+Up to the clock tree R4 gives the figures of run Q1, whose tree R2 and R3
+carry (setup +0.846 ns and hold +0.100 ns after the tree; cell area 625,043
+um2 against Q1's recorded 625,041). The clock balance stage reads a
+different first global route of the tree (39 overflowing edges, R2's 43)::
 
     R2/R3: clock balance: 6858 pins from 3.122 to 4.046 ns (spread 0.924), target 3.612,
              predicted spread 0.294 and latest 3.766, 32 delay buffers out, 78 in
@@ -93,14 +94,37 @@ unrouted).
   incremental mode) gives every net guides without touching any wire: 73 s,
   87,663 nets routed before and after.
 
-Fix (``flow/eco.tcl``): the repair runs with no global route open; the nets
+Fix, first version: the repair runs with no global route open; the nets
 of new, resized or moved cells lose their wires; a whole global route then
 makes guides, and every net that keeps its wires loses them before the
 detailed route. On the study route the stage then routed 2,791 nets from
 89,581 guides (``guides: 84997 nets keep their wires and lose their
 guides``) with 33,103 vertical wires of track assignment. How fast its route
 converges could not be judged there, since the study route itself carried
-59,485 violations. Placement estimates read ahead of the SPEF, so that the
+59,485 violations.
+
+A clean routed database of the block did not exist in this session, so the
+way the guides are left was judged on the flow's small example design
+(``gcd`` in sky130hd, routed clean by the flow's own scripts in a scratch
+folder; ``probe`` lines of the scratch script): five cells sized up, their
+15 nets unrouted, then four ways to the detailed route:
+
+==========================================  ===========  ===========  ==========
+Guides for the detailed route               Guides       TA wires     Route
+==========================================  ===========  ===========  ==========
+Incremental global route round the edits    3,717        1,846 / V    0 after 4
+Whole global route, kept nets without       253          123 / V      13, stuck
+Whole global route, all guides new          3,710        1,848 / V    0 after 5
+Whole global route, kept nets' own back     3,710        1,848 / V    0 after 4
+==========================================  ===========  ===========  ==========
+
+Without guides the router could not reroute the kept nets it met (13
+violations for five iterations and more, stopped). The stage therefore
+keeps the last way: the repair with no global route open, a whole global
+route for the nets routed again, and every net that keeps its wires given
+back the guides it had, which its wires follow (``route_guides`` in
+``flow/eco.tcl``; on ``gcd`` with 11 nets unrouted it ended clean after four
+iterations). Placement estimates read ahead of the SPEF, so that the
 repaired nets are timed by estimates and not by wire-load models, stopped
 the repair with EST-0104 (inconsistent parasitics state), and are not used.
 

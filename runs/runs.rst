@@ -59,6 +59,11 @@ detailed route ended with no violation; its final database is signed off
 whole, and its droute row gives sign-off's figures on extracted wires
 (``runs/routed_r3.rst``). Run B2 is revision B made from R3.
 
+Run R4 is the whole flow rebuilt by ``make`` from a clean checkout on a new
+machine; it repeats Q1's clock tree but reads a different first global route
+in the balance stage, and is a run of its own from there
+(``runs/routed_r4.rst``).
+
 ``runs/signoff.csv`` holds the main figures of the recorded sign-off runs,
 written by ``signoff run --record`` on runs R3 (revision A) and B2
 (revision B); the ``record`` check compares later runs with it.
@@ -122,4 +127,7 @@ R3n        droute, stopped   n/a       n/a        n/a       44          7,890  n
 R3         groute, spread    -0.044    -0.044     +0.055    44          n/a    656,139     routed_r3.rst
 R3         droute, 35 iter.  -0.370    -1.146     +0.047    44          0      656,139     routed_r3.rst
 B2         revision B        -0.370    -1.146     +0.047    n/a         0      659,067     revision_b.rst
+R4         cts               +0.846    0.000      +0.100    n/a         n/a    625,043     routed_r4.rst
+R4         balance           n/a       n/a        n/a       39          n/a    n/a         routed_r4.rst
+R4         groute, spread    -0.319    -3.574     +0.062    47          n/a    653,891     routed_r4.rst
 =========  ================  ========  =========  ========  ==========  =====  ==========  ======================

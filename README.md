@@ -68,8 +68,15 @@ Open:
   sees the diodes: the worst slew net carries 46 diodes and 4,044 um of
   wire for one register input, and 99 of the 297 nets over the slew limit
   carry diodes (`runs/routed_r3.rst`, section 5). The repair stage on
-  extracted wires (`flow/eco.tcl`) restarted R1's detailed route from
-  90,449 violations after changing 1,992 cells;
+  extracted wires (`flow/eco.tcl`) restarted R1's and R3's detailed routes
+  from about 100,000 violations. The cause is found on a study route
+  (`runs/routed_r4.rst`, section 3): the incremental global route round the
+  repair stripped 10,614 more nets of their wires than the repair changed,
+  and every net kept guides, so the router assigned and routed the whole
+  block again. The stage now repairs with no global route open and leaves
+  guides only on the nets it unroutes (track assignment 33,103 vertical
+  wires on the study route, against 342,331), but it has not yet run on a
+  clean routed database;
 - antennas: 68 nets over the rule on R3's routed wires (worst ratio 7,525 on
   met4 at an SRAM input, 3,669 allowed with its diodes); the diodes are
   placed on the global route, where no net is over, and a round on the
@@ -87,13 +94,13 @@ Open:
   to 250.24 um and the east channel to 204.38 um (`doc/specification.rst`,
   section 7.6), so the synthesized cells fill 30.2% of the free core, not
   45%, a miss that `check_floorplan` lists (`scripts/floorplan_pending`);
-- `make check-floorplan CHECK_STAGE=final` (and `check-floorplan-b`)
-  fails on R3: its utilization figure counts the final cells (39.8% of the
-  free core with repair buffers and diodes, hub 52.9%), which lie within 10
-  points of 45%, so the utilization row of `scripts/floorplan_pending`,
-  written for the synthesized and placed figures, reads as a stale entry.
-  The scan shift simulation on R3's final database (9 chains, 0 wrong bits)
-  and the four-state simulation pass;
+- `make check-floorplan CHECK_STAGE=final` passes on a copy of R3's final
+  database (39.8% of the free core with repair buffers and diodes, hub
+  52.9%): the utilization row of `scripts/floorplan_pending` now names the
+  synthesized and placed stages only (`runs/floorplan_check_bad_input.rst`,
+  section 3, at commit 0beb06c). `make check-floorplan-b` was not run again
+  after that change. The scan shift simulation on R3's final database
+  (9 chains, 0 wrong bits) and the four-state simulation pass;
 - the locked size limit (74,000 cells) is twice the statement of work's plan,
   and the synthesized 83,423 cells exceed 1.5 times the 37,000 planned
   (`signoff/pending`, `runs/synthesis_size.rst`);
