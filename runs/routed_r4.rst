@@ -3,9 +3,9 @@
 ..                  extracted wires
 .. ----------------------------------------------------------------------------
 
-=====================================================================
+=========================================================================
 The flow rebuilt from a clean checkout, and the repair on extracted wires
-=====================================================================
+=========================================================================
 
 1 Run
 =====
@@ -110,12 +110,12 @@ folder; ``probe`` lines of the scratch script): five cells sized up, their
 15 nets unrouted, then four ways to the detailed route:
 
 ==========================================  ===========  ===========  ==========
-Guides for the detailed route               Guides       TA wires     Route
+Guides for the detailed route               Guides       Vertical TA  Route
 ==========================================  ===========  ===========  ==========
-Incremental global route round the edits    3,717        1,846 / V    0 after 4
-Whole global route, kept nets without       253          123 / V      13, stuck
-Whole global route, all guides new          3,710        1,848 / V    0 after 5
-Whole global route, kept nets' own back     3,710        1,848 / V    0 after 4
+Incremental global route round the edits    3,717        1,846        0 after 4
+Whole global route, kept nets without       253          123          13, stuck
+Whole global route, all guides new          3,710        1,848        0 after 5
+Whole global route, kept nets' own back     3,710        1,848        0 after 4
 ==========================================  ===========  ===========  ==========
 
 Without guides the router could not reroute the kept nets it met (13

@@ -72,11 +72,11 @@ Open:
   from about 100,000 violations. The cause is found on a study route
   (`runs/routed_r4.rst`, section 3): the incremental global route round the
   repair stripped 10,614 more nets of their wires than the repair changed,
-  and every net kept guides, so the router assigned and routed the whole
-  block again. The stage now repairs with no global route open and leaves
-  guides only on the nets it unroutes (track assignment 33,103 vertical
-  wires on the study route, against 342,331), but it has not yet run on a
-  clean routed database;
+  and gave them new guides. The stage now repairs with no global route
+  open, makes guides with a whole global route, which touches no wire, and
+  gives every net that keeps its wires its own guides back; on the flow's
+  small example design that route ended clean in four iterations. It has
+  not yet run on a clean routed database of the block;
 - antennas: 68 nets over the rule on R3's routed wires (worst ratio 7,525 on
   met4 at an SRAM input, 3,669 allowed with its diodes); the diodes are
   placed on the global route, where no net is over, and a round on the
