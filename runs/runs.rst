@@ -65,8 +65,9 @@ in the balance stage, and is a run of its own from there
 (``runs/routed_r4.rst``).
 
 ``runs/signoff.csv`` holds the main figures of the recorded sign-off runs,
-written by ``signoff run --record`` on runs R3 (revision A) and B2
-(revision B); the ``record`` check compares later runs with it.
+written by ``signoff run --record`` on runs R4 (revision A, recorded again
+over R3's row) and B2 (revision B, made from R3); the ``record`` check
+compares later runs with it.
 
 Run C is the clock tree stage alone with the inverter tree of section 7 of
 ``clock_tree.rst``, on the repaired placement of run P6.
@@ -130,4 +131,5 @@ B2         revision B        -0.370    -1.146     +0.047    n/a         0      6
 R4         cts               +0.846    0.000      +0.100    n/a         n/a    625,043     routed_r4.rst
 R4         balance           n/a       n/a        n/a       39          n/a    n/a         routed_r4.rst
 R4         groute, spread    -0.319    -3.574     +0.062    47          n/a    653,891     routed_r4.rst
+R4         droute, 29 iter.  -0.681    -16.47     +0.083    47          0      653,891     routed_r4.rst
 =========  ================  ========  =========  ========  ==========  =====  ==========  ======================

@@ -9,28 +9,33 @@ the enhanced layer. It is one flat block, `okehampton_che`, in sky130hd at
 79 MHz (12.66 ns at ss, 1.60 V, 100 C), with about 83,000 standard cells and
 nine SRAM macros in an L-shaped outline around the FFT.
 
-![Routed layout of run R3, revision A](runs/routed.png)
+![Routed layout of run R4, revision A, before any repair on extracted wires](runs/routed.png)
 
 ## Status
 
-The block is routed at full size on its L-shaped floorplan (run R3,
-`runs/routed_r3.rst`): the clock tree is balanced on a global route, slew,
-capacitance, setup and hold are repaired on global-route parasitics, antenna
-diodes are placed there with every other cell locked and moved out of the
-crowded squares, and the detailed route ends with no violation after 35
-iterations. It is **not signed off**. Its whole sign-off run ends in SIGNOFF
-OPEN: DRC, LVS, routing, equivalence, crossings, grid, IR drop, power and
-the function checks pass, and hold now passes at every corner, but setup
-misses by 0.370 ns at ss on 5 endpoints, 2,087 pins exceed the slew limit
-at ss and 40 their capacitance limit, 68 nets break the antenna rule on the
-routed wires, and 45 register clock pins exceed 150 ps of slew at tt, all
-with no repair after routing. Run R1, the previous routed database, missed
-setup by 1.913 ns, hold by 0.149 ns, slew on 6,308 pins and the antenna
-rule on 805 nets. Revision B, the enhanced-layer bus moved to the east
-edge, is built from R3 as an ECO that changes 0.17% of the instances
-(`runs/revision_b.rst`). Every failure is listed in `signoff/pending`.
-R3 and B2 were built by the flow at commit 11376df, and each figure below
-names the run and commit that made it.
+The block is routed at full size on its L-shaped floorplan. Run R4
+(`runs/routed_r4.rst`) is the whole flow rebuilt by `make` from a clean
+checkout at commit 0beb06c on a new machine: it repeats the earlier runs up
+to the clock tree, reads a different first global route in the clock
+balance stage, and from there is a run of its own; its detailed route ends
+with no violation after 29 iterations (3 h 40 min). It is **not signed
+off**. Its whole sign-off run (before any repair on extracted wires) ends in
+SIGNOFF FAIL on `record` alone, since its setup slack lies 0.311 ns from
+the recorded R3 figure; the figures were then recorded again from R4, and
+that run (`--record`, SIGNOFF OPEN, 25 passed) is the one of the table
+below. DRC, LVS, routing,
+equivalence, crossings, grid, IR drop, power, hold, port-register skew and
+the function checks pass; setup misses by 0.681 ns at ss on 56 endpoints,
+2,072 pins exceed the slew limit at ss and 38 their capacitance limit, 76
+nets break the antenna rule on the routed wires, and 49 register clock pins
+exceed 150 ps of slew at tt. Run R3 (`runs/routed_r3.rst`, flow at commit
+11376df), the previous routed database, missed setup by 0.370 ns; it
+started from an earlier run's balance database and cannot be rebuilt on
+this machine. Revision B, the enhanced-layer bus moved to the east edge, was
+last built from R3 (B2) as an ECO that changes 0.17% of the instances
+(`runs/revision_b.rst`) and was not rebuilt on R4. Every failure is listed
+in `signoff/pending`. Each figure below names the run and commit that made
+it.
 
 Closed:
 - specification, interface, design review table with the second review's
@@ -53,18 +58,19 @@ Closed:
   placement, a clock tree of placed inverters balanced on a global route,
   repair and antenna diodes on the global route, detailed route, fill and
   GDS; DRC, LVS, routing, grid, IR drop (0.047%, an estimate), power
-  (143.40 mW at tt, an estimate), port-register skew and hold pass in
-  sign-off (run R3);
+  (143.37 mW at tt, an estimate), port-register skew and hold pass in
+  sign-off (runs R3 and R4);
 - revision B as a script on revision A's final database
   (`flow/revision_b.tcl`), changing 0.17% of the instances, with its own
   sign-off configuration and a `[frozen]` comparison with revision A.
 
 Open:
-- no repair after routing yet. On R3's extracted wires setup misses by
-  0.370 ns at ss on 5 endpoints (global route: -0.044 ns), 2,087 pins
-  exceed 0.75 ns of slew at ss (worst 3.43 ns, a capture register in the
-  loop) and 40 their capacitance limit (worst an SRAM output at 121 fF).
-  The repair on the global route runs before the antenna rounds and never
+- no repair after routing in the signed-off database. On R4's extracted
+  wires setup misses by 0.681 ns at ss on 56 endpoints (global route:
+  -0.319 ns), 2,072 pins exceed 0.75 ns of slew at ss (worst 3.44 ns, a
+  capture register in the loop) and 38 their capacitance limit (worst a
+  configuration register at 257 fF, and SRAM outputs at up to 107 fF). The
+  repair on the global route runs before the antenna rounds and never
   sees the diodes: the worst slew net carries 46 diodes and 4,044 um of
   wire for one register input, and 99 of the 297 nets over the slew limit
   carry diodes (`runs/routed_r3.rst`, section 5). The repair stage on
@@ -75,21 +81,26 @@ Open:
   and gave them new guides. The stage now repairs with no global route
   open, makes guides with a whole global route, which touches no wire, and
   gives every net that keeps its wires its own guides back; on the flow's
-  small example design that route ended clean in four iterations. It has
-  not yet run on a clean routed database of the block;
-- antennas: 68 nets over the rule on R3's routed wires (worst ratio 7,525 on
-  met4 at an SRAM input, 3,669 allowed with its diodes); the diodes are
-  placed on the global route, where no net is over, and a round on the
-  routed wires would restart the detailed route;
-- clock tree on R3's extracted wires: insertion 4.084 ns and skew 0.763 ns
-  at ss (targets 3.5 and 0.6); at ff 1.492 and 0.243 ns, and the port
-  registers (0.207 ns at ss, 0.073 ns at ff) pass. The balance on the global
+  small example design that route ended clean in four iterations. On R4
+  it changed 903 cells and its detailed route started from 24,308
+  violations, down to 261 after ten iterations, when it was stopped for
+  want of time (`runs/routed_r4.rst`, section 7);
+- antennas: 76 nets over the rule on R4's routed wires (R3: 68); the diodes
+  are placed on the global route, where no net is over; the repair stage
+  on extracted wires makes one antenna round on the routed wires;
+- clock tree on R4's extracted wires: insertion 4.183 ns and skew 0.723 ns
+  at ss (targets 3.5 and 0.6; R3 4.084 and 0.763); at ff 1.574 and 0.291
+  ns, and the port registers (0.294 ns at ss, 0.106 ns at ff) pass. The balance on the global
   route read 0.430 ns of skew there; the detailed route's wires differ. The
-  north arm's driver chain is still routed round the SRAMs. 45 register
-  clock pins exceed 150 ps of slew at tt (426.76 ps behind a clock-gate copy
-  that drives 13 registers over 195 by 193 um);
-- R3's detailed route took 3 h 10 min and 35 iterations (R1: 1 h 38 min,
-  23), its last 33 violations in one 40 by 80 um patch of the canceller;
+  north arm's driver chain is still routed round the SRAMs. R4's balanced
+  tree read 0.684 ns of spread on its global route (R3: 0.413 ns). On R4,
+  49 register clock pins exceed 150 ps of slew at tt (280.27 ps; R3: 45 at
+  426.76 ps behind a clock-gate copy that drives 13 registers over 195 by
+  193 um); the repair stage on extracted wires repairs them, but has not
+  yet given a database;
+- R4's detailed route took 3 h 40 min and 29 iterations (R3: 3 h 10 min
+  and 35; R1: 1 h 38 min and 23), its last hundred violations, as R3's, in
+  one patch of the canceller;
 - the outline fixed at RTL freeze could not be routed: the strip is widened
   to 250.24 um and the east channel to 204.38 um (`doc/specification.rst`,
   section 7.6), so the synthesized cells fill 30.2% of the free core, not
@@ -108,9 +119,9 @@ Open:
   limit, at up to 0.954 ns at ss, although the bus repair keeps a 25% slew
   margin, since it runs on placement parasitics before the bus is routed
   (B1 on R1: 12 pins at up to 0.831 ns);
-- the bench took 33.7 s and 39.5 s of simulation in R3's sign-off runs of
-  revisions A and B, each sharing the machine with a flow run (30 s alone;
-  the aim is 40 s);
+- the bench took 30.6 s of simulation in R4's recorded sign-off run,
+  sharing the machine with a flow run (R3's runs of revisions A and B:
+  33.7 s and 39.5 s; the aim is 40 s);
 - sign-off's `sdc` check holds revision B's SDC to the revision A port
   budgets only, because the locked limits' port entries bind first; the
   tighter budgets are timed by the `slack` check from the SDC.
@@ -118,30 +129,31 @@ Open:
 ## Targets and results
 
 The table gives each target of the statement of work against the measured
-result, with the run and commit that produced it. Run R3 is revision A.
+result, with the run and commit that produced it. Run R4 is revision A as
+the committed flow rebuilds it; B2 is revision B, built from R3.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at ss, routed, extracted | WNS >= 0 | -0.370 ns, 5 endpoints, -1.146 ns in all (no repair after routing) | signoff slack on R3, 11376df |
-| Hold at every corner, routed | >= 0 | +0.047 ns, pass | signoff slack on R3, 11376df |
-| Setup at ss and hold at ff, global route | >= 0 | -0.044 ns and +0.055 ns (global-route parasitics, after repair and diodes) | groute on R3, 11376df |
+| Core clock at ss, routed, extracted | WNS >= 0 | -0.681 ns, 56 endpoints, -16.47 ns in all (no repair after routing; R3: -0.370 ns) | signoff slack on R4, 0beb06c |
+| Hold at every corner, routed | >= 0 | +0.083 ns, pass | signoff slack on R4, 0beb06c |
+| Setup at ss and hold at ff, global route | >= 0 | -0.319 ns and +0.062 ns (global-route parasitics, after repair and diodes) | groute on R4, 0beb06c |
 | Core clock at ss, after the tree | WNS >= 0 | +0.846 ns, TNS 0 (placement parasitics) | Q1 cts, 21771a9 |
-| Insertion delay, ss / ff | at most 3.5 ns | 4.084 / 1.492 ns (extracted) | clock figures on R3, 11376df |
-| Skew, ss / ff | at most 0.6 ns | 0.763 / 0.243 ns (extracted) | clock figures on R3, 11376df |
-| Port registers from the mean, ss / ff | within 0.3 ns | 0.207 / 0.073 ns (extracted; 0.200 ns at ss in sign-off's count, limit 0.5) | clock figures on R3 and signoff clocks on R3, 11376df |
-| Clock-pin slew at tt | at most 150 ps | 426.76 ps, 45 of 7,017 pins over | signoff clocks on R3, 11376df |
-| Sustained cell rate | 100% | 100% | signoff bench on R3, 11376df |
+| Insertion delay, ss / ff | at most 3.5 ns | 4.183 / 1.574 ns (extracted; R3: 4.084 / 1.492) | clock figures on R4, 0beb06c |
+| Skew, ss / ff | at most 0.6 ns | 0.723 / 0.291 ns (extracted; R3: 0.763 / 0.243) | clock figures on R4, 0beb06c |
+| Port registers from the mean, ss / ff | within 0.3 ns | 0.294 / 0.106 ns (extracted; 0.284 ns at ss in sign-off's count, limit 0.5) | clock figures on R4 and signoff clocks on R4, 0beb06c |
+| Clock-pin slew at tt | at most 150 ps | 280.27 ps, 49 of 7,017 pins over | signoff clocks on R4, 0beb06c |
+| Sustained cell rate | 100% | 100% | signoff bench on R4, 0beb06c |
 | Coverage, lines / branches | 90% / 90% | 95.3% / 95.1% | signoff coverage, mutant_survivors, eadd247 |
 | Mutants, all / control | 85% / 70% | 100% / 85% | signoff mutants, mutant_survivors, eadd247 |
-| Cells | about 37,000 | 83,423 synthesized | signoff size on R3, 11376df |
+| Cells | about 37,000 | 83,423 synthesized | signoff size on R4, 0beb06c |
 | Utilization of the free core | 45% | 30.2% synthesized, 34.3% placed; hub 46.5%; 39.8% with the final cells, hub 52.9% | check_floorplan on Q1 global, 21771a9; on R3 final, 11376df |
 | Pin edges, macro orientation, layers | as specified | pass | check_floorplan in the CI dry run, 21771a9 |
 | Scan chains | nine, no clock mixed | 8 in clk, 1 in ring_clk, all shift | scan-sim in the CI dry run, 21771a9; on R3 final, 11376df |
-| Global route overflow | none | 44 overflowing edges (first route of the balanced tree) | groute on R3, 11376df |
-| Detailed route, DRC, LVS | clean | 0 router violations after 35 iterations; DRC and LVS pass | droute and signoff on R3, 11376df |
-| Antenna rule | no violation | 68 nets over on the routed wires; none on the global route | signoff antenna and groute on R3, 11376df |
-| Static IR drop | 3% per rail | 0.047% (an estimate) | signoff ir on R3, 11376df |
-| Power at tt | none given | 143.40 mW, an estimate (SRAMs 5 mW each) | signoff power on R3, 11376df |
+| Global route overflow | none | 47 overflowing edges (first route of the balanced tree) | groute on R4, 0beb06c |
+| Detailed route, DRC, LVS | clean | 0 router violations after 29 iterations; DRC and LVS pass | droute and signoff on R4, 0beb06c |
+| Antenna rule | no violation | 76 nets over on the routed wires; none on the global route | signoff antenna and groute on R4, 0beb06c |
+| Static IR drop | 3% per rail | 0.047% (an estimate) | signoff ir on R4, 0beb06c |
+| Power at tt | none given | 143.37 mW, an estimate (SRAMs 5 mW each) | signoff power on R4, 0beb06c |
 | Revision B disturbance | at most 2% of instances | 197 of 116,650 instances (0.17%): 167 repeaters added, 30 port buffers resized | revision_b on R3 (B2), 11376df |
 | Revision B port budgets | FFT 6.9 ns, enhanced 6.3 ns | enhanced outputs +0.829 ns, FFT inputs +2.059 ns at ss on extracted wires; 22 repeater pins over the slew limit, at up to 0.954 ns | revision_b and signoff on R3 (B2), 11376df |
 
@@ -188,8 +200,11 @@ simulation, and ends with one `N passed, N failed` line.
 
 The model and the test cases are rebuilt with `python3 model/gen_cases.py`.
 A stage of the flow reruns when the content of its inputs changes. The flow
-runs at eight threads (`NUM_CORES`), at which its results repeat; on this
-machine the stages to the clock tree take about 12 minutes, the clock
-balance about 10, the global route with its repair and antenna rounds about
-40, and the detailed route over three hours (R3: 3 h 10 min; R1, with no
-repair and no diode: 1 h 38 min).
+runs at eight threads (`NUM_CORES`), at which its results repeat on one
+machine; a new machine of the same kind gave the same clock tree but a
+different clock balance (run R4, `runs/routed_r4.rst`). In R4 the stages to
+the clock tree took 13 minutes, the clock balance 9, the global route with
+its repair and antenna rounds 32, and the detailed route 3 h 40 min (R3:
+3 h 10 min; R1, with no repair and no diode: 1 h 38 min). The repair stage
+on extracted wires (`make eco`) is not yet part of `make signoff`, whose
+final stage takes the detailed route's database (`FINAL_INPUT=droute`).
