@@ -16,10 +16,9 @@ NUM_CORES   ?= 8
 INTERP_TAPS ?=
 OPENROAD    ?= openroad
 
-# The repair stage on extracted wires restarted the detailed route from
-# 90,449 violations (run R1), so the final stage takes the detailed route's
-# database unless FINAL_INPUT=eco.
-FINAL_INPUT ?= droute
+# The final stage takes the database of the repair stage on extracted wires
+# (flow/eco.tcl); FINAL_INPUT=droute takes the detailed route's as it stands.
+FINAL_INPUT ?= eco
 
 # Empty study settings leave the scripts' own values.
 PLACE_DENSITY ?=

@@ -203,14 +203,85 @@ route_guides $report_dir/eco_congestion.rpt
 
 # A detailed route of the whole block takes over ten minutes however small the
 # change, so a clean database skips it.
+# Nets named in a detailed route's violation report
+proc drc_nets {report} {
+    set names {}
+    if {![file exists $report]} { return $names }
+    set file [open $report]
+    foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
+        if {$name ni $names} { lappend names $name }
+    }
+    close $file
+    return $names
+}
+
+# A net's guide of last resort: the box round its pins, 15 um wider on each
+# side and within the die, on every routing layer up to met4. On run R4 the
+# whole global route of this stage, which allows congestion, led one changed
+# net (hold_power[10] of the loop) through the lookahead SRAM on met1, and
+# the detailed route ended after 64 iterations with six shorts against the
+# SRAM there, although every pin of the net lies above the SRAM.
+proc guide_box {net} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set x0 [$die xMax]; set y0 [$die yMax]; set x1 [$die xMin]; set y1 [$die yMin]
+    foreach term [$net getITerms] {
+        set box [[$term getInst] getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
+    }
+    set margin [expr {15 * $dbu}]
+    set x0 [expr {max([$die xMin], $x0 - $margin)}]; set y0 [expr {max([$die yMin], $y0 - $margin)}]
+    set x1 [expr {min([$die xMax], $x1 + $margin)}]; set y1 [expr {min([$die yMax], $y1 + $margin)}]
+    $net clearGuides
+    set tech [ord::get_db_tech]
+    # As the global router writes them: li1 with a via to met1 only, each
+    # metal both along itself and with a via to the next.
+    foreach {layer via_layers} {li1 met1 met1 {met1 met2} met2 {met2 met3} met3 {met3 met4} met4 met4} {
+        foreach via_layer $via_layers {
+            set box [odb::Rect]
+            $box init $x0 $y0 $x1 $y1
+            odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $box 0
+        }
+    }
+    return [format "%.1f %.1f %.1f %.1f" [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+                [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
+
 if {$changed} {
     detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-    # Antenna rounds on the routed wires (ANTENNA_ROUNDS, 1 by default): the
-    # diodes' nets lose their wires and get guides from a global route
-    # before the next detailed route. Each round costs a detailed route
-    # (about 7 minutes of pin access before its iterations), so one round is
-    # made unless more are asked for.
-    set antenna_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) ne "" ? $::env(ANTENNA_ROUNDS) : 1}]
+    # The routed database is kept before the steps that follow it.
+    write_db $build_dir/eco_routed.odb
+    # Nets left with violations lose their wires and are routed once more
+    # within the boxes round their pins.
+    set violating [drc_nets $report_dir/eco_drc.rpt]
+    if {[llength $violating]} {
+        foreach name $violating {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+                puts "eco: net $name of the violation report left as it is"
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            puts "eco: $name routed again within [guide_box $net]"
+        }
+        detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+    }
+    # Antenna rounds on the routed wires (ANTENNA_ROUNDS, none by default):
+    # the diodes' nets lose their wires and get guides from a global route
+    # before the next detailed route. On run R4 the first round stopped the
+    # stage with a segmentation fault inside repair_antennas (in
+    # RepairAntennas::setDiodeLoc, at dbInst::getBBox), after the repair had
+    # removed seven diodes from clock nets, so no round is made unless asked
+    # for.
+    set antenna_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) ne "" ? $::env(ANTENNA_ROUNDS) : 0}]
     set antenna_rounds 0
     while {[set left [check_antennas -report_file $report_dir/eco_antennas.rpt]] > 0 && $antenna_rounds < $antenna_limit} {
         incr antenna_rounds

@@ -165,6 +165,28 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
     lappend untouched $net
 }
+# Cells with no pin on the bus are held as well: held nets alone still let
+# the setup repair resize cells between them, and on run R4, whose revision A
+# misses setup in the loop, a repair on the extracted wires resized four
+# cells of the loop.
+proc hold_off_bus {bus} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [$inst isDoNotTouch]} continue
+        set on_bus 0
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [dict exists $bus [$net getName]]} { set on_bus 1; break }
+        }
+        if {!$on_bus} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    return $held
+}
+set held [hold_off_bus $bus]
 dict for {name net} $bus {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -208,14 +230,134 @@ foreach inst [$block getInsts] {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
 }
-global_route -end_incremental -congestion_report_file $report_dir/revision_b_congestion.rpt
+# No -congestion_report_file here: with -end_incremental the router wrote
+# its report under a garbled name in the working folder.
+global_route -end_incremental
 foreach net $untouched { $net setDoNotTouch 0 }
+foreach inst $held { $inst setDoNotTouch 0 }
 
 # ==============================================================================
 # Route
 # ==============================================================================
 
 detailed_route -output_drc $report_dir/revision_b_drc.rpt -verbose 1
+
+# ==============================================================================
+# Bus repair on the extracted wires
+# ==============================================================================
+
+# Placement parasitics still under-read the routed bus: with the 25% margin,
+# run B2 left 22 repeater pins over the slew limit at ss, at up to 0.954 ns.
+# The routed database is therefore extracted (in a session of its own, as
+# revision A's repair stage does), and the bus's repeaters and port buffers
+# whose pins read over 90% of the limit on their own wires are sized up,
+# every other cell and net untouched; the nets of the resized cells are
+# routed again. A first study of this step ran repair_design on the
+# extracted wires instead: the buffers it added had no wires to be timed by
+# (wire-load models, EST-0027), were placed up to 300 um from their loads,
+# and left nets of up to 0.96 pF with 6.5 ns of slew and the enhanced
+# outputs 6.27 ns short. Resizing keeps every wire's length.
+proc net_pins {net} {
+    return [lsort [lmap term [$net getITerms] {
+        string cat [[$term getInst] getName] / [[$term getMTerm] getName]
+    }]]
+}
+write_db $build_dir/revision_b_routed.odb
+extract_apart $build_dir/revision_b_routed.odb revision_b_routed
+report_check_types -max_slew -max_capacitance -violators > $report_dir/revision_b_routed_electrical.rpt
+
+# The bus's drivers: every cell that the first repair added or resized.
+set routed {}
+set drivers {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set routed $name [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend drivers $inst
+    }
+}
+set pins_routed {}
+foreach net [$block getNets] {
+    dict set pins_routed [$net getName] [net_pins $net]
+}
+
+# The worst slew at ss on a driver's output net: its output pin and every
+# input pin on the net
+proc net_slew {inst} {
+    set worst 0.0
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+        foreach load [[$term getNet] getITerms] {
+            set pin [get_pins -quiet "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            if {![llength $pin]} { error "no timing pin for [[$load getInst] getName]/[[$load getMTerm] getName]" }
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+proc stronger {master} {
+    if {![regexp {^(sky130_fd_sc_hd__(?:clk)?buf)_([0-9]+)$} [$master getName] -> base size]} { return NULL }
+    foreach next {2 4 6 8 12 16} {
+        if {$next <= $size} continue
+        set cell [[ord::get_db] findMaster ${base}_$next]
+        if {$cell ne "NULL"} { return $cell }
+    }
+    return NULL
+}
+set slew_target [expr {0.75 * 0.9}]
+global_route -start_incremental
+for {set round 1} {$round <= 4} {incr round} {
+    set upsized 0
+    set over 0
+    foreach inst $drivers {
+        if {[net_slew $inst] <= $slew_target} continue
+        incr over
+        set master [stronger [$inst getMaster]]
+        if {$master eq "NULL"} continue
+        $inst swapMaster $master
+        incr upsized
+    }
+    puts "bus resize round $round: $over drivers over [format %.3f $slew_target] ns, $upsized sized up"
+    if {!$upsized} break
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+set changed_again 0
+set unrouted_again 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    incr changed_again
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr unrouted_again }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $pins_routed $name] && [dict get $pins_routed $name] eq [net_pins $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr unrouted_again }
+}
+puts "bus repair on the extracted wires: $changed_again cells resized or moved, $unrouted_again nets unrouted"
+global_route -end_incremental
+if {$changed_again} {
+    detailed_route -output_drc $report_dir/revision_b_drc.rpt -verbose 1
+}
+
 # Antenna rounds as in revision A's detailed-route stage (ANTENNA_ROUNDS)
 set antenna_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) ne "" ? $::env(ANTENNA_ROUNDS) : 0}]
 set antenna_rounds 0

@@ -161,3 +161,77 @@ clocks       45 register clock pins over 150 ps of slew at tt, as in
 The 25% margin did not keep the repeaters within the slew limit: 22 of
 their pins exceed it on the extracted wires, against 12 in B1, since the
 bus is repaired on placement parasitics before it is routed.
+
+6 Study B3s: the bus repaired again on its own wires (run R4)
+=============================================================
+
+``flow/revision_b.tcl`` now extracts the routed database after the bus's
+first detailed route, in a session of its own, and repairs the bus a
+second time on its wires. Three study runs were made on a copy of run R4's
+final database before any repair on extracted wires
+(``runs/routed_r4.rst``), six threads each, with the script run from a
+copy so that no edit could reach a running session.
+
+The first study (B3s-1) ran ``repair_design -max_wire_length 350
+-slew_margin 10 -cap_margin 10`` and the setup and hold repairs on the
+extracted wires, with every other net held. It made things worse::
+
+    [INFO RSZ-0034] Found 18 slew violations.
+    [INFO RSZ-0037] Found 82 long wires.
+    [INFO RSZ-0038] Inserted 112 buffers in 82 nets.
+    [INFO RSZ-0051] Resized 4 instances: 4 up, 0 up match, 0 down, 0 VT
+    revision B changed 313 of 115752 instances (0.27%)
+    el_setup_slack_ns -6.27
+
+The buffers that the repair added had no wires to be timed by (wire-load
+models, EST-0027) and were placed up to 300 um from their loads; one of
+them (``wire2686``, ``buf_6``) drove 0.964 pF with 1.97 ns of slew, and
+the next repeater's input read 6.45 ns. The setup repair also resized four
+cells of the loop (``u_loop/_33631_`` and three others), outside the bus,
+to mend revision A's own setup misses: held nets alone do not stop a cell
+between them from being resized.
+
+The script now:
+
+* holds every cell with no pin on the bus (``setDoNotTouch``) in both
+  repairs, fill cells aside (a held fill cell stopped the second study at
+  ``remove_fillers``, ODB-0362);
+* in the second repair only sizes up the bus's repeaters and port buffers
+  (``buf`` and ``clkbuf`` ladders) whose output net reads over 90% of the
+  0.75 ns limit at ss on its extracted wires, in up to four rounds, so
+  that no wire changes length; the nets of the resized cells are routed
+  again;
+* writes no congestion report at ``global_route -end_incremental``: the
+  router wrote it under a garbled name in the working folder.
+
+The third study (B3s-3, the script as committed but for the congestion
+report option) on the same database::
+
+    bus resize round 1: 18 drivers over 0.675 ns, 18 sized up
+    bus resize round 2: 4 drivers over 0.675 ns, 4 sized up
+    bus resize round 3: 3 drivers over 0.675 ns, 0 sized up
+    bus repair on the extracted wires: 18 cells resized or moved, 36 nets unrouted
+    revision B changed 197 of 115752 instances (0.17%)
+
+=========================================  ============  ============
+Figure (B3s-3, revision B's budgets, ss)   First repair  Final
+=========================================  ============  ============
+Bus pins over 0.75 ns of slew              23            3
+Worst bus pin slew, ns                     1.17          1.07
+Enhanced outputs, setup slack, ns          n/a           +0.863
+FFT inputs, setup slack, ns                n/a           +2.327
+Instances changed (fill aside)             197 (0.17%)   197 (0.17%)
+=========================================  ============  ============
+
+"First repair" is the routed bus after the first repair, read from the
+extraction of the second step; "Final" is the last extraction. Revision A
+read +3.052 and +2.327 ns at revision B's budgets. The
+detailed routes ended clean (1,189 violations to 0 in six iterations; after
+the resizing 539 to 0 in four). Three repeater inputs stay over the limit, ``wire2549/A``
+(1.07 ns), ``wire2507/A`` (1.01 ns) and ``wire2573/A`` (0.84 ns, 1.17
+before); in the third round three drivers were still over 90% of the limit
+and already the largest of their ladder, and the first two pins read more
+after their nets were routed again than before (which drivers the three
+were was not traced). No sign-off run was made
+on the study; 93 nets break the antenna rule in it (revision A before any
+repair: 76).
