@@ -16,9 +16,11 @@ NUM_CORES   ?= 8
 INTERP_TAPS ?=
 OPENROAD    ?= openroad
 
-# The final stage takes the database of the repair stage on extracted wires
-# (flow/eco.tcl); FINAL_INPUT=droute takes the detailed route's as it stands.
-FINAL_INPUT ?= eco
+# The final stage takes the detailed route's database unless FINAL_INPUT=eco
+# (the repair stage on extracted wires, flow/eco.tcl). On run R4 that stage
+# left setup at -3.863 ns against the detailed route's -0.681 ns
+# (runs/routed_r4.rst, section 7).
+FINAL_INPUT ?= droute
 
 # Empty study settings leave the scripts' own values.
 PLACE_DENSITY ?=

@@ -137,72 +137,6 @@ proc unroute_changed {before pins_before} {
     return [list $changed $touched]
 }
 
-# Guides for the detailed route. The first runs of this stage repaired inside
-# an incremental global route (global_route -start_incremental /
-# -end_incremental), as revision B does. On this block the end of that route
-# stripped far more nets of their wires than the repair had changed (on a
-# study route 10,614 more than the 2,666 it unrouted, since every trial move
-# of the setup repair marks its nets) and gave them new guides, and the
-# detailed route restarted from about 100,000 violations. The repair
-# therefore runs with no global route open. A whole global route of the
-# block then makes guides for the nets routed again without touching any
-# wire (73 s on the study route), and every net that keeps its wires gets
-# back the guides it had, which its wires follow. Nets left without guides
-# (a first version of this fix) made the router's track assignment small,
-# but on the flow's small example design (gcd) its route then stuck at 13
-# violations, where with the guides kept it ended clean in four or five
-# iterations (runs/routed_r4.rst, section 3).
-proc guide_list {net} {
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                            [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    return $guides
-}
-proc route_guides {report} {
-    set block [ord::get_db_block]
-    set kept {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
-        dict set kept [$net getName] [guide_list $net]
-    }
-    foreach {layer adjustment} $::routing_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $report
-    set routed_again 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"} { incr routed_again }
-    }
-    dict for {name list} $kept {
-        set net [$block findNet $name]
-        $net clearGuides
-        foreach guide $list {
-            lassign $guide layer via_layer x0 y0 x1 y1 congested to_term jumper
-            set box [odb::Rect]
-            $box init $x0 $y0 $x1 $y1
-            set created [odb::dbGuide_create $net $layer $via_layer $box $congested]
-            $created setIsConnectedToTerm $to_term
-            $created setIsJumper $jumper
-        }
-    }
-    set total 0
-    foreach net [$block getNets] { incr total [llength [$net getGuides]] }
-    puts "guides: [dict size $kept] nets keep their wires and their guides, $routed_again to route, $total guides"
-}
-
-lassign [unroute_changed $before $pins_before] changed touched
-puts "eco: $changed cells new, resized or moved, $touched nets unrouted"
-route_guides $report_dir/eco_congestion.rpt
-
-# ==============================================================================
-# Route
-# ==============================================================================
-
-# A detailed route of the whole block takes over ten minutes however small the
-# change, so a clean database skips it.
 # Nets named in a detailed route's violation report
 proc drc_nets {report} {
     set names {}
@@ -215,12 +149,8 @@ proc drc_nets {report} {
     return $names
 }
 
-# A net's guide of last resort: the box round its pins, 15 um wider on each
-# side and within the die, on every routing layer up to met4. On run R4 the
-# whole global route of this stage, which allows congestion, led one changed
-# net (hold_power[10] of the loop) through the lookahead SRAM on met1, and
-# the detailed route ended after 64 iterations with six shorts against the
-# SRAM there, although every pin of the net lies above the SRAM.
+# A net's guide: the box round its pins, 15 um wider on each side and within
+# the die, on every routing layer up to met4.
 proc guide_box {net} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -254,6 +184,50 @@ proc guide_box {net} {
                 [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
 }
 
+# Guides for the detailed route. The first runs of this stage repaired inside
+# an incremental global route (global_route -start_incremental /
+# -end_incremental), as revision B does. On this block the end of that route
+# stripped far more nets of their wires than the repair had changed (on a
+# study route 10,614 more than the 2,666 it unrouted, since every trial move
+# of the setup repair marks its nets) and gave them new guides, and the
+# detailed route restarted from about 100,000 violations. The repair
+# therefore runs with no global route open. Run E2 then took the guides of
+# the nets routed again from a whole global route of the block, which
+# allows congestion, and gave every other net its own guides back: the
+# whole route, made afresh round a congested block, sent some of those nets
+# across the die (u_cancel/_03246_, whose pins lie within 165 um, got guides
+# over 1,049 by 1,070 um and 0.83 pF of wire), and setup fell from -0.680 to
+# -3.863 ns (runs/routed_r4.rst, section 7). Each net routed again now gets
+# the box round its pins as its guide (guide_box), and every other net keeps
+# the guides it has; on the flow's example design that route ended clean in
+# four iterations, as the one with whole-route guides did.
+proc route_guides {} {
+    set block [ord::get_db_block]
+    set routed_again 0
+    set kept 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[$net getWire] ne "NULL"} {
+            incr kept
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        guide_box $net
+        incr routed_again
+    }
+    puts "guides: $kept nets keep their wires and their guides, $routed_again to route in the boxes round their pins"
+}
+
+lassign [unroute_changed $before $pins_before] changed touched
+puts "eco: $changed cells new, resized or moved, $touched nets unrouted"
+route_guides
+
+# ==============================================================================
+# Route
+# ==============================================================================
+
+# A detailed route of the whole block takes over ten minutes however small the
+# change, so a clean database skips it.
 if {$changed} {
     detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
     # The routed database is kept before the steps that follow it.
@@ -275,8 +249,8 @@ if {$changed} {
         detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
     }
     # Antenna rounds on the routed wires (ANTENNA_ROUNDS, none by default):
-    # the diodes' nets lose their wires and get guides from a global route
-    # before the next detailed route. On run R4 the first round stopped the
+    # the diodes' nets lose their wires and get the boxes round their pins as
+    # guides before the next detailed route. On run R4 the first round stopped the
     # stage with a segmentation fault inside repair_antennas (in
     # RepairAntennas::setDiodeLoc, at dbInst::getBBox), after the repair had
     # removed seven diodes from clock nets, so no round is made unless asked
@@ -297,7 +271,7 @@ if {$changed} {
         repair_antenna_diodes 0
         lassign [unroute_changed $before $pins_before] changed touched
         puts "eco antenna round $antenna_rounds: $changed diodes, $touched nets unrouted"
-        route_guides $report_dir/eco_antenna_congestion.rpt
+        route_guides
         detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
     }
     puts "eco antenna rounds $antenna_rounds, [check_antennas -report_file $report_dir/eco_antennas.rpt] nets over the rule"

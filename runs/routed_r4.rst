@@ -265,13 +265,81 @@ stage as section 3 leaves it. On the extracted wires before it, setup read
 With every net's guides in place the track assignment took the whole block
 again (351,388 vertical wires), but the first iteration ended at 24,308
 violations in 6 min 19 s, against 59,485 in the first route of the block
-(R1's and R3's repairs: 90,449 and 100,199), and the route went on
-converging::
+(R1's and R3's repairs: 90,449 and 100,199). The stage was run three
+times on the same database; each gave the same repair and the same first
+iterations.
 
-    ECO:  24308 6706 5429 2190 1260 719 580 406 355 261
+* E0 was stopped after ten iterations (261 violations, 58 minutes into
+  the stage) for want of time.
+* E1 ran the detailed route to its end, 1 h 13 min, with the violations
+  logged after each iteration as::
 
-The iterations after the first took 2 to 6 minutes each. The route was
-stopped after ten iterations (261 violations, 58 minutes into the stage)
-for want of time, so the stage has no finished database, no antenna round
-and no figures after the repair; the final stage still takes the detailed
-route's database (``FINAL_INPUT=droute``).
+      24308 6706 5429 2190 1260 719 580 406 355 261 166 103 67 67 28 28 23
+      38 32 32 32 27 27 27 27 51 49 49 29 29 29 29 13 32 32 14 14 14 14 10
+      10 20 20 9 9 9 8 8 6 10 10 10 10 6 6 4 4 6 6 6 6
+
+  It ended with six shorts, all between one net of the loop,
+  ``u_loop/hold_power[10]``, and the lookahead SRAM on met1, inside the
+  SRAM (x 416 to 492 um, y 412 to 476 um; the SRAM spans y 79.4 to
+  476.9 um), although every pin of the net lies above it (y 524 to
+  563 um). The net's pins changed in the repair, so its guides came from
+  the stage's whole global route, which allows congestion. Then
+  ``check_antennas`` found 133 nets over the rule, and the antenna round
+  stopped the stage with a segmentation fault inside ``repair_antennas``::
+
+      antenna repair: 94383 placed cells locked
+      [INFO GRT-0012] Found 241 antenna violations.
+      Signal 11 received
+       2# odb::dbInst::getBBox() in /usr/local/bin/openroad.bin
+       3# grt::RepairAntennas::setDiodeLoc(...)
+
+  before any database was written. The repair had removed seven diodes
+  from clock nets in the same session; whether that is the cause was not
+  traced.
+
+The stage now writes its routed database (``eco_routed.odb``) before the
+steps that follow the detailed route; gives each net named in the route's
+violation report, its wires removed, guides of last resort (the box round
+its pins, 15 um wider, on li1 to met4) and routes once more (tried on the
+flow's example design: three nets so treated routed again, 10 violations
+to 0 in four iterations); and makes no antenna round unless
+``ANTENNA_ROUNDS`` asks for one. E2 is that stage on the same database.
+
+* E2 repeated E1's detailed route iteration for iteration, to the same six
+  shorts, and kept its routed database. The net was routed again within
+  x 297.3 to 616.7 um, y 510.0 to 578.0 um; its wires then lay wholly
+  above the SRAM, but the second detailed route (9 min 31 s) still listed
+  the same six shorts at the same places, so ``drc_count`` read 6 (whether
+  the report is stale, or another shape shorts there, was not traced; no
+  sign-off DRC was run on E2). Figures of the stage's own extraction at
+  the end (eight threads, 1 h 36 min in all):
+
+  ==========================================  ==========  ==========
+  Figure                                      Before      E2
+  ==========================================  ==========  ==========
+  Setup WNS at ss, ns                         -0.680      -3.863
+  Setup TNS at ss, ns                         -16.4       -190.4
+  Hold WNS at ff, ns                          +0.079      +0.067
+  Pins over the slew limit at ss              2,078       1,460
+  Pins over their capacitance limit           38          58
+  Clock drivers with sinks over 150 ps, tt    15 (140)    2
+  Nets over the antenna rule                  76          133
+  Router violations                           0           6
+  ==========================================  ==========  ==========
+
+  ("15 (140)" counts drivers over the stage's own 140 ps aim.) The worst
+  path runs through ``u_cancel/_11992_``, resized by the repair, whose
+  output net ``u_cancel/_03246_`` (pins within 25 by 140 um) carried
+  0.834 pF and 6.8 ns of slew: its 218 guides, from the whole global
+  route, spread over 1,049 by 1,070 um of the die. Made afresh round the
+  congested block and allowing congestion, that route sent some of the
+  nets routed again across the die, and ``hold_power[10]`` into the SRAM.
+  E2 is not taken: the final stage takes the detailed route's database
+  (``FINAL_INPUT ?= droute``).
+
+The stage now gives every net routed again the box round its pins as its
+guide and runs no global route at all; every other net keeps the guides it
+has. On the flow's example design (``gcd``, five cells resized, 15 nets
+unrouted) the detailed route with such guides went 38, 13, 11, 0 (with
+whole-route guides restored for the kept nets: 35, 21, 16, 0). E3 is that
+stage on the same database.
