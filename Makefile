@@ -251,10 +251,11 @@ $(REVB)/views/okehampton_che_ff_n40C_1v95.lib: $(BUILD)/views_b.hash
 .PHONY: revision-b check-floorplan-b
 revision-b: $(REVB)/final.gds $(REVB)/views/okehampton_che_ff_n40C_1v95.lib
 
-# The floorplan check with the enhanced-layer pins on the east edge
+# The floorplan check with the enhanced-layer pins on the east edge, on
+# revision B's final database, so at the final stage
 check-floorplan-b: $(REVB)/final.gds
 	@log=$(REVB)/logs/check_floorplan.log; \
-	REVISION=B CHECK_DB=$(REVB)/final.odb $(RUN_CHECK) scripts/check_floorplan.tcl > $$log 2>&1 \
+	REVISION=B CHECK_DB=$(REVB)/final.odb $(STAGE_ENV) CHECK_STAGE=final $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl > $$log 2>&1 \
 	    || { grep -E '^FAIL|^check_floorplan|Error' $$log; exit 1; }; \
 	grep -E '^ |^MISS' $$log; tail -1 $$log
 

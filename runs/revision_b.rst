@@ -235,3 +235,49 @@ after their nets were routed again than before (which drivers the three
 were was not traced). No sign-off run was made
 on the study; 93 nets break the antenna rule in it (revision A before any
 repair: 76).
+
+7 Run B3 on run R4
+==================
+
+``make revision-b`` (six threads) at commit 91e5803 on run R4's final
+database, taken from the detailed route (``FINAL_INPUT=droute``), then
+``signoff run signoff/okehampton_che_b.toml --record -j 7``. The stage
+repeated study B3s-3 to the figure: 197 of 115,752 instances changed
+(0.17%; 167 repeaters added, 30 port buffers resized, all on the bus), the
+same resizing rounds, detailed routes ending clean, enhanced outputs
++0.863 ns and FFT inputs +2.327 ns at ss at revision B's budgets.
+
+The sign-off run ended in ``SIGNOFF OPEN okehampton_che_b (not signed
+off): 26 passed; open: antenna, slack, clocks, electrical``; the
+``[frozen]`` comparison with revision A passed its six items, and DRC,
+LVS, routing, equivalence and crossings passed. Its figures are now the
+recorded revision B row of ``runs/signoff.csv`` (B2's, from R3, before).
+
+===========  ==============================================================
+Check        Revision B (B3)
+===========  ==============================================================
+antenna      93 nets over the rule (revision A, R4: 76)
+electrical   2,085 pins over 0.75 ns of slew at ss (revision A: 2,072),
+             the worst revision A's (3.505 ns); three of them are pins of
+             the bus repeaters (``wire2549/A`` 1.074 ns, ``wire2507/A``
+             1.013 ns, ``wire2573/A`` 0.843 ns; B2: 22 at up to 0.954 ns);
+             38 pins over their capacitance limit, as in revision A
+slack        setup -0.681 ns at ss (56 endpoints), revision A's, none on
+             the bus; hold +0.083 ns
+clocks       49 register clock pins over 150 ps of slew at tt (280.27 ps),
+             as in revision A, whose tree revision B keeps
+===========  ==============================================================
+
+The bench took 23.1 s of simulation in this run, sharing the machine with
+run E3 of the repair stage (eight threads).
+
+``make check-floorplan-b`` on B3 first failed::
+
+    FAIL utilization is listed as a miss in scripts/floorplan_pending but is met
+    check_floorplan: 1 failures on build/pnr/revision_b/final.odb
+
+since its recipe left ``CHECK_STAGE`` at its default (``global``), under
+which the utilization miss is listed, while the database is revision B's
+final one (39.8% of the free core with every final cell). The recipe now
+sets the final stage, and the check passes on B3 (utilization 39.8%, hub
+53.1%, 7,017 scan flops in nine chains).

@@ -343,3 +343,24 @@ has. On the flow's example design (``gcd``, five cells resized, 15 nets
 unrouted) the detailed route with such guides went 38, 13, 11, 0 (with
 whole-route guides restored for the kept nets: 35, 21, 16, 0). E3 is that
 stage on the same database.
+
+* E3 gave the same repair (903 cells, 2,498 nets unrouted) and 2,629 nets
+  box guides, with 85,165 keeping theirs. Its detailed route converged far
+  more slowly than E2's::
+
+      E3:  26184 6920 5560 3946 3341 2859 2621 2422
+      E2:  24308 6706 5429 2190 1260  719  580  406
+
+  and was stopped after eight iterations (about 40 minutes), since it could
+  not end within the session. The boxes give the router no layer or
+  corridor to follow, and the nets routed again crowd into the same
+  channels as the kept nets' wires; that reading was not checked on a
+  congestion map.
+
+Neither way of giving guides serves yet: the whole route's guides converge
+but detour, and the boxes keep nets short but converge slowly. An
+incremental global route in which only the changed nets are marked
+(revision B's way, where the held nets keep their routes and its detailed
+routes started from 1,189 and 539 violations) is the next to try; the
+first runs of this stage marked the setup repair's trial moves too
+(section 3). The final stage takes the detailed route's database.

@@ -63,10 +63,16 @@ Run R4 is the whole flow rebuilt by ``make`` from a clean checkout on a new
 machine; it repeats Q1's clock tree but reads a different first global route
 in the balance stage, and is a run of its own from there
 (``runs/routed_r4.rst``).
+Runs E1 to E3 are the repair stage on extracted wires (``make eco``) on
+R4's detailed-route database: E1 crashed in its antenna round, E2 gave its
+rerouted nets guides from a whole global route, E3 boxes round their pins
+and was stopped (``runs/routed_r4.rst``, section 7). Run B3 is revision B
+made from R4 (``runs/revision_b.rst``, section 7).
 
 ``runs/signoff.csv`` holds the main figures of the recorded sign-off runs,
 written by ``signoff run --record`` on runs R4 (revision A, recorded again
-over R3's row) and B2 (revision B, made from R3); the ``record`` check
+over R3's row) and B3 (revision B, made from R4, over B2's row); the
+``record`` check
 compares later runs with it.
 
 Run C is the clock tree stage alone with the inverter tree of section 7 of
@@ -132,4 +138,8 @@ R4         cts               +0.846    0.000      +0.100    n/a         n/a    6
 R4         balance           n/a       n/a        n/a       39          n/a    n/a         routed_r4.rst
 R4         groute, spread    -0.319    -3.574     +0.062    47          n/a    653,891     routed_r4.rst
 R4         droute, 29 iter.  -0.681    -16.47     +0.083    47          0      653,891     routed_r4.rst
+E1         eco, crashed      n/a       n/a        n/a       n/a         6      n/a         routed_r4.rst
+E2         eco               -3.863    -190.4     +0.067    n/a         6      657,795     routed_r4.rst
+E3         eco, stopped      n/a       n/a        n/a       n/a         2,422  n/a         routed_r4.rst
+B3         revision B        -0.681    -16.47     +0.083    n/a         0      656,939     revision_b.rst
 =========  ================  ========  =========  ========  ==========  =====  ==========  ======================

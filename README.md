@@ -31,11 +31,16 @@ nets break the antenna rule on the routed wires, and 49 register clock pins
 exceed 150 ps of slew at tt. Run R3 (`runs/routed_r3.rst`, flow at commit
 11376df), the previous routed database, missed setup by 0.370 ns; it
 started from an earlier run's balance database and cannot be rebuilt on
-this machine. Revision B, the enhanced-layer bus moved to the east edge, was
-last built from R3 (B2) as an ECO that changes 0.17% of the instances
-(`runs/revision_b.rst`) and was not rebuilt on R4. Every failure is listed
-in `signoff/pending`. Each figure below names the run and commit that made
-it.
+this machine. Revision B, the enhanced-layer bus moved to the east edge, is
+built from R4's final database (run B3, commit 91e5803) as an ECO that
+changes 0.17% of the instances (`runs/revision_b.rst`, section 7); its
+whole sign-off run (`--record`) ends in SIGNOFF OPEN with 26 passed and
+revision A's misses, and three of its bus repeater pins over the slew
+limit. The repair stage on extracted wires (`make eco`) was run three
+times more on R4 (E1 to E3, `runs/routed_r4.rst`, section 7) and none of
+its databases is taken: the final stage takes the detailed route's. Every
+failure is listed in `signoff/pending`. Each figure below names the run
+and commit that made it.
 
 Closed:
 - specification, interface, design review table with the second review's
@@ -62,7 +67,11 @@ Closed:
   sign-off (runs R3 and R4);
 - revision B as a script on revision A's final database
   (`flow/revision_b.tcl`), changing 0.17% of the instances, with its own
-  sign-off configuration and a `[frozen]` comparison with revision A.
+  sign-off configuration and a `[frozen]` comparison with revision A; the
+  bus is repaired on placement parasitics, routed, extracted, and its
+  repeaters sized up on their own wires (run B3 on R4: 3 repeater pins
+  over the slew limit; B2 on R3: 22); `make check-floorplan-b` passes on
+  B3 (39.8% of the free core, hub 53.1%).
 
 Open:
 - no repair after routing in the signed-off database. On R4's extracted
@@ -79,12 +88,20 @@ Open:
   (`runs/routed_r4.rst`, section 3): the incremental global route round the
   repair stripped 10,614 more nets of their wires than the repair changed,
   and gave them new guides. The stage now repairs with no global route
-  open, makes guides with a whole global route, which touches no wire, and
-  gives every net that keeps its wires its own guides back; on the flow's
-  small example design that route ended clean in four iterations. On R4
-  it changed 903 cells and its detailed route started from 24,308
-  violations, down to 261 after ten iterations, when it was stopped for
-  want of time (`runs/routed_r4.rst`, section 7);
+  open. On R4 it changes 903 cells (762 resized, 121 buffers, 15 clock
+  drivers) and unroutes 2,498 nets (`runs/routed_r4.rst`, section 7).
+  With guides from a whole global route (run E2) its detailed route ended
+  after 1 h 13 min with six shorts inside the lookahead SRAM, and setup
+  fell to -3.863 ns at ss on its own extraction, because that route, made
+  afresh round the congested block, sent rerouted nets across the die
+  (one net whose pins lie within 25 by 140 um got guides over 1,049 by
+  1,070 um), though slew misses fell from 2,078 to 1,460 pins and the
+  clock drivers over 150 ps from 15 to 2. With the boxes round their pins
+  as guides (run E3) the route converged too slowly (2,422 violations
+  after eight iterations; E2: 406) and was stopped. Its first antenna
+  round (run E1) crashed in `repair_antennas`, so the stage now makes none
+  by default. An incremental global route that marks only the changed
+  nets is the next way to try;
 - antennas: 76 nets over the rule on R4's routed wires (R3: 68); the diodes
   are placed on the global route, where no net is over; the repair stage
   on extracted wires makes one antenna round on the routed wires;
@@ -109,19 +126,21 @@ Open:
   database (39.8% of the free core with repair buffers and diodes, hub
   52.9%): the utilization row of `scripts/floorplan_pending` now names the
   synthesized and placed stages only (`runs/floorplan_check_bad_input.rst`,
-  section 3, at commit 0beb06c). `make check-floorplan-b` was not run again
-  after that change. The scan shift simulation on R3's final database
+  section 3, at commit 0beb06c). `make check-floorplan-b` on B3 first
+  failed ("utilization is listed as a miss ... but is met"), since its
+  recipe judged revision B's final database at the default, placed stage;
+  it now names the final stage and passes (39.8%, hub 53.1%). The scan shift simulation on R3's final database
   (9 chains, 0 wrong bits) and the four-state simulation pass;
 - the locked size limit (74,000 cells) is twice the statement of work's plan,
   and the synthesized 83,423 cells exceed 1.5 times the 37,000 planned
   (`signoff/pending`, `runs/synthesis_size.rst`);
-- revision B (B2, on R3): 22 pins of the bus repeaters exceed the slew
-  limit, at up to 0.954 ns at ss, although the bus repair keeps a 25% slew
-  margin, since it runs on placement parasitics before the bus is routed
-  (B1 on R1: 12 pins at up to 0.831 ns);
-- the bench took 30.6 s of simulation in R4's recorded sign-off run,
-  sharing the machine with a flow run (R3's runs of revisions A and B:
-  33.7 s and 39.5 s; the aim is 40 s);
+- revision B (B3, on R4): three pins of the bus repeaters exceed the slew
+  limit at ss (1.074, 1.013 and 0.843 ns) after the resizing on the
+  extracted bus (B2 on R3, with no such resizing: 22 pins at up to
+  0.954 ns); 93 nets break the antenna rule (revision A: 76);
+- the bench took 30.6 s of simulation in R4's recorded sign-off run and
+  23.1 s in B3's, each sharing the machine with a flow run (R3's runs of
+  revisions A and B: 33.7 s and 39.5 s; the aim is 40 s);
 - sign-off's `sdc` check holds revision B's SDC to the revision A port
   budgets only, because the locked limits' port entries bind first; the
   tighter budgets are timed by the `slack` check from the SDC.
@@ -130,7 +149,7 @@ Open:
 
 The table gives each target of the statement of work against the measured
 result, with the run and commit that produced it. Run R4 is revision A as
-the committed flow rebuilds it; B2 is revision B, built from R3.
+the committed flow rebuilds it; B3 is revision B, built from R4.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -154,8 +173,8 @@ the committed flow rebuilds it; B2 is revision B, built from R3.
 | Antenna rule | no violation | 76 nets over on the routed wires; none on the global route | signoff antenna and groute on R4, 0beb06c |
 | Static IR drop | 3% per rail | 0.047% (an estimate) | signoff ir on R4, 0beb06c |
 | Power at tt | none given | 143.37 mW, an estimate (SRAMs 5 mW each) | signoff power on R4, 0beb06c |
-| Revision B disturbance | at most 2% of instances | 197 of 116,650 instances (0.17%): 167 repeaters added, 30 port buffers resized | revision_b on R3 (B2), 11376df |
-| Revision B port budgets | FFT 6.9 ns, enhanced 6.3 ns | enhanced outputs +0.829 ns, FFT inputs +2.059 ns at ss on extracted wires; 22 repeater pins over the slew limit, at up to 0.954 ns | revision_b and signoff on R3 (B2), 11376df |
+| Revision B disturbance | at most 2% of instances | 197 of 115,752 instances (0.17%): 167 repeaters added, 30 port buffers resized, all on the bus; `[frozen]` passes | revision_b and signoff on R4 (B3), 91e5803 |
+| Revision B port budgets | FFT 6.9 ns, enhanced 6.3 ns | enhanced outputs +0.863 ns, FFT inputs +2.327 ns at ss on extracted wires; 3 repeater pins over the slew limit, at up to 1.074 ns | revision_b and signoff on R4 (B3), 91e5803 |
 
 ## Documents
 
@@ -206,5 +225,7 @@ different clock balance (run R4, `runs/routed_r4.rst`). In R4 the stages to
 the clock tree took 13 minutes, the clock balance 9, the global route with
 its repair and antenna rounds 32, and the detailed route 3 h 40 min (R3:
 3 h 10 min; R1, with no repair and no diode: 1 h 38 min). The repair stage
-on extracted wires (`make eco`) is not yet part of `make signoff`, whose
-final stage takes the detailed route's database (`FINAL_INPUT=droute`).
+on extracted wires (`make eco`, about 20 minutes before its detailed
+route) is not part of `make signoff`, whose final stage takes the detailed
+route's database (`FINAL_INPUT ?= droute`). Revision B (`make
+revision-b`) took 26 minutes at six threads in run B3.
