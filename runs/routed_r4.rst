@@ -331,7 +331,9 @@ to 0 in four iterations); and makes no antenna round unless
   path runs through ``u_cancel/_11992_``, resized by the repair, whose
   output net ``u_cancel/_03246_`` (pins within 25 by 140 um) carried
   0.834 pF and 6.8 ns of slew: its 218 guides, from the whole global
-  route, spread over 1,049 by 1,070 um of the die. Made afresh round the
+  route, spread over 1,049 by 1,070 um of the die, where the detailed
+  route's database (read from the stage's starting database) gave it 26
+  guides within 34.5 by 144.9 um. Made afresh round the
   congested block and allowing congestion, that route sent some of the
   nets routed again across the die, and ``hold_power[10]`` into the SRAM.
   E2 is not taken: the final stage takes the detailed route's database
