@@ -193,34 +193,154 @@ proc guide_box {net} {
 # detailed route restarted from about 100,000 violations. The repair
 # therefore runs with no global route open. Run E2 then took the guides of
 # the nets routed again from a whole global route of the block, which
-# allows congestion, and gave every other net its own guides back: the
-# whole route, made afresh round a congested block, sent some of those nets
-# across the die (u_cancel/_03246_, whose pins lie within 165 um, got guides
-# over 1,049 by 1,070 um and 0.83 pF of wire), and setup fell from -0.680 to
-# -3.863 ns (runs/routed_r4.rst, section 7). Each net routed again now gets
-# the box round its pins as its guide (guide_box), and every other net keeps
-# the guides it has; on the flow's example design that route ended clean in
-# four iterations, as the one with whole-route guides did.
-proc route_guides {} {
-    set block [ord::get_db_block]
-    set routed_again 0
-    set kept 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-        if {[$net getWire] ne "NULL"} {
-            incr kept
-            continue
-        }
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-        guide_box $net
-        incr routed_again
+# allows congestion, and sent some of them across the die (u_cancel/_03246_,
+# whose pins lie within 165 um, got guides over 1,049 by 1,070 um and
+# 0.83 pF of wire; setup fell from -0.680 to -3.863 ns, runs/routed_r4.rst,
+# section 7). Run E3 gave each such net the box round its pins as its guide
+# (guide_box), with no route at all, and its detailed route converged too
+# slowly (2,422 violations after eight iterations, E2: 406).
+#
+# The incremental global route is therefore opened after the repair, on the
+# guides of the database, so that every net that keeps its wires counts as
+# routed and the nets routed again go round them. The router reroutes a net
+# at the end of the route only if its pins moved since the route opened (on
+# the flow's example design, cells moved and moved back, or swapped and
+# swapped back, inside the route left their nets as they were, and a move of
+# one site left most of them on their global-route cell): the changed cells
+# stand 20 um aside while the route opens and go back to their places inside
+# it. On R4 (run E4) that route, round the congested canceller, still gave
+# nets whose pins lie within 40 by 140 um guides over 1,300 by 1,060 um, as
+# the whole route of E2 did. Each net routed again therefore takes, in this
+# order: the guides it had before the repair, where they still cover every
+# one of its pins (the detailed route of the flow found room in them); the
+# incremental route's guides, where they stay within the box round its pins
+# (guide_box); else that box.
+proc changed_cells {before} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        if {[[$inst getMaster] isFiller]} continue
+        lappend cells $inst
     }
-    puts "guides: $kept nets keep their wires and their guides, $routed_again to route in the boxes round their pins"
+    return $cells
+}
+proc get_guides {net} {
+    set list {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend list [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    return $list
+}
+proc set_guides {net list} {
+    $net clearGuides
+    foreach item $list {
+        lassign $item layer via_layer x0 y0 x1 y1 congested to_term jumper
+        set box [odb::Rect]
+        $box init $x0 $y0 $x1 $y1
+        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $guide setIsConnectedToTerm $to_term
+        $guide setIsJumper $jumper
+    }
+}
+# Whether the centre of every pin of a net lies in one of the guides listed
+proc guides_cover_pins {net list} {
+    set boxes [lmap term [$net getITerms] { $term getBBox }]
+    foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
+    foreach box $boxes {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set found 0
+        foreach item $list {
+            lassign $item - - x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set found 1; break }
+        }
+        if {!$found} { return 0 }
+    }
+    return 1
+}
+proc guides_extent {list} {
+    set x0 inf; set y0 inf; set x1 -inf; set y1 -inf
+    foreach item $list {
+        lassign $item - - a b c d
+        set x0 [expr {min($x0, $a)}]; set y0 [expr {min($y0, $b)}]
+        set x1 [expr {max($x1, $c)}]; set y1 [expr {max($y1, $d)}]
+    }
+    return [list $x0 $y0 $x1 $y1]
+}
+proc route_incremental {cells} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set step [expr {20 * $dbu}]
+    set guides_before {}
+    set to_route {}
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            dict set guides_before [$net getName] [llength [$net getGuides]]
+        } elseif {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+            dict set to_route [$net getName] [get_guides $net]
+        }
+    }
+    set aside {}
+    foreach inst $cells {
+        lassign [$inst getLocation] x y
+        set dx [expr {[[$inst getBBox] xMax] + $step < [$die xMax] ? $step : -$step}]
+        $inst setLocation [expr {$x + $dx}] $y
+        lappend aside $inst $dx
+    }
+    global_route -start_incremental -allow_congestion
+    foreach {inst dx} $aside {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x - $dx}] $y
+    }
+    global_route -end_incremental -allow_congestion
+    set count [dict create old 0 route 0 box 0]
+    set spread {}
+    dict for {name old} $to_route {
+        set net [$block findNet $name]
+        set routed [get_guides $net]
+        if {[llength $old] && [guides_cover_pins $net $old]} {
+            set_guides $net $old
+            set source old
+        } else {
+            # guide_box gives the box and leaves it on the net
+            set box [lmap v [guide_box $net] { expr {round($v * $dbu)} }]
+            lassign $box bx0 by0 bx1 by1
+            lassign [guides_extent $routed] gx0 gy0 gx1 gy1
+            if {[llength $routed] && $gx0 >= $bx0 - 7 * $dbu && $gy0 >= $by0 - 7 * $dbu
+                && $gx1 <= $bx1 + 7 * $dbu && $gy1 <= $by1 + 7 * $dbu} {
+                set_guides $net $routed
+                set source route
+            } else {
+                set source box
+            }
+        }
+        dict incr count $source
+        lassign [guides_extent [get_guides $net]] gx0 gy0 gx1 gy1
+        lappend spread [list [expr {($gx1 - $gx0 + $gy1 - $gy0) / double($dbu)}] $name $source \
+            [format "%.1f x %.1f um" [expr {($gx1 - $gx0) / double($dbu)}] [expr {($gy1 - $gy0) / double($dbu)}]]]
+    }
+    set regrided 0
+    dict for {name number} $guides_before {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [llength [$net getGuides]] != $number} { incr regrided }
+    }
+    puts "guides: [dict size $to_route] nets to route: [dict get $count old] in their guides from before the repair,\
+        [dict get $count route] in the incremental route's, [dict get $count box] in the boxes round their pins;\
+        $regrided nets with wires given other guides"
+    puts "guides: the five nets routed again with the widest guides"
+    foreach item [lrange [lsort -real -decreasing -index 0 $spread] 0 4] {
+        puts [format "  %-40s %-6s %s" [lindex $item 1] [lindex $item 2] [lindex $item 3]]
+    }
 }
 
+set cells [changed_cells $before]
 lassign [unroute_changed $before $pins_before] changed touched
 puts "eco: $changed cells new, resized or moved, $touched nets unrouted"
-route_guides
+route_incremental $cells
 
 # ==============================================================================
 # Route
@@ -249,12 +369,11 @@ if {$changed} {
         detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
     }
     # Antenna rounds on the routed wires (ANTENNA_ROUNDS, none by default):
-    # the diodes' nets lose their wires and get the boxes round their pins as
-    # guides before the next detailed route. On run R4 the first round stopped the
-    # stage with a segmentation fault inside repair_antennas (in
-    # RepairAntennas::setDiodeLoc, at dbInst::getBBox), after the repair had
-    # removed seven diodes from clock nets, so no round is made unless asked
-    # for.
+    # the diodes' nets lose their wires and are routed again as above. On run
+    # R4 the first round stopped the stage with a segmentation fault inside
+    # repair_antennas (in RepairAntennas::setDiodeLoc, at dbInst::getBBox),
+    # after the repair had removed seven diodes from clock nets, so no round
+    # is made unless asked for.
     set antenna_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) ne "" ? $::env(ANTENNA_ROUNDS) : 0}]
     set antenna_rounds 0
     while {[set left [check_antennas -report_file $report_dir/eco_antennas.rpt]] > 0 && $antenna_rounds < $antenna_limit} {
@@ -269,9 +388,10 @@ if {$changed} {
             dict set pins_before [$net getName] [net_pins $net]
         }
         repair_antenna_diodes 0
+        set cells [changed_cells $before]
         lassign [unroute_changed $before $pins_before] changed touched
         puts "eco antenna round $antenna_rounds: $changed diodes, $touched nets unrouted"
-        route_guides
+        route_incremental $cells
         detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
     }
     puts "eco antenna rounds $antenna_rounds, [check_antennas -report_file $report_dir/eco_antennas.rpt] nets over the rule"
