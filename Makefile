@@ -22,6 +22,11 @@ OPENROAD    ?= openroad
 # (runs/routed_r4.rst, section 7).
 FINAL_INPUT ?= droute
 
+# The antenna stage (flow/antenna.tcl) repairs antennas on the routed wires
+# of the repair stage's database, or of the detailed route's
+# (ANTENNA_INPUT=droute); FINAL_INPUT=antenna takes its database.
+ANTENNA_INPUT ?= eco
+
 # Empty study settings leave the scripts' own values.
 PLACE_DENSITY ?=
 STRIP_WIDTH   ?=
@@ -45,7 +50,8 @@ ORFS_RESULTS = $(BUILD)/orfs/results/sky130hd/okehampton_che/base
 
 STAGE_ENV = BUILD=$(BUILD) KIT_DIR=$(KIT_DIR) NUM_CORES=$(NUM_CORES) \
     PLACE_DENSITY=$(PLACE_DENSITY) STRIP_WIDTH=$(STRIP_WIDTH) \
-    EAST_CHANNEL=$(EAST_CHANNEL) FOOT_DENSITY=$(FOOT_DENSITY) FINAL_INPUT=$(FINAL_INPUT)
+    EAST_CHANNEL=$(EAST_CHANNEL) FOOT_DENSITY=$(FOOT_DENSITY) FINAL_INPUT=$(FINAL_INPUT) \
+    ANTENNA_INPUT=$(ANTENNA_INPUT)
 RUN_STAGE = mkdir -p $(BUILD)/logs $(BUILD)/reports && \
     $(STAGE_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/$(1).tcl \
     > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 5 $(BUILD)/logs/$(1).log; exit 1; }
@@ -155,13 +161,14 @@ clean-flow:
 
 BACK_TCL = $(COMMON_TCL) flow/stages.tcl
 
-.PHONY: resize cts balance groute droute eco final views clock-figures
+.PHONY: resize cts balance groute droute eco antenna final views clock-figures
 resize: $(BUILD)/resize.odb
 cts:    $(BUILD)/cts.odb
 balance: $(BUILD)/balance.odb
 groute: $(BUILD)/groute.odb
 droute: $(BUILD)/droute.odb
 eco:    $(BUILD)/eco.odb
+antenna: $(BUILD)/antenna.odb
 final:  $(BUILD)/final.gds
 views:  $(BUILD)/views/okehampton_che_ff_n40C_1v95.lib
 
@@ -171,7 +178,9 @@ HASH_cts    = $(BUILD)/resize.odb $(BACK_TCL) flow/cts.tcl flow/clock_procs.tcl 
 HASH_balance = $(BUILD)/cts.odb $(BACK_TCL) flow/balance.tcl flow/clock_procs.tcl flow/clock_balance.tcl flow/global_route.tcl
 HASH_groute = $(BUILD)/balance.odb $(BACK_TCL) flow/groute.tcl flow/antennas.tcl flow/diodes.tcl flow/clock_procs.tcl flow/clock_balance.tcl flow/global_route.tcl
 HASH_droute = $(BUILD)/groute.odb $(BACK_TCL) flow/droute.tcl flow/antennas.tcl
-HASH_eco    = $(BUILD)/droute.odb $(BACK_TCL) flow/eco.tcl flow/extract.tcl flow/antennas.tcl flow/names.tcl flow/clock_repair.tcl flow/clock_slew.tcl flow/eco_start.tcl
+HASH_eco    = $(BUILD)/droute.odb $(BACK_TCL) flow/eco.tcl flow/extract.tcl flow/antennas.tcl flow/names.tcl flow/clock_repair.tcl flow/clock_slew.tcl flow/eco_start.tcl flow/eco_procs.tcl
+HASH_antenna = $(BUILD)/$(ANTENNA_INPUT).odb $(BACK_TCL) flow/antenna.tcl flow/eco_procs.tcl flow/antennas.tcl
+VARS_antenna = ANTENNA_INPUT=$(ANTENNA_INPUT)
 HASH_final  = $(BUILD)/$(FINAL_INPUT).odb $(BACK_TCL) flow/final.tcl flow/names.tcl flow/pin_layers.py
 VARS_final  = FINAL_INPUT=$(FINAL_INPUT)
 HASH_views  = $(BUILD)/final.gds $(BACK_TCL) flow/views.tcl $(wildcard constraints/*.sdc)
@@ -182,6 +191,7 @@ $(BUILD)/balance.hash: $(BUILD)/cts.odb
 $(BUILD)/groute.hash: $(BUILD)/balance.odb
 $(BUILD)/droute.hash: $(BUILD)/groute.odb
 $(BUILD)/eco.hash:    $(BUILD)/droute.odb
+$(BUILD)/antenna.hash: $(BUILD)/$(ANTENNA_INPUT).odb
 $(BUILD)/final.hash:  $(BUILD)/$(FINAL_INPUT).odb
 $(BUILD)/views.hash:  $(BUILD)/final.gds
 
@@ -203,6 +213,9 @@ $(BUILD)/droute.odb: $(BUILD)/droute.hash
 
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	$(call RUN_STAGE,eco)
+
+$(BUILD)/antenna.odb: $(BUILD)/antenna.hash
+	$(call RUN_STAGE,antenna)
 
 $(BUILD)/final.gds: $(BUILD)/final.hash
 	$(call RUN_STAGE,final)
