@@ -179,7 +179,7 @@ HASH_balance = $(BUILD)/cts.odb $(BACK_TCL) flow/balance.tcl flow/clock_procs.tc
 HASH_groute = $(BUILD)/balance.odb $(BACK_TCL) flow/groute.tcl flow/antennas.tcl flow/diodes.tcl flow/clock_procs.tcl flow/clock_balance.tcl flow/global_route.tcl
 HASH_droute = $(BUILD)/groute.odb $(BACK_TCL) flow/droute.tcl flow/antennas.tcl
 HASH_eco    = $(BUILD)/droute.odb $(BACK_TCL) flow/eco.tcl flow/extract.tcl flow/antennas.tcl flow/names.tcl flow/clock_repair.tcl flow/clock_slew.tcl flow/eco_start.tcl flow/eco_procs.tcl
-HASH_antenna = $(BUILD)/$(ANTENNA_INPUT).odb $(BACK_TCL) flow/antenna.tcl flow/eco_procs.tcl flow/antennas.tcl
+HASH_antenna = $(BUILD)/$(ANTENNA_INPUT).odb $(BACK_TCL) flow/antenna.tcl flow/eco_procs.tcl flow/antennas.tcl flow/names.tcl
 VARS_antenna = ANTENNA_INPUT=$(ANTENNA_INPUT)
 HASH_final  = $(BUILD)/$(FINAL_INPUT).odb $(BACK_TCL) flow/final.tcl flow/names.tcl flow/pin_layers.py
 VARS_final  = FINAL_INPUT=$(FINAL_INPUT)

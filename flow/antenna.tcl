@@ -16,6 +16,7 @@
 source flow/settings.tcl
 source flow/stages.tcl
 source flow/antennas.tcl
+source flow/names.tcl
 source flow/eco_procs.tcl
 
 set antenna_input [expr {[info exists ::env(ANTENNA_INPUT)] && $::env(ANTENNA_INPUT) ne "" ? $::env(ANTENNA_INPUT) : "eco"}]
@@ -65,6 +66,10 @@ puts "drc_count [drc_count $drc_report]"
 # Reports
 # ==============================================================================
 
+# The database is written with the names it was read with. Run A2's reports
+# were made without this rename, and the SPEF reader took the clock tree's
+# nets for pins of their drivers (STA-1652) and read hold at -0.096 ns.
+rename_nets_apart_from_cells
 read_timing_views
 set ::clock_tree_built 1
 read_constraints

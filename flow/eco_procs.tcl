@@ -140,7 +140,7 @@ proc guide_box {net} {
 # swapped back, inside the route left their nets as they were, and a move of
 # one site left most of them on their global-route cell): the changed cells
 # stand 20 um aside while the route opens and go back to their places inside
-# it. On R4 (run E4) that route, round the congested canceller, still gave
+# it. On R4 (run E5) that route, round the congested canceller, still gave
 # nets whose pins lie within 40 by 140 um guides over 1,300 by 1,060 um, as
 # the whole route of E2 did. Each net routed again therefore takes, in this
 # order: the guides it had before the repair, where they still cover every
