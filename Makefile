@@ -16,16 +16,14 @@ NUM_CORES   ?= 8
 INTERP_TAPS ?=
 OPENROAD    ?= openroad
 
-# The final stage takes the detailed route's database unless FINAL_INPUT=eco
-# (the repair stage on extracted wires, flow/eco.tcl). On run R4 that stage
-# left setup at -3.863 ns against the detailed route's -0.681 ns
-# (runs/routed_r4.rst, section 7).
-FINAL_INPUT ?= droute
-
-# The antenna stage (flow/antenna.tcl) repairs antennas on the routed wires
-# of the repair stage's database, or of the detailed route's
-# (ANTENNA_INPUT=droute); FINAL_INPUT=antenna takes its database.
-ANTENNA_INPUT ?= eco
+# The final stage takes the antenna stage's database (flow/antenna.tcl),
+# which repairs antennas on the detailed route's wires (ANTENNA_INPUT=droute).
+# FINAL_INPUT=droute takes the detailed route's database, and FINAL_INPUT=eco
+# or ANTENNA_INPUT=eco the repair stage's on extracted wires (flow/eco.tcl),
+# whose runs on R4 have not yet given a database to take
+# (runs/routed_r4.rst, sections 7 and 8).
+FINAL_INPUT   ?= antenna
+ANTENNA_INPUT ?= droute
 
 # Empty study settings leave the scripts' own values.
 PLACE_DENSITY ?=
