@@ -230,25 +230,31 @@ $(BUILD)/views/okehampton_che_ff_n40C_1v95.lib: $(BUILD)/views.hash
 # ==============================================================================
 
 # Revision B is an ECO on revision A's final database (flow/revision_b.tcl),
-# built in a folder of its own with revision A's kit views. Its final stage
-# and views are revision A's scripts, run on the ECO's database.
+# built in a folder of its own with revision A's kit views. Its antenna
+# stage, final stage and views are revision A's scripts, run on the ECO's
+# database.
 REVB      = $(BUILD)/revision_b
 REVB_SDC  = constraints/revision_b/revision_b.sdc
-REVB_ENV  = BUILD=$(REVB) KIT_DIR=$(KIT_DIR) NUM_CORES=$(NUM_CORES) REVISION_A=$(BUILD) REVISION=B
+REVB_ENV  = BUILD=$(REVB) KIT_DIR=$(KIT_DIR) NUM_CORES=$(NUM_CORES) REVISION_A=$(BUILD) REVISION=B ANTENNA_INPUT=revision_b
 RUN_REVB  = mkdir -p $(REVB)/logs $(REVB)/reports && \
-    $(REVB_ENV) FINAL_INPUT=revision_b $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/$(1).tcl \
+    $(REVB_ENV) FINAL_INPUT=antenna $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/$(1).tcl \
     > $(REVB)/logs/$(1).log 2>&1 || { tail -n 5 $(REVB)/logs/$(1).log; exit 1; }
 
 HASH_revision_b = $(BUILD)/final.gds $(BACK_TCL) flow/revision_b.tcl flow/extract.tcl flow/antennas.tcl $(REVB_SDC)
-HASH_final_b    = $(REVB)/revision_b.odb $(BACK_TCL) flow/final.tcl flow/names.tcl flow/pin_layers.py
+HASH_antenna_b  = $(REVB)/revision_b.odb $(BACK_TCL) flow/antenna.tcl flow/eco_procs.tcl flow/antennas.tcl flow/names.tcl
+HASH_final_b    = $(REVB)/antenna.odb $(BACK_TCL) flow/final.tcl flow/names.tcl flow/pin_layers.py
 HASH_views_b    = $(REVB)/final.gds $(BACK_TCL) flow/views.tcl $(wildcard constraints/*.sdc) $(REVB_SDC)
 
 $(BUILD)/revision_b.hash: $(BUILD)/final.gds
-$(BUILD)/final_b.hash:    $(REVB)/revision_b.odb
+$(BUILD)/antenna_b.hash:  $(REVB)/revision_b.odb
+$(BUILD)/final_b.hash:    $(REVB)/antenna.odb
 $(BUILD)/views_b.hash:    $(REVB)/final.gds
 
 $(REVB)/revision_b.odb: $(BUILD)/revision_b.hash
 	$(call RUN_REVB,revision_b)
+
+$(REVB)/antenna.odb: $(BUILD)/antenna_b.hash
+	$(call RUN_REVB,antenna)
 
 $(REVB)/final.gds: $(BUILD)/final_b.hash
 	$(call RUN_REVB,final)
