@@ -200,7 +200,7 @@ capacitance pin is a configuration register, ``u_config/front_cfg[9]``
 slew pin ``u_loop/g_capture[1].q[5]/D`` (3.436 ns at ss) sits, as in R3,
 on a capture register of the loop behind a diode (``ANTENNA_5488``).
 
-``runs/routed.png`` is R4's final layout, drawn by
+``runs/routed.png`` was R4's final layout (section 8: now R4 with A2), drawn by
 ``scripts/layout_picture.py`` from the final DEF with the run-time layer
 file of ``flow/final.tcl``.
 
@@ -366,3 +366,144 @@ incremental global route in which only the changed nets are marked
 routes started from 1,189 and 539 violations) is the next to try; the
 first runs of this stage marked the setup repair's trial moves too
 (section 3). The final stage takes the detailed route's database.
+
+8 Guides from an incremental route, and an antenna stage
+========================================================
+
+Runs of this section were made on R4's detailed-route database at commits
+9b3b92f (E5, E6, whose ``flow/eco.tcl`` is the one run), 7d563ca (A2) and
+from scratch scripts (A1).
+
+Marking the changed nets
+------------------------
+
+On the flow's example design (``gcd``, sky130hd, routed), with the repair's
+edits made before the incremental global route was opened, the route
+rerouted nothing at its end: a pin disconnected and connected again, a cell
+moved by a site and back, or swapped to another size and back, inside the
+route left the nets' guides as they were. Moved 20 um aside while the route
+opened and back inside it, the changed cells' nets were all rerouted (eight
+nets, 3,657 guides to 3,710), the nets that kept their wires kept their
+guides, and the detailed route ended clean in four iterations. The router
+reroutes a net only if its pins moved since the route opened. The repair
+stage now opens the route after the repair with the changed cells stood
+aside.
+
+E5: the incremental route's guides alone
+----------------------------------------
+
+The same repair as E1 to E3 (903 cells, 2,498 nets unrouted), then the
+incremental route::
+
+    eco: 903 cells new, resized or moved, 2498 nets unrouted
+    [WARNING GRT-0115] Global routing finished with congestion.
+    guides: 2629 nets to route with the incremental route's guides, 0 within the boxes round their pins, 0 nets with wires given other guides
+      u_cancel/_01914_        1297.2 x 1062.6 um of guides round 38.6 x 136.0 um of pins
+      u_cancel/_03246_        1248.9 x 1069.5 um of guides round 27.6 x 141.4 um of pins
+      u_cancel/combine_tree_i\[12\]  1283.4 x 1062.6 um of guides round 9.7 x 212.2 um of pins
+
+Every net that kept its wires kept its guides, but round the congested
+canceller the route still sent rerouted nets across the die, as E2's whole
+route did (``u_cancel/_03246_``: 218 guides over 1,049 by 1,070 um in E2).
+E5 was stopped there, before its detailed route, since E2 showed what such
+guides do to setup.
+
+E6: the guides from before the repair first
+-------------------------------------------
+
+Each rerouted net then takes the guides it had before the repair where they
+still cover every one of its pins (the flow's detailed route found room in
+them), else the incremental route's where they stay within the box round
+its pins (15 um wider, plus one global-route cell), else that box::
+
+    guides: 2629 nets to route: 1404 in their guides from before the repair, 1006 in the incremental route's, 219 in the boxes round their pins; 0 nets with wires given other guides
+      net1188                 old    1000.5 x 1359.3 um
+      net2494                 box    812.2 x 669.1 um
+
+The detailed route (eight threads, sharing the machine with the runs below
+from its ninth iteration) went::
+
+    E6:  22089 7695 6718 4056 2833 2128 1742 1523 1419 1331 1008 741 655
+         574 491 416 382 599 456 426 363 351 324
+    E2:  24308 6706 5429 2190 1260  719  580  406  355  261  166 103  67
+    E3:  26184 6920 5560 3946 3341 2859 2621 2422
+
+E6 converges, more slowly than E2 and faster than E3. It was left running
+at lower priority after the sign-off runs of this section were started; its
+result is not part of any figure here.
+
+A1, A2: antenna repair on the routed wires
+------------------------------------------
+
+E1's antenna round crashed in ``repair_antennas`` in the repair stage's
+session. A1, a scratch session that read R4's detailed-route database from
+disk and made one round with every placed cell locked, did not crash::
+
+    [INFO ANT-0002] Found 76 net violations.
+    antenna repair: 94259 placed cells locked
+    [INFO GRT-0012] Found 151 antenna violations.
+    [INFO GRT-0015] Inserted 339 diodes.
+    probe: repair ended after 37 s
+
+``repair_antennas`` removes the wires of the nets it gives diodes (334 of
+the 339 diode pins were on nets with no wires). The global route it makes
+left the incremental route free to rewrite the guides of 10,603 nets that
+kept their wires; the stage now gives those their own guides back.
+
+A2 is ``make antenna ANTENNA_INPUT=droute`` (``flow/antenna.tcl``, six
+threads, 34 min) on R4::
+
+    antenna round 1: 76 nets over the rule
+    antenna round 1: 339 diodes placed, 0 nets unrouted
+    guides: 177 nets to route: 144 in their guides from before the repair, 20 in the incremental route's, 13 in the boxes round their pins; 10603 nets with wires given their own guides back
+    antenna rounds 1, 5 nets over the rule
+    drc_count 0
+
+Its detailed route went 3328 819 649 316 280 254 245 138 80 80 72 46 6 6 5
+2 2 2 2 1 1 0 (22 iterations, about 30 min). The stage's own timing report
+is not a figure: it extracted without renaming the clock tree's nets apart
+from their drivers, the SPEF reader took their nodes for pins
+(``STA-1652 ... pin clk_branch_hub_6:127 not found``) and read hold at
+-0.096 ns. The stage now renames them before its reports (commit 850125a,
+which leaves the database it writes unchanged). The final stage takes A2's
+database from commit 1e1a0a2 on.
+
+Sign-off of revision A with A2
+------------------------------
+
+``make final views`` with ``FINAL_INPUT=antenna`` (six threads, 4 min),
+then ``signoff run signoff/okehampton_che.toml --record`` (seven cores,
+21 min, DRC the longest at 1,234 s)::
+
+    OPEN  antenna      0 of 1 items passed, 110 s
+            fail nets: 5 nets break an antenna rule: u_loop/power[17] on met3 at u_loop/carrier_power[6][17]$_DFF_P_/D (ratio 740.78, at most 400.00), net1286 on met4 at u_loop/g_capture[0].w_q[11]$_DFF_P_/D (ratio 4339.12, at most 4046.20), u_tile0/net1397 on met2 at u_tile0/u_pending_gate/u_cell/GATE (ratio 1516.89, at most 400.00) and 2 more
+    OPEN  electrical   7 of 19 items passed, 261 s
+            fail slew/func/ss_100C_1v60: 2025 pins over; worst u_loop/g_capture[1].q[5]$_DFF_P_/D 3.431 ns (at most 0.75)
+            fail capacitance/func/ss_100C_1v60: 37 pins over; worst u_config/front_cfg[9]$_DFF_PN0_/Q 257.2 fF (at most 115.4)
+    OPEN  slack        44 of 45 items passed, 267 s
+            fail setup/func/ss_100C_1v60: -0.67774 ns (at least 0), u_loop/square_c_i[9]$_DFF_P_/Q to u_loop/combine_k[8]$_DFF_P_/D; 56 of 15410 endpoints miss, by 16.48 ns in all
+    OPEN  clocks       14 of 16 items passed, 403 s
+            fail slew/func/tt_025C_1v80: 285.47 ps (at most 150), u_loop/g_capture[0].q[5]$_DFF_P_/CLK; 49 of 7017 pins over
+    PASS  lvs          11 of 11 items passed, 785 s
+    PASS  drc          3 of 3 items passed, 1234 s
+    SIGNOFF OPEN okehampton_che (not signed off): 25 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+==========================================  ==================  ==================
+Figure                                      R4                  R4 with A2
+==========================================  ==================  ==================
+Nets over the antenna rule                  76                  5
+Setup WNS at ss, ns                         -0.681 (56)         -0.678 (56)
+Hold WNS, ns                                +0.083              +0.083
+Pins over the slew limit at ss              2,072               2,025
+Pins over their capacitance limit at ss     38                  37
+Clock-pin slew at tt, ps                    280.27 (49 pins)    285.47 (49 pins)
+Cell area, um2                              653,891             654,739
+Wire length, um                             3,259,040           3,252,030
+Power at tt, mW (an estimate)               143.37              143.34
+==========================================  ==================  ==================
+
+The diodes took the antenna misses from 76 nets to 5 and moved the other
+figures little; the five left would want a second round. This run's
+figures replace R4's in ``runs/signoff.csv``. The worst setup path is in
+``runs/routed_a2_paths.txt``, and ``runs/routed.png`` is now this final
+layout, drawn as before.

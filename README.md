@@ -9,7 +9,7 @@ the enhanced layer. It is one flat block, `okehampton_che`, in sky130hd at
 79 MHz (12.66 ns at ss, 1.60 V, 100 C), with about 83,000 standard cells and
 nine SRAM macros in an L-shaped outline around the FFT.
 
-![Routed layout of run R4, revision A, before any repair on extracted wires](runs/routed.png)
+![Routed layout of revision A: run R4's detailed route with the antenna stage A2](runs/routed.png)
 
 ## Status
 
