@@ -507,3 +507,24 @@ figures little; the five left would want a second round. This run's
 figures replace R4's in ``runs/signoff.csv``. The worst setup path is in
 ``runs/routed_a2_paths.txt``, and ``runs/routed.png`` is now this final
 layout, drawn as before.
+
+Own scripts on the final database of R4 with A2 (two threads each):
+
+* ``make check-floorplan CHECK_STAGE=final``: passes, utilization 39.7% of
+  the free core, hub 53.0%, 7,017 scan flops in chains of 852, 870, 854,
+  858, 852, 852, 852, 850 and 177.
+* ``make scan-sim SCAN_DB=build/pnr/final.odb``: 9 passed, 0 failed (128
+  bits a chain, none wrong; 80 s of simulation).
+* ``make clock-figures CLOCK_STAGES=final``::
+
+      final, slow
+      FAIL clk insertion delay                            4.174 ns  (at most 3.500)
+      FAIL clk skew over register and SRAM clock pins     0.716 ns  (at most 0.600)
+      PASS port register arrival from the mean            0.293 ns  (at most 0.300)
+      final, fast
+      PASS clk insertion delay                            1.572 ns  (at most 3.500)
+      PASS clk skew over register and SRAM clock pins     0.287 ns  (at most 0.600)
+      PASS port register arrival from the mean            0.106 ns  (at most 0.300)
+
+The four-state simulation reads the synthesized netlist, which A2 does not
+change, and was not run again.

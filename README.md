@@ -15,32 +15,28 @@ nine SRAM macros in an L-shaped outline around the FFT.
 
 The block is routed at full size on its L-shaped floorplan. Run R4
 (`runs/routed_r4.rst`) is the whole flow rebuilt by `make` from a clean
-checkout at commit 0beb06c on a new machine: it repeats the earlier runs up
-to the clock tree, reads a different first global route in the clock
-balance stage, and from there is a run of its own; its detailed route ends
-with no violation after 29 iterations (3 h 40 min). It is **not signed
-off**. Its whole sign-off run (before any repair on extracted wires) ends in
-SIGNOFF FAIL on `record` alone, since its setup slack lies 0.311 ns from
-the recorded R3 figure; the figures were then recorded again from R4, and
-that run (`--record`, SIGNOFF OPEN, 25 passed) is the one of the table
-below. DRC, LVS, routing,
-equivalence, crossings, grid, IR drop, power, hold, port-register skew and
-the function checks pass; setup misses by 0.681 ns at ss on 56 endpoints,
-2,072 pins exceed the slew limit at ss and 38 their capacitance limit, 76
-nets break the antenna rule on the routed wires, and 49 register clock pins
-exceed 150 ps of slew at tt. Run R3 (`runs/routed_r3.rst`, flow at commit
-11376df), the previous routed database, missed setup by 0.370 ns; it
-started from an earlier run's balance database and cannot be rebuilt on
-this machine. Revision B, the enhanced-layer bus moved to the east edge, is
-built from R4's final database (run B3, commit 91e5803) as an ECO that
-changes 0.17% of the instances (`runs/revision_b.rst`, section 7); its
-whole sign-off run (`--record`) ends in SIGNOFF OPEN with 26 passed and
-revision A's misses, and three of its bus repeater pins over the slew
-limit. The repair stage on extracted wires (`make eco`) was run three
-times more on R4 (E1 to E3, `runs/routed_r4.rst`, section 7) and none of
-its databases is taken: the final stage takes the detailed route's. Every
-failure is listed in `signoff/pending`. Each figure below names the run
-and commit that made it.
+checkout at commit 0beb06c on a new machine; its detailed route ends with
+no violation after 29 iterations (3 h 40 min). Revision A's final database
+is R4's detailed route with one antenna round on its routed wires (run
+A2, `flow/antenna.tcl`, commit 7d563ca; the final stage takes it from
+commit 1e1a0a2 on): 339 diodes, a clean detailed route, and the nets over
+the antenna rule down from 76 to 5. It is **not signed off**. Its whole
+sign-off run (`--record`) ends in SIGNOFF OPEN with 25 passed: DRC, LVS,
+routing, equivalence, crossings, grid, IR drop, power, hold, port-register
+skew and the function checks pass; setup misses by 0.678 ns at ss on 56
+endpoints, 2,025 pins exceed the slew limit at ss and 37 their capacitance
+limit, 5 nets break the antenna rule, and 49 register clock pins exceed
+150 ps of slew at tt. Revision B, the enhanced-layer bus moved to the east
+edge, is built from revision A's final database as an ECO that changes
+0.17% of the instances, and now takes the same antenna stage
+(`runs/revision_b.rst`, section 8). The repair stage on extracted wires
+(`make eco`), which repairs setup, slew and the clock drivers, was run
+twice more on R4 (E5 and E6, `runs/routed_r4.rst`, section 8): its nets
+routed again now take the guides they had before the repair, or an
+incremental route's, or the boxes round their pins, and its detailed route
+converges, but had not ended when this status was written, so none of its
+databases is taken. Every failure is listed in `signoff/pending`. Each
+figure below names the run and commit that made it.
 
 Closed:
 - specification, interface, design review table with the second review's
@@ -61,10 +57,11 @@ Closed:
   budgets (`constraints/revision_b/`);
 - floorplan with a raised hub, power grid, scan (nine chains, 7,017 flops),
   placement, a clock tree of placed inverters balanced on a global route,
-  repair and antenna diodes on the global route, detailed route, fill and
-  GDS; DRC, LVS, routing, grid, IR drop (0.047%, an estimate), power
-  (143.37 mW at tt, an estimate), port-register skew and hold pass in
-  sign-off (runs R3 and R4);
+  repair and antenna diodes on the global route, detailed route, an
+  antenna round on the routed wires, fill and GDS; DRC, LVS, routing, grid,
+  IR drop (0.047%, an estimate), power (143.34 mW at tt, an estimate),
+  port-register skew and hold pass in sign-off (runs R3, R4, and R4 with
+  A2);
 - revision B as a script on revision A's final database
   (`flow/revision_b.tcl`), changing 0.17% of the instances, with its own
   sign-off configuration and a `[frozen]` comparison with revision A; the
@@ -74,47 +71,39 @@ Closed:
   B3 (39.8% of the free core, hub 53.1%).
 
 Open:
-- no repair after routing in the signed-off database. On R4's extracted
-  wires setup misses by 0.681 ns at ss on 56 endpoints (global route:
-  -0.319 ns), 2,072 pins exceed 0.75 ns of slew at ss (worst 3.44 ns, a
-  capture register in the loop) and 38 their capacitance limit (worst a
-  configuration register at 257 fF, and SRAM outputs at up to 107 fF). The
-  repair on the global route runs before the antenna rounds and never
-  sees the diodes: the worst slew net carries 46 diodes and 4,044 um of
-  wire for one register input, and 99 of the 297 nets over the slew limit
-  carry diodes (`runs/routed_r3.rst`, section 5). The repair stage on
-  extracted wires (`flow/eco.tcl`) restarted R1's and R3's detailed routes
-  from about 100,000 violations. The cause is found on a study route
-  (`runs/routed_r4.rst`, section 3): the incremental global route round the
-  repair stripped 10,614 more nets of their wires than the repair changed,
-  and gave them new guides. The stage now repairs with no global route
-  open. On R4 it changes 903 cells (762 resized, 121 buffers, 15 clock
-  drivers) and unroutes 2,498 nets (`runs/routed_r4.rst`, section 7).
-  With guides from a whole global route (run E2) its detailed route ended
-  after 1 h 13 min with six shorts inside the lookahead SRAM, and setup
-  fell to -3.863 ns at ss on its own extraction, because that route, made
-  afresh round the congested block, sent rerouted nets across the die
-  (one net whose pins lie within 25 by 140 um got guides over 1,049 by
-  1,070 um), though slew misses fell from 2,078 to 1,460 pins and the
-  clock drivers over 150 ps from 15 to 2. With the boxes round their pins
-  as guides (run E3) the route converged too slowly (2,422 violations
-  after eight iterations; E2: 406) and was stopped. Its first antenna
-  round (run E1) crashed in `repair_antennas`, so the stage now makes none
-  by default. An incremental global route that marks only the changed
-  nets is the next way to try;
-- antennas: 76 nets over the rule on R4's routed wires (R3: 68); the diodes
-  are placed on the global route, where no net is over; the repair stage
-  on extracted wires makes one antenna round on the routed wires;
-- clock tree on R4's extracted wires: insertion 4.183 ns and skew 0.723 ns
-  at ss (targets 3.5 and 0.6; R3 4.084 and 0.763); at ff 1.574 and 0.291
-  ns, and the port registers (0.294 ns at ss, 0.106 ns at ff) pass. The balance on the global
-  route read 0.430 ns of skew there; the detailed route's wires differ. The
-  north arm's driver chain is still routed round the SRAMs. R4's balanced
-  tree read 0.684 ns of spread on its global route (R3: 0.413 ns). On R4,
-  49 register clock pins exceed 150 ps of slew at tt (280.27 ps; R3: 45 at
-  426.76 ps behind a clock-gate copy that drives 13 registers over 195 by
-  193 um); the repair stage on extracted wires repairs them, but has not
-  yet given a database;
+- no repair after routing in the signed-off database. On the extracted
+  wires of R4 with A2, setup misses by 0.678 ns at ss on 56 endpoints
+  (global route: -0.319 ns), 2,025 pins exceed 0.75 ns of slew at ss (worst
+  3.43 ns, a capture register in the loop) and 37 their capacitance limit
+  (worst a configuration register at 257 fF, and SRAM outputs at up to
+  106 fF). The repair on the global route runs before the antenna rounds
+  and never sees the diodes: the worst slew net carries 46 diodes and
+  4,044 um of wire for one register input (`runs/routed_r3.rst`, section
+  5). The repair stage on extracted wires (`flow/eco.tcl`) changes 903
+  cells on R4 (762 resized, 121 buffers, 15 clock drivers) and unroutes
+  2,498 nets. Its first runs routed the block again (an incremental global
+  route round the repair marked every trial move); with guides from a
+  whole global route (E2) its rerouted nets crossed the die and setup fell
+  to -3.863 ns; with the boxes round their pins (E3) the detailed route
+  converged too slowly. An incremental route opened after the repair
+  marks only the changed nets, but still sent canceller nets across the
+  die (E5); with each net's own guides from before the repair first (E6),
+  the detailed route converges (324 violations after 23 iterations, E2:
+  406 after 8) but had not ended when these figures were taken
+  (`runs/routed_r4.rst`, sections 7 and 8);
+- antennas: 5 nets over the rule after one round on the routed wires (run
+  A2; R4 without it: 76); a second round was not run;
+- clock tree on the extracted wires of R4 with A2: insertion 4.174 ns and
+  skew 0.716 ns at ss (targets 3.5 and 0.6; R4 without the antenna stage
+  4.183 and 0.723; R3 4.084 and 0.763); at ff 1.572 and 0.287 ns, and the
+  port registers (0.293 ns at ss, 0.106 ns at ff) pass. The balance on the
+  global route read 0.430 ns of skew there; the detailed route's wires
+  differ. The north arm's driver chain is still routed round the SRAMs.
+  R4's balanced tree read 0.684 ns of spread on its global route (R3:
+  0.413 ns). 49 register clock pins exceed 150 ps of slew at tt (285.47 ps;
+  R4 without the antenna stage 280.27 ps; R3: 45 at 426.76 ps behind a
+  clock-gate copy that drives 13 registers over 195 by 193 um); the repair
+  stage on extracted wires repairs them, but has not yet given a database;
 - R4's detailed route took 3 h 40 min and 29 iterations (R3: 3 h 10 min
   and 35; R1: 1 h 38 min and 23), its last hundred violations, as R3's, in
   one patch of the canceller;
@@ -129,8 +118,11 @@ Open:
   section 3, at commit 0beb06c). `make check-floorplan-b` on B3 first
   failed ("utilization is listed as a miss ... but is met"), since its
   recipe judged revision B's final database at the default, placed stage;
-  it now names the final stage and passes (39.8%, hub 53.1%). The scan shift simulation on R3's final database
-  (9 chains, 0 wrong bits) and the four-state simulation pass;
+  it now names the final stage and passes (39.8%, hub 53.1%). On the final
+  database of R4 with A2, `make check-floorplan CHECK_STAGE=final` passes
+  (39.7%, hub 53.0%) and the scan shift simulation passes (9 chains, 0
+  wrong bits); the four-state simulation passes on the synthesized
+  netlist;
 - the locked size limit (74,000 cells) is twice the statement of work's plan,
   and the synthesized 83,423 cells exceed 1.5 times the 37,000 planned
   (`signoff/pending`, `runs/synthesis_size.rst`);
@@ -149,30 +141,32 @@ Open:
 
 The table gives each target of the statement of work against the measured
 result, with the run and commit that produced it. Run R4 is revision A as
-the committed flow rebuilds it; B3 is revision B, built from R4.
+the committed flow rebuilds it up to the detailed route, and "R4 with A2"
+is R4 with the antenna stage, which the final stage takes; B4 is revision
+B, built from R4 with A2.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at ss, routed, extracted | WNS >= 0 | -0.681 ns, 56 endpoints, -16.47 ns in all (no repair after routing; R3: -0.370 ns) | signoff slack on R4, 0beb06c |
-| Hold at every corner, routed | >= 0 | +0.083 ns, pass | signoff slack on R4, 0beb06c |
+| Core clock at ss, routed, extracted | WNS >= 0 | -0.678 ns, 56 endpoints, -16.48 ns in all (no repair after routing; R4 without the antenna stage: -0.681 ns) | signoff slack on R4 with A2, 1e1a0a2 |
+| Hold at every corner, routed | >= 0 | +0.083 ns, pass | signoff slack on R4 with A2, 1e1a0a2 |
 | Setup at ss and hold at ff, global route | >= 0 | -0.319 ns and +0.062 ns (global-route parasitics, after repair and diodes) | groute on R4, 0beb06c |
 | Core clock at ss, after the tree | WNS >= 0 | +0.846 ns, TNS 0 (placement parasitics) | Q1 cts, 21771a9 |
-| Insertion delay, ss / ff | at most 3.5 ns | 4.183 / 1.574 ns (extracted; R3: 4.084 / 1.492) | clock figures on R4, 0beb06c |
-| Skew, ss / ff | at most 0.6 ns | 0.723 / 0.291 ns (extracted; R3: 0.763 / 0.243) | clock figures on R4, 0beb06c |
-| Port registers from the mean, ss / ff | within 0.3 ns | 0.294 / 0.106 ns (extracted; 0.284 ns at ss in sign-off's count, limit 0.5) | clock figures on R4 and signoff clocks on R4, 0beb06c |
-| Clock-pin slew at tt | at most 150 ps | 280.27 ps, 49 of 7,017 pins over | signoff clocks on R4, 0beb06c |
-| Sustained cell rate | 100% | 100% | signoff bench on R4, 0beb06c |
+| Insertion delay, ss / ff | at most 3.5 ns | 4.174 / 1.572 ns (extracted; R4 without the antenna stage: 4.183 / 1.574) | clock figures on R4 with A2, 1e1a0a2 |
+| Skew, ss / ff | at most 0.6 ns | 0.716 / 0.287 ns (extracted; R4 without the antenna stage: 0.723 / 0.291) | clock figures on R4 with A2, 1e1a0a2 |
+| Port registers from the mean, ss / ff | within 0.3 ns | 0.293 / 0.106 ns (extracted; 0.283 ns at ss in sign-off's count, limit 0.5) | clock figures and signoff clocks on R4 with A2, 1e1a0a2 |
+| Clock-pin slew at tt | at most 150 ps | 285.47 ps, 49 of 7,017 pins over (R4 without the antenna stage: 280.27 ps) | signoff clocks on R4 with A2, 1e1a0a2 |
+| Sustained cell rate | 100% | 100% | signoff bench on R4 with A2, 1e1a0a2 |
 | Coverage, lines / branches | 90% / 90% | 95.3% / 95.1% | signoff coverage, mutant_survivors, eadd247 |
 | Mutants, all / control | 85% / 70% | 100% / 85% | signoff mutants, mutant_survivors, eadd247 |
-| Cells | about 37,000 | 83,423 synthesized | signoff size on R4, 0beb06c |
-| Utilization of the free core | 45% | 30.2% synthesized, 34.3% placed; hub 46.5%; 39.8% with the final cells, hub 52.9% | check_floorplan on Q1 global, 21771a9; on R3 final, 11376df |
+| Cells | about 37,000 | 83,423 synthesized | signoff size on R4 with A2, 1e1a0a2 |
+| Utilization of the free core | 45% | 30.2% synthesized, 34.3% placed; hub 46.5%; 39.7% with the final cells, hub 53.0% | check_floorplan on Q1 global, 21771a9; on R4 with A2 final, 1e1a0a2 |
 | Pin edges, macro orientation, layers | as specified | pass | check_floorplan in the CI dry run, 21771a9 |
-| Scan chains | nine, no clock mixed | 8 in clk, 1 in ring_clk, all shift | scan-sim in the CI dry run, 21771a9; on R3 final, 11376df |
+| Scan chains | nine, no clock mixed | 8 in clk, 1 in ring_clk, all shift (9 passed, 0 wrong bits) | scan-sim in the CI dry run, 21771a9; on R4 with A2 final, 1e1a0a2 |
 | Global route overflow | none | 47 overflowing edges (first route of the balanced tree) | groute on R4, 0beb06c |
-| Detailed route, DRC, LVS | clean | 0 router violations after 29 iterations; DRC and LVS pass | droute and signoff on R4, 0beb06c |
-| Antenna rule | no violation | 76 nets over on the routed wires; none on the global route | signoff antenna and groute on R4, 0beb06c |
-| Static IR drop | 3% per rail | 0.047% (an estimate) | signoff ir on R4, 0beb06c |
-| Power at tt | none given | 143.37 mW, an estimate (SRAMs 5 mW each) | signoff power on R4, 0beb06c |
+| Detailed route, DRC, LVS | clean | 0 router violations after 29 iterations, and after 22 more for the antenna round; DRC and LVS pass | droute on R4, 0beb06c; antenna and signoff on R4 with A2, 1e1a0a2 |
+| Antenna rule | no violation | 5 nets over on the routed wires after one round on them (76 before it); none on the global route | signoff antenna on R4 with A2, 1e1a0a2; groute on R4, 0beb06c |
+| Static IR drop | 3% per rail | 0.047% (an estimate) | signoff ir on R4 with A2, 1e1a0a2 |
+| Power at tt | none given | 143.34 mW, an estimate (SRAMs 5 mW each) | signoff power on R4 with A2, 1e1a0a2 |
 | Revision B disturbance | at most 2% of instances | 197 of 115,752 instances (0.17%): 167 repeaters added, 30 port buffers resized, all on the bus; `[frozen]` passes | revision_b and signoff on R4 (B3), 91e5803 |
 | Revision B port budgets | FFT 6.9 ns, enhanced 6.3 ns | enhanced outputs +0.863 ns, FFT inputs +2.327 ns at ss on extracted wires; 3 repeater pins over the slew limit, at up to 1.074 ns | revision_b and signoff on R4 (B3), 91e5803 |
 
