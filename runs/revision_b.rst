@@ -281,3 +281,61 @@ which the utilization miss is listed, while the database is revision B's
 final one (39.8% of the free core with every final cell). The recipe now
 sets the final stage, and the check passes on B3 (utilization 39.8%, hub
 53.1%, 7,017 scan flops in nine chains).
+
+8 Run B4 on R4 with the antenna stage
+======================================
+
+Revision A's final database is now R4's detailed route with one antenna
+round on its routed wires (run A2, ``runs/routed_r4.rst``, section 8), and
+revision B takes the same antenna stage on its own routed database before
+its final stage (``flow/antenna.tcl`` with ``ANTENNA_INPUT=revision_b``,
+commit e211175). B4 is ``make revision-b`` (the ECO at six threads, the
+rest at eight) on A2's final database, then ``signoff run
+signoff/okehampton_che_b.toml --record -j 7``.
+
+The ECO repeated B3's: 197 of 116,091 instances changed (0.17%; 167
+repeaters added, 30 port buffers resized), detailed routes 1143 130 100 9
+0 and 396 17 19 0, enhanced outputs +0.945 ns and FFT inputs +2.312 ns at
+ss at revision B's budgets (B3: +0.863 and +2.327 ns). The antenna stage
+then found 23 nets over the rule (revision A's 5 and those of the rerouted
+bus), and in 11 minutes::
+
+    antenna round 1: 23 nets over the rule
+    [INFO GRT-0012] Found 34 antenna violations.
+    [INFO GRT-0015] Inserted 64 diodes.
+    guides: 34 nets to route: 27 in their guides from before the repair, 5 in the incremental route's, 2 in the boxes round their pins; 10642 nets with wires given their own guides back
+    antenna rounds 1, 0 nets over the rule
+    drc_count 0
+
+with its detailed route at 1143 161 150 63 0. Its own extraction read
+setup -0.676 ns at ss and hold +0.082 ns at ff.
+
+The first sign-off run failed ``antenna`` on its pending row alone
+(``nothing fails under the pending row okehampton_che_b:antenna: remove
+the row``), since no net of B4 breaks the rule; the row was removed and
+the run made again whole. It ended in ``SIGNOFF OPEN okehampton_che_b (not
+signed off): 27 passed; open: slack, clocks, electrical``; ``antenna``,
+``[frozen]`` (six items), DRC, LVS, routing, equivalence and crossings
+passed. Its figures are now the recorded revision B row of
+``runs/signoff.csv`` (B3's before).
+
+===========  ==============================================================
+Check        Revision B (B4)
+===========  ==============================================================
+antenna      passes: no net over the rule (B3: 93; revision A with A2: 5)
+electrical   2,018 pins over 0.75 ns of slew at ss (revision A with A2:
+             2,025), the worst on revision A's worst net
+             (``u_loop/g_capture[1].q[5]/D``, 3.782 ns; revision A
+             3.431 ns); four of them are pins of the bus repeaters
+             (``wire2513/A`` 1.026 ns, ``wire2507/A`` 0.997 ns,
+             ``wire2561/A`` 0.944 ns, ``wire2543/A`` 0.807 ns; B3: three);
+             37 pins over their capacitance limit, as in revision A
+slack        setup -0.678 ns at ss (56 endpoints), revision A's, none on
+             the bus; hold +0.082 ns
+clocks       49 register clock pins over 150 ps of slew at tt (285.28 ps),
+             as in revision A, whose tree revision B keeps
+===========  ==============================================================
+
+The bench took 25.0 s of simulation in this run (revision A's run with A2:
+26.0 s). ``make check-floorplan-b`` passes on B4 (utilization 39.9% of the
+free core, hub 53.2%, 7,017 scan flops in nine chains).

@@ -67,11 +67,19 @@ Runs E1 to E3 are the repair stage on extracted wires (``make eco``) on
 R4's detailed-route database: E1 crashed in its antenna round, E2 gave its
 rerouted nets guides from a whole global route, E3 boxes round their pins
 and was stopped (``runs/routed_r4.rst``, section 7). Run B3 is revision B
-made from R4 (``runs/revision_b.rst``, section 7).
+made from R4 (``runs/revision_b.rst``, section 7). Runs E5 and E6 are the
+repair stage with an incremental global route opened after the repair: E5
+was stopped at its guides, and E6's detailed route had not ended when these
+records were written. Run A2 is the antenna stage on R4's detailed route
+(``make antenna ANTENNA_INPUT=droute``), whose database the final stage
+takes, and B4 is revision B made from R4 with A2, with an antenna stage of
+its own (``runs/routed_r4.rst``, section 8; ``runs/revision_b.rst``,
+section 8).
 
 ``runs/signoff.csv`` holds the main figures of the recorded sign-off runs,
-written by ``signoff run --record`` on runs R4 (revision A, recorded again
-over R3's row) and B3 (revision B, made from R4, over B2's row); the
+written by ``signoff run --record`` on runs R4 with A2 (revision A, over
+R4's row, which had replaced R3's) and B4 (revision B, made from R4 with
+A2, over B3's row); the
 ``record`` check
 compares later runs with it.
 
@@ -142,4 +150,8 @@ E1         eco, crashed      n/a       n/a        n/a       n/a         6      n
 E2         eco               -3.863    -190.4     +0.067    n/a         6      657,795     routed_r4.rst
 E3         eco, stopped      n/a       n/a        n/a       n/a         2,422  n/a         routed_r4.rst
 B3         revision B        -0.681    -16.47     +0.083    n/a         0      656,939     revision_b.rst
+E5         eco, stopped      n/a       n/a        n/a       n/a         n/a    n/a         routed_r4.rst
+E6         eco, unfinished   n/a       n/a        n/a       n/a         n/a    n/a         routed_r4.rst
+A2         antenna           -0.678    -16.48     +0.083    n/a         0      654,739     routed_r4.rst
+B4         revision B        -0.678    -16.47     +0.082    n/a         0      657,955     revision_b.rst
 =========  ================  ========  =========  ========  ==========  =====  ==========  ======================

@@ -28,8 +28,11 @@ endpoints, 2,025 pins exceed the slew limit at ss and 37 their capacitance
 limit, 5 nets break the antenna rule, and 49 register clock pins exceed
 150 ps of slew at tt. Revision B, the enhanced-layer bus moved to the east
 edge, is built from revision A's final database as an ECO that changes
-0.17% of the instances, and now takes the same antenna stage
-(`runs/revision_b.rst`, section 8). The repair stage on extracted wires
+0.17% of the instances, and now takes the same antenna stage (run B4,
+`runs/revision_b.rst`, section 8); its whole sign-off run (`--record`)
+ends in SIGNOFF OPEN with 27 passed, no net over the antenna rule, and
+revision A's other misses with four bus repeater pins over the slew
+limit. The repair stage on extracted wires
 (`make eco`), which repairs setup, slew and the clock drivers, was run
 twice more on R4 (E5 and E6, `runs/routed_r4.rst`, section 8): its nets
 routed again now take the guides they had before the repair, or an
@@ -66,9 +69,10 @@ Closed:
   (`flow/revision_b.tcl`), changing 0.17% of the instances, with its own
   sign-off configuration and a `[frozen]` comparison with revision A; the
   bus is repaired on placement parasitics, routed, extracted, and its
-  repeaters sized up on their own wires (run B3 on R4: 3 repeater pins
-  over the slew limit; B2 on R3: 22); `make check-floorplan-b` passes on
-  B3 (39.8% of the free core, hub 53.1%).
+  repeaters sized up on their own wires, and an antenna round follows on
+  its routed wires; in run B4 (on R4 with A2) no net breaks the antenna
+  rule, `[frozen]` passes, and `make check-floorplan-b` passes (39.9% of
+  the free core, hub 53.2%).
 
 Open:
 - no repair after routing in the signed-off database. On the extracted
@@ -126,13 +130,14 @@ Open:
 - the locked size limit (74,000 cells) is twice the statement of work's plan,
   and the synthesized 83,423 cells exceed 1.5 times the 37,000 planned
   (`signoff/pending`, `runs/synthesis_size.rst`);
-- revision B (B3, on R4): three pins of the bus repeaters exceed the slew
-  limit at ss (1.074, 1.013 and 0.843 ns) after the resizing on the
-  extracted bus (B2 on R3, with no such resizing: 22 pins at up to
-  0.954 ns); 93 nets break the antenna rule (revision A: 76);
-- the bench took 30.6 s of simulation in R4's recorded sign-off run and
-  23.1 s in B3's, each sharing the machine with a flow run (R3's runs of
-  revisions A and B: 33.7 s and 39.5 s; the aim is 40 s);
+- revision B (B4, on R4 with A2): four pins of the bus repeaters exceed
+  the slew limit at ss (1.026, 0.997, 0.944 and 0.807 ns) after the
+  resizing on the extracted bus (B3: three; B2 on R3, with no such
+  resizing: 22 pins at up to 0.954 ns), and revision A's misses stand
+  (SIGNOFF OPEN, 27 passed; `runs/revision_b.rst`, section 8);
+- the bench took 26.0 s of simulation in the recorded sign-off run of R4
+  with A2 and 25.0 s in B4's, each sharing the machine with a flow run
+  (R3's runs of revisions A and B: 33.7 s and 39.5 s; the aim is 40 s);
 - sign-off's `sdc` check holds revision B's SDC to the revision A port
   budgets only, because the locked limits' port entries bind first; the
   tighter budgets are timed by the `slack` check from the SDC.
@@ -167,8 +172,8 @@ B, built from R4 with A2.
 | Antenna rule | no violation | 5 nets over on the routed wires after one round on them (76 before it); none on the global route | signoff antenna on R4 with A2, 1e1a0a2; groute on R4, 0beb06c |
 | Static IR drop | 3% per rail | 0.047% (an estimate) | signoff ir on R4 with A2, 1e1a0a2 |
 | Power at tt | none given | 143.34 mW, an estimate (SRAMs 5 mW each) | signoff power on R4 with A2, 1e1a0a2 |
-| Revision B disturbance | at most 2% of instances | 197 of 115,752 instances (0.17%): 167 repeaters added, 30 port buffers resized, all on the bus; `[frozen]` passes | revision_b and signoff on R4 (B3), 91e5803 |
-| Revision B port budgets | FFT 6.9 ns, enhanced 6.3 ns | enhanced outputs +0.863 ns, FFT inputs +2.327 ns at ss on extracted wires; 3 repeater pins over the slew limit, at up to 1.074 ns | revision_b and signoff on R4 (B3), 91e5803 |
+| Revision B disturbance | at most 2% of instances | 197 of 116,091 instances (0.17%): 167 repeaters added, 30 port buffers resized, all on the bus; then 64 antenna diodes, which `[frozen]` does not count; `[frozen]` passes | revision_b, antenna and signoff on R4 with A2 (B4), e211175 |
+| Revision B port budgets | FFT 6.9 ns, enhanced 6.3 ns | enhanced outputs +0.945 ns, FFT inputs +2.312 ns at ss on extracted wires; 4 repeater pins over the slew limit, at up to 1.026 ns | revision_b and signoff on R4 with A2 (B4), e211175 |
 
 ## Documents
 
@@ -205,7 +210,7 @@ simulation, and ends with one `N passed, N failed` line.
 | `make fourstate` | four-state Icarus run of the synthesized netlist (R2) |
 | `make scan-sim` | shift through every scan chain of the placed design |
 | `make ci` | everything CI runs |
-| `make resize`, `cts`, `balance`, `groute`, `droute`, `eco`, `final`, `views` | back-end stages, with `BUILD=build/pnr` as sign-off reads it; `balance` balances the clock tree on a first global route |
+| `make resize`, `cts`, `balance`, `groute`, `droute`, `eco`, `antenna`, `final`, `views` | back-end stages, with `BUILD=build/pnr` as sign-off reads it; `balance` balances the clock tree on a first global route; `antenna` repairs antennas on the routed wires, and `final` takes its database |
 | `make revision-b` | revision B from revision A's final database, in `build/pnr/revision_b` |
 | `make check-floorplan-b` | the floorplan check with the enhanced-layer pins on the east edge |
 | `make signoff` | both revisions to GDS and views in `build/pnr`, the whole `signoff` run of each and the own scripts |
@@ -219,7 +224,9 @@ different clock balance (run R4, `runs/routed_r4.rst`). In R4 the stages to
 the clock tree took 13 minutes, the clock balance 9, the global route with
 its repair and antenna rounds 32, and the detailed route 3 h 40 min (R3:
 3 h 10 min; R1, with no repair and no diode: 1 h 38 min). The repair stage
-on extracted wires (`make eco`, about 20 minutes before its detailed
-route) is not part of `make signoff`, whose final stage takes the detailed
-route's database (`FINAL_INPUT ?= droute`). Revision B (`make
-revision-b`) took 26 minutes at six threads in run B3.
+on extracted wires (`make eco`, about 5 minutes before its detailed
+route in E6) is not part of `make signoff`, whose final stage takes the
+antenna stage's database, made on the detailed route's wires
+(`FINAL_INPUT ?= antenna`, `ANTENNA_INPUT ?= droute`; 34 minutes at six
+threads in run A2). Revision B (`make revision-b`) took 26 minutes at six
+threads in run B3; in B4 its antenna stage took 11 more at eight.
