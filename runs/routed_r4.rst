@@ -465,8 +465,11 @@ is not a figure: it extracted without renaming the clock tree's nets apart
 from their drivers, the SPEF reader took their nodes for pins
 (``STA-1652 ... pin clk_branch_hub_6:127 not found``) and read hold at
 -0.096 ns. The stage now renames them before its reports (commit 850125a,
-which leaves the database it writes unchanged). The final stage takes A2's
-database from commit 1e1a0a2 on.
+which leaves the database it writes unchanged, and also corrects a run name
+in a comment of ``flow/eco_procs.tcl``). Since the stage's inputs then
+changed in content, the build's ``antenna.hash`` was written again by
+``make build/pnr/antenna.hash`` and A2's database touched, rather than the
+stage run again. The final stage takes A2's database from commit 1e1a0a2 on.
 
 Sign-off of revision A with A2
 ------------------------------
