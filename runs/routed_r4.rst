@@ -470,6 +470,8 @@ in a comment of ``flow/eco_procs.tcl``). Since the stage's inputs then
 changed in content, the build's ``antenna.hash`` was written again by
 ``make build/pnr/antenna.hash`` and A2's database touched, rather than the
 stage run again. The final stage takes A2's database from commit 1e1a0a2 on.
+A2 ran at six threads; the flow's results repeat at a fixed thread count,
+and a rebuild at the default eight may route the diodes' nets differently.
 
 Sign-off of revision A with A2
 ------------------------------
