@@ -533,3 +533,28 @@ Own scripts on the final database of R4 with A2 (two threads each):
 
 The four-state simulation reads the synthesized netlist, which A2 does not
 change, and was not run again.
+
+A3: a second antenna round
+--------------------------
+
+A3 is the antenna stage as committed at 4effb12 with ``ANTENNA_ROUNDS=2``,
+on R4's detailed route in a folder of its own (six threads). Its first round
+repeated A2's to the iteration. The second round, in the same session, did
+not crash::
+
+    antenna round 2: 5 nets over the rule
+    [INFO GRT-0012] Found 15 antenna violations.
+    [INFO GRT-0015] Inserted 45 diodes.
+    guides: 125 nets to route: 99 in their guides from before the repair, 23 in the incremental route's, 3 in the boxes round their pins; 10756 nets with wires given their own guides back
+    [ERROR DRT-0352] Input route guides are congested.
+
+but its detailed route stopped at the start, after pin access. In the
+first round every guide taken from the incremental route was free of
+congestion; in the second, the route that ``repair_antennas`` made in the
+same session left some congested, and the detailed router refuses a guide
+marked congested. Which nets' guides were marked was not traced. The stage
+therefore makes one round by default, and a second round wants the
+incremental route's congested guides replaced by the boxes round their
+pins. Revision B's round (run B4), on a database that already held A2's
+diodes, left no net over the rule, which suggests that the five left in
+revision A would go in one more round. A3 wrote no database.
