@@ -428,9 +428,22 @@ from its ninth iteration) went::
     E2:  24308 6706 5429 2190 1260  719  580  406  355  261  166 103  67
     E3:  26184 6920 5560 3946 3341 2859 2621 2422
 
-E6 converges, more slowly than E2 and faster than E3. It was left running
-at lower priority after the sign-off runs of this section were started; its
-result is not part of any figure here.
+E6 converged, more slowly than E2 and faster than E3, and was left
+running at lower priority while the sign-off runs of this section were
+made. Its later iterations went 302 226 493 300 275 270 223 172 97; in the
+32nd (a guides-tiles iteration, 2 h 20 min into the route) it stopped::
+
+    Failed to find a path between pin u_cancel/_10651_/A and source aps:
+    [ERROR DRT-0255] Maze Route cannot find path of net refine_c_i\[11\] in worker of routeBox ( 765900 512680 ) ( 1673760 1317880 ).
+    Signal 11 received
+
+Its 97 violations were 60 shorts and 10 spacings on met1, 14 shorts and 7
+spacings on met2 and 6 shorts on met3. The route box of that iteration
+spans 908 by 805 um, as the guides of the widest rerouted nets do (the
+boxes round their pins, and the guides from before the repair of nets such
+as ``net1188``, 1,000 by 1,359 um); whether the crash follows from such a
+guide was not traced. E6 wrote no database, so the repair stage has still
+given none to take; its figures after the repair are not known.
 
 A1, A2: antenna repair on the routed wires
 ------------------------------------------

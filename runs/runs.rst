@@ -69,8 +69,8 @@ rerouted nets guides from a whole global route, E3 boxes round their pins
 and was stopped (``runs/routed_r4.rst``, section 7). Run B3 is revision B
 made from R4 (``runs/revision_b.rst``, section 7). Runs E5 and E6 are the
 repair stage with an incremental global route opened after the repair: E5
-was stopped at its guides, and E6's detailed route had not ended when these
-records were written. Run A2 is the antenna stage on R4's detailed route
+was stopped at its guides, and E6's detailed route crashed in its 32nd
+iteration with 97 violations. Run A2 is the antenna stage on R4's detailed route
 (``make antenna ANTENNA_INPUT=droute``), whose database the final stage
 takes, and B4 is revision B made from R4 with A2, with an antenna stage of
 its own (``runs/routed_r4.rst``, section 8; ``runs/revision_b.rst``,
@@ -151,7 +151,7 @@ E2         eco               -3.863    -190.4     +0.067    n/a         6      6
 E3         eco, stopped      n/a       n/a        n/a       n/a         2,422  n/a         routed_r4.rst
 B3         revision B        -0.681    -16.47     +0.083    n/a         0      656,939     revision_b.rst
 E5         eco, stopped      n/a       n/a        n/a       n/a         n/a    n/a         routed_r4.rst
-E6         eco, unfinished   n/a       n/a        n/a       n/a         n/a    n/a         routed_r4.rst
+E6         eco, crashed      n/a       n/a        n/a       n/a         97     n/a         routed_r4.rst
 A2         antenna           -0.678    -16.48     +0.083    n/a         0      654,739     routed_r4.rst
 B4         revision B        -0.678    -16.47     +0.082    n/a         0      657,955     revision_b.rst
 =========  ================  ========  =========  ========  ==========  =====  ==========  ======================

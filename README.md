@@ -37,8 +37,8 @@ limit. The repair stage on extracted wires
 twice more on R4 (E5 and E6, `runs/routed_r4.rst`, section 8): its nets
 routed again now take the guides they had before the repair, or an
 incremental route's, or the boxes round their pins, and its detailed route
-converges, but had not ended when this status was written, so none of its
-databases is taken. Every failure is listed in `signoff/pending`. Each
+converged to 97 violations and then crashed in the router (E6), so none of
+its databases is taken. Every failure is listed in `signoff/pending`. Each
 figure below names the run and commit that made it.
 
 Closed:
@@ -92,9 +92,10 @@ Open:
   converged too slowly. An incremental route opened after the repair
   marks only the changed nets, but still sent canceller nets across the
   die (E5); with each net's own guides from before the repair first (E6),
-  the detailed route converges (324 violations after 23 iterations, E2:
-  406 after 8) but had not ended when these figures were taken
-  (`runs/routed_r4.rst`, sections 7 and 8);
+  the detailed route converged to 97 violations after 32 iterations (2 h
+  20 min) and then stopped with a segmentation fault after DRT-0255 (no
+  maze path for a net in a route box of 908 by 805 um), writing no
+  database (`runs/routed_r4.rst`, sections 7 and 8);
 - antennas: 5 nets over the rule after one round on the routed wires (run
   A2; R4 without it: 76); a second round was not run;
 - clock tree on the extracted wires of R4 with A2: insertion 4.174 ns and
