@@ -97,7 +97,10 @@ Open:
   maze path for a net in a route box of 908 by 805 um), writing no
   database (`runs/routed_r4.rst`, sections 7 and 8);
 - antennas: 5 nets over the rule after one round on the routed wires (run
-  A2; R4 without it: 76); a second round was not run;
+  A2; R4 without it: 76); a second round (A3) placed 45 diodes for them,
+  but its detailed route stopped at the start on guides that the
+  incremental route had marked congested (DRT-0352), so the stage makes one
+  round by default;
 - clock tree on the extracted wires of R4 with A2: insertion 4.174 ns and
   skew 0.716 ns at ss (targets 3.5 and 0.6; R4 without the antenna stage
   4.183 and 0.723; R3 4.084 and 0.763); at ff 1.572 and 0.287 ns, and the
