@@ -18,12 +18,14 @@ OPENROAD    ?= openroad
 
 # The final stage takes the antenna stage's database (flow/antenna.tcl),
 # which repairs antennas on the detailed route's wires (ANTENNA_INPUT=droute).
-# FINAL_INPUT=droute takes the detailed route's database, and FINAL_INPUT=eco
-# or ANTENNA_INPUT=eco the repair stage's on extracted wires (flow/eco.tcl),
-# whose runs on R4 have not yet given a database to take
-# (runs/routed_r4.rst, sections 7 and 8).
+# FINAL_INPUT=droute takes the detailed route's database. The repair stage on
+# extracted wires (flow/eco.tcl) reads the antenna stage's database
+# (ECO_INPUT=antenna), and a second antenna stage on its routed wires writes
+# eco_antenna.odb (FINAL_INPUT=eco_antenna); the repair stage's runs on R4
+# have not yet given a database to take (runs/routed_r4.rst, sections 7 to 9).
 FINAL_INPUT   ?= antenna
 ANTENNA_INPUT ?= droute
+ECO_INPUT     ?= antenna
 
 # Empty study settings leave the scripts' own values.
 PLACE_DENSITY ?=
@@ -49,7 +51,7 @@ ORFS_RESULTS = $(BUILD)/orfs/results/sky130hd/okehampton_che/base
 STAGE_ENV = BUILD=$(BUILD) KIT_DIR=$(KIT_DIR) NUM_CORES=$(NUM_CORES) \
     PLACE_DENSITY=$(PLACE_DENSITY) STRIP_WIDTH=$(STRIP_WIDTH) \
     EAST_CHANNEL=$(EAST_CHANNEL) FOOT_DENSITY=$(FOOT_DENSITY) FINAL_INPUT=$(FINAL_INPUT) \
-    ANTENNA_INPUT=$(ANTENNA_INPUT)
+    ANTENNA_INPUT=$(ANTENNA_INPUT) ECO_INPUT=$(ECO_INPUT)
 RUN_STAGE = mkdir -p $(BUILD)/logs $(BUILD)/reports && \
     $(STAGE_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/$(1).tcl \
     > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 5 $(BUILD)/logs/$(1).log; exit 1; }
@@ -159,7 +161,7 @@ clean-flow:
 
 BACK_TCL = $(COMMON_TCL) flow/stages.tcl
 
-.PHONY: resize cts balance groute droute eco antenna final views clock-figures
+.PHONY: resize cts balance groute droute eco antenna eco-antenna final views clock-figures
 resize: $(BUILD)/resize.odb
 cts:    $(BUILD)/cts.odb
 balance: $(BUILD)/balance.odb
@@ -167,6 +169,7 @@ groute: $(BUILD)/groute.odb
 droute: $(BUILD)/droute.odb
 eco:    $(BUILD)/eco.odb
 antenna: $(BUILD)/antenna.odb
+eco-antenna: $(BUILD)/eco_antenna.odb
 final:  $(BUILD)/final.gds
 views:  $(BUILD)/views/okehampton_che_ff_n40C_1v95.lib
 
@@ -176,9 +179,11 @@ HASH_cts    = $(BUILD)/resize.odb $(BACK_TCL) flow/cts.tcl flow/clock_procs.tcl 
 HASH_balance = $(BUILD)/cts.odb $(BACK_TCL) flow/balance.tcl flow/clock_procs.tcl flow/clock_balance.tcl flow/global_route.tcl
 HASH_groute = $(BUILD)/balance.odb $(BACK_TCL) flow/groute.tcl flow/antennas.tcl flow/diodes.tcl flow/clock_procs.tcl flow/clock_balance.tcl flow/global_route.tcl
 HASH_droute = $(BUILD)/groute.odb $(BACK_TCL) flow/droute.tcl flow/antennas.tcl
-HASH_eco    = $(BUILD)/droute.odb $(BACK_TCL) flow/eco.tcl flow/extract.tcl flow/antennas.tcl flow/names.tcl flow/clock_repair.tcl flow/clock_slew.tcl flow/eco_start.tcl flow/eco_procs.tcl
+HASH_eco    = $(BUILD)/$(ECO_INPUT).odb $(BACK_TCL) flow/eco.tcl flow/extract.tcl flow/antennas.tcl flow/names.tcl flow/clock_repair.tcl flow/clock_slew.tcl flow/eco_start.tcl flow/eco_procs.tcl
 HASH_antenna = $(BUILD)/$(ANTENNA_INPUT).odb $(BACK_TCL) flow/antenna.tcl flow/eco_procs.tcl flow/antennas.tcl flow/names.tcl
 VARS_antenna = ANTENNA_INPUT=$(ANTENNA_INPUT)
+VARS_eco    = ECO_INPUT=$(ECO_INPUT)
+HASH_eco_antenna = $(BUILD)/eco.odb $(BACK_TCL) flow/antenna.tcl flow/eco_procs.tcl flow/antennas.tcl flow/names.tcl
 HASH_final  = $(BUILD)/$(FINAL_INPUT).odb $(BACK_TCL) flow/final.tcl flow/names.tcl flow/pin_layers.py
 VARS_final  = FINAL_INPUT=$(FINAL_INPUT)
 HASH_views  = $(BUILD)/final.gds $(BACK_TCL) flow/views.tcl $(wildcard constraints/*.sdc)
@@ -188,7 +193,8 @@ $(BUILD)/cts.hash:    $(BUILD)/resize.odb
 $(BUILD)/balance.hash: $(BUILD)/cts.odb
 $(BUILD)/groute.hash: $(BUILD)/balance.odb
 $(BUILD)/droute.hash: $(BUILD)/groute.odb
-$(BUILD)/eco.hash:    $(BUILD)/droute.odb
+$(BUILD)/eco.hash:    $(BUILD)/$(ECO_INPUT).odb
+$(BUILD)/eco_antenna.hash: $(BUILD)/eco.odb
 $(BUILD)/antenna.hash: $(BUILD)/$(ANTENNA_INPUT).odb
 $(BUILD)/final.hash:  $(BUILD)/$(FINAL_INPUT).odb
 $(BUILD)/views.hash:  $(BUILD)/final.gds
@@ -214,6 +220,15 @@ $(BUILD)/eco.odb: $(BUILD)/eco.hash
 
 $(BUILD)/antenna.odb: $(BUILD)/antenna.hash
 	$(call RUN_STAGE,antenna)
+
+# The antenna stage again, on the repair stage's routed wires, with up to two
+# rounds (run A3's second round stopped on guides marked congested, which
+# flow/eco_procs.tcl now writes back unmarked).
+$(BUILD)/eco_antenna.odb: $(BUILD)/eco_antenna.hash
+	mkdir -p $(BUILD)/logs $(BUILD)/reports && \
+	$(STAGE_ENV) ANTENNA_INPUT=eco ANTENNA_OUTPUT=eco_antenna ANTENNA_ROUNDS=2 \
+	$(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/antenna.tcl \
+	> $(BUILD)/logs/eco_antenna.log 2>&1 || { tail -n 5 $(BUILD)/logs/eco_antenna.log; exit 1; }
 
 $(BUILD)/final.gds: $(BUILD)/final.hash
 	$(call RUN_STAGE,final)

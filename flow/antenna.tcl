@@ -4,7 +4,8 @@
 #
 # Reads a routed database (ANTENNA_INPUT: eco, the repair stage on extracted
 # wires, or droute), places diodes where the routed wires break the antenna
-# rule, routes the diodes' nets again and writes antenna.odb.
+# rule, routes the diodes' nets again and writes ANTENNA_OUTPUT.odb
+# (antenna.odb by default; eco_antenna.odb after the repair stage).
 #
 # The diodes of the global-route stage are placed on the global route, where
 # no net is over the rule; the detailed route's wires differ, and 76 nets of
@@ -20,6 +21,7 @@ source flow/names.tcl
 source flow/eco_procs.tcl
 
 set antenna_input [expr {[info exists ::env(ANTENNA_INPUT)] && $::env(ANTENNA_INPUT) ne "" ? $::env(ANTENNA_INPUT) : "eco"}]
+set antenna_output [expr {[info exists ::env(ANTENNA_OUTPUT)] && $::env(ANTENNA_OUTPUT) ne "" ? $::env(ANTENNA_OUTPUT) : "antenna"}]
 set antenna_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) ne "" ? $::env(ANTENNA_ROUNDS) : 1}]
 read_db $build_dir/$antenna_input.odb
 set_dont_use $dont_use_cells
@@ -33,7 +35,7 @@ set block [ord::get_db_block]
 
 # Timing is read only after the route: the repair needs none.
 remove_fillers
-set drc_report $report_dir/antenna_drc.rpt
+set drc_report $report_dir/${antenna_output}_drc.rpt
 file delete -force $drc_report
 set round 0
 while {[set left [check_antennas]] > 0 && $round < $antenna_limit} {
@@ -55,11 +57,11 @@ while {[set left [check_antennas]] > 0 && $round < $antenna_limit} {
     detailed_route -output_drc $drc_report -verbose 1
     reroute_violations $drc_report
 }
-puts "antenna rounds $round, [check_antennas -report_file $report_dir/antenna_antennas.rpt] nets over the rule"
+puts "antenna rounds $round, [check_antennas -report_file $report_dir/${antenna_output}_antennas.rpt] nets over the rule"
 filler_placement $fill_cells
 global_connect
-check_placement -verbose -report_file_name $report_dir/antenna_check.rpt
-write_db $build_dir/antenna.odb
+check_placement -verbose -report_file_name $report_dir/${antenna_output}_check.rpt
+write_db $build_dir/$antenna_output.odb
 puts "drc_count [drc_count $drc_report]"
 
 # ==============================================================================
@@ -73,10 +75,10 @@ rename_nets_apart_from_cells
 read_timing_views
 set ::clock_tree_built 1
 read_constraints
-extract_corners antenna_after
-stage_summary antenna
-report_check_types -max_slew -max_capacitance -violators > $report_dir/antenna_electrical.rpt
+extract_corners ${antenna_output}_after
+stage_summary $antenna_output
+report_check_types -max_slew -max_capacitance -violators > $report_dir/${antenna_output}_electrical.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 \
-    -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report_dir/antenna_timing.rpt
+    -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report_dir/${antenna_output}_timing.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 \
-    -format full_clock_expanded -digits 3 >> $report_dir/antenna_timing.rpt
+    -format full_clock_expanded -digits 3 >> $report_dir/${antenna_output}_timing.rpt

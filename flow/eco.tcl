@@ -9,7 +9,11 @@ source flow/names.tcl
 source flow/clock_repair.tcl
 source flow/eco_procs.tcl
 
-exec env ECO_FROM=$build_dir/droute.odb ECO_TO=$build_dir/eco_start.odb \
+# The repair reads the antenna stage's database (ECO_INPUT=antenna, the
+# default), so that it sees the diodes on the routed wires, or the detailed
+# route's (ECO_INPUT=droute, as runs E1 to E6 did).
+set eco_input [expr {[info exists ::env(ECO_INPUT)] && $::env(ECO_INPUT) ne "" ? $::env(ECO_INPUT) : "antenna"}]
+exec env ECO_FROM=$build_dir/$eco_input.odb ECO_TO=$build_dir/eco_start.odb \
     openroad -no_init -exit -threads $::num_cores flow/eco_start.tcl >@ stdout 2>@ stderr
 read_db $build_dir/eco_start.odb
 read_timing_views
@@ -91,8 +95,21 @@ route_incremental $cells
 
 # A detailed route of the whole block takes over ten minutes however small the
 # change, so a clean database skips it.
+#
+# Run E6's detailed route reached 97 violations after 32 iterations and then
+# stopped with a segmentation fault in its first guides-tiles iteration,
+# writing nothing. The route therefore ends after eco_first_iterations
+# iterations and writes its database (eco_routed_part.odb), and a second
+# detailed route, which keeps the wires and starts from the violations left,
+# goes on from there.
+set eco_first_iterations 30
 if {$changed} {
-    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 -droute_end_iter $eco_first_iterations
+    write_db $build_dir/eco_routed_part.odb
+    puts "eco: [drc_count $report_dir/eco_drc.rpt] violations after $eco_first_iterations iterations"
+    if {[drc_count $report_dir/eco_drc.rpt] > 0} {
+        detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+    }
     # The routed database is kept before the steps that follow it.
     write_db $build_dir/eco_routed.odb
     reroute_violations $report_dir/eco_drc.rpt

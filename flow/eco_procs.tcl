@@ -166,13 +166,17 @@ proc get_guides {net} {
     }
     return $list
 }
+# Guides are written back as not congested. The detailed route stops at the
+# start on any guide marked congested (DRT-0352): in run A3 a second antenna
+# round gave back guides that the first round's incremental route, which
+# allows congestion, had marked so.
 proc set_guides {net list} {
     $net clearGuides
     foreach item $list {
-        lassign $item layer via_layer x0 y0 x1 y1 congested to_term jumper
+        lassign $item layer via_layer x0 y0 x1 y1 - to_term jumper
         set box [odb::Rect]
         $box init $x0 $y0 $x1 $y1
-        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
         $guide setIsConnectedToTerm $to_term
         $guide setIsJumper $jumper
     }
@@ -269,6 +273,18 @@ proc route_incremental {cells} {
             incr regrided
         }
     }
+    # Any guide still marked congested would stop the detailed route
+    set uncongested 0
+    foreach net [$block getNets] {
+        foreach guide [$net getGuides] {
+            if {[$guide isCongested]} {
+                set_guides $net [get_guides $net]
+                incr uncongested
+                break
+            }
+        }
+    }
+    puts "guides: $uncongested nets had guides marked congested, now written back unmarked"
     puts "guides: [dict size $to_route] nets to route: [dict get $count old] in their guides from before the repair,\
         [dict get $count route] in the incremental route's, [dict get $count box] in the boxes round their pins;\
         $regrided nets with wires given their own guides back"
