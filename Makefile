@@ -218,15 +218,19 @@ $(BUILD)/droute.odb: $(BUILD)/droute.hash
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	$(call RUN_STAGE,eco)
 
+# Runs A2 and A4 routed the diodes' nets at six threads, and a detailed route
+# repeats only at the thread count it ran at.
+ANTENNA_THREADS ?= 6
 $(BUILD)/antenna.odb: $(BUILD)/antenna.hash
-	$(call RUN_STAGE,antenna)
+	mkdir -p $(BUILD)/logs $(BUILD)/reports && \
+	$(STAGE_ENV) NUM_CORES=$(ANTENNA_THREADS) $(OPENROAD) -no_init -exit -threads $(ANTENNA_THREADS) flow/antenna.tcl \
+	> $(BUILD)/logs/antenna.log 2>&1 || { tail -n 5 $(BUILD)/logs/antenna.log; exit 1; }
 
 # The antenna stage again, on the repair stage's routed wires, with up to two
-# rounds (run A3's second round stopped on guides marked congested, which
-# flow/eco_procs.tcl now writes back unmarked).
+# rounds.
 $(BUILD)/eco_antenna.odb: $(BUILD)/eco_antenna.hash
 	mkdir -p $(BUILD)/logs $(BUILD)/reports && \
-	$(STAGE_ENV) ANTENNA_INPUT=eco ANTENNA_OUTPUT=eco_antenna ANTENNA_ROUNDS=2 \
+	$(STAGE_ENV) ANTENNA_INPUT=eco ANTENNA_OUTPUT=eco_antenna \
 	$(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/antenna.tcl \
 	> $(BUILD)/logs/eco_antenna.log 2>&1 || { tail -n 5 $(BUILD)/logs/eco_antenna.log; exit 1; }
 

@@ -22,7 +22,9 @@ source flow/eco_procs.tcl
 
 set antenna_input [expr {[info exists ::env(ANTENNA_INPUT)] && $::env(ANTENNA_INPUT) ne "" ? $::env(ANTENNA_INPUT) : "eco"}]
 set antenna_output [expr {[info exists ::env(ANTENNA_OUTPUT)] && $::env(ANTENNA_OUTPUT) ne "" ? $::env(ANTENNA_OUTPUT) : "antenna"}]
-set antenna_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) ne "" ? $::env(ANTENNA_ROUNDS) : 1}]
+# Up to two rounds: one round on R4 left 5 nets over the rule (run A2), and a
+# second placed 45 diodes and left none (run A4).
+set antenna_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) ne "" ? $::env(ANTENNA_ROUNDS) : 2}]
 read_db $build_dir/$antenna_input.odb
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
