@@ -212,8 +212,14 @@ $(BUILD)/balance.odb: $(BUILD)/balance.hash
 $(BUILD)/groute.odb: $(BUILD)/groute.hash
 	$(call RUN_STAGE,groute)
 
+# The detailed route is most of the flow's time, and it repeats only at the
+# thread count it ran at: it is pinned at fourteen threads (R5 on), one
+# fewer than the machine's cores; R1 to R4 ran at eight.
+DROUTE_THREADS ?= 14
 $(BUILD)/droute.odb: $(BUILD)/droute.hash
-	$(call RUN_STAGE,droute)
+	mkdir -p $(BUILD)/logs $(BUILD)/reports && \
+	$(STAGE_ENV) NUM_CORES=$(DROUTE_THREADS) $(OPENROAD) -no_init -exit -threads $(DROUTE_THREADS) flow/droute.tcl \
+	> $(BUILD)/logs/droute.log 2>&1 || { tail -n 5 $(BUILD)/logs/droute.log; exit 1; }
 
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	$(call RUN_STAGE,eco)
