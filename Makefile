@@ -26,6 +26,10 @@ OPENROAD    ?= openroad
 FINAL_INPUT   ?= antenna
 ANTENNA_INPUT ?= droute
 ECO_INPUT     ?= antenna
+# The detailed route reads the global-route stage's database, or with
+# DROUTE_INPUT=grepair that of the repair on a fresh global route
+# (flow/grepair.tcl).
+DROUTE_INPUT  ?= groute
 
 # Empty study settings leave the scripts' own values.
 PLACE_DENSITY ?=
@@ -51,7 +55,7 @@ ORFS_RESULTS = $(BUILD)/orfs/results/sky130hd/okehampton_che/base
 STAGE_ENV = BUILD=$(BUILD) KIT_DIR=$(KIT_DIR) NUM_CORES=$(NUM_CORES) \
     PLACE_DENSITY=$(PLACE_DENSITY) STRIP_WIDTH=$(STRIP_WIDTH) \
     EAST_CHANNEL=$(EAST_CHANNEL) FOOT_DENSITY=$(FOOT_DENSITY) FINAL_INPUT=$(FINAL_INPUT) \
-    ANTENNA_INPUT=$(ANTENNA_INPUT) ECO_INPUT=$(ECO_INPUT)
+    ANTENNA_INPUT=$(ANTENNA_INPUT) ECO_INPUT=$(ECO_INPUT) DROUTE_INPUT=$(DROUTE_INPUT)
 RUN_STAGE = mkdir -p $(BUILD)/logs $(BUILD)/reports && \
     $(STAGE_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/$(1).tcl \
     > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 5 $(BUILD)/logs/$(1).log; exit 1; }
@@ -161,11 +165,12 @@ clean-flow:
 
 BACK_TCL = $(COMMON_TCL) flow/stages.tcl
 
-.PHONY: resize cts balance groute droute eco antenna eco-antenna final views clock-figures
+.PHONY: resize cts balance groute grepair droute eco antenna eco-antenna final views clock-figures
 resize: $(BUILD)/resize.odb
 cts:    $(BUILD)/cts.odb
 balance: $(BUILD)/balance.odb
 groute: $(BUILD)/groute.odb
+grepair: $(BUILD)/grepair.odb
 droute: $(BUILD)/droute.odb
 eco:    $(BUILD)/eco.odb
 antenna: $(BUILD)/antenna.odb
@@ -178,7 +183,9 @@ HASH_resize = $(BUILD)/global.odb $(BACK_TCL) flow/resize.tcl
 HASH_cts    = $(BUILD)/resize.odb $(BACK_TCL) flow/cts.tcl flow/clock_procs.tcl $(wildcard constraints/*.sdc)
 HASH_balance = $(BUILD)/cts.odb $(BACK_TCL) flow/balance.tcl flow/clock_procs.tcl flow/clock_balance.tcl flow/global_route.tcl
 HASH_groute = $(BUILD)/balance.odb $(BACK_TCL) flow/groute.tcl flow/antennas.tcl flow/diodes.tcl flow/clock_procs.tcl flow/clock_balance.tcl flow/global_route.tcl
-HASH_droute = $(BUILD)/groute.odb $(BACK_TCL) flow/droute.tcl flow/antennas.tcl
+HASH_grepair = $(BUILD)/groute.odb $(BACK_TCL) flow/grepair.tcl flow/antennas.tcl flow/global_route.tcl
+HASH_droute = $(BUILD)/$(DROUTE_INPUT).odb $(BACK_TCL) flow/droute.tcl flow/antennas.tcl
+VARS_droute = DROUTE_INPUT=$(DROUTE_INPUT)
 HASH_eco    = $(BUILD)/$(ECO_INPUT).odb $(BACK_TCL) flow/eco.tcl flow/extract.tcl flow/antennas.tcl flow/names.tcl flow/clock_repair.tcl flow/clock_slew.tcl flow/eco_start.tcl flow/eco_procs.tcl
 HASH_antenna = $(BUILD)/$(ANTENNA_INPUT).odb $(BACK_TCL) flow/antenna.tcl flow/eco_procs.tcl flow/antennas.tcl flow/names.tcl
 VARS_antenna = ANTENNA_INPUT=$(ANTENNA_INPUT)
@@ -192,7 +199,8 @@ $(BUILD)/resize.hash: $(BUILD)/global.odb
 $(BUILD)/cts.hash:    $(BUILD)/resize.odb
 $(BUILD)/balance.hash: $(BUILD)/cts.odb
 $(BUILD)/groute.hash: $(BUILD)/balance.odb
-$(BUILD)/droute.hash: $(BUILD)/groute.odb
+$(BUILD)/grepair.hash: $(BUILD)/groute.odb
+$(BUILD)/droute.hash: $(BUILD)/$(DROUTE_INPUT).odb
 $(BUILD)/eco.hash:    $(BUILD)/$(ECO_INPUT).odb
 $(BUILD)/eco_antenna.hash: $(BUILD)/eco.odb
 $(BUILD)/antenna.hash: $(BUILD)/$(ANTENNA_INPUT).odb
@@ -216,6 +224,9 @@ $(BUILD)/groute.odb: $(BUILD)/groute.hash
 # thread count it ran at: it is pinned at fourteen threads (R5 on), one
 # fewer than the machine's cores; R1 to R4 ran at eight.
 DROUTE_THREADS ?= 14
+$(BUILD)/grepair.odb: $(BUILD)/grepair.hash
+	$(call RUN_STAGE,grepair)
+
 $(BUILD)/droute.odb: $(BUILD)/droute.hash
 	mkdir -p $(BUILD)/logs $(BUILD)/reports && \
 	$(STAGE_ENV) NUM_CORES=$(DROUTE_THREADS) $(OPENROAD) -no_init -exit -threads $(DROUTE_THREADS) flow/droute.tcl \
@@ -224,9 +235,10 @@ $(BUILD)/droute.odb: $(BUILD)/droute.hash
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	$(call RUN_STAGE,eco)
 
-# Runs A2 and A4 routed the diodes' nets at six threads, and a detailed route
-# repeats only at the thread count it ran at.
-ANTENNA_THREADS ?= 6
+# A detailed route repeats only at the thread count it ran at. Runs A2 and A4
+# routed the diodes' nets at six threads; from R5 on the stage runs at the
+# detailed route's fourteen.
+ANTENNA_THREADS ?= $(DROUTE_THREADS)
 $(BUILD)/antenna.odb: $(BUILD)/antenna.hash
 	mkdir -p $(BUILD)/logs $(BUILD)/reports && \
 	$(STAGE_ENV) NUM_CORES=$(ANTENNA_THREADS) $(OPENROAD) -no_init -exit -threads $(ANTENNA_THREADS) flow/antenna.tcl \

@@ -6,7 +6,10 @@ source flow/settings.tcl
 source flow/stages.tcl
 source flow/antennas.tcl
 
-read_db $build_dir/groute.odb
+# The global-route stage's database, or the repair's on a fresh global route
+# (DROUTE_INPUT=grepair, flow/grepair.tcl)
+set droute_input [expr {[info exists ::env(DROUTE_INPUT)] && $::env(DROUTE_INPUT) ne "" ? $::env(DROUTE_INPUT) : "groute"}]
+read_db $build_dir/$droute_input.odb
 read_timing_views
 set ::clock_tree_built 1
 read_constraints

@@ -571,3 +571,92 @@ incremental route's congested guides replaced by the boxes round their
 pins. Revision B's round (run B4), on a database that already held A2's
 diodes, left no net over the rule, which suggests that the five left in
 revision A would go in one more round. A3 wrote no database.
+
+9 A second antenna round that routes, and the repair stage's third run
+======================================================================
+
+Commits 5e60831 and 57b6a7a. The machine these runs were on was replaced
+before their records were written, and its build folder went with it; the
+figures below are those its logs printed, copied before the machine was
+lost, and no database of these runs exists any more.
+
+Guides written back unmarked (commit 5e60831)
+---------------------------------------------
+
+A3 stopped on guides that ``repair_antennas``' incremental route had left
+marked congested (DRT-0352). ``set_guides`` (``flow/eco_procs.tcl``) now
+writes every guide it restores unmarked, and a last pass clears the mark
+on any guide still carrying it. The same commit has the repair stage on
+extracted wires read the antenna stage's database (``ECO_INPUT``, default
+``antenna``), write its detailed route after 30 iterations before a second
+detailed route (E6 crashed in a later iteration and left nothing), and
+adds ``make eco-antenna``: the antenna stage on the repair stage's wires.
+
+A4: two antenna rounds on R4
+----------------------------
+
+A4 is ``flow/antenna.tcl`` at 5e60831 with two rounds, at six threads, on
+R4's detailed route (54 min). Its first round repeated A2 to the
+iteration (76 nets, 339 diodes, 3,328 violations to none in 22
+iterations). The second round placed 45 diodes for the 5 nets left; of its
+125 nets to route, 99 took their guides from before the repair, 23 the
+incremental route's and 3 the boxes round their pins, and no guide was
+marked congested. Its detailed route went 1,253, 236, 134, 61, 34, 34 and
+0 violations::
+
+    antenna rounds 2, 0 nets over the rule
+
+Two rounds are the stage's default from commit 57b6a7a, and the stage is
+pinned at six threads in the Makefile, since a detailed route repeats only
+at the thread count it ran at.
+
+A whole sign-off run on A4's final database (not recorded with
+``--record``) ended in SIGNOFF FAIL only because the antenna row in
+``signoff/pending`` then had nothing failing under it (the row was taken
+out in 57b6a7a); 26 checks passed, the antenna check among them:
+
+==========================================  ==================
+Sign-off figure                             R4 with A4
+==========================================  ==================
+Setup WNS at ss, ns                         -0.677 (56 of 15,410)
+Setup TNS at ss, ns                         -16.45
+Hold WNS, ns                                +0.084
+Pins over the slew limit at ss              2,013 (worst 3.432 ns)
+Pins over their capacitance limit at ss     37 (worst 257.2 fF)
+Clock-pin slew at tt, ps                    285.75 (49 pins)
+Nets over the antenna rule                  0
+Power at tt, mW (an estimate)               143.34
+Cell area, um2 (as printed)                 6.5485e5
+Wire length, um (as printed)                3.2517e6
+==========================================  ==================
+
+The worst setup path is still u_loop/square_c_i[9] to
+u_loop/combine_k[8], and the worst slew pin u_loop/g_capture[1].q[5]/D.
+A recorded run (``--record``) was started on A4 with revision B behind it,
+and stopped with the machine.
+
+E7: the repair stage on A2's antenna database
+---------------------------------------------
+
+E7 is ``flow/eco.tcl`` at 5e60831, eight threads, on A2's antenna
+database. Its repair resized 758 cells, added 122 buffers in 416 nets and
+resized 5 more for setup: 898 cells changed and 2,478 nets unrouted. Of
+the 2,610 nets given guides, 1,393 took their own from before the repair,
+1,004 the incremental route's and 213 the boxes round their pins. Its
+detailed route went 21,762, 7,557, 6,982 ... 1,758 (iteration 7) ... 1,010
+and 838 violations by iteration 11, after about two hours, on a machine
+shared with A4's sign-off; it stopped there with the machine, and wrote
+no database.
+
+A placement density probe
+-------------------------
+
+Binned in squares of 40 um on A2's antenna database, 111 squares hold
+standard cells over 70% of their area, many at 80 to 90% (the loop at
+x 640 to 760 um, y 760 to 880 um; the ring and configuration at x 320 to
+360 um; the canceller at x 880 to 920 um), although the block as a whole
+is at about 40%. The global placer's target density is 0.70
+(``flow/global.tcl``); a study at 0.62 lost setup (``runs/hub_height.rst``).
+These crowded squares are where the detailed route's last violations and
+the repair stage's slow convergence lie; no run has yet tested a lower
+density with the later stages.
