@@ -1,0 +1,101 @@
+.. ----------------------------------------------------------------------------
+.. routed_r5.rst    The flow rebuilt on a new machine, and a repair after the
+..                  diodes
+.. ----------------------------------------------------------------------------
+
+===================================================================
+The flow rebuilt on a new machine, and a repair after the diodes
+===================================================================
+
+1 Run
+=====
+
+The machine that held R4's databases was replaced, and with it the build
+folder. Run R5 is the whole flow rebuilt by ``make`` in ``build/pnr`` from
+a copy of the committed tree: the stages to the global route at commit
+57b6a7a with eight threads (``make groute BUILD=build/pnr NUM_CORES=8
+OVERFLOW_LIMIT=100``), the detailed route at commit 8720685, whose flow
+files for the earlier stages are the same, at the fourteen threads that
+the Makefile now pins for it (``DROUTE_THREADS``). Synthesis to the clock
+tree took 9 minutes, the clock balance 18 (of which 13 for its reports
+after the database), and the global-route stage 16.
+
+2 Where R5 leaves R4
+====================
+
+Up to the clock tree R5 gives Q1's and R4's figures (setup +0.846 ns and
+hold +0.100 ns after the tree, cell area 625,041 um2). The clock balance
+reads a different first global route again, as R4 did against R3::
+
+    R4: clock balance: 6858 pins from 3.130 to 3.995 ns (spread 0.865), target 3.620,
+          predicted spread 0.305 and latest 3.786, 30 delay buffers out, 75 in
+    R5: clock balance: 6858 pins from 3.116 to 4.022 ns (spread 0.906), target 3.606,
+          predicted spread 0.315 and latest 3.781, 49 delay buffers out, 52 in
+
+At the global-route stage (global-route parasitics, ss for setup, ff for
+hold; ``reports/groute*_summary.txt``):
+
+==========================================  ==========  ==========
+Global-route stage                          R4          R5
+==========================================  ==========  ==========
+Overflowing edges, first route              47          52
+Balanced tree spread on the fresh route     0.684 ns    0.781 ns
+Setup WNS before the repair, ns             n/a         -0.739
+Setup WNS after the repair, ns              -0.147      +0.234
+Setup WNS after the diodes, ns              -0.319      -0.072 (TNS -0.174)
+Hold WNS at ff, ns                          +0.062      +0.091
+Diodes moved out of crowded squares         3,175       3,197
+Instances                                   115,752     115,882
+Cell area, um2                              653,891     653,765
+==========================================  ==========  ==========
+
+The repair resized 1,609 cells and added 443 buffers and 26 hold buffers.
+The stage's own report (``reports/groute_timing.rpt``) lists 863 pins over
+the slew limit at ss on the global route's wires after the diodes, most of
+them diode pins on a few nets (the worst 2.34 ns), and 17 over their
+capacitance limit, SRAM outputs first: the repair, which comes before the
+antenna rounds, never sees the diodes.
+
+3 A repair on a fresh global route after the diodes (study)
+===========================================================
+
+``flow/grepair.tcl`` (``make grepair``, commit 8720685) opens a session of
+its own on the global-route stage's database, routes the block globally
+again, and repairs there (slew and capacitance margins 20%, setup margin
+0.10 ns), so that its incremental route is the session's first and the
+EST-0104 stop of a repair after the antenna rounds is avoided; diodes for
+the nets it makes follow. On R5's global route (eight threads, 13
+minutes)::
+
+    overflow 61
+    setup_wns_ns  -0.099            (the fresh route, before the repair)
+    [INFO RSZ-0034] Found 1598 slew violations.
+    [INFO RSZ-0035] Found 14 fanout violations.
+    [INFO RSZ-0036] Found 95 capacitance violations.
+    [INFO RSZ-0039] Resized 1495 instances.
+    [INFO RSZ-0038] Inserted 374 buffers in 281 nets.
+    [INFO RSZ-0094] Found 1 endpoints with setup violations.
+    antenna round 6: 1 nets over the rule
+    setup_wns_ns  -0.640
+    setup_tns_ns  -0.677
+    hold_wns_ns   0.048
+    cell_area_um2 668348
+    instances     118527
+
+The pins over the slew limit on the global route's wires fell from 863 to
+443, and those over their capacitance limit rose from 17 to 26. Setup,
+which after the repair missed its 0.10 ns margin at one endpoint only,
+ended at -0.640 ns with -0.677 ns in all, so on one or two endpoints; on
+placement parasitics the same database reads +0.552 ns (the global-route
+stage's: +0.611 ns), so the loss lies in the wires of the route that
+follows the repair or in the six antenna rounds, of which the last five
+each gave one diode to one net that stayed over the rule. Which endpoint
+it was was not traced. A probe (one thread, scratch script) read the
+stage's database, routed it globally once more as a whole (73 overflowing
+edges) and read setup at ss in functional mode: -0.024 ns. The loss of
+0.6 ns therefore lies in the wires of the stage's incremental routes, not
+in its cells, and a whole global route at the stage's end is the next
+step to try; how the antenna rule and the overflow stand on such a route
+was not read. R5's detailed route had already started from the
+global-route stage's database (``DROUTE_INPUT ?= groute``), and the stage
+stays a study.
