@@ -99,3 +99,26 @@ step to try; how the antenna rule and the overflow stand on such a route
 was not read. R5's detailed route had already started from the
 global-route stage's database (``DROUTE_INPUT ?= groute``), and the stage
 stays a study.
+
+4 Detailed route
+================
+
+R5's detailed route (``flow/droute.tcl`` at 8720685, fourteen threads, on
+the global-route stage's database) started at 13:45 and wrote its database
+at 15:54: 2 h 08 min and 44 iterations (R4: 3 h 40 min and 29 iterations
+at eight threads). Violations after each iteration::
+
+    60082 41308 39309 16716 7344 3690 2411 1761 1374 1115 678 457 421 394
+    307 294 250 331 191 137 93 46 39 39 39 59 22 22 5 5 5 5 2 2 2
+    1 1 1 1 1 1 1 1 0
+
+The last violation, from iteration 36 to 43, was one short on met1
+between ``u_tracker/_2029_`` and VSS at (899.92, 388.72) um
+(``reports/droute_drc.rpt-40.rpt``); the router cleared it in iteration
+44. The route ends with 3,261,310 um of wire and 677,053 vias, and 76
+nets over the antenna rule on its wires (``ANT-0002``; R4: 76), which the
+antenna stage takes::
+
+    [INFO ANT-0002] Found 76 net violations.
+    [INFO ANT-0001] Found 86 pin violations.
+    drc_count 0
