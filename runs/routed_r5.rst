@@ -122,3 +122,35 @@ antenna stage takes::
     [INFO ANT-0002] Found 76 net violations.
     [INFO ANT-0001] Found 86 pin violations.
     drc_count 0
+
+5 Antenna stage (A5), lost
+==========================
+
+A5 is the antenna stage as committed (``flow/antenna.tcl``, two rounds,
+fourteen threads) on R5's detailed route, from 15:54 to 17:34. Its lines::
+
+    antenna round 1: 76 nets over the rule
+    antenna round 1: 315 diodes placed, 0 nets unrouted
+    guides: 157 nets to route: 127 in their guides from before the repair, 12 in the
+            incremental route's, 18 in the boxes round their pins
+    violations: 3226 717 514 265 195 161 149 110 100 63 63 1 1 0       (21 min)
+    antenna round 2: 9 nets over the rule
+    antenna round 2: 79 diodes placed, 0 nets unrouted
+    guides: 188 nets to route: 152 in their guides from before the repair, 35 in the
+            incremental route's, 1 in the boxes round their pins
+    violations: 1319 298 198 43 43 10 10 ... 2 2 2 0                   (about 1 h 15 min)
+    antenna rounds 2, 1 nets over the rule
+
+The second round's detailed route spent most of its time in single tiles
+on one thread ("stubborn tiles" iterations of 6 to 16 minutes each), where
+the first round's took 21 minutes in all. One net stayed over the rule
+after two rounds (R4's A4 left none).
+
+While the stage wrote its database, its process was stopped by a command
+meant for a second, scratch run of the stage (one round at twelve
+threads, started as a stand-in while the second round lingered), since
+both matched the same process pattern. No database was written, and the
+waiting chain's ``make final`` started the stage again, which overwrote its
+log before it too was stopped; the lines above were read from the log
+before that. Rerun, the stage takes 1 h 40 min, which did not fit the
+time left, so R5 has no antenna database and no final database from it.

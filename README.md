@@ -214,23 +214,24 @@ simulation, and ends with one `N passed, N failed` line.
 | `make fourstate` | four-state Icarus run of the synthesized netlist (R2) |
 | `make scan-sim` | shift through every scan chain of the placed design |
 | `make ci` | everything CI runs |
-| `make resize`, `cts`, `balance`, `groute`, `droute`, `eco`, `antenna`, `final`, `views` | back-end stages, with `BUILD=build/pnr` as sign-off reads it; `balance` balances the clock tree on a first global route; `antenna` repairs antennas on the routed wires, and `final` takes its database |
+| `make resize`, `cts`, `balance`, `groute`, `grepair`, `droute`, `eco`, `antenna`, `eco-antenna`, `final`, `views` | back-end stages, with `BUILD=build/pnr` as sign-off reads it; `balance` balances the clock tree on a first global route; `antenna` repairs antennas on the routed wires, and `final` takes its database; `grepair`, `eco` and `eco-antenna` are studies |
 | `make revision-b` | revision B from revision A's final database, in `build/pnr/revision_b` |
 | `make check-floorplan-b` | the floorplan check with the enhanced-layer pins on the east edge |
 | `make signoff` | both revisions to GDS and views in `build/pnr`, the whole `signoff` run of each and the own scripts |
 | `make clock-figures` | insertion delay, skew and port registers at ss and ff |
 
 The model and the test cases are rebuilt with `python3 model/gen_cases.py`.
-A stage of the flow reruns when the content of its inputs changes. The flow
-runs at eight threads (`NUM_CORES`), at which its results repeat on one
-machine; a new machine of the same kind gave the same clock tree but a
-different clock balance (run R4, `runs/routed_r4.rst`). In R4 the stages to
-the clock tree took 13 minutes, the clock balance 9, the global route with
-its repair and antenna rounds 32, and the detailed route 3 h 40 min (R3:
-3 h 10 min; R1, with no repair and no diode: 1 h 38 min). The repair stage
-on extracted wires (`make eco`, about 5 minutes before its detailed
-route in E6) is not part of `make signoff`, whose final stage takes the
-antenna stage's database, made on the detailed route's wires
-(`FINAL_INPUT ?= antenna`, `ANTENNA_INPUT ?= droute`; 34 minutes at six
-threads in run A2). Revision B (`make revision-b`) took 26 minutes at six
-threads in run B3; in B4 its antenna stage took 11 more at eight.
+A stage of the flow reruns when the content of its inputs changes.
+The flow runs at eight threads (`NUM_CORES`), and the detailed route and
+the antenna stage at fourteen (`DROUTE_THREADS`, `ANTENNA_THREADS`); a
+detailed route repeats only at the thread count it ran at, and a new
+machine of the same kind gave the same clock tree but a different clock
+balance (runs R4 and R5, `runs/routed_r4.rst`, `runs/routed_r5.rst`). In
+R5, on a new machine, the stages to the clock tree took 9 minutes, the
+clock balance 18, the global route with its repair and antenna rounds 16,
+and the detailed route 2 h 08 min at fourteen threads (R4: 3 h 40 min at
+eight). The repair stage on extracted wires (`make eco`) and the repair on
+a fresh global route (`make grepair`, `DROUTE_INPUT=grepair`) are studies
+and not part of `make signoff`, whose final stage takes the antenna
+stage's database, made on the detailed route's wires (`FINAL_INPUT ?=
+antenna`, `ANTENNA_INPUT ?= droute`, up to two rounds).
