@@ -38,6 +38,7 @@ hold; ``reports/groute*_summary.txt``):
 ==========================================  ==========  ==========
 Global-route stage                          R4          R5
 ==========================================  ==========  ==========
+Overflowing edges, balance's first route    39          37
 Overflowing edges, first route              47          52
 Balanced tree spread on the fresh route     0.684 ns    0.781 ns
 Setup WNS before the repair, ns             n/a         -0.739
@@ -56,8 +57,8 @@ them diode pins on a few nets (the worst 2.34 ns), and 17 over their
 capacitance limit, SRAM outputs first: the repair, which comes before the
 antenna rounds, never sees the diodes.
 
-3 A repair on a fresh global route after the diodes (study)
-===========================================================
+3 A repair on a fresh global route after the diodes (study G1)
+================================================================
 
 ``flow/grepair.tcl`` (``make grepair``, commit 8720685) opens a session of
 its own on the global-route stage's database, routes the block globally
@@ -154,3 +155,61 @@ waiting chain's ``make final`` started the stage again, which overwrote its
 log before it too was stopped; the lines above were read from the log
 before that. Rerun, the stage takes 1 h 40 min, which did not fit the
 time left, so R5 has no antenna database and no final database from it.
+
+6 Sign-off of R5's detailed route
+=================================
+
+With A5 lost, R5's final database was made from its detailed route
+(``make final views FINAL_INPUT=droute``, eight threads, 4 minutes), which
+the committed flow allows but does not take by default, and ``signoff run
+signoff/okehampton_che.toml`` ran whole on it (twelve jobs, 20 minutes)::
+
+    FAIL  antenna      0 of 1 items passed
+    OPEN  electrical   7 of 19 items passed
+    OPEN  slack        44 of 45 items passed
+    OPEN  clocks       14 of 16 items passed
+
+and every other group, LVS, routing, equivalence, crossings, grid, IR drop
+(0.05%, an estimate), power and the function checks among them, passed
+(DRC: see below). Against the last recorded run:
+
+==========================================  ==================  ==================
+Sign-off figure                             R4 with A2          R5, no antenna stage
+==========================================  ==================  ==================
+Setup WNS at ss, ns                         -0.678 (56 ends)    -0.334 (8 ends)
+Setup TNS at ss, ns                         -16.48              -0.947
+Hold                                        pass                pass
+Pins over the slew limit at ss              2,025               1,835
+Pins over their capacitance limit at ss     37                  44
+Nets over the antenna rule                  5                   76
+Clock-pin slew at tt                        285.47 ps, 49 pins  218.15 ps, 32 pins
+==========================================  ==================  ==================
+
+Setup. The worst path runs from ``u_loop/g_point[3].distance_sum[7]`` to
+``u_loop/hold_u[6]`` (``runs/routed_r5_paths.txt``); its last stage, a
+``nand2_2`` driving 19 pins and 214.8 fF with a slew of 1.707 ns, takes
+1.32 ns, most of the miss, as on R3's worst path: the last net carries
+diodes that the repair on the global route did not see. The worst slew
+pins at ss are ``u_loop/_37283_/A1`` and ``u_loop/_37261_/Y`` (2.533 ns);
+the worst capacitance pins are ``u_ring/noc_word[8]/Q`` (294.6 fF, at
+most 194.1) and the SRAM outputs (``u_tile1/u_grid_even/u_sram/dout0[2]``,
+122.9 fF, at most 27.56). The antenna check lists 76 nets, as the router's
+own check did; the antenna stage exists for them.
+
+Own scripts on the same final database (two threads each, from the
+copy of commit 8720685):
+
+* ``make check-floorplan CHECK_STAGE=final``: passes, 39.6% of the free
+  core, hub 52.8%, 7,017 scan flops in chains of 852, 870, 854, 858, 852,
+  852, 852, 850 and 177.
+* ``make scan-sim SCAN_DB=build/pnr/final.odb``: 9 passed, 0 failed (128
+  bits a chain, none wrong; 72 s of simulation).
+* ``make clock-figures`` (``CLOCK_STAGES`` cts and final)::
+
+      cts, slow      PASS insertion 3.272 ns, PASS skew 0.283 ns, PASS ports 0.108 ns
+      cts, fast      PASS insertion 1.432 ns, PASS skew 0.220 ns, PASS ports 0.051 ns
+      final, slow    FAIL insertion 4.168 ns, FAIL skew 0.702 ns, PASS ports 0.289 ns
+      final, fast    PASS insertion 1.589 ns, PASS skew 0.308 ns, PASS ports 0.114 ns
+
+Revision B was not built on R5: it takes revision A's final database, and
+R5's lacks the antenna stage.

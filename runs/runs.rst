@@ -154,4 +154,12 @@ E5         eco, stopped      n/a       n/a        n/a       n/a         n/a    n
 E6         eco, crashed      n/a       n/a        n/a       n/a         97     n/a         routed_r4.rst
 A2         antenna           -0.678    -16.48     +0.083    n/a         0      654,739     routed_r4.rst
 B4         revision B        -0.678    -16.47     +0.082    n/a         0      657,955     revision_b.rst
+A4         antenna, 2 rounds -0.677    -16.45     +0.084    n/a         0      n/a         routed_r4.rst
+E7         eco, stopped      n/a       n/a        n/a       n/a         838    n/a         routed_r4.rst
+R5         cts               +0.846    0.000      +0.100    n/a         n/a    625,041     routed_r5.rst
+R5         balance           n/a       n/a        n/a       37          n/a    n/a         routed_r5.rst
+R5         groute, spread    -0.072    -0.174     +0.091    52          n/a    653,765     routed_r5.rst
+G1         grepair, study    -0.640    -0.677     +0.048    61          n/a    668,348     routed_r5.rst
+R5         droute, 44 iter.  n/a       n/a        n/a       52          0      n/a         routed_r5.rst
+A5         antenna, lost     n/a       n/a        n/a       n/a         0      n/a         routed_r5.rst
 =========  ================  ========  =========  ========  ==========  =====  ==========  ======================

@@ -13,33 +13,39 @@ nine SRAM macros in an L-shaped outline around the FFT.
 
 ## Status
 
-The block is routed at full size on its L-shaped floorplan. Run R4
-(`runs/routed_r4.rst`) is the whole flow rebuilt by `make` from a clean
-checkout at commit 0beb06c on a new machine; its detailed route ends with
-no violation after 29 iterations (3 h 40 min). Revision A's final database
-is R4's detailed route with one antenna round on its routed wires (run
-A2, `flow/antenna.tcl`, commit 7d563ca; the final stage takes it from
-commit 1e1a0a2 on): 339 diodes, a clean detailed route, and the nets over
-the antenna rule down from 76 to 5. It is **not signed off**. Its whole
-sign-off run (`--record`) ends in SIGNOFF OPEN with 25 passed: DRC, LVS,
-routing, equivalence, crossings, grid, IR drop, power, hold, port-register
-skew and the function checks pass; setup misses by 0.678 ns at ss on 56
-endpoints, 2,025 pins exceed the slew limit at ss and 37 their capacitance
-limit, 5 nets break the antenna rule, and 49 register clock pins exceed
-150 ps of slew at tt. Revision B, the enhanced-layer bus moved to the east
-edge, is built from revision A's final database as an ECO that changes
-0.17% of the instances, and now takes the same antenna stage (run B4,
-`runs/revision_b.rst`, section 8); its whole sign-off run (`--record`)
-ends in SIGNOFF OPEN with 27 passed, no net over the antenna rule, and
-revision A's other misses with four bus repeater pins over the slew
-limit. The repair stage on extracted wires
-(`make eco`), which repairs setup, slew and the clock drivers, was run
-twice more on R4 (E5 and E6, `runs/routed_r4.rst`, section 8): its nets
-routed again now take the guides they had before the repair, or an
-incremental route's, or the boxes round their pins, and its detailed route
-converged to 97 violations and then crashed in the router (E6), so none of
-its databases is taken. Every failure is listed in `signoff/pending`. Each
-figure below names the run and commit that made it.
+The block is routed at full size on its L-shaped floorplan. It is **not
+signed off**. The figures below come from commit 8720685 unless a row
+names another.
+
+Run R5 (`runs/routed_r5.rst`) is the whole flow rebuilt by `make` on a new
+machine, the earlier one having been replaced with its build folder: the
+stages to the global route at eight threads, the detailed route at
+fourteen, with no violation after 44 iterations (2 h 08 min). Its antenna
+stage (A5: two rounds, one net left over the rule, a clean route) lost its
+database when its process was stopped with a scratch run's, and a rerun did
+not fit the session, so R5's final database is its detailed route
+(`FINAL_INPUT=droute`, which the flow allows but does not take by
+default). Its whole sign-off run, recorded in `runs/signoff.csv`, ends with
+25 checks passed: DRC, LVS, routing, equivalence, crossings, grid, IR drop,
+power, hold, port-register skew and the function checks pass; setup misses
+by 0.334 ns at ss on 8 endpoints (R4 with A2: 0.678 ns on 56), 1,835 pins
+exceed the slew limit at ss and 44 their capacitance limit, 76 nets break
+the antenna rule (the antenna stage's work, absent here), and 32 register
+clock pins exceed 150 ps of slew at tt (218.15 ps).
+
+The run before it, R4 with its antenna stage A2 (commit 1e1a0a2,
+`runs/routed_r4.rst`), had 5 nets over the antenna rule after one round;
+two rounds on R4 (A4) left none, but its database went with the old
+machine. Revision B, the enhanced-layer bus moved to the east edge, is an
+ECO on revision A's final database that changed 0.17% of the instances
+in its last run (B4, on R4 with A2, `runs/revision_b.rst`, section 8:
+SIGNOFF OPEN, 27 passed); it was not built on R5, whose final database
+lacks the antenna stage. The repair stage on extracted wires (`make eco`)
+has not yet given a database (E6 crashed in the router at 97 violations,
+E7 stopped with the old machine at 838), and a repair on a fresh global
+route after the diodes (`make grepair`, study G1) halved the slew pins on
+the global route but lost 0.6 ns of setup in its incremental route's
+wires. Every failure is listed in `signoff/pending`.
 
 Closed:
 - specification, interface, design review table with the second review's
@@ -61,10 +67,15 @@ Closed:
 - floorplan with a raised hub, power grid, scan (nine chains, 7,017 flops),
   placement, a clock tree of placed inverters balanced on a global route,
   repair and antenna diodes on the global route, detailed route, an
-  antenna round on the routed wires, fill and GDS; DRC, LVS, routing, grid,
-  IR drop (0.047%, an estimate), power (143.34 mW at tt, an estimate),
-  port-register skew and hold pass in sign-off (runs R3, R4, and R4 with
-  A2);
+  antenna stage on the routed wires, fill and GDS; DRC, LVS, routing, grid,
+  IR drop (0.05%, an estimate), power (142.98 mW at tt, an estimate),
+  port-register skew and hold pass in sign-off (runs R3, R4, R4 with A2,
+  and R5);
+- the whole flow rebuilt from the committed files on a new machine (R5),
+  its detailed route clean after 44 iterations in 2 h 08 min at fourteen
+  threads; on its final database `make check-floorplan CHECK_STAGE=final`
+  passes (39.6% of the free core, hub 52.8%) and the scan shift simulation
+  passes (9 chains, 0 wrong bits);
 - revision B as a script on revision A's final database
   (`flow/revision_b.tcl`), changing 0.17% of the instances, with its own
   sign-off configuration and a `[frozen]` comparison with revision A; the
@@ -75,73 +86,44 @@ Closed:
   the free core, hub 53.2%).
 
 Open:
-- no repair after routing in the signed-off database. On the extracted
-  wires of R4 with A2, setup misses by 0.678 ns at ss on 56 endpoints
-  (global route: -0.319 ns), 2,025 pins exceed 0.75 ns of slew at ss (worst
-  3.43 ns, a capture register in the loop) and 37 their capacitance limit
-  (worst a configuration register at 257 fF, and SRAM outputs at up to
-  106 fF). The repair on the global route runs before the antenna rounds
-  and never sees the diodes: the worst slew net carries 46 diodes and
-  4,044 um of wire for one register input (`runs/routed_r3.rst`, section
-  5). The repair stage on extracted wires (`flow/eco.tcl`) changes 903
-  cells on R4 (762 resized, 121 buffers, 15 clock drivers) and unroutes
-  2,498 nets. Its first runs routed the block again (an incremental global
-  route round the repair marked every trial move); with guides from a
-  whole global route (E2) its rerouted nets crossed the die and setup fell
-  to -3.863 ns; with the boxes round their pins (E3) the detailed route
-  converged too slowly. An incremental route opened after the repair
-  marks only the changed nets, but still sent canceller nets across the
-  die (E5); with each net's own guides from before the repair first (E6),
-  the detailed route converged to 97 violations after 32 iterations (2 h
-  20 min) and then stopped with a segmentation fault after DRT-0255 (no
-  maze path for a net in a route box of 908 by 805 um), writing no
-  database (`runs/routed_r4.rst`, sections 7 and 8);
-- antennas: 5 nets over the rule after one round on the routed wires (run
-  A2; R4 without it: 76); a second round (A3) placed 45 diodes for them,
-  but its detailed route stopped at the start on guides that the
-  incremental route had marked congested (DRT-0352), so the stage makes one
-  round by default;
-- clock tree on the extracted wires of R4 with A2: insertion 4.174 ns and
-  skew 0.716 ns at ss (targets 3.5 and 0.6; R4 without the antenna stage
-  4.183 and 0.723; R3 4.084 and 0.763); at ff 1.572 and 0.287 ns, and the
-  port registers (0.293 ns at ss, 0.106 ns at ff) pass. The balance on the
-  global route read 0.430 ns of skew there; the detailed route's wires
-  differ. The north arm's driver chain is still routed round the SRAMs.
-  R4's balanced tree read 0.684 ns of spread on its global route (R3:
-  0.413 ns). 49 register clock pins exceed 150 ps of slew at tt (285.47 ps;
-  R4 without the antenna stage 280.27 ps; R3: 45 at 426.76 ps behind a
-  clock-gate copy that drives 13 registers over 195 by 193 um); the repair
-  stage on extracted wires repairs them, but has not yet given a database;
-- R4's detailed route took 3 h 40 min and 29 iterations (R3: 3 h 10 min
-  and 35; R1: 1 h 38 min and 23), its last hundred violations, as R3's, in
-  one patch of the canceller;
+- no repair after routing in the signed-off database. On R5's extracted
+  wires setup misses by 0.334 ns at ss on 8 endpoints (-0.947 ns in all;
+  global route -0.072 ns), 1,835 pins exceed 0.75 ns of slew at ss (worst
+  2.533 ns) and 44 their capacitance limit (worst `u_ring/noc_word[8]/Q`
+  at 294.6 fF, and SRAM outputs at up to 122.9 fF). The repair on the
+  global route runs before the antenna rounds and never sees the diodes:
+  the worst path's last net, a `nand2_2` driving 19 pins and 214.8 fF,
+  takes 1.32 ns (`runs/routed_r5_paths.txt`). A repair after the diodes
+  on a fresh global route (G1, `flow/grepair.tcl`) took the slew pins on
+  the global route from 863 to 443, but its incremental routes' wires cost
+  0.6 ns of setup (a whole global route of its database read -0.024 ns),
+  so R5 did not take it. The repair stage on extracted wires
+  (`flow/eco.tcl`) changes about 900 cells and unroutes about 2,500 nets;
+  its detailed route converged to 97 violations and crashed in the router
+  (E6), and with guides written back unmarked it reached 838 violations
+  after about two hours when the machine was replaced (E7;
+  `runs/routed_r4.rst`, sections 7 to 9);
+- antennas: 76 nets over the rule on R5's recorded final database, which
+  lacks the antenna stage; the stage's two rounds left one net on R5 (A5)
+  and none on R4 (A4), but neither database exists any more, and A5's
+  second round took 1 h 15 min in single-threaded tiles;
+- clock tree on R5's extracted wires: insertion 4.168 ns and skew
+  0.702 ns at ss (targets 3.5 and 0.6); at ff 1.589 and 0.308 ns; port
+  registers 0.289 ns at ss and 0.114 ns at ff, within 0.3. The balance
+  on the global route read a spread of 0.781 ns on R5's fresh route (R4:
+  0.684, R3: 0.413). 32 register clock pins exceed 150 ps of slew at tt
+  (218.15 ps; R4 with A2: 49 at 285.47 ps);
 - the outline fixed at RTL freeze could not be routed: the strip is widened
   to 250.24 um and the east channel to 204.38 um (`doc/specification.rst`,
   section 7.6), so the synthesized cells fill 30.2% of the free core, not
   45%, a miss that `check_floorplan` lists (`scripts/floorplan_pending`);
-- `make check-floorplan CHECK_STAGE=final` passes on a copy of R3's final
-  database (39.8% of the free core with repair buffers and diodes, hub
-  52.9%): the utilization row of `scripts/floorplan_pending` now names the
-  synthesized and placed stages only (`runs/floorplan_check_bad_input.rst`,
-  section 3, at commit 0beb06c). `make check-floorplan-b` on B3 first
-  failed ("utilization is listed as a miss ... but is met"), since its
-  recipe judged revision B's final database at the default, placed stage;
-  it now names the final stage and passes (39.8%, hub 53.1%). On the final
-  database of R4 with A2, `make check-floorplan CHECK_STAGE=final` passes
-  (39.7%, hub 53.0%) and the scan shift simulation passes (9 chains, 0
-  wrong bits); the four-state simulation passes on the synthesized
-  netlist;
 - the locked size limit (74,000 cells) is twice the statement of work's plan,
   and the synthesized 83,423 cells exceed 1.5 times the 37,000 planned
   (`signoff/pending`, `runs/synthesis_size.rst`);
-- revision B (B4, on R4 with A2): four pins of the bus repeaters exceed
-  the slew limit at ss (1.026, 0.997, 0.944 and 0.807 ns) after the
-  resizing on the extracted bus (B3: three; B2 on R3, with no such
-  resizing: 22 pins at up to 0.954 ns), and revision A's misses stand
-  (SIGNOFF OPEN, 27 passed; `runs/revision_b.rst`, section 8);
-- the bench took 26.0 s of simulation in the recorded sign-off run of R4
-  with A2 and 25.0 s in B4's, each sharing the machine with a flow run
-  (R3's runs of revisions A and B: 33.7 s and 39.5 s; the aim is 40 s);
+- revision B was last built on R4 with A2 (B4): four pins of the bus
+  repeaters exceed the slew limit at ss (at up to 1.026 ns) and revision
+  A's misses stand (SIGNOFF OPEN, 27 passed; `runs/revision_b.rst`,
+  section 8); it has not been built on R5;
 - sign-off's `sdc` check holds revision B's SDC to the revision A port
   budgets only, because the locked limits' port entries bind first; the
   tighter budgets are timed by the `slack` check from the SDC.
@@ -149,33 +131,34 @@ Open:
 ## Targets and results
 
 The table gives each target of the statement of work against the measured
-result, with the run and commit that produced it. Run R4 is revision A as
-the committed flow rebuilds it up to the detailed route, and "R4 with A2"
-is R4 with the antenna stage, which the final stage takes; B4 is revision
-B, built from R4 with A2.
+result, with the run and commit that produced it. R5 is revision A as the
+committed flow rebuilds it on a new machine, its final database taken from
+its detailed route (no antenna stage); "R4 with A2" is the run before it,
+whose final database took one antenna round; B4 is revision B, built from
+R4 with A2.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at ss, routed, extracted | WNS >= 0 | -0.678 ns, 56 endpoints, -16.48 ns in all (no repair after routing; R4 without the antenna stage: -0.681 ns) | signoff slack on R4 with A2, 1e1a0a2 |
-| Hold at every corner, routed | >= 0 | +0.083 ns, pass | signoff slack on R4 with A2, 1e1a0a2 |
-| Setup at ss and hold at ff, global route | >= 0 | -0.319 ns and +0.062 ns (global-route parasitics, after repair and diodes) | groute on R4, 0beb06c |
-| Core clock at ss, after the tree | WNS >= 0 | +0.846 ns, TNS 0 (placement parasitics) | Q1 cts, 21771a9 |
-| Insertion delay, ss / ff | at most 3.5 ns | 4.174 / 1.572 ns (extracted; R4 without the antenna stage: 4.183 / 1.574) | clock figures on R4 with A2, 1e1a0a2 |
-| Skew, ss / ff | at most 0.6 ns | 0.716 / 0.287 ns (extracted; R4 without the antenna stage: 0.723 / 0.291) | clock figures on R4 with A2, 1e1a0a2 |
-| Port registers from the mean, ss / ff | within 0.3 ns | 0.293 / 0.106 ns (extracted; 0.283 ns at ss in sign-off's count, limit 0.5) | clock figures and signoff clocks on R4 with A2, 1e1a0a2 |
-| Clock-pin slew at tt | at most 150 ps | 285.47 ps, 49 of 7,017 pins over (R4 without the antenna stage: 280.27 ps) | signoff clocks on R4 with A2, 1e1a0a2 |
-| Sustained cell rate | 100% | 100% | signoff bench on R4 with A2, 1e1a0a2 |
+| Core clock at ss, routed, extracted | WNS >= 0 | -0.334 ns, 8 endpoints, -0.947 ns in all (no repair after routing; R4 with A2: -0.678 ns, 56 endpoints) | signoff slack on R5, 8720685 |
+| Hold at every corner, routed | >= 0 | +0.093 ns, pass | signoff slack on R5, 8720685 |
+| Setup at ss and hold at ff, global route | >= 0 | -0.072 ns and +0.091 ns (global-route parasitics, after repair and diodes; R4: -0.319 and +0.062) | groute on R5, 57b6a7a |
+| Core clock at ss, after the tree | WNS >= 0 | +0.846 ns, TNS 0 (placement parasitics) | cts on R5, 57b6a7a (as Q1 and R4) |
+| Insertion delay, ss / ff | at most 3.5 ns | 4.168 / 1.589 ns (extracted; after the tree, placement parasitics: 3.272 / 1.432) | clock figures on R5, 8720685 |
+| Skew, ss / ff | at most 0.6 ns | 0.702 / 0.308 ns (extracted; after the tree: 0.283 / 0.220) | clock figures on R5, 8720685 |
+| Port registers from the mean, ss / ff | within 0.3 ns | 0.289 / 0.114 ns (extracted) | clock figures on R5, 8720685 |
+| Clock-pin slew at tt | at most 150 ps | 218.15 ps, 32 of 7,017 pins over (R4 with A2: 285.47 ps, 49 pins) | signoff clocks on R5, 8720685 |
+| Sustained cell rate | 100% | 100% | signoff bench on R5, 8720685 |
 | Coverage, lines / branches | 90% / 90% | 95.3% / 95.1% | signoff coverage, mutant_survivors, eadd247 |
 | Mutants, all / control | 85% / 70% | 100% / 85% | signoff mutants, mutant_survivors, eadd247 |
-| Cells | about 37,000 | 83,423 synthesized | signoff size on R4 with A2, 1e1a0a2 |
-| Utilization of the free core | 45% | 30.2% synthesized, 34.3% placed; hub 46.5%; 39.7% with the final cells, hub 53.0% | check_floorplan on Q1 global, 21771a9; on R4 with A2 final, 1e1a0a2 |
-| Pin edges, macro orientation, layers | as specified | pass | check_floorplan in the CI dry run, 21771a9 |
-| Scan chains | nine, no clock mixed | 8 in clk, 1 in ring_clk, all shift (9 passed, 0 wrong bits) | scan-sim in the CI dry run, 21771a9; on R4 with A2 final, 1e1a0a2 |
-| Global route overflow | none | 47 overflowing edges (first route of the balanced tree) | groute on R4, 0beb06c |
-| Detailed route, DRC, LVS | clean | 0 router violations after 29 iterations, and after 22 more for the antenna round; DRC and LVS pass | droute on R4, 0beb06c; antenna and signoff on R4 with A2, 1e1a0a2 |
-| Antenna rule | no violation | 5 nets over on the routed wires after one round on them (76 before it); none on the global route | signoff antenna on R4 with A2, 1e1a0a2; groute on R4, 0beb06c |
-| Static IR drop | 3% per rail | 0.047% (an estimate) | signoff ir on R4 with A2, 1e1a0a2 |
-| Power at tt | none given | 143.34 mW, an estimate (SRAMs 5 mW each) | signoff power on R4 with A2, 1e1a0a2 |
+| Cells | about 37,000 | 83,423 synthesized | signoff size on R5, 8720685 |
+| Utilization of the free core | 45% | 30.2% synthesized, 34.3% placed; hub 46.5%; 39.6% with the final cells, hub 52.8% | check_floorplan on Q1 global, 21771a9; on R5 final, 8720685 |
+| Pin edges, macro orientation, layers | as specified | pass | check_floorplan in the CI dry run, 8720685 |
+| Scan chains | nine, no clock mixed | 8 in clk, 1 in ring_clk, all shift (9 passed, 0 wrong bits) | scan-sim in the CI dry run, 5a3002b; on R5 final, 8720685 |
+| Global route overflow | none | 52 overflowing edges on the first route, cleared by the detailed route | groute on R5, 57b6a7a |
+| Detailed route, DRC, LVS | clean | 0 router violations after 44 iterations; DRC and LVS pass | droute and signoff on R5, 8720685 |
+| Antenna rule | no violation | 76 nets over on R5's detailed route, which has no antenna stage; two rounds of the stage left 1 (A5, database lost); R4 with A2: 5 | signoff antenna on R5, 8720685; antenna stage A5 |
+| Static IR drop | 3% per rail | 0.05% (an estimate) | signoff ir on R5, 8720685 |
+| Power at tt | none given | 142.98 mW, an estimate (SRAMs 5 mW each) | signoff power on R5, 8720685 |
 | Revision B disturbance | at most 2% of instances | 197 of 116,091 instances (0.17%): 167 repeaters added, 30 port buffers resized, all on the bus; then 64 antenna diodes, which `[frozen]` does not count; `[frozen]` passes | revision_b, antenna and signoff on R4 with A2 (B4), e211175 |
 | Revision B port budgets | FFT 6.9 ns, enhanced 6.3 ns | enhanced outputs +0.945 ns, FFT inputs +2.312 ns at ss on extracted wires; 4 repeater pins over the slew limit, at up to 1.026 ns | revision_b and signoff on R4 with A2 (B4), e211175 |
 
