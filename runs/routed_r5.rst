@@ -169,9 +169,19 @@ signoff/okehampton_che.toml`` ran whole on it (twelve jobs, 20 minutes)::
     OPEN  slack        44 of 45 items passed
     OPEN  clocks       14 of 16 items passed
 
-and every other group, LVS, routing, equivalence, crossings, grid, IR drop
-(0.05%, an estimate), power and the function checks among them, passed
-(DRC: see below). Against the last recorded run:
+and every other group, DRC, LVS, routing, equivalence, crossings, grid,
+IR drop (0.05%, an estimate), power (142.98 mW at tt, an estimate) and
+the function checks among them, passed; its ``record`` group failed,
+since setup and the excepted endpoints (3,066, recorded 3,088) had moved
+from the figures recorded for R4 with A2. The run was therefore made again
+with ``--record`` (fourteen jobs, 21 minutes), with the antenna row back
+in ``signoff/pending``::
+
+    SIGNOFF OPEN okehampton_che (not signed off): 25 passed; open: antenna, slack,
+      clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+and its figures replace R4 with A2's in ``runs/signoff.csv``. Against
+the run recorded before:
 
 ==========================================  ==================  ==================
 Sign-off figure                             R4 with A2          R5, no antenna stage

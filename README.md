@@ -152,8 +152,8 @@ R4 with A2.
 | Mutants, all / control | 85% / 70% | 100% / 85% | signoff mutants, mutant_survivors, eadd247 |
 | Cells | about 37,000 | 83,423 synthesized | signoff size on R5, 8720685 |
 | Utilization of the free core | 45% | 30.2% synthesized, 34.3% placed; hub 46.5%; 39.6% with the final cells, hub 52.8% | check_floorplan on Q1 global, 21771a9; on R5 final, 8720685 |
-| Pin edges, macro orientation, layers | as specified | pass | check_floorplan in the CI dry run, 8720685 |
-| Scan chains | nine, no clock mixed | 8 in clk, 1 in ring_clk, all shift (9 passed, 0 wrong bits) | scan-sim in the CI dry run, 5a3002b; on R5 final, 8720685 |
+| Pin edges, macro orientation, layers | as specified | pass | check_floorplan in the CI dry run, d4c2836 |
+| Scan chains | nine, no clock mixed | 8 in clk, 1 in ring_clk, all shift (9 passed, 0 wrong bits) | scan-sim in the CI dry run, d4c2836; on R5 final, 8720685 |
 | Global route overflow | none | 52 overflowing edges on the first route, cleared by the detailed route | groute on R5, 57b6a7a |
 | Detailed route, DRC, LVS | clean | 0 router violations after 44 iterations; DRC and LVS pass | droute and signoff on R5, 8720685 |
 | Antenna rule | no violation | 76 nets over on R5's detailed route, which has no antenna stage; two rounds of the stage left 1 (A5, database lost); R4 with A2: 5 | signoff antenna on R5, 8720685; antenna stage A5 |
