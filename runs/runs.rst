@@ -162,5 +162,5 @@ R5         groute, spread    -0.072    -0.174     +0.091    52          n/a    6
 G1         grepair, study    -0.640    -0.677     +0.048    61          n/a    668,348     routed_r5.rst
 R5         droute, 44 iter.  n/a       n/a        n/a       52          0      n/a         routed_r5.rst
 A5         antenna, lost     n/a       n/a        n/a       n/a         0      n/a         routed_r5.rst
-R5         final, droute     -0.334    -0.947     +0.093    n/a         0      653,760     routed_r5.rst
+R5         final, droute     -0.334    -0.947     +0.093    n/a         0      653,765     routed_r5.rst
 =========  ================  ========  =========  ========  ==========  =====  ==========  ======================

@@ -23,7 +23,7 @@ stages to the global route at eight threads, the detailed route at
 fourteen, with no violation after 44 iterations (2 h 08 min). Its antenna
 stage (A5: two rounds, one net left over the rule, a clean route) lost its
 database when its process was stopped with a scratch run's, and a rerun did
-not fit the session, so R5's final database is its detailed route
+not fit the time left, so R5's final database is its detailed route
 (`FINAL_INPUT=droute`, which the flow allows but does not take by
 default). Its whole sign-off run, recorded in `runs/signoff.csv`, ends with
 25 checks passed: DRC, LVS, routing, equivalence, crossings, grid, IR drop,
