@@ -366,6 +366,11 @@ while {[check_antennas -report_file $report_dir/revision_b_antennas.rpt] > 0 && 
     detailed_route -output_drc $report_dir/revision_b_drc.rpt -verbose 1
     incr antenna_rounds
 }
+# The tie cells' padding serves the legalization above. Revision A's stages
+# place fill and check placement with no padding set; with it set here, two
+# tie cells beside the fill failed the padding check (DPL-0011, DPL-0033) in
+# run B5, on R6.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement $fill_cells
 global_connect
 check_placement -verbose -report_file_name $report_dir/revision_b_check.rpt

@@ -76,12 +76,21 @@ takes, and B4 is revision B made from R4 with A2, with an antenna stage of
 its own (``runs/routed_r4.rst``, section 8; ``runs/revision_b.rst``,
 section 8).
 
+Run R5 is the whole flow rebuilt by ``make`` on another new machine; G1
+is a study of a repair on a fresh global route after the diodes, A5 its
+antenna stage, whose database was lost, and R5's final row is its detailed
+route taken as the final database (``runs/routed_r5.rst``). Run R6 is the
+default flow rebuilt on a third machine, with its antenna stage A6 taken
+by the final stage; W1 is a study of its global-route stage with a 400 um
+wire cap in the repair, run on R6's balance database in a scratch folder,
+and B5 is revision B made from R6 with A6 (``runs/routed_r6.rst``,
+``runs/revision_b.rst``, section 9).
+
 ``runs/signoff.csv`` holds the main figures of the recorded sign-off runs,
-written by ``signoff run --record`` on runs R4 with A2 (revision A, over
-R4's row, which had replaced R3's) and B4 (revision B, made from R4 with
-A2, over B3's row); the
-``record`` check
-compares later runs with it.
+written by ``signoff run --record`` on runs R6 with A6 (revision A, over
+R5's row, which had replaced R4 with A2's) and B5 (revision B, made from
+R6 with A6, over B4's row); the ``record`` check compares later runs with
+it.
 
 Run C is the clock tree stage alone with the inverter tree of section 7 of
 ``clock_tree.rst``, on the repaired placement of run P6.
@@ -163,4 +172,11 @@ G1         grepair, study    -0.640    -0.677     +0.048    61          n/a    6
 R5         droute, 44 iter.  n/a       n/a        n/a       52          0      n/a         routed_r5.rst
 A5         antenna, lost     n/a       n/a        n/a       n/a         0      n/a         routed_r5.rst
 R5         final, droute     -0.334    -0.947     +0.093    n/a         0      653,765     routed_r5.rst
+R6         cts               +0.846    0.000      +0.100    n/a         n/a    625,046     routed_r6.rst
+R6         balance           n/a       n/a        n/a       34          n/a    n/a         routed_r6.rst
+R6         groute, spread    +0.057    0.000      +0.086    46          n/a    656,244     routed_r6.rst
+W1         groute, wire cap  -0.110    -0.110     +0.094    46          n/a    662,203     routed_r6.rst
+R6         droute, 42 iter.  n/a       n/a        n/a       46          0      n/a         routed_r6.rst
+A6         antenna, 2 rounds -0.434    -0.593     +0.057    n/a         0      657,295     routed_r6.rst
+R6         final, antenna    -0.424    -0.585     +0.060    n/a         0      657,295     routed_r6.rst
 =========  ================  ========  =========  ========  ==========  =====  ==========  ======================
