@@ -106,10 +106,10 @@ Clock         Functional        Scan shift         Notes
 ============  ================  =================  =========================
 
 The insertion delay and skew in the table are targets. On the routed wires
-of the final database (run R4 with its antenna stage A2) the core clock
-measures 4.174 ns of insertion delay and 0.716 ns of skew at ss (1.572 and
-0.287 ns at ff), over both targets at ss (``runs/routed_r4.rst``, section
-8); the views carry the measured delays.
+of the final database (run R6 with its antenna stage A6) the core clock
+measures 4.167 ns of insertion delay and 0.851 ns of skew at ss (1.513 and
+0.263 ns at ff), over both targets at ss (``runs/routed_r6.rst``, section
+7); the views carry the measured delays.
 
 The external delays that the chip may use at the ports are given below.
 They count from the clock edge at the block's mean register arrival, which

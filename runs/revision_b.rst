@@ -339,3 +339,74 @@ clocks       49 register clock pins over 150 ps of slew at tt (285.28 ps),
 The bench took 25.0 s of simulation in this run (revision A's run with A2:
 26.0 s). ``make check-floorplan-b`` passes on B4 (utilization 39.9% of the
 free core, hub 53.2%, 7,017 scan flops in nine chains).
+
+9 Run B5 on R6 with its antenna stage A6
+=========================================
+
+B5 is ``make revision-b`` (eight threads) on the final database of R6
+with A6 (``runs/routed_r6.rst``), then ``signoff run
+signoff/okehampton_che_b.toml --record -j 7 --out build/signoff_b5``.
+
+The first try stopped at the end of the ECO, when the placement check
+after fill failed on the tie cells' padding::
+
+    [WARNING DPL-0011] Padding check failed (2).
+     u_tile2/u_grid_even/u_sram_117
+     u_tile2/u_grid_even/u_sram_118
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The two are ``conb_1`` tie cells of revision A, 0.92 um apart with fill
+between them. Revision A's own final database fails the same check once
+the padding that the ECO sets for its legalization is set (a session on
+R6's ``final.odb``: padded, DPL-0033; padding cleared, pass): revision
+A's stages check placement with no padding set, and the padding is a
+legalization aid, not a layout rule. ``flow/revision_b.tcl`` now clears
+the tie cells' padding before fill (commit 38b3621), and the second try
+ran through.
+
+The ECO: 197 of 117,148 instances changed (0.17%; 167 repeaters added, 30
+port buffers resized), detailed routes 1125 110 53 1 1 0 and 538 39 10 0,
+the bus repaired on its extracted wires in three rounds (15 drivers
+sized up, then 1, then none), and enhanced outputs +1.001 ns and FFT
+inputs +1.920 ns at ss at revision B's budgets (B4: +0.945 and +2.312 ns).
+``runs/revision_b_changes.txt`` now lists B5's changes. The antenna
+stage found 21 nets over the rule (revision A's 4 and those of the
+rerouted bus)::
+
+    antenna round 1: 21 nets over the rule
+    antenna round 1: 58 diodes placed, 0 nets unrouted
+    guides: 27 nets to route: 23 in their guides from before the repair, 3 in the
+            incremental route's, 1 in the boxes round their pins
+    violations: 707 128 97 5 5 0
+    antenna rounds 1, 0 nets over the rule
+    drc_count 0
+
+Its own extraction read setup -0.431 ns at ss and hold +0.056 ns at ff.
+The ECO, the antenna stage, the final stage and the views took 34
+minutes in all.
+
+The whole sign-off run (01:05 to 01:26) ended in ``SIGNOFF OPEN
+okehampton_che_b (not signed off): 27 passed; open: slack, clocks,
+electrical``; ``antenna``, ``[frozen]`` (six items), DRC, LVS, routing,
+equivalence and crossings passed. Its figures are now the recorded
+revision B row of ``runs/signoff.csv`` (B4's before).
+
+===========  ==============================================================
+Check        Revision B (B5)
+===========  ==============================================================
+antenna      passes: no net over the rule (revision A with A6: 4)
+electrical   2,218 pins over 0.75 ns of slew at ss (revision A with A6:
+             2,172), the worst on revision A's worst net
+             (``u_loop/g_capture[1].w_i[0]/D``, 3.623 ns; revision A
+             3.207 ns); one of them is a pin of the bus repeaters
+             (``wire2597/A``, 0.886 ns; B4: four); the other 46 more than
+             in revision A's run were not traced; 45 pins over their
+             capacitance limit (revision A: 44)
+slack        setup -0.421 ns at ss (2 endpoints), revision A's path, none
+             on the bus; hold +0.058 ns
+clocks       53 register clock pins over 150 ps of slew at tt (303.42 ps),
+             as in revision A, whose tree revision B keeps
+===========  ==============================================================
+
+``make check-floorplan-b`` passes on B5 (utilization 40.0% of the free
+core, hub 53.1%, 7,017 scan flops in nine chains).

@@ -225,7 +225,9 @@ driving 19 pins and 276.3 fF takes 1.125 ns with a slew of 1.180 ns, a
 register's setup time to 0.723 ns. The misses are slew misses on the path,
 which no repair after routing has taken. Slew. The worst pin is
 ``u_loop/g_capture[1].w_i[0]/D`` (3.207 ns at ss), with its net's diode
-``ANTENNA_7557`` (3.054 ns). Capacitance. The worst pin is
+``ANTENNA_7557`` (3.054 ns). Of the 2,253 pins that sign-off's slew report
+(``timing/func/ss_100C_1v60/max_slew.rpt``) lists over the limit at ss,
+886 are diode pins (the check counts 2,172 pins). Capacitance. The worst pin is
 ``u_tile2/u_precomb/step[3]/Q`` (329.6 fF, at most 206.9): the net that
 ``runs/diode_reach.tcl`` found with 66 diodes and 327 um of wire added
 by them on the global route (section 3.1); then ``u_input/_1122_/Y``

@@ -179,4 +179,5 @@ W1         groute, wire cap  -0.110    -0.110     +0.094    46          n/a    6
 R6         droute, 42 iter.  n/a       n/a        n/a       46          0      n/a         routed_r6.rst
 A6         antenna, 2 rounds -0.434    -0.593     +0.057    n/a         0      657,295     routed_r6.rst
 R6         final, antenna    -0.424    -0.585     +0.060    n/a         0      657,295     routed_r6.rst
+B5         revision B        -0.421    -0.582     +0.058    n/a         0      660,451     revision_b.rst
 =========  ================  ========  =========  ========  ==========  =====  ==========  ======================
