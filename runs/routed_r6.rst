@@ -261,3 +261,61 @@ of them moved the skew was not traced.
 ``runs/routed.png`` is now R6's final layout, drawn by
 ``scripts/layout_picture.py`` from the final DEF with the run-time layer
 file of ``flow/final.tcl``.
+
+8 Study W1's detailed route
+===========================
+
+W1's global-route database was routed in detail (``flow/droute.tcl``,
+fourteen threads, at the lowest scheduling priority) from 22:07, beside
+R6's detailed route, antenna stage, sign-off runs and revision B, so its
+times say little. Violations after each iteration::
+
+    60454 39863 39406 16605 7203 3885 2522 1954 1672 1569 798 636 522 449
+    351 297 292 787 154 136 89 57 39 39 35 35 34 34 26 26 26 21 21 21 20
+    20 9 9 9 7 7 7 7 6 6 1 1
+
+It follows R6's route to the eighth iteration (R6: 1,905), then ends its
+tail more slowly (R6 reached 7 at its 22nd iteration, W1 at its 40th).
+
+The route ended clean after 48 iterations (22:07 to 01:30), with
+3,257,949 um of wire (R6: 3,272,765), 677,497 vias and 90 nets over the
+antenna rule on its wires (R6's detailed route: 90). Its final stage
+was run on the detailed route (``FINAL_INPUT=droute``, eight threads, in
+the scratch folder, with no antenna stage), and sign-off's electrical,
+timing and antenna groups were run on it (``signoff run
+signoff/okehampton_che.toml --only slack,electrical,clocks,antenna -D
+build=FOLDER -j 14``, a partial run, so no sign-off and no record)::
+
+    OPEN  antenna      0 of 1 items passed
+    OPEN  electrical   7 of 19 items passed
+    OPEN  slack        44 of 45 items passed
+    OPEN  clocks       14 of 16 items passed
+    SIGNOFF PARTIAL okehampton_che (not signed off): 0 passed; open: antenna, slack,
+      clocks, electrical
+
+==========================================  ====================  ====================
+Sign-off figure                             R6 with A6 (whole)    W1, detailed route
+==========================================  ====================  ====================
+Setup WNS at ss, ns                         -0.424 (2 ends)       -0.104 (2 ends)
+Setup TNS at ss, ns                         -0.585                -0.173
+Hold WNS, ns                                +0.060                +0.087
+Pins over the slew limit at ss              2,172                 1,173
+  diode pins in the slew report             886 of 2,253          197 of 1,267
+Worst slew pin at ss, ns                    3.207                 2.206
+Pins over their capacitance limit at ss     44                    45
+Clock-pin slew at tt                        303.42 ps, 53 pins    189.36 ps, 21 pins
+Clock skew (sign-off's figure), ns          0.804                 0.638
+Nets over the antenna rule                  4 (after A6)          90 (no antenna stage)
+==========================================  ====================  ====================
+
+The wire cap halves the slew misses after routing and takes setup to
+within 0.104 ns, on the same clock tree; its antenna stage, which adds
+diodes and moves routes, has not been run, so the comparison is of W1's
+detailed route against R6's database after its antenna stage. W1's
+worst path ends on the same register as R6's
+(``u_loop/capture_valid[0]`` to ``u_loop/combine_a_i[10]``); its worst
+slew pin is ``u_config/front_cfg[108]/D`` (2.206 ns) with its diode
+``ANTENNA_25``, and its capacitance misses are SRAM outputs
+(``u_tile2/u_grid_even/u_sram/dout0[12]``, 167.5 fF, at most 27.56).
+The next run is W1's setting as the default, through the antenna stage,
+the whole sign-off and revision B.

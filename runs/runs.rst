@@ -180,4 +180,5 @@ R6         droute, 42 iter.  n/a       n/a        n/a       46          0      n
 A6         antenna, 2 rounds -0.434    -0.593     +0.057    n/a         0      657,295     routed_r6.rst
 R6         final, antenna    -0.424    -0.585     +0.060    n/a         0      657,295     routed_r6.rst
 B5         revision B        -0.421    -0.582     +0.058    n/a         0      660,451     revision_b.rst
+W1         droute, 48 iter.  -0.104    -0.173     +0.087    46          0      n/a         routed_r6.rst
 =========  ================  ========  =========  ========  ==========  =====  ==========  ======================

@@ -49,7 +49,13 @@ in its repair (`GROUTE_MAX_WIRE=400`, off by default), buffers the long
 nets before the antenna rounds: diodes fall from 7,854 to 3,302 and the
 slew pins on the global route from 1,140 to 383, for 5,959 um2 of cells
 and one endpoint 0.110 ns short on global-route wires.
-@@W1_STATUS@@
+W1's detailed route, run beside R6's stages at fourteen threads, ended
+clean after 48 iterations, and sign-off's timing and electrical groups on
+it (a partial run, with no antenna stage) read setup -0.104 ns at ss on
+2 endpoints, 1,173 slew pins, 45 capacitance pins and 21 clock pins over
+150 ps (189.36 ps), against R6 with A6's -0.424 ns, 2,172, 44 and 53
+(`runs/routed_r6.rst`, section 8). The next run takes W1's setting as
+the default through the antenna stage, the whole sign-off and revision B.
 Every failure is listed in `signoff/pending`.
 
 Closed:
