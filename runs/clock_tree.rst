@@ -27,14 +27,14 @@ clock at a register clock pin, derates included.
 Four trees were built in turn. Each change in the table below was kept for
 the next run.
 
-===  ======================================================  ===========  ===========  =============
-Run  Change                                                  Min, ns      Max, ns      Flow WNS, ns
-===  ======================================================  ===========  ===========  =============
-1    stock options, clusters of 20 within 60 um              3.42 (gate)  7.19         -4.357
-2    root buffer at each clock pin, clusters of 30 in 100 um 2.04 (gate)  8.43         -6.051
-3    clock gates sized from ``sdlclkp_1`` to ``sdlclkp_4``   5.30         8.50 (SRAM)  -3.67
-4    ``-no_insertion_delay``                                 3.47         6.84         -1.46
-===  ======================================================  ===========  ===========  =============
+===  =======================================================  ===========  ===========  =============
+Run  Change                                                   Min, ns      Max, ns      Flow WNS, ns
+===  =======================================================  ===========  ===========  =============
+1    stock options, clusters of 20 within 60 um               3.42 (gate)  7.19         -4.357
+2    root buffer at each clock pin, clusters of 30 in 100 um  2.04 (gate)  8.43         -6.051
+3    clock gates sized from ``sdlclkp_1`` to ``sdlclkp_4``    5.30         8.50 (SRAM)  -3.67
+4    ``-no_insertion_delay``                                  3.47         6.84         -1.46
+===  =======================================================  ===========  ===========  =============
 
 Run 1. The clock pin's own net took 1.69 ns, because the tree's root stood at
 the middle of the L and the port's ``buf_2`` driver charged the whole wire to

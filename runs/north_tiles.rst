@@ -49,17 +49,17 @@ The fence of the enhanced-layer registers had failed the same way
 instead detached while the placer ran and joined again afterwards, so that
 each tile gathers at its SRAM pair and only its ports cross the strip.
 
-==========================================  =========  ====  ======  ========  ========
-Run                                         Strip, um  Tile  Met2    Nets at   Overflow
+==========================================  =========  ====  ======  =========  ========
+Run                                         Strip, um  Tile  Met2    Nets at    Overflow
                                                        nets  adj.    y = 1,900
-==========================================  =========  ====  ======  ========  ========
-F6, outline at RTL freeze (repaired)        120.06     kept  0.35    504       63,654
-E2, north tiles detached                    120.06     0, 1  0.35    274       23,812
-E5, all four tiles detached                 120.06     all   n/a     188       not run
-F8, wider strip (repaired)                  250.24     kept  0.35    n/a       12,775
-E4, wider strip, north tiles detached       250.24     0, 1  0.35    116       3,078
-E4b, as E4                                  250.24     0, 1  0.25    116       672
-==========================================  =========  ====  ======  ========  ========
+==========================================  =========  ====  ======  =========  ========
+F6, outline at RTL freeze (repaired)        120.06     kept  0.35    504        63,654
+E2, north tiles detached                    120.06     0, 1  0.35    274        23,812
+E5, all four tiles detached                 120.06     all   n/a     188        not run
+F8, wider strip (repaired)                  250.24     kept  0.35    n/a        12,775
+E4, wider strip, north tiles detached       250.24     0, 1  0.35    116        3,078
+E4b, as E4                                  250.24     0, 1  0.25    116        672
+==========================================  =========  ====  ======  =========  ========
 
 Detaching the north tiles cut the crossings between them by half and the
 overflow by almost two thirds, but the frozen outline still overflowed,

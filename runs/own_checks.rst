@@ -29,17 +29,17 @@ reset pin is low. The cell outputs are sampled on every falling edge of
 outputs are included, because they are 0 outside valid cycles. The checks
 are listed below.
 
-=========================  ===================================================
-Check                      Fails when
-=========================  ===================================================
-``cl_unknown_samples``     any bit of ``cl_valid``, ``cl_first``, ``cl_i``,
-                           ``cl_q`` or ``cl_csi`` is X or Z in a sample
-``el_unknown_samples``     the same for the ``el_*`` outputs
-``ring_unknown_samples``   any bit of ``ring_out_valid`` or ``ring_out_data``
-                           is X or Z in a sample
-``cl_cells``, ``el_cells``  no cell left the output, so the run proved nothing
-``ring_bytes``             no byte was forwarded
-=========================  ===================================================
+==========================  ===================================================
+Check                       Fails when
+==========================  ===================================================
+``cl_unknown_samples``      any bit of ``cl_valid``, ``cl_first``, ``cl_i``,
+                            ``cl_q`` or ``cl_csi`` is X or Z in a sample
+``el_unknown_samples``      the same for the ``el_*`` outputs
+``ring_unknown_samples``    any bit of ``ring_out_valid`` or ``ring_out_data``
+                            is X or Z in a sample
+``cl_cells``, ``el_cells``   no cell left the output, so the run proved nothing
+``ring_bytes``              no byte was forwarded
+==========================  ===================================================
 
 A missing file or tool, a failed compile, a time-out or a verdict line that is
 missing from the simulation log counts as a failure.

@@ -32,13 +32,13 @@ showed where the time went:
 
 The nets with the most loads at that point are listed below.
 
-============  =======  ==============================================
-Net           Loads    Note
-============  =======  ==============================================
-``scan_en``   7,529    joined to every SCE pin by the scan stitching
-``clk``       4,627    clock, left to the tree builder
-``rst_core_n`` 1,181   core reset after its synchronizer
-============  =======  ==============================================
+==============  =======  ==============================================
+Net             Loads    Note
+==============  =======  ==============================================
+``scan_en``     7,529    joined to every SCE pin by the scan stitching
+``clk``         4,627    clock, left to the tree builder
+``rst_core_n``  1,181    core reset after its synchronizer
+==============  =======  ==============================================
 
 ``repair_design`` estimates the Steiner parasitics of the whole net again
 after each buffer that it adds. On a net of 7,500 loads spread over the L,
@@ -73,13 +73,13 @@ and detailed placement as before. It printed:
 The table compares the three ways of running the repair on the same placed
 block.
 
-=====================================  ==========  ========  ==========
-Run                                    Time        Buffers   Area added
-=====================================  ==========  ========  ==========
+======================================  ===========  =========  ==========
+Run                                     Time         Buffers    Area added
+======================================  ===========  =========  ==========
 ``place.tcl``, plain ``repair_design``  over 35 min  (stopped)  (stopped)
-plain, with ``-buffer_gain 4.0``       5 min       5,369     5.4%
-``resize.tcl``, clustered trees first  10 min      2,311     1.4%
-=====================================  ==========  ========  ==========
+plain, with ``-buffer_gain 4.0``        5 min        5,369      5.4%
+``resize.tcl``, clustered trees first   10 min       2,311      1.4%
+======================================  ===========  =========  ==========
 
 ``-buffer_gain`` is reported as deprecated by this OpenROAD (RSZ-0149) and
 buffers 40,000 nets, so the clustered trees were kept. After ``resize.tcl``

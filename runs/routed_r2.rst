@@ -134,14 +134,14 @@ nets, and the nets that run from the hub to the arms end there. Cells in
 four of the crowded squares, from the clock tree database to the stage's
 (``scripts/square_density.tcl`` on ``cts.odb`` and ``groute.odb``):
 
-=========================  ===========  ===========  =======  ============
-Square (um)                Cells before Cells after  Diodes   Cell area
-=========================  ===========  ===========  =======  ============
-x 800-1000, y 600-800      2,576        3,335        741      50.7 to 56.1%
-x 800-1000, y 800-1000     1,654        2,225        589      37.1 to 40.7%
-x 1600-1800, y 400-600     1,692        2,424        689      39.7 to 45.6%
-x 800-1000, y 200-400      2,778        3,135        337      41.1 to 43.8%
-=========================  ===========  ===========  =======  ============
+=========================  ============  ===========  =======  ============
+Square (um)                Cells before  Cells after  Diodes   Cell area
+=========================  ============  ===========  =======  ============
+x 800-1000, y 600-800      2,576         3,335        741      50.7 to 56.1%
+x 800-1000, y 800-1000     1,654         2,225        589      37.1 to 40.7%
+x 1600-1800, y 400-600     1,692         2,424        689      39.7 to 45.6%
+x 800-1000, y 200-400      2,778         3,135        337      41.1 to 43.8%
+=========================  ============  ===========  =======  ============
 
 Each diode adds a pin to reach on met1 among cells that were already the
 densest of the block, while its area is small. R1, with no diode and no
@@ -152,18 +152,18 @@ same balanced database, with ``repair_design -max_wire_length 500`` in the
 repair (scratch folder, six threads), was run to see whether shorter nets
 need fewer diodes:
 
-=========================================  ============  ============
-Global-route stage                         R2            500 um study
-=========================================  ============  ============
-Instances after repair                     108,838       109,704
-Antenna violations before the rounds       1,211         1,188
-Diode nets routed again in round 1         3,236         2,381
-Instances after the antenna rounds         114,609       113,407
-Diodes in the square x 800-1000, y 600-800 741           366
-Cell area in that square                   56.1%         54.3%
-Setup WNS at ss after the diodes, ns       +0.038        -0.873
-Hold WNS at ff after the diodes, ns        +0.095        +0.076
-=========================================  ============  ============
+==========================================  ============  ============
+Global-route stage                          R2            500 um study
+==========================================  ============  ============
+Instances after repair                      108,838       109,704
+Antenna violations before the rounds        1,211         1,188
+Diode nets routed again in round 1          3,236         2,381
+Instances after the antenna rounds          114,609       113,407
+Diodes in the square x 800-1000, y 600-800  741           366
+Cell area in that square                    56.1%         54.3%
+Setup WNS at ss after the diodes, ns        +0.038        -0.873
+Hold WNS at ff after the diodes, ns         +0.095        +0.076
+==========================================  ============  ============
 
 The repeaters halve the diodes in the crowded square but leave nearly as
 many nets over the rule, since a 500 um segment on met3 still exceeds the

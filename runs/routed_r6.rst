@@ -113,7 +113,8 @@ Antenna violations on the first route       1,167       1,177
 Nets left over the rule after round 1       77          29
 Diode nets routed again after round 1       3,285       2,080
 Diodes moved out of crowded squares         4,016       1,235
-Nets with diodes / diodes                   1,010 / 7,854  968 / 3,302
+Nets with diodes                            1,010       968
+Diodes                                      7,854       3,302
 Nets with 20 diodes or more                 141         25
 Pins over the slew limit after the diodes   1,140       383
   of them diode pins                        721         140
@@ -130,6 +131,14 @@ global route from 1,140 to 383, for 5,959 um2 more cell area and one
 setup endpoint 0.110 ns short. The first route's antenna count does not
 fall: the cap shortens the wire each gate sees, so each violating gate
 needs fewer diodes, rather than fewer gates violating.
+
+A 500 um cap was studied once before, on R2's global route
+(``runs/routed_r2.rst``, section 4, the study of repeaters every 500 um):
+it halved the diodes in the most crowded square, but setup fell to
+-0.873 ns after the diodes, and its detailed route was not tried. The
+stage has changed since (diodes legalized with the other cells locked and
+moved out of crowded squares), and W1's setup after the diodes is
+-0.110 ns.
 
 4 Detailed route
 ================

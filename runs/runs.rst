@@ -99,86 +99,86 @@ Runs P1 and P2 are a second electrical repair and timing repair on the
 legalized placements of run 1 (first outline) and run F5 (outline at RTL
 freeze), made by ``runs/placement_timing.tcl``.
 
-=========  ================  ========  =========  ========  ==========  =====  ==========  ======================
-Run        Stage reached     WNS, ns   TNS, ns    Hold, ns  Overflow    DRC    Area, um2   Record
-=========  ================  ========  =========  ========  ==========  =====  ==========  ======================
-1          resize            -1.176    -1.954     +0.076    n/a         n/a    609,822     placement_repair.rst
-2          cts (first tree)  -4.357    -1105.6    -0.842    n/a         n/a    633,971     clock_tree.rst
-3          cts, repaired     -0.995    -5.210     +0.092    n/a         n/a    648,008     clock_tree.rst
-4          groute (first)    n/a       n/a        n/a       yes         n/a    682,804     global_route.rst
-5          groute (second)   n/a       n/a        n/a       unfinished  n/a    648,008     global_route.rst
-F1         global            n/a       n/a        n/a       n/a         n/a    607,449     l_outline.rst
-F2         global, stopped   n/a       n/a        n/a       n/a         n/a    n/a         timing_driven_placement.rst
-F3         global, failed    n/a       n/a        n/a       n/a         n/a    n/a         fence_el_registers.rst
-F4         resize            -1.176    -1.954     +0.076    n/a         n/a    609,826     frozen_outline.rst
-F5         resize            -3.164    -22.686    +0.061    n/a         n/a    614,187     frozen_outline.rst
-F6         trial groute      n/a       n/a        n/a       63,654      n/a    614,187     placement_congestion.rst
-F7         resize            +0.770    0.000      +0.065    n/a         n/a    603,112     strip_study.rst
-F8         trial groute      n/a       n/a        n/a       12,775      n/a    603,112     strip_study.rst
-P1         resize, repaired  +0.974    0.000      +0.076    n/a         n/a    n/a         placement_timing.rst
-P2         resize, repaired  +0.587    0.000      +0.060    n/a         n/a    n/a         placement_timing.rst
-E2         trial groute      n/a       n/a        n/a       23,812      n/a    n/a         north_tiles.rst
-E4         trial groute      n/a       n/a        n/a       3,078       n/a    n/a         north_tiles.rst
-E4b        trial groute      n/a       n/a        n/a       672         n/a    n/a         north_tiles.rst
-P3         cts               +1.076    0.000      +0.089    3,244       n/a    631,793     routing_outline.rst
-P4         trial groute      n/a       n/a        n/a       5,493       n/a    n/a         routing_outline.rst
-P5         trial groute      n/a       n/a        n/a       2,539       n/a    n/a         routing_outline.rst
-P6         trial groute      n/a       n/a        n/a       1,548       n/a    n/a         routing_outline.rst
-P6         cts               +1.497    0.000      +0.085    n/a         n/a    620,921     clock_tree.rst
-P6         groute, kept      n/a       n/a        n/a       5,976       n/a    620,921     routed_study.rst
-P6         droute, 3 iter.   -6.644    -180.5     -0.027    5,976       23,527 644,325     routed_study.rst
-C          cts (inverter)    +1.674    0.000      +0.097    n/a         n/a    623,649     clock_tree.rst
-H1         groute, 20 iter.  +1.111    0.000      +0.090    8,955       n/a    632,683     hub_height.rst
-H2         groute, 20 iter.  +0.807    0.000      +0.089    4,502       n/a    635,567     hub_height.rst
-H3         groute, 20 iter.  +1.039    0.000      +0.089    157         n/a    626,729     hub_height.rst
-H4         groute, 20 iter.  +0.590    0.000      +0.090    460         n/a    n/a         hub_height.rst
-H5         groute, 20 iter.  +0.981    0.000      +0.085    88          n/a    627,659     hub_height.rst
-H6         groute, 20 iter.  +0.981    0.000      +0.085    60          n/a    627,659     hub_height.rst
-H7         groute, 20 iter.  +1.042    0.000      +0.091    63          n/a    n/a         hub_height.rst
-H8         groute, 20 iter.  +0.123    0.000      +0.092    49          n/a    642,156     hub_height.rst
-Q1         cts               +0.846    0.000      +0.100    n/a         n/a    625,041     hub_height.rst
-Q1         groute, 20 iter.  n/a       n/a        n/a       43          n/a    625,041     hub_height.rst
-Q1         droute, 15 iter.  n/a       n/a        n/a       43          0      n/a         hub_height.rst
-R1         droute, 22 iter.  -1.913    -31.5      -0.149    43          0      625,041     routed_r1.rst
-R1         eco, stopped      +0.089    0.000      +0.063    43          90,449 n/a         routed_r1.rst
-B1         revision B        -1.913    n/a        -0.149    n/a         0      n/a         revision_b.rst
-R2         balance           n/a       n/a        n/a       43          n/a    625,041     routed_r2.rst
-R2         groute, balanced  -0.532    -5.066     +0.005    44          n/a    625,674     routed_r2.rst
-R2         groute, repaired  +0.038    0.000      +0.095    44          n/a    651,032     routed_r2.rst
-R2         droute, stopped   n/a       n/a        n/a       44          1,261  n/a         routed_r2.rst
-R3n        groute, locked    +0.263    0.000      +0.073    44          n/a    654,122     routed_r3.rst
-R3n        droute, stopped   n/a       n/a        n/a       44          7,890  n/a         routed_r3.rst
-R3         groute, spread    -0.044    -0.044     +0.055    44          n/a    656,139     routed_r3.rst
-R3         droute, 35 iter.  -0.370    -1.146     +0.047    44          0      656,139     routed_r3.rst
-B2         revision B        -0.370    -1.146     +0.047    n/a         0      659,067     revision_b.rst
-R4         cts               +0.846    0.000      +0.100    n/a         n/a    625,043     routed_r4.rst
-R4         balance           n/a       n/a        n/a       39          n/a    n/a         routed_r4.rst
-R4         groute, spread    -0.319    -3.574     +0.062    47          n/a    653,891     routed_r4.rst
-R4         droute, 29 iter.  -0.681    -16.47     +0.083    47          0      653,891     routed_r4.rst
-E1         eco, crashed      n/a       n/a        n/a       n/a         6      n/a         routed_r4.rst
-E2         eco               -3.863    -190.4     +0.067    n/a         6      657,795     routed_r4.rst
-E3         eco, stopped      n/a       n/a        n/a       n/a         2,422  n/a         routed_r4.rst
-B3         revision B        -0.681    -16.47     +0.083    n/a         0      656,939     revision_b.rst
-E5         eco, stopped      n/a       n/a        n/a       n/a         n/a    n/a         routed_r4.rst
-E6         eco, crashed      n/a       n/a        n/a       n/a         97     n/a         routed_r4.rst
-A2         antenna           -0.678    -16.48     +0.083    n/a         0      654,739     routed_r4.rst
-B4         revision B        -0.678    -16.47     +0.082    n/a         0      657,955     revision_b.rst
-A4         antenna, 2 rounds -0.677    -16.45     +0.084    n/a         0      n/a         routed_r4.rst
-E7         eco, stopped      n/a       n/a        n/a       n/a         838    n/a         routed_r4.rst
-R5         cts               +0.846    0.000      +0.100    n/a         n/a    625,041     routed_r5.rst
-R5         balance           n/a       n/a        n/a       37          n/a    n/a         routed_r5.rst
-R5         groute, spread    -0.072    -0.174     +0.091    52          n/a    653,765     routed_r5.rst
-G1         grepair, study    -0.640    -0.677     +0.048    61          n/a    668,348     routed_r5.rst
-R5         droute, 44 iter.  n/a       n/a        n/a       52          0      n/a         routed_r5.rst
-A5         antenna, lost     n/a       n/a        n/a       n/a         0      n/a         routed_r5.rst
-R5         final, droute     -0.334    -0.947     +0.093    n/a         0      653,765     routed_r5.rst
-R6         cts               +0.846    0.000      +0.100    n/a         n/a    625,046     routed_r6.rst
-R6         balance           n/a       n/a        n/a       34          n/a    n/a         routed_r6.rst
-R6         groute, spread    +0.057    0.000      +0.086    46          n/a    656,244     routed_r6.rst
-W1         groute, wire cap  -0.110    -0.110     +0.094    46          n/a    662,203     routed_r6.rst
-R6         droute, 42 iter.  n/a       n/a        n/a       46          0      n/a         routed_r6.rst
-A6         antenna, 2 rounds -0.434    -0.593     +0.057    n/a         0      657,295     routed_r6.rst
-R6         final, antenna    -0.424    -0.585     +0.060    n/a         0      657,295     routed_r6.rst
-B5         revision B        -0.421    -0.582     +0.058    n/a         0      660,451     revision_b.rst
-W1         droute, 48 iter.  -0.104    -0.173     +0.087    46          0      n/a         routed_r6.rst
-=========  ================  ========  =========  ========  ==========  =====  ==========  ======================
+=========  ================  ========  =========  ========  ==========  ======  ==========  ======================
+Run        Stage reached     WNS, ns   TNS, ns    Hold, ns  Overflow    DRC     Area, um2   Record
+=========  ================  ========  =========  ========  ==========  ======  ==========  ======================
+1          resize            -1.176    -1.954     +0.076    n/a         n/a     609,822     placement_repair.rst
+2          cts (first tree)  -4.357    -1105.6    -0.842    n/a         n/a     633,971     clock_tree.rst
+3          cts, repaired     -0.995    -5.210     +0.092    n/a         n/a     648,008     clock_tree.rst
+4          groute (first)    n/a       n/a        n/a       yes         n/a     682,804     global_route.rst
+5          groute (second)   n/a       n/a        n/a       unfinished  n/a     648,008     global_route.rst
+F1         global            n/a       n/a        n/a       n/a         n/a     607,449     l_outline.rst
+F2         global, stopped   n/a       n/a        n/a       n/a         n/a     n/a         timing_driven_placement.rst
+F3         global, failed    n/a       n/a        n/a       n/a         n/a     n/a         fence_el_registers.rst
+F4         resize            -1.176    -1.954     +0.076    n/a         n/a     609,826     frozen_outline.rst
+F5         resize            -3.164    -22.686    +0.061    n/a         n/a     614,187     frozen_outline.rst
+F6         trial groute      n/a       n/a        n/a       63,654      n/a     614,187     placement_congestion.rst
+F7         resize            +0.770    0.000      +0.065    n/a         n/a     603,112     strip_study.rst
+F8         trial groute      n/a       n/a        n/a       12,775      n/a     603,112     strip_study.rst
+P1         resize, repaired  +0.974    0.000      +0.076    n/a         n/a     n/a         placement_timing.rst
+P2         resize, repaired  +0.587    0.000      +0.060    n/a         n/a     n/a         placement_timing.rst
+E2         trial groute      n/a       n/a        n/a       23,812      n/a     n/a         north_tiles.rst
+E4         trial groute      n/a       n/a        n/a       3,078       n/a     n/a         north_tiles.rst
+E4b        trial groute      n/a       n/a        n/a       672         n/a     n/a         north_tiles.rst
+P3         cts               +1.076    0.000      +0.089    3,244       n/a     631,793     routing_outline.rst
+P4         trial groute      n/a       n/a        n/a       5,493       n/a     n/a         routing_outline.rst
+P5         trial groute      n/a       n/a        n/a       2,539       n/a     n/a         routing_outline.rst
+P6         trial groute      n/a       n/a        n/a       1,548       n/a     n/a         routing_outline.rst
+P6         cts               +1.497    0.000      +0.085    n/a         n/a     620,921     clock_tree.rst
+P6         groute, kept      n/a       n/a        n/a       5,976       n/a     620,921     routed_study.rst
+P6         droute, 3 iter.   -6.644    -180.5     -0.027    5,976       23,527  644,325     routed_study.rst
+C          cts (inverter)    +1.674    0.000      +0.097    n/a         n/a     623,649     clock_tree.rst
+H1         groute, 20 iter.  +1.111    0.000      +0.090    8,955       n/a     632,683     hub_height.rst
+H2         groute, 20 iter.  +0.807    0.000      +0.089    4,502       n/a     635,567     hub_height.rst
+H3         groute, 20 iter.  +1.039    0.000      +0.089    157         n/a     626,729     hub_height.rst
+H4         groute, 20 iter.  +0.590    0.000      +0.090    460         n/a     n/a         hub_height.rst
+H5         groute, 20 iter.  +0.981    0.000      +0.085    88          n/a     627,659     hub_height.rst
+H6         groute, 20 iter.  +0.981    0.000      +0.085    60          n/a     627,659     hub_height.rst
+H7         groute, 20 iter.  +1.042    0.000      +0.091    63          n/a     n/a         hub_height.rst
+H8         groute, 20 iter.  +0.123    0.000      +0.092    49          n/a     642,156     hub_height.rst
+Q1         cts               +0.846    0.000      +0.100    n/a         n/a     625,041     hub_height.rst
+Q1         groute, 20 iter.  n/a       n/a        n/a       43          n/a     625,041     hub_height.rst
+Q1         droute, 15 iter.  n/a       n/a        n/a       43          0       n/a         hub_height.rst
+R1         droute, 22 iter.  -1.913    -31.5      -0.149    43          0       625,041     routed_r1.rst
+R1         eco, stopped      +0.089    0.000      +0.063    43          90,449  n/a         routed_r1.rst
+B1         revision B        -1.913    n/a        -0.149    n/a         0       n/a         revision_b.rst
+R2         balance           n/a       n/a        n/a       43          n/a     625,041     routed_r2.rst
+R2         groute, balanced  -0.532    -5.066     +0.005    44          n/a     625,674     routed_r2.rst
+R2         groute, repaired  +0.038    0.000      +0.095    44          n/a     651,032     routed_r2.rst
+R2         droute, stopped   n/a       n/a        n/a       44          1,261   n/a         routed_r2.rst
+R3n        groute, locked    +0.263    0.000      +0.073    44          n/a     654,122     routed_r3.rst
+R3n        droute, stopped   n/a       n/a        n/a       44          7,890   n/a         routed_r3.rst
+R3         groute, spread    -0.044    -0.044     +0.055    44          n/a     656,139     routed_r3.rst
+R3         droute, 35 iter.  -0.370    -1.146     +0.047    44          0       656,139     routed_r3.rst
+B2         revision B        -0.370    -1.146     +0.047    n/a         0       659,067     revision_b.rst
+R4         cts               +0.846    0.000      +0.100    n/a         n/a     625,043     routed_r4.rst
+R4         balance           n/a       n/a        n/a       39          n/a     n/a         routed_r4.rst
+R4         groute, spread    -0.319    -3.574     +0.062    47          n/a     653,891     routed_r4.rst
+R4         droute, 29 iter.  -0.681    -16.47     +0.083    47          0       653,891     routed_r4.rst
+E1         eco, crashed      n/a       n/a        n/a       n/a         6       n/a         routed_r4.rst
+E2         eco               -3.863    -190.4     +0.067    n/a         6       657,795     routed_r4.rst
+E3         eco, stopped      n/a       n/a        n/a       n/a         2,422   n/a         routed_r4.rst
+B3         revision B        -0.681    -16.47     +0.083    n/a         0       656,939     revision_b.rst
+E5         eco, stopped      n/a       n/a        n/a       n/a         n/a     n/a         routed_r4.rst
+E6         eco, crashed      n/a       n/a        n/a       n/a         97      n/a         routed_r4.rst
+A2         antenna           -0.678    -16.48     +0.083    n/a         0       654,739     routed_r4.rst
+B4         revision B        -0.678    -16.47     +0.082    n/a         0       657,955     revision_b.rst
+A4         antenna 2 rounds  -0.677    -16.45     +0.084    n/a         0       n/a         routed_r4.rst
+E7         eco, stopped      n/a       n/a        n/a       n/a         838     n/a         routed_r4.rst
+R5         cts               +0.846    0.000      +0.100    n/a         n/a     625,041     routed_r5.rst
+R5         balance           n/a       n/a        n/a       37          n/a     n/a         routed_r5.rst
+R5         groute, spread    -0.072    -0.174     +0.091    52          n/a     653,765     routed_r5.rst
+G1         grepair, study    -0.640    -0.677     +0.048    61          n/a     668,348     routed_r5.rst
+R5         droute, 44 iter.  n/a       n/a        n/a       52          0       n/a         routed_r5.rst
+A5         antenna, lost     n/a       n/a        n/a       n/a         0       n/a         routed_r5.rst
+R5         final, droute     -0.334    -0.947     +0.093    n/a         0       653,765     routed_r5.rst
+R6         cts               +0.846    0.000      +0.100    n/a         n/a     625,046     routed_r6.rst
+R6         balance           n/a       n/a        n/a       34          n/a     n/a         routed_r6.rst
+R6         groute, spread    +0.057    0.000      +0.086    46          n/a     656,244     routed_r6.rst
+W1         groute, wire cap  -0.110    -0.110     +0.094    46          n/a     662,203     routed_r6.rst
+R6         droute, 42 iter.  n/a       n/a        n/a       46          0       n/a         routed_r6.rst
+A6         antenna 2 rounds  -0.434    -0.593     +0.057    n/a         0       657,295     routed_r6.rst
+R6         final, antenna    -0.424    -0.585     +0.060    n/a         0       657,295     routed_r6.rst
+B5         revision B        -0.421    -0.582     +0.058    n/a         0       660,451     revision_b.rst
+W1         droute, 48 iter.  -0.104    -0.173     +0.087    46          0       n/a         routed_r6.rst
+=========  ================  ========  =========  ========  ==========  ======  ==========  ======================

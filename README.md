@@ -116,6 +116,9 @@ Open:
   `runs/routed_r4.rst`, sections 7 to 9; `runs/routed_r5.rst`, section 3);
 - antennas: 4 nets over the rule after the antenna stage's two rounds on
   R6 (A6); two rounds on R4 (A4) left none;
+- global route: R6's first route leaves 46 overflowing edges, which the
+  flow allows (`OVERFLOW_LIMIT=100` in `make signoff`) and the detailed
+  route clears; the plan asks for a global route with none;
 - clock tree on R6's extracted wires: insertion 4.167 ns and skew
   0.851 ns at ss (targets 3.5 and 0.6); at ff 1.513 and 0.263 ns; port
   registers 0.290 ns at ss and 0.089 ns at ff, within 0.3. The balance on
