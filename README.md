@@ -166,8 +166,8 @@ revision B, built from R6 with A6.
 | Mutants, all / control | 85% / 70% | 100% / 85% | signoff mutants on R6, 3c7da42 |
 | Cells | about 37,000 | 83,423 synthesized | signoff size on R6, 3c7da42 |
 | Utilization of the free core | 45% | 30.2% synthesized, 34.3% placed; hub 46.5%; 39.8% with the final cells, hub 53.0% | check_floorplan on Q1 global, 21771a9; on R6 final, 3c7da42 |
-| Pin edges, macro orientation, layers | as specified | pass | check_floorplan in the CI dry run, 38b3621 |
-| Scan chains | nine, no clock mixed | 8 in clk, 1 in ring_clk, all shift (9 passed, 0 wrong bits) | scan-sim in the CI dry run, 38b3621; on R6 final, 3c7da42 |
+| Pin edges, macro orientation, layers | as specified | pass | check_floorplan in the CI dry run, e0d41fb |
+| Scan chains | nine, no clock mixed | 8 in clk, 1 in ring_clk, all shift (9 passed, 0 wrong bits) | scan-sim in the CI dry run, e0d41fb; on R6 final, 3c7da42 |
 | Global route overflow | none | 46 overflowing edges on the first route, cleared by the detailed route | groute on R6, 3c7da42 |
 | Detailed route, DRC, LVS | clean | 0 router violations after 42 iterations; DRC and LVS pass | droute and signoff on R6, 3c7da42 |
 | Antenna rule | no violation | 4 nets over after the antenna stage's two rounds (R5's detailed route, with no antenna stage: 76) | signoff antenna on R6 with A6, 3c7da42 |
