@@ -35,6 +35,9 @@ DROUTE_INPUT  ?= groute
 PLACE_DENSITY ?=
 STRIP_WIDTH   ?=
 EAST_CHANNEL  ?=
+NORTH_CHANNEL ?=
+CANCEL_REGION ?=
+GROUTE_MAX_WIRE ?=
 FOOT_DENSITY  ?=
 
 SRAM_VIEWS   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -54,7 +57,8 @@ ORFS_RESULTS = $(BUILD)/orfs/results/sky130hd/okehampton_che/base
 
 STAGE_ENV = BUILD=$(BUILD) KIT_DIR=$(KIT_DIR) NUM_CORES=$(NUM_CORES) \
     PLACE_DENSITY=$(PLACE_DENSITY) STRIP_WIDTH=$(STRIP_WIDTH) \
-    EAST_CHANNEL=$(EAST_CHANNEL) FOOT_DENSITY=$(FOOT_DENSITY) FINAL_INPUT=$(FINAL_INPUT) \
+    EAST_CHANNEL=$(EAST_CHANNEL) NORTH_CHANNEL=$(NORTH_CHANNEL) FOOT_DENSITY=$(FOOT_DENSITY) \
+    CANCEL_REGION=$(CANCEL_REGION) GROUTE_MAX_WIRE=$(GROUTE_MAX_WIRE) FINAL_INPUT=$(FINAL_INPUT) \
     ANTENNA_INPUT=$(ANTENNA_INPUT) ECO_INPUT=$(ECO_INPUT) DROUTE_INPUT=$(DROUTE_INPUT)
 RUN_STAGE = mkdir -p $(BUILD)/logs $(BUILD)/reports && \
     $(STAGE_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/$(1).tcl \
@@ -78,8 +82,8 @@ HASH_grid        = $(BUILD)/floorplan.odb $(COMMON_TCL) flow/grid.tcl
 HASH_scan        = $(BUILD)/grid.odb $(COMMON_TCL) flow/scan.tcl
 HASH_global      = $(BUILD)/scan.odb $(COMMON_TCL) flow/global.tcl flow/scan_stitch.tcl
 VARS_synth       = INTERP_TAPS=$(INTERP_TAPS)
-VARS_floorplan   = STRIP_WIDTH=$(STRIP_WIDTH) EAST_CHANNEL=$(EAST_CHANNEL)
-VARS_global      = PLACE_DENSITY=$(PLACE_DENSITY) FOOT_DENSITY=$(FOOT_DENSITY)
+VARS_floorplan   = STRIP_WIDTH=$(STRIP_WIDTH) EAST_CHANNEL=$(EAST_CHANNEL) NORTH_CHANNEL=$(NORTH_CHANNEL)
+VARS_global      = PLACE_DENSITY=$(PLACE_DENSITY) FOOT_DENSITY=$(FOOT_DENSITY) CANCEL_REGION=$(CANCEL_REGION)
 
 $(BUILD)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -183,6 +187,7 @@ HASH_resize = $(BUILD)/global.odb $(BACK_TCL) flow/resize.tcl
 HASH_cts    = $(BUILD)/resize.odb $(BACK_TCL) flow/cts.tcl flow/clock_procs.tcl $(wildcard constraints/*.sdc)
 HASH_balance = $(BUILD)/cts.odb $(BACK_TCL) flow/balance.tcl flow/clock_procs.tcl flow/clock_balance.tcl flow/global_route.tcl
 HASH_groute = $(BUILD)/balance.odb $(BACK_TCL) flow/groute.tcl flow/antennas.tcl flow/diodes.tcl flow/clock_procs.tcl flow/clock_balance.tcl flow/global_route.tcl
+VARS_groute = GROUTE_MAX_WIRE=$(GROUTE_MAX_WIRE)
 HASH_grepair = $(BUILD)/groute.odb $(BACK_TCL) flow/grepair.tcl flow/antennas.tcl flow/global_route.tcl
 HASH_droute = $(BUILD)/$(DROUTE_INPUT).odb $(BACK_TCL) flow/droute.tcl flow/antennas.tcl
 VARS_droute = DROUTE_INPUT=$(DROUTE_INPUT)

@@ -79,6 +79,50 @@ foreach pair $detached {
 # Timing-driven placement adds buffers of its own.
 global_connect
 
+# Canceller band (study)
+# CANCEL_REGION gives the height in um of a band along the middle of the east
+# channel, between the tiles' cells at the SRAM edges. The canceller's ports
+# to the loop and the outputs are registered, so its placed cells are mapped
+# into the band in their own arrangement, held there, and the rest placed again
+# around them. A region would do this directly, but the placer counts every
+# macro of the core against a region's free area (GPL-0302) and diverges.
+if {[info exists ::env(CANCEL_REGION)] && $::env(CANCEL_REGION) ne ""} {
+    set dbu [$block getDbUnitsPerMicron]
+    set channel_y0 [[odb::dbDoubleProperty_find $block east_channel_y0] getValue]
+    set channel_y1 [[odb::dbDoubleProperty_find $block east_channel_y1] getValue]
+    set hub_x1 [[odb::dbDoubleProperty_find $block hub_x1] getValue]
+    set band_x0 [expr {$hub_x1 + $sram_halo}]
+    set band_x1 [expr {[[$block getCoreArea] xMax] / double($dbu) - $sram_halo}]
+    set band_y0 [expr {($channel_y0 + $channel_y1 - $::env(CANCEL_REGION)) / 2.0}]
+    set band_y1 [expr {$band_y0 + $::env(CANCEL_REGION)}]
+
+    set cancel {}
+    foreach inst [$block getInsts] {
+        if {[string match u_cancel/* [$inst getName]]} { lappend cancel $inst }
+    }
+    set xs {}
+    set ys {}
+    foreach inst $cancel {
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x_min [tcl::mathfunc::min {*}$xs]
+    set x_max [tcl::mathfunc::max {*}$xs]
+    set y_min [tcl::mathfunc::min {*}$ys]
+    set y_max [tcl::mathfunc::max {*}$ys]
+    foreach inst $cancel x $xs y $ys {
+        set new_x [expr {$band_x0 + ($x - $x_min) / double($x_max - $x_min) * ($band_x1 - $band_x0 - 10.0)}]
+        set new_y [expr {$band_y0 + ($y - $y_min) / double($y_max - $y_min) * ($band_y1 - $band_y0 - 3.0)}]
+        $inst setLocation [expr {round($new_x * $dbu)}] [expr {round($new_y * $dbu)}]
+        $inst setPlacementStatus FIRM
+    }
+    global_placement -incremental -density $place_density
+    foreach inst $cancel { $inst setPlacementStatus PLACED }
+    puts [format "Canceller band y %.2f to %.2f um, x %.2f to %.2f um, %d cells" $band_y0 $band_y1 $band_x0 $band_x1 [llength $cancel]]
+}
+
+
 # ==============================================================================
 # Enhanced-layer port registers
 # ==============================================================================

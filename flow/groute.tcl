@@ -77,13 +77,13 @@ balance_clock_tree $clock_root $clock_balance_step $clock_balance_add 0
 # cover the difference between the route's estimate and extraction.
 proc repair_on_global_route {stage} {
     global_route -start_incremental -allow_congestion -congestion_iterations $::incremental_iterations
-    # A study may cap the wire a driver reaches (GROUTE_MAX_WIRE, um): long
-    # nets then get buffers before the antenna rounds instead of diodes after
-    # them.
-    set wire_options {}
+    # Long nets are buffered here, ahead of the antenna rounds, so that they
+    # need fewer diodes afterwards (GROUTE_MAX_WIRE in um, 0 for no cap).
+    set max_wire 400
     if {[info exists ::env(GROUTE_MAX_WIRE)] && $::env(GROUTE_MAX_WIRE) ne ""} {
-        set wire_options [list -max_wire_length $::env(GROUTE_MAX_WIRE)]
+        set max_wire $::env(GROUTE_MAX_WIRE)
     }
+    set wire_options [expr {$max_wire > 0 ? [list -max_wire_length $max_wire] : {}}]
     repair_design {*}$wire_options -slew_margin $::groute_slew_margin -cap_margin $::groute_cap_margin -verbose
     # Setup is repaired in functional mode. The flow constraints leave
     # test_mode and scan_en free and so time them at the core period, which

@@ -31,13 +31,16 @@ set east_gap        40.02
 set pair_gap        10.0
 set lookahead_lift  60.0
 
-# Outline studies may widen the strip and the east channel (STRIP_WIDTH,
-# EAST_CHANNEL, in um).
+# Outline studies may set the strip and the channels (STRIP_WIDTH,
+# EAST_CHANNEL, NORTH_CHANNEL, in um).
 if {[info exists ::env(STRIP_WIDTH)] && $::env(STRIP_WIDTH) ne ""} {
     set strip_width $::env(STRIP_WIDTH)
 }
 if {[info exists ::env(EAST_CHANNEL)] && $::env(EAST_CHANNEL) ne ""} {
     set east_channel $::env(EAST_CHANNEL)
+}
+if {[info exists ::env(NORTH_CHANNEL)] && $::env(NORTH_CHANNEL) ne ""} {
+    set north_channel $::env(NORTH_CHANNEL)
 }
 
 # SRAM rows route cleanly with each top edge just above a multiple of 6.9 um.
