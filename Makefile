@@ -302,8 +302,16 @@ $(REVB)/views/okehampton_che_ff_n40C_1v95.lib: $(BUILD)/views_b.hash
 	        -log $(REVB)/logs/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	done
 
-.PHONY: revision-b check-floorplan-b
+.PHONY: revision-b check-floorplan-b check-revision-b-sdc
 revision-b: $(REVB)/final.gds $(REVB)/views/okehampton_che_ff_n40C_1v95.lib
+
+# Revision B's port budgets as the timer applies them in mode func, on the
+# synthesized netlist. Sign-off's sdc check binds the first matching port
+# entry of the limits, revision A's, so it cannot tell the two budgets apart.
+# REVB_SDC selects the SDC read last.
+check-revision-b-sdc:
+	@REVISION_B_SDC=$(REVB_SDC) BUILD=$(BUILD) KIT_DIR=$(KIT_DIR) \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_revision_b_sdc.tcl
 
 # The floorplan check with the enhanced-layer pins on the east edge, on
 # revision B's final database, so at the final stage
@@ -399,7 +407,7 @@ scan-sim:
 CI_BUILD ?= build/ci
 
 # Each step runs even when an earlier one fails, so one landing shows every miss.
-CI_STEPS = ci-function ci-flow ci-early ci-scan ci-fourstate
+CI_STEPS = ci-function ci-flow ci-early ci-scan ci-fourstate ci-revision-b-sdc
 
 .PHONY: ci $(CI_STEPS)
 
@@ -430,6 +438,9 @@ ci-scan: $(BUILD)/global.odb
 
 ci-fourstate: $(BUILD)/synth.v
 	$(MAKE) --no-print-directory fourstate
+
+ci-revision-b-sdc: $(BUILD)/synth.v
+	$(MAKE) --no-print-directory check-revision-b-sdc
 
 # ==============================================================================
 # Sign-off
