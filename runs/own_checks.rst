@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. own_checks.rst    First runs of the four-state and scan shift simulations
+.. own_checks.rst    First runs of the simulations and the port budget check
 .. ----------------------------------------------------------------------------
 
-==========================================
-Four-state and scan shift simulation runs
-==========================================
+======================================================
+Four-state, scan shift and revision B port budget runs
+======================================================
 
 1 Four-state simulation
 =======================
@@ -183,7 +183,96 @@ the database.
 
 The script exited with status 1, and the seven other chains passed.
 
-3 Not covered
+3 Revision B port budgets
+=========================
+
+3.1 Set-up
+----------
+
+Revision B tightens the FFT input delay to 6.9 ns and the enhanced-layer
+output delay to 6.3 ns (design specification, section 8.3). Sign-off's
+``sdc`` check binds the first port entry of the limits that matches, and
+those are revision A's 5.7 and 5.1 ns, so it passes revision B's SDC
+whichever budgets that SDC sets.
+
+``make check-revision-b-sdc`` runs ``scripts/check_revision_b_sdc.tcl`` in
+OpenROAD on the synthesized netlist (``$(BUILD)/synth.v``) with the ss and
+ff views. With ``::sdc_mode`` set to ``func`` it reads
+``constraints/func.sdc``, ``constraints/okehampton_che.sdc`` and the SDC
+named by ``REVB_SDC`` (by default ``constraints/revision_b/revision_b.sdc``),
+in the order in which revision B's hand-off views read them. The timer's
+worst max path from each ``fft_*`` input gives the input delay as its
+arrival at the port, and the worst max path to each ``el_*`` output gives
+the output delay as its margin. The clock tree is not built in this
+session, so no delay takes a reference pin. The checks are listed below.
+
+==========================  ===================================================
+Check                       Fails when
+==========================  ===================================================
+``fft_* max input delay``   an ``fft_*`` input has no constrained path, or a
+                            max input delay other than 6.9 ns
+``el_* max output delay``   an ``el_*`` output has no path that ends at its
+                            output delay, or a max output delay other than
+                            6.3 ns
+==========================  ===================================================
+
+A missing netlist or SDC, or a pattern that matches no port, counts as a
+failure. CI runs the check after the flow (``ci-revision-b-sdc``), and it
+takes about 6 s.
+
+3.2 First run
+-------------
+
+The run read run R6's netlist, ``build/pnr/synth.v``, at commit
+``761ae6b``. Both checks passed, and the script printed the lines below.
+
+::
+
+    $ make check-revision-b-sdc BUILD=build/pnr NUM_CORES=2
+    revision B budgets from constraints/revision_b/revision_b.sdc on build/pnr/synth.v, mode func
+    PASS   fft_* max input delay      24 of 24 ports at 6.9 ns
+    PASS   el_* max output delay      30 of 30 ports at 6.3 ns
+    2 passed, 0 failed
+
+The 24 inputs are ``fft_valid``, ``fft_sym_start``, ``fft_type[1:0]``,
+``fft_i[9:0]`` and ``fft_q[9:0]``. The 30 outputs are the enhanced-layer bus
+that revision B moves to the east edge.
+
+3.3 Bad input
+-------------
+
+A copy of revision B's SDC kept revision A's budgets, 5.7 ns on the FFT
+inputs and 5.1 ns on the enhanced-layer outputs, and was read in place of
+the committed one.
+
+::
+
+    $ sed -e 's/-max 6\.9 /-max 5.7 /' -e 's/-max 6\.3 /-max 5.1 /' \
+          constraints/revision_b/revision_b.sdc > /tmp/revision_b_a_budgets.sdc
+    $ make check-revision-b-sdc BUILD=build/pnr NUM_CORES=2 \
+          REVB_SDC=/tmp/revision_b_a_budgets.sdc
+    revision B budgets from /tmp/revision_b_a_budgets.sdc on build/pnr/synth.v, mode func
+    FAIL   fft_* max input delay      0 of 24 ports at 6.9 ns (24 at 5.700)
+             fft_i[0] 5.700
+             fft_i[1] 5.700
+             fft_i[2] 5.700
+             fft_i[3] 5.700
+             fft_i[4] 5.700
+    FAIL   el_* max output delay      0 of 30 ports at 6.3 ns (30 at 5.100)
+             el_csi[0] 5.100
+             el_csi[1] 5.100
+             el_csi[2] 5.100
+             el_csi[3] 5.100
+             el_csi[4] 5.100
+    0 passed, 2 failed
+    make: *** [Makefile:313: check-revision-b-sdc] Error 1
+
+The script exited with status 1. A second copy that set 6.9 ns on
+``fft_i*`` only failed the input check with ``10 of 24 ports at 6.9 ns (10
+at 6.900, 14 at 5.700)`` and passed the output check, which shows that
+each port is judged on its own.
+
+4 Not covered
 =============
 
 The four-state run covers one case and 7,000 cycles. A ring reset in
@@ -191,3 +280,8 @@ mid-traffic and the input errors are not part of it. The scan simulation
 shifts only, because capture is not a signed-off mode. The scan run on
 ``build/flow/place.odb``, after repair and detailed placement, has not been
 made yet.
+
+The port budget check reads the max delays in mode ``func`` only. The min
+delays, the 16 ns budgets of scan shift and the reference pins that the
+delays take once the clock tree is built are not checked by it. Sign-off's
+``slack`` check times the paths against the delays as the SDC sets them.

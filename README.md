@@ -199,8 +199,14 @@ alone. Only its verdict SIGNOFF PASS signs the block off.
 The test command is `make ci`, which `.ci/run` calls. It runs the function
 checks of `signoff` (lock, design, bench, coverage, mutants), the flow through
 global placement with its constraint and floorplan checks, `signoff run
---early` on the placed database, the scan shift simulation and the four-state
-simulation, and ends with one `N passed, N failed` line.
+--early` on the placed database, the scan shift simulation, the four-state
+simulation and the check of revision B's port budgets, and ends with one
+`N passed, N failed` line. Sign-off's `sdc` check binds the first matching
+port entry of the limits, revision A's, so `make check-revision-b-sdc` reads
+revision B's constraints in mode `func` in a timer session and fails unless
+every `fft_*` input has a max input delay of 6.9 ns and every `el_*` output
+one of 6.3 ns. It was seen to fail on a copy of the SDC that kept revision
+A's 5.7 and 5.1 ns (`runs/own_checks.rst`, section 3).
 
 | Target | What it builds or checks |
 |---|---|
@@ -214,6 +220,7 @@ simulation, and ends with one `N passed, N failed` line.
 | `make resize`, `cts`, `balance`, `groute`, `grepair`, `droute`, `eco`, `antenna`, `eco-antenna`, `final`, `views` | back-end stages, with `BUILD=build/pnr` as sign-off reads it; `balance` balances the clock tree on a first global route; `antenna` repairs antennas on the routed wires, and `final` takes its database; `grepair`, `eco` and `eco-antenna` are studies |
 | `make revision-b` | revision B from revision A's final database, in `build/pnr/revision_b` |
 | `make check-floorplan-b` | the floorplan check with the enhanced-layer pins on the east edge |
+| `make check-revision-b-sdc` | revision B's port budgets as the timer applies them in mode `func` |
 | `make signoff` | both revisions to GDS and views in `build/pnr`, the whole `signoff` run of each and the own scripts |
 | `make clock-figures` | insertion delay, skew and port registers at ss and ff |
 
