@@ -302,8 +302,16 @@ $(REVB)/views/okehampton_che_ff_n40C_1v95.lib: $(BUILD)/views_b.hash
 	        -log $(REVB)/logs/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	done
 
-.PHONY: revision-b check-floorplan-b check-revision-b-sdc
-revision-b: $(REVB)/final.gds $(REVB)/views/okehampton_che_ff_n40C_1v95.lib
+# Instances changed between the two final databases, the antenna stage's
+# diodes among them. The ECO script's own list in $(REVB)/reports stops
+# before that stage.
+$(REVB)/revision_b_changes.txt: $(REVB)/final.gds scripts/revision_b_changes.tcl
+	REVISION_A_DB=$(BUILD)/final.odb REVISION_B_DB=$(REVB)/final.odb CHANGES_FILE=$@ \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) scripts/revision_b_changes.tcl
+
+.PHONY: revision-b revision-b-changes check-floorplan-b check-revision-b-sdc
+revision-b: $(REVB)/final.gds $(REVB)/views/okehampton_che_ff_n40C_1v95.lib $(REVB)/revision_b_changes.txt
+revision-b-changes: $(REVB)/revision_b_changes.txt
 
 # Revision B's port budgets as the timer applies them in mode func, on the
 # synthesized netlist. Sign-off's sdc check binds the first matching port

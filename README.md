@@ -218,7 +218,7 @@ A's 5.7 and 5.1 ns (`runs/own_checks.rst`, section 3).
 | `make scan-sim` | shift through every scan chain of the placed design |
 | `make ci` | everything CI runs |
 | `make resize`, `cts`, `balance`, `groute`, `grepair`, `droute`, `eco`, `antenna`, `eco-antenna`, `final`, `views` | back-end stages, with `BUILD=build/pnr` as sign-off reads it; `balance` balances the clock tree on a first global route; `antenna` repairs antennas on the routed wires, and `final` takes its database; `grepair`, `eco` and `eco-antenna` are studies |
-| `make revision-b` | revision B from revision A's final database, in `build/pnr/revision_b` |
+| `make revision-b` | revision B from revision A's final database, in `build/pnr/revision_b`, with the instances changed between the two final databases (`revision_b_changes.txt`) |
 | `make check-floorplan-b` | the floorplan check with the enhanced-layer pins on the east edge |
 | `make check-revision-b-sdc` | revision B's port budgets as the timer applies them in mode `func` |
 | `make signoff` | both revisions to GDS and views in `build/pnr`, the whole `signoff` run of each and the own scripts |
