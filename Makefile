@@ -307,8 +307,24 @@ $(REVB)/views/okehampton_che_ff_n40C_1v95.lib: $(BUILD)/views_b.hash
 	        -log $(REVB)/logs/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	done
 
-.PHONY: revision-b check-floorplan-b
-revision-b: $(REVB)/final.gds $(REVB)/views/okehampton_che_ff_n40C_1v95.lib
+# Instances changed between the two final databases, the antenna stage's
+# diodes among them. The ECO script's own list in $(REVB)/reports stops
+# before that stage.
+$(REVB)/revision_b_changes.txt: $(REVB)/final.gds scripts/revision_b_changes.tcl
+	REVISION_A_DB=$(BUILD)/final.odb REVISION_B_DB=$(REVB)/final.odb CHANGES_FILE=$@ \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) scripts/revision_b_changes.tcl
+
+.PHONY: revision-b revision-b-changes check-floorplan-b check-revision-b-sdc
+revision-b: $(REVB)/final.gds $(REVB)/views/okehampton_che_ff_n40C_1v95.lib $(REVB)/revision_b_changes.txt
+revision-b-changes: $(REVB)/revision_b_changes.txt
+
+# Revision B's port budgets as the timer applies them in mode func, on the
+# synthesized netlist. Sign-off's sdc check binds the first matching port
+# entry of the limits, revision A's, so it cannot tell the two budgets apart.
+# REVB_SDC selects the SDC read last.
+check-revision-b-sdc:
+	@REVISION_B_SDC=$(REVB_SDC) BUILD=$(BUILD) KIT_DIR=$(KIT_DIR) \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_revision_b_sdc.tcl
 
 # The floorplan check with the enhanced-layer pins on the east edge, on
 # revision B's final database, so at the final stage
@@ -404,7 +420,7 @@ scan-sim:
 CI_BUILD ?= build/ci
 
 # Each step runs even when an earlier one fails, so one landing shows every miss.
-CI_STEPS = ci-function ci-flow ci-early ci-scan ci-fourstate
+CI_STEPS = ci-function ci-flow ci-early ci-scan ci-fourstate ci-revision-b-sdc
 
 .PHONY: ci $(CI_STEPS)
 
@@ -435,6 +451,9 @@ ci-scan: $(BUILD)/global.odb
 
 ci-fourstate: $(BUILD)/synth.v
 	$(MAKE) --no-print-directory fourstate
+
+ci-revision-b-sdc: $(BUILD)/synth.v
+	$(MAKE) --no-print-directory check-revision-b-sdc
 
 # ==============================================================================
 # Sign-off
