@@ -83,9 +83,10 @@ global_connect
 # CANCEL_REGION gives the height in um of a band along the middle of the east
 # channel, between the tiles' cells at the SRAM edges. The canceller's ports
 # to the loop and the outputs are registered, so its placed cells are mapped
-# into the band in their own arrangement, held there, and the rest placed again
-# around them. A region would do this directly, but the placer counts every
-# macro of the core against a region's free area (GPL-0302) and diverges.
+# into the band in their own arrangement and placed again with their outside
+# pins detached, and the rest placed again around them. A region would do this
+# directly, but the placer counts every macro of the core against a region's
+# free area (GPL-0302) and diverges.
 if {[info exists ::env(CANCEL_REGION)] && $::env(CANCEL_REGION) ne ""} {
     set dbu [$block getDbUnitsPerMicron]
     set channel_y0 [[odb::dbDoubleProperty_find $block east_channel_y0] getValue]
@@ -115,10 +116,27 @@ if {[info exists ::env(CANCEL_REGION)] && $::env(CANCEL_REGION) ne ""} {
         set new_x [expr {$band_x0 + ($x - $x_min) / double($x_max - $x_min) * ($band_x1 - $band_x0 - 10.0)}]
         set new_y [expr {$band_y0 + ($y - $y_min) / double($y_max - $y_min) * ($band_y1 - $band_y0 - 3.0)}]
         $inst setLocation [expr {round($new_x * $dbu)}] [expr {round($new_y * $dbu)}]
-        $inst setPlacementStatus FIRM
+    }
+    set cancel_detached {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} { continue }
+        set inside  {}
+        set outside {}
+        foreach term [$net getITerms] {
+            if {[string match u_cancel/* [[$term getInst] getName]]} { lappend inside $term } else { lappend outside $term }
+        }
+        if {$inside eq ""} { continue }
+        foreach term $outside {
+            lappend cancel_detached [list $term $net]
+            $term disconnect
+        }
     }
     global_placement -incremental -density $place_density
-    foreach inst $cancel { $inst setPlacementStatus PLACED }
+    foreach pair $cancel_detached {
+        lassign $pair term net
+        $term connect $net
+    }
+    global_connect
     puts [format "Canceller band y %.2f to %.2f um, x %.2f to %.2f um, %d cells" $band_y0 $band_y1 $band_x0 $band_x1 [llength $cancel]]
 }
 

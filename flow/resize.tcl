@@ -91,6 +91,51 @@ foreach net [$block getNets] {
 }
 
 # ==============================================================================
+# SRAM outputs
+# ==============================================================================
+
+# An SRAM output pin may drive 27.56 fF, about 60 um of wire and one load, so
+# every read data output gets a buffer just outside the halo, facing the pin.
+# The net between them is held, so that no repair moves the buffer away.
+set sram_buffer sky130_fd_sc_hd__buf_4
+set sram_buffer_reach 40.0
+set sram_buffers {}
+foreach sram [sram_instances] {
+    set box [$sram getBBox]
+    foreach term [$sram getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+        set net [$term getNet]
+        if {![llength [net_loads $net]]} continue
+        lassign [$term getAvgXY] found x y
+        if {!$found} { error "no shape for [$sram getName]/[[$term getMTerm] getName]" }
+        set offset [expr {round(($sram_halo + 1.5) * $dbu)}]
+        if {$y >= [$box yMax] - $dbu} {
+            set y [expr {[$box yMax] + $offset}]
+        } elseif {$y <= [$box yMin] + $dbu} {
+            set y [expr {[$box yMin] - $offset}]
+        } elseif {$x <= [$box xMin] + $dbu} {
+            set x [expr {[$box xMin] - $offset}]
+        } else {
+            set x [expr {[$box xMax] + $offset}]
+        }
+        set name "[string map {/ _ [ _ ] _} [$sram getName]]_[string map {[ _ ] _} [[$term getMTerm] getName]]_buffer"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        foreach load [net_loads $net] {
+            $load disconnect
+            $load connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend sram_buffers $buffer
+        set_dont_touch [get_nets -quiet [$net getName]]
+    }
+}
+puts "[llength $sram_buffers] SRAM output buffers"
+
+# ==============================================================================
 # Repair
 # ==============================================================================
 
@@ -123,6 +168,24 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $report_dir/resize_check.rpt
+
+# SRAM output nets: one load each, at the macro's edge
+set far 0
+set longest 0.0
+foreach buffer $sram_buffers {
+    set term [$buffer findITerm A]
+    set net  [$term getNet]
+    lassign [$term getAvgXY] found bx by
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} { lassign [$driver getAvgXY] found dx dy }
+    }
+    set distance [expr {(abs($bx - $dx) + abs($by - $dy)) / double($dbu)}]
+    set longest [expr {max($longest, $distance)}]
+    if {[llength [net_loads $net]] != 1 || $distance > $sram_buffer_reach} { incr far }
+}
+puts [format "SRAM outputs: %d buffered, longest pin to buffer %.1f um, %d over %.0f um or shared" \
+    [llength $sram_buffers] $longest $far $sram_buffer_reach]
+if {$far} { error "$far SRAM output nets are longer than $sram_buffer_reach um or have other loads" }
 
 write_db $build_dir/resize.odb
 

@@ -32,7 +32,8 @@ set pair_gap        10.0
 set lookahead_lift  60.0
 
 # Outline studies may set the strip and the channels (STRIP_WIDTH,
-# EAST_CHANNEL, NORTH_CHANNEL, in um).
+# EAST_CHANNEL, NORTH_CHANNEL, in um) and the core margins (CORE_MARGIN,
+# x and y in um).
 if {[info exists ::env(STRIP_WIDTH)] && $::env(STRIP_WIDTH) ne ""} {
     set strip_width $::env(STRIP_WIDTH)
 }
@@ -41,6 +42,9 @@ if {[info exists ::env(EAST_CHANNEL)] && $::env(EAST_CHANNEL) ne ""} {
 }
 if {[info exists ::env(NORTH_CHANNEL)] && $::env(NORTH_CHANNEL) ne ""} {
     set north_channel $::env(NORTH_CHANNEL)
+}
+if {[info exists ::env(CORE_MARGIN)] && $::env(CORE_MARGIN) ne ""} {
+    lassign $::env(CORE_MARGIN) core_margin_x core_margin_y
 }
 
 # SRAM rows route cleanly with each top edge just above a multiple of 6.9 um.
