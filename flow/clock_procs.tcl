@@ -54,6 +54,21 @@ proc clock_sinks {net} {
     return $sinks
 }
 
+# Arm whose driver chain clocks a pin, or the first cell of its clock path
+# where no arm driver lies on it (the ring clock's root buffer)
+proc clock_arm {term} {
+    set cell ""
+    set net [$term getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set cell [[$net getFirstOutput] getInst]
+        if {[regexp {^clk_(hub|north|east)_drive_[0-9]+$} [$cell getName] -> arm]} { return $arm }
+        set input [$cell findITerm [expr {[is_clock_gate $cell] ? "CLK" : "A"}]]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return [expr {$cell eq "" ? "none" : [$cell getName]}]
+}
+
 # Latest rising arrival at each pin, averaged, or "" where no clock reaches
 proc mean_arrival {terms} {
     set values {}

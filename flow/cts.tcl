@@ -250,6 +250,15 @@ proc arm {x y} {
     return hub
 }
 
+# Arm of a register or gate
+# The correction loop is clocked from the hub wherever it is placed, so that
+# the skew between arms never falls on its paths. Placement spreads some loop
+# registers up the strip's foot and into the east channel.
+proc sink_arm {inst} {
+    if {[string match $::loop_instances [$inst getName]]} { return hub }
+    return [arm {*}[$inst getLocation]]
+}
+
 # Buffers for groups
 # Nodes (register clock pins, or the input pins of cells) are grouped by
 # distance, at most $fanout to a group, and each group gets a buffer at its
@@ -297,7 +306,7 @@ proc buffer_groups {prefix nodes fanout master} {
 array set arm_sinks {hub {} north {} east {}}
 foreach term [$root_net getITerms] {
     if {[$term isOutputSignal]} continue
-    lappend arm_sinks([arm {*}[[$term getInst] getLocation]]) $term
+    lappend arm_sinks([sink_arm [$term getInst]]) $term
 }
 array set arm_leaves {hub {} north {} east {}}
 foreach arm {hub north east} {
@@ -331,7 +340,7 @@ foreach arm {hub north east} {
 }
 foreach term $gate_pins {
     $term connect $root_net
-    lappend arm_cells([arm {*}[[$term getInst] getLocation]]) $term
+    lappend arm_cells([sink_arm [$term getInst]]) $term
 }
 foreach driver $sram_drivers {
     lappend arm_cells([arm {*}[$driver getLocation]]) [$driver findITerm A]
@@ -451,6 +460,8 @@ set delays 0
 # against the latest branch gets delay buffers ahead of it, sized by the delay
 # that such buffers were seen to add. Counts lean toward fewer buffers,
 # because a branch made late raises the insertion delay of the whole tree.
+# The buffers that every branch of an arm needs go once ahead of its head,
+# since the hub lies next to the pin and each of its branches needed three.
 set delay_step 0.22
 set latest     ""
 for {set round 1} {$round <= 3} {incr round} {
@@ -461,9 +472,17 @@ for {set round 1} {$round <= 3} {incr round} {
         lappend arrivals [mean_arrival [clock_sinks [[tree_output $branch] getNet]]]
     }
     if {$latest eq ""} { set latest [tcl::mathfunc::max {*}$arrivals] }
-    set added {}
+    set counts {}
     foreach branch $branches arrival $arrivals {
-        set count [expr {int(($latest - $arrival) / $delay_step + 0.35)}]
+        dict set counts $branch [expr {int(($latest - $arrival) / $delay_step + 0.35)}]
+    }
+    set added {}
+    foreach arm [lsort [array names arm_branches]] {
+        set shared [tcl::mathfunc::min {*}[lmap branch $arm_branches($arm) {dict get $counts $branch}]]
+        lappend added {*}[insert_delays [$arm_head($arm) findITerm A] $shared]
+        foreach branch $arm_branches($arm) { dict incr counts $branch [expr {-$shared}] }
+    }
+    dict for {branch count} $counts {
         lappend added {*}[insert_delays [$branch findITerm A] $count]
     }
     puts [format "branch balance round %d: branches %.3f to %.3f ns, %d delay buffers" \
@@ -600,6 +619,57 @@ estimate_parasitics -placement
 detailed_placement
 report_clock_skew -setup -corner slow > $report_dir/cts_skew.rpt
 report_clock_skew -hold -corner fast >> $report_dir/cts_skew.rpt
+
+# Correction loop by arm
+# A loop register or gate clocked from another arm stops the stage once the
+# report is written.
+sta::worst_slack_cmd max
+set loop_pins {}
+foreach inst [$block getInsts] {
+    if {![string match $loop_instances [$inst getName]]} continue
+    if {[is_clock_gate $inst]} {
+        lappend loop_pins [list [$inst findITerm CLK] gates]
+        continue
+    }
+    foreach term [$inst getITerms] {
+        if {[is_register_clock $term]} { lappend loop_pins [list $term registers] }
+    }
+}
+if {![llength $loop_pins]} { error "no clock pin of $loop_instances found" }
+set loop_pins [lmap pin $loop_pins {linsert $pin end [clock_arm [lindex $pin 0]]}]
+
+set lines [list "Clock pins of $loop_instances by arm, placement parasitics at ss" \
+    [format "%-22s %10s %6s %14s" arm registers gates "arm mean, ns"]]
+set arms {hub north east}
+foreach pin $loop_pins {
+    if {[lindex $pin 2] ni $arms} { lappend arms [lindex $pin 2] }
+}
+foreach arm $arms {
+    set registers 0
+    set gates 0
+    foreach pin $loop_pins {
+        lassign $pin term kind pin_arm
+        if {$pin_arm eq $arm} { incr $kind }
+    }
+    set driver [$block findInst clk_${arm}_drive_1]
+    set mean -
+    if {$driver ne "NULL"} {
+        set mean [format %.3f [mean_arrival [clock_sinks [[tree_output $driver] getNet]]]]
+    }
+    lappend lines [format "%-22s %10d %6d %14s" $arm $registers $gates $mean]
+}
+set off_hub 0
+foreach pin $loop_pins {
+    lassign $pin term kind pin_arm
+    if {$pin_arm eq "hub"} continue
+    lappend lines "OFF HUB [$term getName /] $pin_arm"
+    incr off_hub
+}
+set report [open $report_dir/cts_loop_arms.rpt w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
+if {$off_hub} { error "$off_hub clock pins of $loop_instances are clocked off the hub arm" }
 
 # ==============================================================================
 # Port budgets

@@ -45,6 +45,9 @@ set branch_fanout     10
 set trunk_fanout      5
 set arm_stage         700
 
+# Correction loop, clocked from the hub wherever it is placed
+set loop_instances    u_loop/*
+
 # Gate copies
 # Sign-off holds clock-pin slew to 150 ps at tt. A copy of sdlclkp_4 reaches
 # that near 45 fF: eight registers within 50 um load it with about 35 fF,
