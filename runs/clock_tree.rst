@@ -569,3 +569,125 @@ The following was not checked: the tree after global routing and
 extraction, the clock-pin slew with sign-off's extraction, hold at ss and
 setup at ff, and whether sign-off's equivalence check accepts the gate
 copies and the inverter pairs.
+
+8 Correction loop on the hub (run C7)
+=====================================
+
+Run C7 builds the tree of ``flow/cts.tcl`` with the correction loop on the
+hub arm, and then runs the balance stage, on R6's repaired placement (a copy
+of its ``resize.odb``). Both stages ran alone at 2 threads, where R6 ran
+them at 8, and C7 went no further than the balance stage.
+
+8.1 Cause
+---------
+
+The tree gives each register to an arm by its placed location, split at the
+notch's inner corner. Placement spreads some of the loop's registers up the
+strip's foot and into the east channel, so in R6 128 loop registers took
+north leaves and 6 registers and one gate copy took east leaves. The worst
+setup path of R6 on extracted wires (``runs/routed_r6_paths.txt``) starts
+on a hub leaf at 3.873 ns and ends at ``u_loop/combine_a_i[10]``, which sits
+at (772, 1093) um on the north leaf ``clk_leaf_north_1`` at 3.362 ns. The
+0.51 ns between the arms falls on a loop path that misses by 0.424 ns.
+
+The hub's head lies next to the clock pin, and the north arm's head is
+driven through a chain of three cells, so every hub branch arrived early. In
+R6 each of the hub's 50 branches got three or four ``clkbuf_8`` delay
+buffers (0.79 ns on the worst path's launch), 242 of the tree's 396.
+
+8.2 Fix
+-------
+
+The script now makes the following changes.
+
+* Every register and gate copy whose name matches ``u_loop/*``
+  (``loop_instances`` in ``flow/stages.tcl``) is grouped with the hub's
+  sinks, wherever it is placed. The other sinks keep the arm of their
+  location.
+* In each round of the branch balance, the delay buffers that every branch
+  of an arm needs are placed once, ahead of the arm's head, and each branch
+  gets only the rest.
+* After the port-register step, ``reports/cts_loop_arms.rpt`` lists the
+  loop's register and gate clock pins by the arm whose driver chain clocks
+  them, found by walking up the built tree, with each arm's mean register
+  arrival. Every loop pin off the hub is listed on an ``OFF HUB`` line and
+  the stage then stops with an error, as it also does when no loop pin is
+  found.
+
+The run's report reads as follows. The committed script lists the arms in
+the order hub, north, east. The run's script sorted them by name and was
+otherwise the same.
+
+::
+
+    Clock pins of u_loop/* by arm, placement parasitics at ss
+    arm                     registers  gates   arm mean, ns
+    east                            0      0          3.050
+    hub                          2320    104          3.043
+    north                           0      0          3.047
+
+The same report, run in a session of its own on R6's ``cts.odb``, stops
+with ``135 clock pins of u_loop/* are clocked off the hub arm`` (128 north
+and 6 east registers, 1 east gate).
+
+8.3 Results
+-----------
+
+The table below compares the two trees after the clock tree stage. R6's
+figures come from its logs, reports and ``make clock-figures``. The delay
+buffers below each arm and the arm means were counted on each ``cts.odb``
+in a session of their own, with placement parasitics at ss.
+
+=========================================  ======================  ======================
+Figure                                     R6                      C7
+=========================================  ======================  ======================
+Loop clock pins off the hub arm            135                     0
+Branch balance delay buffers, rounds 1-3   223, 38, 0              99, 21, 2
+Leaf balance delay buffers                 131                     107
+Delay buffers, hub / north / east arm      242 / 91 / 59           110 / 54 / 65
+Arm mean arrival, hub / north / east, ns   3.122 / 3.127 / 3.130   3.047 / 3.048 / 3.050
+ss insertion, ns                           3.272                   3.235
+ss skew, ns                                0.283                   0.352
+ss port offset, ns                         0.108                   0.094
+ff insertion, ns                           1.432                   1.445
+ff skew, ns                                0.220                   0.284
+ff port offset, ns                         0.051                   0.076
+Setup WNS at ss, ns                        +0.846                  +0.995
+Setup TNS at ss, ns                        0.000                   0.000
+Hold WNS at ff, ns                         +0.100                  +0.098
+Cell area, um2                             625,046                 622,915
+Instances                                  108,331                 108,177
+=========================================  ======================  ======================
+
+In C7 two delay buffers stand ahead of the hub's head, and the hub's 49
+branches carry 0 to 2 more each. ``u_loop/combine_a_i[10]`` is clocked from
+a hub leaf at 3.146 ns (R6: north, 3.082 ns).
+
+The balance stage on the first global route read the arrivals below. Its
+line in R6's log is::
+
+    clock balance: 6858 pins from 3.116 to 4.051 ns (spread 0.935), target 3.656,
+      predicted spread 0.319 and latest 3.835, 60 delay buffers out, 56 in
+
+and in C7's::
+
+    clock balance: 6858 pins from 3.059 to 3.669 ns (spread 0.610), target 3.079,
+      predicted spread 0.321 and latest 3.261, 53 delay buffers out, 39 in
+
+The balanced tree holds 219 delay buffers in C7 against 392 in R6. R6's
+balance put two buffers between the root buffer and an arm driver, and C7's
+none.
+
+8.4 Open
+--------
+
+The skew on placement parasitics after the tree rose by 69 ps at ss and
+64 ps at ff, because the hub's earliest registers arrive earlier (2.883 ns
+against 2.989 ns in R6). The two changes were not run apart, so it is not
+known which of them caused it. On the global route the balance predicts
+the same spread as R6's and a latest pin 0.574 ns earlier.
+
+The following was not checked: the global-route stage, the detailed route
+and the extracted clock figures of C7, the loop paths on extracted wires
+(whether R6's worst path is recovered), hold at ss and setup at ff, and the
+clock-pin slew at tt.
