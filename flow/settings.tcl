@@ -17,16 +17,16 @@ set lookahead_sram sky130_sram_1kbyte_1rw1r_32x256_8
 # ==============================================================================
 
 # Outline
-# The outline at RTL freeze (strip 120.06 um, east channel 114.5 um) filled 45%
-# of the free core and overflowed global routing. The strip was widened first,
-# and the east channel then raised the hub, whose loop had spilled up the strip
-# and whose nets to the north arm crossed antenna 0's SRAM. Each channel snaps
-# up to the SRAM row grid below.
-set core_margin_x   12.42
-set core_margin_y   19.04
-set strip_width     250.24
-set north_channel   100.0
-set east_channel    200.0
+# The bounding box holds the L fixed at RTL freeze. The strip carries the
+# tracks between the hub and the north tiles and overflowed at 114 um, so the
+# north channels are cut to what the SRAMs' data pins need and the core
+# margins to twelve sites and to the SRAM row grid. Each channel snaps up to
+# the SRAM row grid below.
+set core_margin_x   5.52
+set core_margin_y   5.16
+set strip_width     186.0
+set north_channel   54.0
+set east_channel    160.0
 set east_gap        40.02
 set pair_gap        10.0
 set lookahead_lift  60.0
