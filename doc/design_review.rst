@@ -19,7 +19,8 @@ the design specification holds the changed plan.
 
 A serious finding breaks the function, sign-off or the limits of
 revision B. Findings R10 to R14 come from a second review of the plan, made
-after RTL freeze; R13 showed no fault in the design. A moderate one costs margin that the floorplan needs. A later
+after RTL freeze; R13 showed no fault in the design. Findings R15 to R19
+were found in the layout runs and are listed with their fixes. A moderate one costs margin that the floorplan needs. A later
 change to the architecture is reviewed in the same way and added here.
 
 2 Findings
@@ -208,6 +209,58 @@ refer to the design specification unless another document is named.
        full weight.
      - already handled: passes; fails when the early-start restart is
        removed from a scratch copy
+   * - R15
+     - A correction-loop register placed at the strip's foot was clocked
+       from a north leaf, so 0.51 ns of skew between branches fell on a
+       loop path (run R6, -0.424 ns at ss).
+     - serious
+     - The clock-tree stage clocks every loop register and gate from hub
+       leaves wherever it is placed, and stops when one is not
+       (section 8.2).
+     - Report ``cts_loop_arms.rpt`` of every run (run C7: 0 of 2,424 loop
+       clock pins off the hub, R6: 135).
+     - fixed in the flow; see the README for the routed figures
+   * - R16
+     - The global route takes the clock nets' non-default rule off, so the
+       clock wires are built at minimum width and spacing, and the skew
+       grew from 0.460 ns balanced on the global route to 0.851 ns on
+       extracted wires (run R6).
+     - moderate
+     - None yet. The rule was taken off because the router dropped it net
+       by net with overflow left, and rerouted the block each time.
+     - ``scripts/clock_figures.tcl`` on each final database.
+     - open
+   * - R17
+     - The outline at RTL freeze had its free area in the arms while the
+       hub stood at 59%, and its global route overflowed.
+     - serious
+     - The adders are mapped to the kit's full and half adders (49,366
+       cells for 83,432), the north channels are cut to the SRAMs' data
+       pins and the strip widened to 186 um within the same box
+       (section 7.6).
+     - Runs L1 to L4 (``runs/outline_bbox.rst``) and the outline check of
+       sign-off's goals.
+     - see the README
+   * - R18
+     - SRAM read data outputs drove long nets, up to 129 fF at tt against
+       their limit of 27.56 fF (run R6).
+     - moderate
+     - Placement repair puts a buffer beside each SRAM output pin and holds
+       the net between them, and fails when one is over 40 um away or has
+       another load.
+     - Placement repair's report of every run (R7: 288 buffered, longest
+       24.0 um).
+     - fixed in the flow
+   * - R19
+     - Sign-off's ``sdc`` check binds the first port entry, so nothing held
+       revision B's SDC to its tighter budgets (6.9 ns at ``fft_*``,
+       6.3 ns at ``el_*``).
+     - moderate
+     - An own check reads revision B's constraints in a timer and fails
+       unless every port carries its budget.
+     - ``make check-revision-b-sdc`` in CI; fails on an SDC with revision
+       A's 5.7 and 5.1 ns (``runs/own_checks.rst``, section 3).
+     - fixed
 
 3 Cases without a fault
 =======================

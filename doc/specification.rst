@@ -20,7 +20,7 @@ channel-state weight.
 The block is one flat level, ``okehampton_che``, in sky130hd. Its core clock
 ``clk`` runs at 79 MHz (12.66 ns) at the slow corner (ss, 1.60 V, 100 C), and
 its configuration arrives on the demodulator's register ring at 25 MHz on
-``ring_clk``. It holds about 83,000 standard cells and nine SRAM macros. No
+``ring_clk``. It holds about 49,000 standard cells and nine SRAM macros. No
 partition is hardened, so flat timing is the sign-off timing.
 
 The ports, registers, ring frames and reset behaviour that verification needs
@@ -32,11 +32,14 @@ clocking.
 --------
 
 The plan put the block at about 37,000 standard cells. Synthesis for the
-slow corner maps the arithmetic to small gates (mostly two-input NAND and XOR
-cells), so the count is larger than planned while the area is close to the
-plan's estimate. The parameter ``INTERP_TAPS`` is set to 4, the value in the
-accepted range of 4 to 8 whose count comes nearest the plan, and the planned
-size is corrected to the synthesized count.
+slow corner first mapped the arithmetic to small gates (mostly two-input NAND
+and XOR cells), which gave 83,432 cells in about the planned area. The
+multipliers' partial-product sums are now mapped to the kit's full and half
+adders, which gives 49,366 cells, 1.33 times the plan, in 0.448 mm2. The
+parameter ``INTERP_TAPS`` is set to 4, the value in the accepted range of 4
+to 8 whose count comes nearest the plan. The counts below are estimates of
+the plan's kind, since the count follows the multipliers' mapping more than
+the function.
 
 =============  ===========  ======================  ===========================
 INTERP_TAPS    Cells        Standard-cell area      Run
@@ -49,6 +52,8 @@ INTERP_TAPS    Cells        Standard-cell area      Run
                                                     of section 7.5
 4              83,432       0.519 mm2               register arrays mapped to
                                                     flip-flops (synth-5)
+4              49,366       0.448 mm2               adders mapped to full and
+                                                    half adders (synth-6)
 =============  ===========  ======================  ===========================
 
 2 Processing
@@ -774,47 +779,45 @@ than at the freeze, which leaves the outline's derivation unchanged.
 
 The outline at RTL freeze could not be routed on met1 to met4. Its trial
 global route overflowed on 63,654 edges, almost all of them vertical, in the
-strip and at its foot. The north tiles' logic was spread along the strip and
-the correction loop spilled into it from the hub. The flow now gathers each
-north tile at its SRAM pair during placement, the strip is widened to
-250.24 um, and the east channel is raised to 204.38 um, which also raises
-the hub by 89.70 um. The north channels are unchanged. The two outlines are
-compared below, with lengths in um.
+strip and at its foot. An outline with the strip widened to 250.24 um and
+the east channel raised to 204.38 um routed, but its bounding box of
+6,996,827 um2 exceeded the box at freeze. The outline is now redrawn inside
+that box. The strip carries the tracks between the hub and the north arm,
+so it is widened to 186 um, and the north channels are cut to the 59.56 um
+that the SRAMs' data pins need. The adders are mapped to the kit's full and
+half adders (section 1.1), which removes 41% of the cells and a quarter of
+the wire. The west and north margins keep one whole routing cell beside the
+port 1 pins of the SRAMs that face those edges. The outlines are compared
+below, with lengths in um.
 
 =============================  =====================  =====================
 Dimension                      At RTL freeze          For routing
 =============================  =====================  =====================
-Die bounding box               2,234.22 x 2,869.54    2,364.40 x 2,959.24
-Bounding-box area              6,411,184 um2          6,996,827 um2
-Notch corner                   828.00, 985.84         958.18, 1,075.54
-Hub                            803.16 x 947.76        933.34 x 1,037.46
-Strip along the notch          120.06                 250.24
-East channel                   114.68                 204.38
-Free core                      1,139,855 um2          1,718,107 um2
-Synthesized cells fill         45.3% (synth-4)        30.2% (synth-5)
+Die bounding box               2,234.22 x 2,869.54    2,286.36 x 2,807.36
+Bounding-box area              6,411,184 um2          6,418,636 um2
+Notch corner                   828.00, 985.84         887.04, 999.56
+Hub                            803.16 x 947.76        869.10 x 989.24
+Strip along the notch          120.06                 186.00
+North channels                 100.96                 59.56
+East channel                   114.68                 156.16
+East gap                       40.02                  33.12
+Core margins, west and north   12.42, 19.04           12.42, 12.06
+Core margins, east and south   12.42, 19.04           5.52, 5.16
 =============================  =====================  =====================
 
-The L covers 4.35 mm2, above the planned 3.68 mm2 of section 7.2, because
-the design has 2.3 times the planned cells and the correction loop alone
-fills most of the hub.
+The notch is 1,399.32 x 1,807.80 um, against 1,406.22 x 1,883.70 um at
+freeze, so the FFT's area is 4.5% smaller. The four outlines tried inside
+the box and their global routes are recorded in ``runs/outline_bbox.rst``.
 
 The north SRAMs are mirrored about the y axis (``R180`` below each channel
 and ``MY`` above it), so that their port 0 control pins face the strip, and
 soft placement blockages keep the cells out of each north channel but its
 east 120 um and its west 40 um. The west end holds the repair cells of the
-SRAMs' port 1 pins on the die's west edge. Both keep each north tile at the strip and the hub's cells out
-of the channels. During global placement a partial blockage holds the strip's
-foot, from 150 um below the hub's top edge to 250 um above it, to 65% of its
-sites, and is removed before legalization.
-
-With the strip alone widened, the hub was full at the placement density and
-about 60,000 um2 of the loop lay in the strip's foot, which reached 96% after
-the clock tree. Global routing then overflowed on 5,976 to 8,955 edges, on
-wires detoured over antenna 0's lower SRAM, the notch and antenna 2's upper
-SRAM. With the taller east channel, tile 3 lies wholly in its channel, the
-loop keeps all but about 17,000 um2 in the hub, and the global route
-overflows on a few dozen edges of one or two tracks each
-(``runs/hub_height.rst``).
+SRAMs' port 1 pins on the die's west edge. Both keep each north tile at the
+strip and the hub's cells out of the channels. During global placement a
+partial blockage holds the strip's foot, from 150 um below the hub's top
+edge to 250 um above it, to 65% of its sites, and is removed before
+legalization.
 
 8 Clocking and timing budgets
 =============================
@@ -857,7 +860,11 @@ clock pin sees over 150 ps of slew at tt. Leaves, gate copies and one driver
 for each SRAM clock pin hang on ``clkinv_8`` branches and ``clkinv_16`` trunks
 within each arm. Each arm's head is driven from the pin by a chain of its own,
 with a pair of inverters every 700 um, and delay buffers ahead of the early
-branches balance the arms on placement estimates. Those estimates miss the
+branches balance the arms on placement estimates. Every register and clock gate of
+the correction loop is clocked from hub leaves, wherever it is placed, so
+that no loop path crosses two branches, and the delay buffers that every
+branch of an arm needs are placed once ahead of that arm's head. Those
+estimates miss the
 detours that the tree's long nets take round the SRAMs, so a stage of its own
 balances the tree again on a first global route, whose parasitics follow the
 extracted arrivals (``flow/clock_balance.tcl``): it takes delay buffers out

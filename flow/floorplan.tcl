@@ -30,7 +30,7 @@ proc sram_bottom {y height} {
 
 # The L is built outward from its SRAM columns. The west column holds the north
 # arm's SRAMs and the strip along the notch, and its width is also the hub's.
-set core_x0 $core_margin_x
+set core_x0 $core_margin_west
 set core_y0 $core_margin_y
 set hub_x1  [expr {$core_x0 + $sram_width + $strip_width}]
 
@@ -57,7 +57,7 @@ set lookahead_top [expr {$lookahead_y + $lookahead_height}]
 
 # Die
 set die_x1  [expr {$core_x1 + $core_margin_x}]
-set die_y1  [expr {$core_y1 + $core_margin_y}]
+set die_y1  [expr {$core_y1 + $core_margin_north}]
 set notch_x [expr {$hub_x1 + $core_margin_x}]
 set notch_y [expr {$hub_y1 + $core_margin_y}]
 
@@ -82,7 +82,7 @@ cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 # over antenna 0's SRAMs, so the placer is kept out of it. The west end stays
 # open for the diodes and buffers of the port 1 pins on the SRAMs' west edges,
 # which had no free row within the detailed placer's reach.
-foreach antenna {0 1} {
+foreach antenna [expr {$sram_width - $channel_open > $channel_west ? {0 1} : {}}] {
     set blockage [odb::dbBlockage_create $block \
         [expr {round(($core_x0 + $channel_west) * $dbu)}] \
         [expr {round(($north_lower_y($antenna) + $sram_height) * $dbu)}] \

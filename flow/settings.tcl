@@ -19,17 +19,20 @@ set lookahead_sram sky130_sram_1kbyte_1rw1r_32x256_8
 # Outline
 # The bounding box holds the L fixed at RTL freeze. The strip carries the
 # tracks between the hub and the north tiles and overflowed at 114 um, so the
-# north channels are cut to what the SRAMs' data pins need and the core
-# margins to twelve sites and to the SRAM row grid. Each channel snaps up to
-# the SRAM row grid below.
-set core_margin_x   5.52
-set core_margin_y   5.16
-set strip_width     186.0
-set north_channel   54.0
-set east_channel    160.0
-set east_gap        40.02
-set pair_gap        10.0
-set lookahead_lift  60.0
+# north channels are cut to what the SRAMs' data pins need and the margins
+# to the SRAM row grid. The west and north margins keep a free routing cell
+# beside the SRAMs' port 1 pins, which face those edges. Each channel snaps
+# up to the SRAM row grid below.
+set core_margin_x     5.52
+set core_margin_y     5.16
+set core_margin_west  12.42
+set core_margin_north 12.06
+set strip_width       186.0
+set north_channel     54.0
+set east_channel      156.0
+set east_gap          33.12
+set pair_gap          10.0
+set lookahead_lift    60.0
 
 # Outline studies may set the strip and the channels (STRIP_WIDTH,
 # EAST_CHANNEL, NORTH_CHANNEL, in um) and the core margins (CORE_MARGIN,
@@ -55,6 +58,9 @@ set sram_top_offset 0.8
 set sram_halo       8.0
 set channel_open    120.0
 set channel_west    40.0
+if {[info exists ::env(CHANNEL_OPEN)] && $::env(CHANNEL_OPEN) ne ""} {
+    set channel_open $::env(CHANNEL_OPEN)
+}
 
 # Strip foot
 # Global placement fills the strip's foot, where the hub's loop, the north
