@@ -107,7 +107,18 @@ proc repair_on_global_route {stage} {
 # other, it stopped with EST-0104 (inconsistent parasitics state). Its setup
 # margin covers the diodes' load, which cost 0.24 ns of setup at ss on a trial
 # route with the repair ahead of the antennas and a margin of 0.05 ns.
+# The SRAM output buffers are held, and repair_design stops (RSZ-3006) when it
+# wants a buffer ahead of one, so their input nets are held through the repair
+# and freed for the antenna rounds, which may need a diode on them.
+set sram_output_nets {}
+foreach sram [sram_instances] {
+    foreach term [$sram getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend sram_output_nets [$term getNet] }
+    }
+}
+foreach net $sram_output_nets { $net setDoNotTouch 1 }
 repair_on_global_route groute_repair
+foreach net $sram_output_nets { $net setDoNotTouch 0 }
 
 # Diodes are placed on the global route, before the detailed route: each round
 # on the routed wires restarts the detailed route (run R1).

@@ -96,7 +96,8 @@ foreach net [$block getNets] {
 
 # An SRAM output pin may drive 27.56 fF, about 60 um of wire and one load, so
 # every read data output gets a buffer just outside the halo, facing the pin.
-# The net between them is held, so that no repair moves the buffer away.
+# The buffer is held, so that no repair removes or resizes it. Its input net
+# stays free, since the antenna rounds may need a diode on it.
 set sram_buffer sky130_fd_sc_hd__buf_4
 set sram_buffer_reach 40.0
 set sram_buffers {}
@@ -130,7 +131,7 @@ foreach sram [sram_instances] {
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         lappend sram_buffers $buffer
-        set_dont_touch [get_nets -quiet [$net getName]]
+        $buffer setDoNotTouch 1
     }
 }
 puts "[llength $sram_buffers] SRAM output buffers"

@@ -99,6 +99,15 @@ Runs P1 and P2 are a second electrical repair and timing repair on the
 legalized placements of run 1 (first outline) and run F5 (outline at RTL
 freeze), made by ``runs/placement_timing.tcl``.
 
+Runs L1 to L6 are outlines inside the bounding box at RTL freeze, each
+from synthesis to the global route in a scratch folder at four threads
+(``runs/outline_bbox.rst``). L1 and L2 use synth-5, and L3 to L6 the
+netlist whose adders are mapped to the kit's full and half adders (synth-6,
+49,366 cells). Their overflow is that of the balance stage's route or of the
+global-route stage before its repair, where the stage stopped on it. L5's
+outline is the flow's default from commit f8191e9, and L5 continues as
+run R7 in ``build/pnr``.
+
 =========  ================  ========  =========  ========  ==========  ======  ==========  ======================
 Run        Stage reached     WNS, ns   TNS, ns    Hold, ns  Overflow    DRC     Area, um2   Record
 =========  ================  ========  =========  ========  ==========  ======  ==========  ======================
@@ -181,4 +190,15 @@ A6         antenna 2 rounds  -0.434    -0.593     +0.057    n/a         0       
 R6         final, antenna    -0.424    -0.585     +0.060    n/a         0       657,295     routed_r6.rst
 B5         revision B        -0.421    -0.582     +0.058    n/a         0       660,451     revision_b.rst
 W1         droute, 48 iter.  -0.104    -0.173     +0.087    46          0       n/a         routed_r6.rst
+L1         cts               +1.249    0.000      +0.094    n/a         n/a     625,700     outline_bbox.rst
+L1         balance           n/a       n/a        n/a       16,186      n/a     n/a         outline_bbox.rst
+L2         resize, failed    n/a       n/a        n/a       n/a         n/a     n/a         outline_bbox.rst
+L3         cts               +0.008    0.000      +0.095    n/a         n/a     550,737     outline_bbox.rst
+L3         groute, stopped   -1.271    -121.2     +0.066    1,155       n/a     550,654     outline_bbox.rst
+L4         cts               -0.061    -0.171     +0.100    n/a         n/a     550,529     outline_bbox.rst
+L4         groute, stopped   -2.396    -118.9     -0.164    666         n/a     551,548     outline_bbox.rst
+L5         cts               -0.031    n/a        n/a       n/a         n/a     549,528     outline_bbox.rst
+L5         balance           n/a       n/a        n/a       52          n/a     n/a         outline_bbox.rst
+L6         cts               +0.007    n/a        n/a       n/a         n/a     548,496     outline_bbox.rst
+L6         balance           n/a       n/a        n/a       113         n/a     n/a         outline_bbox.rst
 =========  ================  ========  =========  ========  ==========  ======  ==========  ======================
