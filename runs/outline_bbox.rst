@@ -185,4 +185,6 @@ route, whose count ran within 10% of the global-route stage's in L3 and
 L4. The pictures of L1, L3 and L4 (``runs/outline_l*_placed.png``,
 ``runs/outline_l*_congestion.png``) show the placement density after repair
 and the congestion of a fresh global route of the balanced tree, made by
-``flow/picture.tcl``.
+``flow/picture.tcl`` (``PICTURE_CONGESTION=1`` for the second) and reduced
+with ``convert -resize 400x -colors 64``. The congestion colours are scaled
+to each route's own range.
