@@ -176,7 +176,7 @@ eco:    $(BUILD)/eco.odb
 antenna: $(BUILD)/antenna.odb
 eco-antenna: $(BUILD)/eco_antenna.odb
 final:  $(BUILD)/final.gds
-views:  $(BUILD)/views/okehampton_che_ff_n40C_1v95.lib
+views:  $(BUILD)/views/okehampton_che_shift_ff_n40C_1v95.sdc
 
 # Stage inputs
 HASH_resize = $(BUILD)/global.odb $(BACK_TCL) flow/resize.tcl
@@ -255,11 +255,15 @@ $(BUILD)/eco_antenna.odb: $(BUILD)/eco_antenna.hash
 $(BUILD)/final.gds: $(BUILD)/final.hash
 	$(call RUN_STAGE,final)
 
-# One session a corner, so that no view mixes corners
-$(BUILD)/views/okehampton_che_ff_n40C_1v95.lib: $(BUILD)/views.hash
-	@for corner in slow typical fast; do \
-	    VIEW_CORNER=$$corner $(STAGE_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
-	        -log $(BUILD)/logs/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
+# One session a corner and mode, so that no view mixes corners. The shift
+# sessions read the SPEF of the functional ones, and the last writes the target.
+VIEW_SESSIONS = func:slow func:typical func:fast shift:slow shift:typical shift:fast
+$(BUILD)/views/okehampton_che_shift_ff_n40C_1v95.sdc: $(BUILD)/views.hash
+	@mkdir -p $(BUILD)/logs; for session in $(VIEW_SESSIONS); do \
+	    mode=$${session%:*}; corner=$${session#*:}; \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(STAGE_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+	        flow/views.tcl > $(BUILD)/logs/views_$${mode}_$$corner.log 2>&1 \
+	        || { tail -n 3 $(BUILD)/logs/views_$${mode}_$$corner.log; exit 1; }; \
 	done
 
 # ==============================================================================
@@ -296,14 +300,32 @@ $(REVB)/antenna.odb: $(BUILD)/antenna_b.hash
 $(REVB)/final.gds: $(BUILD)/final_b.hash
 	$(call RUN_REVB,final)
 
-$(REVB)/views/okehampton_che_ff_n40C_1v95.lib: $(BUILD)/views_b.hash
-	@for corner in slow typical fast; do \
-	    VIEW_CORNER=$$corner $(REVB_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
-	        -log $(REVB)/logs/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
+$(REVB)/views/okehampton_che_shift_ff_n40C_1v95.sdc: $(BUILD)/views_b.hash
+	@mkdir -p $(REVB)/logs; for session in $(VIEW_SESSIONS); do \
+	    mode=$${session%:*}; corner=$${session#*:}; \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(REVB_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+	        flow/views.tcl > $(REVB)/logs/views_$${mode}_$$corner.log 2>&1 \
+	        || { tail -n 3 $(REVB)/logs/views_$${mode}_$$corner.log; exit 1; }; \
 	done
 
 .PHONY: revision-b check-floorplan-b
-revision-b: $(REVB)/final.gds $(REVB)/views/okehampton_che_ff_n40C_1v95.lib
+revision-b: $(REVB)/final.gds $(REVB)/views/okehampton_che_shift_ff_n40C_1v95.sdc
+
+# ==============================================================================
+# Hand-off views read back
+# ==============================================================================
+
+# A plain OpenROAD session and KLayout read each revision's views with the kit
+# alone. Both read what the views stage wrote and never start a stage, so a
+# missing view fails the check.
+.PHONY: views-readback views-readback-b
+views-readback:
+	scripts/views_readback -views $(BUILD)/views -kit $(KIT_DIR) -reports $(BUILD)/reports \
+	    -build $(BUILD)/readback
+
+views-readback-b:
+	scripts/views_readback -views $(REVB)/views -kit $(KIT_DIR) -reports $(REVB)/reports \
+	    -build $(REVB)/readback
 
 # The floorplan check with the enhanced-layer pins on the east edge, on
 # revision B's final database, so at the final stage
@@ -451,8 +473,10 @@ signoff:
 	run $(MAKE) --no-print-directory final views BUILD=$(SIGNOFF_BUILD) $(SIGNOFF_FLOW); \
 	run signoff run signoff/okehampton_che.toml; \
 	run $(MAKE) --no-print-directory check-floorplan BUILD=$(SIGNOFF_BUILD) CHECK_STAGE=final; \
+	run $(MAKE) --no-print-directory views-readback BUILD=$(SIGNOFF_BUILD); \
 	run $(MAKE) --no-print-directory revision-b BUILD=$(SIGNOFF_BUILD); \
 	run signoff run signoff/okehampton_che_b.toml; \
+	run $(MAKE) --no-print-directory views-readback-b BUILD=$(SIGNOFF_BUILD); \
 	run $(MAKE) --no-print-directory check-floorplan-b BUILD=$(SIGNOFF_BUILD); \
 	run $(MAKE) --no-print-directory fourstate BUILD=$(SIGNOFF_BUILD); \
 	run $(MAKE) --no-print-directory scan-sim BUILD=$(SIGNOFF_BUILD) SCAN_DB=$(SIGNOFF_BUILD)/final.odb; \
