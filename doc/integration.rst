@@ -27,40 +27,85 @@ of sign-off for each revision.
 2 Hand-off views
 ================
 
-``make views BUILD=build/pnr`` writes revision A's views from its routed
-database into ``build/pnr/views/``, and ``make revision-b BUILD=build/pnr``
-writes revision B's into ``build/pnr/revision_b/views/``. The timing views
-are written from the extracted SPEF read back into the timer, since
-parasitics annotated in the session that extracts them left the clock
-tree's wires without capacitance. The views in each folder are listed
-below.
+The views of each revision are written from its final database by the
+timer, one session for each mode and corner, and are then read back with the
+kit alone by a plain OpenROAD session and by KLayout. The targets are listed
+below. Each is run with ``BUILD=build/pnr``, and the read-back targets start
+no stage, so a missing view fails them.
 
-=======  ===================================  ================================
-View     Files                                Content
-=======  ===================================  ================================
-GDS      ``okehampton_che.gds``               full layout, with the SRAM
-                                              macros' layout merged from the
-                                              kit
-LEF      ``okehampton_che.lef``               L outline, pins, obstructions
-                                              on met1 to met4, supply pins on
-                                              met5
-Liberty  ``okehampton_che_ss_100C_1v60.lib``  timing models in functional
-         ``okehampton_che_tt_025C_1v80.lib``  mode, extracted from the routed
-         ``okehampton_che_ff_n40C_1v95.lib``  database with its parasitics
-Netlist  ``okehampton_che.v``                 final gate-level netlist, with
-                                              the scan chains stitched
-SPEF     ``okehampton_che_max.spef``,         parasitics at maximum, nominal
-         ``okehampton_che_nom.spef``,         and minimum RC
-         ``okehampton_che_min.spef``
-SDC      ``okehampton_che_func.sdc``,         the block's constraints by
-         ``okehampton_che_shift.sdc``         mode
-=======  ===================================  ================================
+===========================  ========  ====================================  ================================
+Target                       Revision  Folder                                Work
+===========================  ========  ====================================  ================================
+``make views``               A         ``build/pnr/views/``                  writes every view
+``make revision-b``          B         ``build/pnr/revision_b/views/``       builds revision B and writes
+                                                                             every view
+``make views-readback``      A         ``build/pnr/readback/``               reads every view back
+``make views-readback-b``    B         ``build/pnr/revision_b/readback/``    reads every view back
+===========================  ========  ====================================  ================================
 
-The SDC files are written by the timer after the clock tree is built, so
-their clock references are plain numbers and they need no script of the
-project. Timing through the SRAMs rests on the macros' typical-only views,
-so the Liberty arcs that pass through them are estimates. The timing and IR
-reports of each revision are those of its sign-off run
+The views in each folder are listed below.
+
+=======  ==========================================  ===========================================
+View     Files                                       Content
+=======  ==========================================  ===========================================
+GDS      ``okehampton_che.gds``                      full layout, with the SRAM macros' layout
+                                                     merged from the kit
+LEF      ``okehampton_che.lef``                      bounding box, pins on met2 (revision A
+                                                     only), met3 and met5, obstructions on
+                                                     every layer from nwell to met5
+Liberty  ``okehampton_che_ss_100C_1v60.lib``         timing models in functional mode, written
+         ``okehampton_che_tt_025C_1v80.lib``         from the routed database with its
+         ``okehampton_che_ff_n40C_1v95.lib``         parasitics
+Netlist  ``okehampton_che.v``                        final gate-level netlist with the scan
+                                                     chains stitched, without supplies, fill
+                                                     and tap cells
+         ``okehampton_che_pg.v``                     the same netlist with supplies, fill and
+                                                     tap cells
+SPEF     ``okehampton_che_ss_100C_1v60.spef``        parasitics at maximum, nominal and minimum
+         ``okehampton_che_tt_025C_1v80.spef``        RC
+         ``okehampton_che_ff_n40C_1v95.spef``
+SDC      ``okehampton_che_func.sdc``                 constraints of each mode at ss
+         ``okehampton_che_shift.sdc``
+         ``okehampton_che_func_tt_025C_1v80.sdc``    constraints of each mode at tt
+         ``okehampton_che_shift_tt_025C_1v80.sdc``
+         ``okehampton_che_func_ff_n40C_1v95.sdc``    constraints of each mode at ff
+         ``okehampton_che_shift_ff_n40C_1v95.sdc``
+=======  ==========================================  ===========================================
+
+The timing views are written from the extracted SPEF read back into the
+timer, since parasitics annotated in the session that extracts them left the
+clock tree's wires without capacitance.
+
+The SDC files are written by the timer after the clock tree is built, and a
+timer reads them with no script of the project. The block's constraints
+count each port budget from the clock arrival at the register nearest the
+mean register arrival (section 4). In the written files that register's
+arrival at the file's corner is added to each port delay, late to a maximum
+delay and early to a minimum one, so the delays count from the clock edge at
+the clock port. The arrival of ``clk`` is about 3.7 ns at ss and 1.4 ns at
+ff, so each corner has its own file, and the header of each file names the
+register and its arrivals. Timed on the netlist with the SPEF of its corner,
+each file gives the same port slacks as the block's constraints, within
+0.1 ps. The written files hold no comments, so the reason for each exception
+is found in the block's constraints.
+
+The Liberty models carry the SRAMs' timing from their typical-only views at
+every corner, so any arc through an SRAM is an estimate at ss and ff. Every
+data port is registered at the pin, and in both revisions no port path
+passes through an SRAM (record *Hand-off views read back*, section 3), so
+the arcs of the models are those of the port registers and the clock tree.
+
+The netlist without supplies leaves out the fill and tap cells, which have
+no timing view and no signal pin and which a timer reads as black boxes. The
+netlist with supplies keeps them for layout comparison.
+
+The L fills 62.1% of the abstract's bounding box. The abstract's
+obstructions cover the whole box in revision A, and all of it but a strip of
+6.47 um along the south edge in revision B. They cover the notch and met5
+too, so as written the abstract closes the notch to the FFT and met5 to the
+chip grid (section 7).
+
+The timing and IR reports of each revision are those of its sign-off run
 (``build/signoff/okehampton_che`` and ``build/signoff/okehampton_che_b``),
 with excerpts under ``runs/``. The list of instances that revision B changed
 is written beside its database and kept in ``runs/revision_b_changes.txt``.

@@ -213,6 +213,7 @@ simulation, and ends with one `N passed, N failed` line.
 | `make ci` | everything CI runs |
 | `make resize`, `cts`, `balance`, `groute`, `grepair`, `droute`, `eco`, `antenna`, `eco-antenna`, `final`, `views` | back-end stages, with `BUILD=build/pnr` as sign-off reads it; `balance` balances the clock tree on a first global route; `antenna` repairs antennas on the routed wires, and `final` takes its database; `grepair`, `eco` and `eco-antenna` are studies |
 | `make revision-b` | revision B from revision A's final database, in `build/pnr/revision_b` |
+| `make views-readback`, `views-readback-b` | each revision's hand-off views read back with the kit alone, in plain OpenROAD sessions and KLayout |
 | `make check-floorplan-b` | the floorplan check with the enhanced-layer pins on the east edge |
 | `make signoff` | both revisions to GDS and views in `build/pnr`, the whole `signoff` run of each and the own scripts |
 | `make clock-figures` | insertion delay, skew and port registers at ss and ff |
