@@ -14,12 +14,13 @@ the four-antenna ATSC 3.0 demodulator. It takes the FFT's cells, gives
 equalized core-layer and enhanced-layer cells with their channel-state
 weights to the two demappers, and is configured over the register ring. It
 is delivered as one hard block, ``okehampton_che``, in sky130hd, with about
-37,000 standard cells and nine SRAM macros.
+49,000 standard cells and nine SRAM macros.
 
 The block is an L around the FFT, which sits in the north-east notch. The
-planned bounding box is 2.21 x 2.87 mm. The outline is recomputed from the
-first synthesis and fixed at RTL freeze, and the LEF gives the final one
-(design specification, section 7). Both revisions of the chip floorplan are
+bounding box is 2,286.36 x 2,807.36 um (6,418,636 um2), inside the box of
+the outline fixed at RTL freeze, and the notch is 1,399.32 x 1,807.80 um
+from its corner at (887.04, 999.56) um (design specification, sections 7.1
+and 7.6). Both revisions of the chip floorplan are
 delivered. They differ in the enhanced-layer pins and two port budgets
 (section 9), and each is signed off on its own. The README gives the state
 of sign-off for each revision.

@@ -6,7 +6,7 @@ estimates each channel from the scattered pilots, combines the antennas by
 maximum-ratio combining, decides the core-layer cell and feeds that decision
 back into a per-antenna correction, then cancels the core layer and equalizes
 the enhanced layer. It is one flat block, `okehampton_che`, in sky130hd at
-79 MHz (12.66 ns at ss, 1.60 V, 100 C), with about 83,000 standard cells and
+79 MHz (12.66 ns at ss, 1.60 V, 100 C), with about 49,000 standard cells and
 nine SRAM macros in an L-shaped outline around the FFT.
 
 ![Routed layout of revision A: run R6's final database, with its antenna stage A6](runs/routed.png)
