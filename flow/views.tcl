@@ -192,6 +192,80 @@ close $stream
 if {$mode eq "func" && $corner eq "slow"} {
     write_verilog -include_pwr_gnd $view_dir/okehampton_che_pg.v
     write_abstract_lef -bloat_occupied_layers $view_dir/okehampton_che.lef
+
+    # The bloated obstructions span the die's bounding box, notch included.
+    # Each is cut to the rectangles of the die polygon, so that the FFT can
+    # sit in the notch and the chip grid can run met5 over it.
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set points [[[ord::get_db_block] getDieAreaPolygon] getPoints]
+    set vertices {}
+    for {set index 0} {$index < [$points size]} {incr index} {
+        set point [$points get $index]
+        lappend vertices [list [$point getX] [$point getY]]
+    }
+
+    # Die outline as rectangles, one band between adjacent vertex heights
+    set heights [lsort -integer -unique [lmap vertex $vertices {lindex $vertex 1}]]
+    set outline {}
+    foreach bottom [lrange $heights 0 end-1] top [lrange $heights 1 end] {
+        set middle [expr {($bottom + $top) / 2.0}]
+        set crossings {}
+        foreach start $vertices end [concat [lrange $vertices 1 end] [lrange $vertices 0 0]] {
+            lassign $start x0 y0
+            lassign $end x1 y1
+            if {$x0 == $x1 && $middle > min($y0, $y1) && $middle < max($y0, $y1)} {
+                lappend crossings $x0
+            }
+        }
+        foreach {left right} [lsort -integer $crossings] {
+            lappend outline [list $left $bottom $right $top]
+        }
+    }
+
+    # Obstructions cut to the outline
+    set stream [open $view_dir/okehampton_che.lef]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    set written {}
+    set section ""
+    set pending ""
+    set kept 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set section obstructions
+        } elseif {$section eq "obstructions" && [regexp {^\s*END\s*$} $line]} {
+            set section ""
+        } elseif {$section eq "obstructions" && [regexp {^\s*LAYER \S+ ;\s*$} $line]} {
+            set pending $line
+            continue
+        } elseif {$section eq "obstructions"} {
+            if {![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent x0 y0 x1 y1]} {
+                error "views: obstruction not a rectangle: '$line'"
+            }
+            foreach rectangle $outline {
+                lassign $rectangle left bottom right top
+                set left   [expr {max(round($x0 * $dbu), $left)}]
+                set bottom [expr {max(round($y0 * $dbu), $bottom)}]
+                set right  [expr {min(round($x1 * $dbu), $right)}]
+                set top    [expr {min(round($y1 * $dbu), $top)}]
+                if {$left >= $right || $bottom >= $top} continue
+                if {$pending ne ""} {
+                    lappend written $pending
+                    set pending ""
+                }
+                set microns [lmap value [list $left $bottom $right $top] {expr {$value / double($dbu)}}]
+                lappend written "${indent}RECT  [join $microns] ;"
+                incr kept
+            }
+            continue
+        }
+        lappend written $line
+    }
+    set stream [open $view_dir/okehampton_che.lef w]
+    puts -nonewline $stream [join $written "\n"]
+    close $stream
+    puts "views: okehampton_che.lef obstructions cut to [llength $outline] rectangles of the die, $kept written"
+
     file copy -force $build_dir/final.gds $view_dir/okehampton_che.gds
 
     # Fill and tap cells have no timing view and no signal pin, and a timer

@@ -61,5 +61,58 @@ print(f"readback: {len(labels)} pin labels, {len(pins)} LEF pins")
 if labels != pins:
     faults.append(f"labels without a pin {sorted(labels - pins)[:5]}, pins without a label {sorted(pins - labels)[:5]}")
 
+# Abstract geometry against the outline
+# The notch is the part of the LEF's box outside the boundary polygon. No
+# obstruction or pin of the abstract may reach into it, or the FFT and the
+# chip grid cannot use it.
+shapes = []
+owner = None
+layer = None
+for line in abstract.splitlines():
+    words = line.replace(";", " ").split()
+    if not words:
+        continue
+    if words[0] == "PIN":
+        owner = f"pin {words[1]}"
+    elif words[0] == "OBS":
+        owner = "obstruction"
+    elif words[0] == "LAYER" and owner:
+        layer = words[1]
+    elif words[0] == "RECT" and owner and len(words) == 5:
+        left, bottom, right, top = (round(float(value) / layout.dbu) for value in words[1:])
+        shapes.append((owner, layer, pya.Box(left, bottom, right, top)))
+    elif words[0] in ("RECT", "POLYGON", "VIA") and owner:
+        faults.append(f"geometry not read: {line.strip()}")
+
+notch = pya.Region(pya.Box(0, 0, round(width / layout.dbu), round(height / layout.dbu))) - boundary
+notch_area = notch.area() * layout.dbu ** 2
+print(f"readback: notch {notch_area:.0f} um2 in {notch.count()} polygons, {100 * notch_area / (width * height):.1f}% of the LEF box")
+if boundary.is_empty():
+    faults.append("no boundary polygon, so the notch is unknown")
+
+coverage = {}
+intruders = []
+for owner, layer, box in shapes:
+    inside = (pya.Region(box) & notch).area() * layout.dbu ** 2
+    if inside > 0:
+        intruders.append(f"{owner} on {layer} ({inside:.2f} um2)")
+    if owner == "obstruction":
+        coverage.setdefault(layer, pya.Region()).insert(box)
+obstruction_count = sum(1 for owner, layer, box in shapes if owner == "obstruction")
+pin_count = len(shapes) - obstruction_count
+print(f"readback: {obstruction_count} obstruction and {pin_count} pin rectangles, {len(intruders)} reach into the notch")
+groups = {}
+for layer, region in coverage.items():
+    region.merge()
+    outline_share = 100 * (region & boundary).area() / boundary.area() if not boundary.is_empty() else 0.0
+    in_notch = (region & notch).area() * layout.dbu ** 2
+    groups.setdefault((outline_share, in_notch), []).append(layer)
+for (outline_share, in_notch), layers in groups.items():
+    print(f"readback: obstructions on {', '.join(layers)} cover {outline_share:.1f}% of the boundary, {in_notch:.0f} um2 of the notch")
+if not coverage:
+    faults.append("no obstruction in the LEF")
+if intruders:
+    faults.append(f"{len(intruders)} rectangles in the notch: {'; '.join(intruders[:5])}")
+
 if faults:
     raise RuntimeError("readback: " + "; ".join(faults))
