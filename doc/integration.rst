@@ -51,8 +51,8 @@ View     Files                                       Content
 GDS      ``okehampton_che.gds``                      full layout, with the SRAM macros' layout
                                                      merged from the kit
 LEF      ``okehampton_che.lef``                      bounding box, pins on met2 (revision A
-                                                     only), met3 and met5, obstructions on
-                                                     every layer from nwell to met5
+                                                     only), met3 and met5, obstructions over
+                                                     the L on every layer from nwell to met5
 Liberty  ``okehampton_che_ss_100C_1v60.lib``         timing models in functional mode, written
          ``okehampton_che_tt_025C_1v80.lib``         from the routed database with its
          ``okehampton_che_ff_n40C_1v95.lib``         parasitics
@@ -99,11 +99,13 @@ The netlist without supplies leaves out the fill and tap cells, which have
 no timing view and no signal pin and which a timer reads as black boxes. The
 netlist with supplies keeps them for layout comparison.
 
-The L fills 62.1% of the abstract's bounding box. The abstract's
-obstructions cover the whole box in revision A, and all of it but a strip of
-6.47 um along the south edge in revision B. They cover the notch and met5
-too, so as written the abstract closes the notch to the FFT and met5 to the
-chip grid (section 7).
+The abstract's size is the bounding box of the L, which fills 62.1% of it.
+Its obstructions cover the L alone, so the notch is free on every layer for
+the FFT and for the chip grid's met5 straps (section 7). In revision B they
+also leave a strip of 6.47 um along the south edge free. The sky130hd
+technology LEF defines no overlap layer, so the abstract cannot state the L
+itself, and a tool that checks macro overlaps against the LEF size will see
+the FFT inside the block's box.
 
 The timing and IR reports of each revision are those of its sign-off run
 (``build/signoff/okehampton_che`` and ``build/signoff/okehampton_che_b``),

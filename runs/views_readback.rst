@@ -246,7 +246,8 @@ The abstract's obstructions cover the whole box from nwell to met5 in
 revision A, and all of it but a strip along the south edge in revision B,
 while the L fills 62.1% of the box. The abstract therefore closes the notch
 to the FFT and met5 to the chip grid. It is written by
-``write_abstract_lef -bloat_occupied_layers`` and was not changed.
+``write_abstract_lef -bloat_occupied_layers`` and was not changed here.
+Section 6 gives the change that followed.
 
 The models were read with the functional SDC only, since they are written
 in functional mode. The shift SDC files were read with the netlist. The
@@ -254,3 +255,88 @@ difference between the models' and the netlist's port slacks (section 3)
 was not traced, and neither was revision B's worst output setup slack at ss
 (1.189 ns on the netlist, where sign-off gives +1.001 ns on the
 enhanced-layer outputs).
+
+6 Abstract cut to the L
+=======================
+
+``write_abstract_lef -bloat_occupied_layers`` writes one obstruction for
+each occupied layer over the bounding box of the block's shapes, and it
+ignores the die polygon. The views session now cuts each obstruction to the
+rectangles of the die polygon read from the database, and leaves the pins as
+written. The sky130hd technology LEF defines no overlap layer, so the
+abstract cannot give the L as a macro outline. The obstructions alone keep
+the notch free, and the LEF's size stays the bounding box.
+
+The ``gds`` session of the read-back takes the notch as the LEF's box less
+the GDS boundary polygon (layer 235/4). It fails when any obstruction or pin
+rectangle of the LEF reaches into the notch, and when the GDS has no
+boundary or the LEF no obstruction.
+
+The inputs were the final databases, GDS and views of R6 with A6 and of B5,
+as built, with the flow files of commit b02c88c. The read-back was first run
+on the abstracts written before the change. Both revisions ended
+``10 passed, 1 failed``, the ``gds`` session failing with:
+
+::
+
+    notch 2648897 um2 in 1 polygons, 37.9% of the LEF box
+    8 obstruction and 340 pin rectangles, 8 reach into the notch
+    obstructions on nwell, pwell, li1, met1, met2, met3, met4, met5 cover 100.0% of the boundary, 2648897 um2 of the notch
+    FAIL   gds                    exit status non-zero, build/scratch/readback_old_a/gds.log, 1 errors
+    ERROR: RuntimeError: readback: 8 rectangles in the notch: obstruction on nwell (2648896.61 um2); obstruction on pwell (2648896.61 um2); obstruction on li1 (2648896.61 um2); obstruction on met1 (2648896.61 um2); obstruction on met2 (2648896.61 um2)
+
+Only the views session of mode ``func`` at ss writes the abstract, so that
+session alone was run again for each revision, at two threads, in 1 min
+21 s and 1 min 23 s. It printed:
+
+::
+
+    views: okehampton_che.lef obstructions cut to 2 rectangles of the die, 16 written
+
+The new abstracts differ from the old ones only in their obstructions. The
+netlists, the Liberty model and the GDS that the session wrote again are
+the same as before, byte for byte, and the SPEF and SDC differ only in their
+dates.
+``make views-readback`` and ``make views-readback-b`` then gave
+``11 passed, 0 failed`` each, in 2 min 58 s and 2 min 55 s. Revision A's
+layout sessions printed:
+
+::
+
+    notch 2648897 um2 in 1 polygons, 37.9% of the LEF box
+    16 obstruction and 340 pin rectangles, 0 reach into the notch
+    obstructions on nwell, pwell, li1, met1, met2, met3, met4, met5 cover 100.0% of the boundary, 0 um2 of the notch
+    PASS   gds                    build/pnr/readback/gds.log
+    obstructions on nwell, pwell, li1, met1, met2, met3, met4, met5 from (0.0, 0.0) to (2364.4, 1075.54) um, 36.3% of the box
+    obstructions on nwell, pwell, li1, met1, met2, met3, met4, met5 from (0.0, 1075.54) to (958.18, 2959.24) um, 25.8% of the box
+    PASS   lef,pg-netlist         build/pnr/readback/layout.log
+
+A copy of revision A's new abstract with the pin ``fft_valid`` moved 1.2 um
+east, across the notch edge, failed the ``gds`` session:
+
+::
+
+    ERROR: RuntimeError: readback: 1 rectangles in the notch: pin fft_valid on met3 (0.36 um2)
+
+The abstract before and after the change is compared below.
+
+===================================  ==========================  ==========================
+Item                                 Before                      After
+===================================  ==========================  ==========================
+Obstructions, each layer             one rectangle, the box      two rectangles, the L
+Obstructions in the notch            2,648,897 um2, 8 layers     none
+Boundary covered, revision A / B     100.0% / 99.6%              100.0% / 99.6%
+Pins                                 128, 340 rectangles         the same, unchanged
+Read-back, revision A / B            10 / 10 passed, 1 failed    11 / 11 passed
+===================================  ==========================  ==========================
+
+Revision B's obstructions still start at y = 6.47 um, as the tool writes
+them. The other five views sessions of each revision were not run again,
+since they do not write the abstract, and neither ``make views`` nor
+``make revision-b`` was run whole. The new abstract was not used in a chip
+floorplan, placement or route, so the pins' access from the notch was not
+shown by a router. A GDS without a boundary was not tried. The whole read-back
+on revision B's old abstract ran with a ``gds`` session that differed from
+the committed one only in the wording of two printed lines, and that
+session alone was run again with the committed script, with the same
+result.
