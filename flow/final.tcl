@@ -18,6 +18,20 @@ set block [ord::get_db_block]
 
 rename_nets_apart_from_cells
 
+# Supplies of held cells
+# global_connect leaves held (dont_touch) cells alone, so the hold is lifted
+# while their supply pins are joined.
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend held $inst
+        $inst setDoNotTouch 0
+    }
+}
+global_connect
+foreach inst $held { $inst setDoNotTouch 1 }
+puts "[llength $held] held cells joined to their supplies"
+
 write_db  $build_dir/final.odb
 write_def $build_dir/final.def
 

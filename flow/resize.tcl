@@ -128,6 +128,9 @@ foreach sram [sram_instances] {
         }
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $output
+        foreach {pin supply} {VPWR VDD VPB VDD VGND VSS VNB VSS} {
+            [$buffer findITerm $pin] connect [$block findNet $supply]
+        }
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         lappend sram_buffers $buffer

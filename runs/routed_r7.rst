@@ -72,3 +72,89 @@ antenna rounds on the global route placed 152 diodes (R6: 7,854) and left
 The repair on the global route stalled on loop and canceller paths
 (``u_loop/combine_k``, ``u_loop/combine_a_i``, ``u_loop/commit_e_*``,
 ``u_cancel/regenerated_i``), whose adders are now chains of full adders.
+
+4 Detailed route and final stage
+================================
+
+The detailed route took the global route's 95 overflowing edges and ended
+with no violation after 25 optimization iterations, in 1 h 07 min at
+fourteen threads (R6: 42 iterations, 1 h 38 min)::
+
+    [INFO DRT-0198] Complete detail routing.
+    [INFO DRT-0267] cpu time = 04:54:53, elapsed time = 01:07:42, memory = 5657.48 (MB), peak = 6436.54 (MB)
+
+The antenna stage was started and then stopped, so that the sign-off runs
+of both revisions would end within the session.
+
+The first whole sign-off run failed the grid check and was stopped::
+
+    fail pins: 1152 supply pins are on no net of their kind (global_connect ties cells that were added late): u_lookahead_u_ram_u_sram_dout1_0__buffer/VGND, ...
+
+The 288 SRAM output buffers were created in the placement repair and held
+(``dont_touch``), and ``global_connect`` leaves held cells alone. Their
+rails abut the row rails, so the layout was joined, but the netlist was
+not. The final stage now lifts the hold while it joins supplies (it
+reported ``288 held cells joined to their supplies``), and the placement
+repair joins each new buffer's supply pins as it creates it, for the next
+run. The final stage took the
+detailed route's database (``make final views FINAL_INPUT=droute``, with
+the final stage of this record's commit), and
+the views were written by the views stage of commit f241c8d, whose abstract
+LEF covers the L alone.
+
+5 Sign-off
+==========
+
+Sign-off's timing and electrical groups were run first on their own
+(``--only slack,electrical,clocks,antenna``) to write the pending rows, and
+the whole run followed with ``--record``. The figures against R6 with its
+antenna stage A6 are given below.
+
+=================================  ==================  ==================
+Figure                             R6 with A6          R7
+=================================  ==================  ==================
+Setup at ss, worst                 -0.424 ns           -0.201 ns
+Endpoints missing, TNS             2, -0.585 ns        57, -4.084 ns
+Hold, worst                        +0.060 ns           +0.094 ns
+Slew pins over 0.75 ns at ss       2,172               732
+Capacitance pins over at ss        44                  10
+Clock pins over 150 ps at tt       53 (303.42 ps)      33 (201.61 ps)
+Antenna nets over the rule         4                   50 (no antenna
+                                                       stage)
+Bounding box                       6,996,827 um2       6,418,636 um2
+=================================  ==================  ==================
+
+The worst setup path, ``u_loop/square_c_q[4]`` to ``u_loop/combine_k[0]``,
+passes five ``fa_2`` cells in series, each 1.0 to 1.25 ns at ss. On R7's
+global route the same path read::
+
+    u_loop/_29459_/SUM (sky130_fd_sc_hd__fa_2)   1.018   6.320 v
+    u_loop/_30259_/SUM (sky130_fd_sc_hd__fa_2)   1.068   7.388 v
+    u_loop/_30271_/SUM (sky130_fd_sc_hd__fa_2)   1.249   8.637 ^
+    u_loop/_30585_/SUM (sky130_fd_sc_hd__fa_2)   0.997   9.634 v
+    u_loop/_30647_/SUM (sky130_fd_sc_hd__fa_2)   1.203  10.837 ^
+
+The SRAM output pins still exceed their capacitance limit. Each short net
+to its buffer (24 um at most) carries antenna diodes, 17 on
+``u_lookahead/read_word[2]``: the SRAM views give the output pins no
+diffusion area, so the antenna check sees only the buffer's gate.
+
+6 Own scripts
+=============
+
+On R7's final database ``make check-floorplan CHECK_STAGE=final`` passes
+(44.7% of the free core with the final cells, hub 58.9%), the scan shift
+simulation passes (9 chains, 0 wrong bits), and ``make clock-figures``
+reads the figures below from the SPEF, as sign-off reads it.
+
+=====================================  =========  =========  ========
+Figure                                 ss         ff         Limit
+=====================================  =========  =========  ========
+Insertion delay                        4.115 ns   1.574 ns   3.5 ns
+Skew over register and SRAM pins       0.554 ns   0.224 ns   0.6 ns
+Port registers from the mean           0.101 ns   0.041 ns   0.3 ns
+=====================================  =========  =========  ========
+
+The skew now passes at ss (R6: 0.851 ns), since the loop sits on one
+branch and the arms share their delay buffers. The insertion delay does
+not.

@@ -106,7 +106,10 @@ netlist whose adders are mapped to the kit's full and half adders (synth-6,
 49,366 cells). Their overflow is that of the balance stage's route or of the
 global-route stage before its repair, where the stage stopped on it. L5's
 outline is the flow's default from commit f8191e9, and L5 continues as
-run R7 in ``build/pnr``.
+run R7 in ``build/pnr`` (flow files of commit 6f9c3ba), whose final
+database is its detailed route, and whose final row gives sign-off's
+figures on extracted wires. Its area there is the standard-cell area of
+the floorplan check, diodes included.
 
 =========  ================  ========  =========  ========  ==========  ======  ==========  ======================
 Run        Stage reached     WNS, ns   TNS, ns    Hold, ns  Overflow    DRC     Area, um2   Record
@@ -201,4 +204,10 @@ L5         cts               -0.031    n/a        n/a       n/a         n/a     
 L5         balance           n/a       n/a        n/a       52          n/a     n/a         outline_bbox.rst
 L6         cts               +0.007    n/a        n/a       n/a         n/a     548,496     outline_bbox.rst
 L6         balance           n/a       n/a        n/a       113         n/a     n/a         outline_bbox.rst
+R7         resize            -0.088    -0.530     +0.054    n/a         n/a     525,748     routed_r7.rst
+R7         cts               -0.031    n/a        +0.096    n/a         n/a     549,528     routed_r7.rst
+R7         balance           n/a       n/a        n/a       75          n/a     n/a         routed_r7.rst
+R7         groute, repaired  -0.433    -17.888    +0.093    95          n/a     579,357     routed_r7.rst
+R7         droute, 25 iter.  n/a       n/a        n/a       95          0       n/a         routed_r7.rst
+R7         final, droute     -0.201    -4.084     +0.094    n/a         0       599,890     routed_r7.rst
 =========  ================  ========  =========  ========  ==========  ======  ==========  ======================
