@@ -16,6 +16,13 @@ NUM_CORES   ?= 8
 INTERP_TAPS ?=
 OPENROAD    ?= openroad
 
+# LOOP_ADDERS=fast leaves the correction loop's and the canceller's sums to
+# ABC as gates instead of the kit's full adders (runs/loop_adders.rst).
+LOOP_ADDERS ?=
+ifneq ($(filter-out fast,$(LOOP_ADDERS)),)
+$(error LOOP_ADDERS must be empty or fast, not $(LOOP_ADDERS))
+endif
+
 # The final stage takes the antenna stage's database (flow/antenna.tcl),
 # which repairs antennas on the detailed route's wires (ANTENNA_INPUT=droute).
 # FINAL_INPUT=droute takes the detailed route's database. The repair stage on
@@ -54,7 +61,8 @@ RTL_FILES ?= $(shell if [ -f design.json ]; then \
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(BUILD))/orfs \
     PROJECT_DIR=$(CURDIR) KIT_DIR=$(abspath $(KIT_DIR)) \
-    RTL_FILES="$(abspath $(RTL_FILES))" INTERP_TAPS=$(INTERP_TAPS) NUM_CORES=$(NUM_CORES)
+    RTL_FILES="$(abspath $(RTL_FILES))" INTERP_TAPS=$(INTERP_TAPS) LOOP_ADDERS=$(LOOP_ADDERS) \
+    NUM_CORES=$(NUM_CORES)
 ORFS_RESULTS = $(BUILD)/orfs/results/sky130hd/okehampton_che/base
 
 STAGE_ENV = BUILD=$(BUILD) KIT_DIR=$(KIT_DIR) NUM_CORES=$(NUM_CORES) \
@@ -78,12 +86,12 @@ place:     $(BUILD)/resize.odb $(BUILD)/logs/congestion.log
 # A stage reruns when the content of its inputs changes. Each .hash file is
 # rewritten only when the digest differs, so dates alone never start a stage.
 COMMON_TCL       = flow/settings.tcl
-HASH_synth       = $(RTL_FILES) flow/config.mk flow/synth_registers.tcl $(KIT_VIEWS)
+HASH_synth       = $(RTL_FILES) flow/config.mk flow/synth_registers.tcl flow/synth_adders.tcl $(KIT_VIEWS)
 HASH_floorplan   = $(BUILD)/synth.v $(COMMON_TCL) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(wildcard constraints/*.sdc)
 HASH_grid        = $(BUILD)/floorplan.odb $(COMMON_TCL) flow/grid.tcl
 HASH_scan        = $(BUILD)/grid.odb $(COMMON_TCL) flow/scan.tcl
 HASH_global      = $(BUILD)/scan.odb $(COMMON_TCL) flow/global.tcl flow/scan_stitch.tcl
-VARS_synth       = INTERP_TAPS=$(INTERP_TAPS)
+VARS_synth       = INTERP_TAPS=$(INTERP_TAPS) LOOP_ADDERS=$(LOOP_ADDERS)
 VARS_floorplan   = STRIP_WIDTH=$(STRIP_WIDTH) EAST_CHANNEL=$(EAST_CHANNEL) NORTH_CHANNEL=$(NORTH_CHANNEL) CORE_MARGIN=$(CORE_MARGIN) CHANNEL_OPEN=$(CHANNEL_OPEN)
 VARS_global      = PLACE_DENSITY=$(PLACE_DENSITY) FOOT_DENSITY=$(FOOT_DENSITY) CANCEL_REGION=$(CANCEL_REGION)
 

@@ -34,5 +34,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 12660
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_registers.tcl
 export VERILOG_TOP_PARAMS     = $(if $(INTERP_TAPS),INTERP_TAPS $(INTERP_TAPS))
 
+# Gate adders in the loop and canceller
+ifeq ($(LOOP_ADDERS),fast)
+export SYNTH_SCRIPT       = $(PROJECT_DIR)/flow/synth_adders.tcl
+export FAST_ADDER_MODULES = correction_loop canceller
+endif
+
 # Machine
 export NUM_CORES = 8

@@ -108,6 +108,12 @@ global-route stage before its repair, where the stage stopped on it. L5's
 outline is the flow's default from commit f8191e9, and L5 continues as
 run R7 in ``build/pnr``.
 
+Runs M1 and M3 map the correction loop's sums to gates instead of the kit's
+full adders, M1 in the whole loop and canceller and M3 in the input cones of
+R7's failing registers. Each went from synthesis to placement repair in a
+scratch folder at three threads, and M1 on to the clock tree stage
+(``runs/loop_adders.rst``).
+
 =========  ================  ========  =========  ========  ==========  ======  ==========  ======================
 Run        Stage reached     WNS, ns   TNS, ns    Hold, ns  Overflow    DRC     Area, um2   Record
 =========  ================  ========  =========  ========  ==========  ======  ==========  ======================
@@ -201,4 +207,7 @@ L5         cts               -0.031    n/a        n/a       n/a         n/a     
 L5         balance           n/a       n/a        n/a       52          n/a     n/a         outline_bbox.rst
 L6         cts               +0.007    n/a        n/a       n/a         n/a     548,496     outline_bbox.rst
 L6         balance           n/a       n/a        n/a       113         n/a     n/a         outline_bbox.rst
+M1         resize            +1.231    0.000      +0.052    n/a         n/a     578,058     loop_adders.rst
+M1         cts               +0.814    0.000      +0.102    n/a         n/a     601,288     loop_adders.rst
+M3         resize            +0.066    0.000      +0.054    n/a         n/a     550,118     loop_adders.rst
 =========  ================  ========  =========  ========  ==========  ======  ==========  ======================
