@@ -111,6 +111,12 @@ database is its detailed route, and whose final row gives sign-off's
 figures on extracted wires. Its area there is the standard-cell area of
 the floorplan check, diodes included.
 
+Runs M1 and M3 map the correction loop's sums to gates instead of the kit's
+full adders, M1 in the whole loop and canceller and M3 in the input cones of
+R7's failing registers. Each went from synthesis to placement repair in a
+scratch folder at three threads, and M1 on to the clock tree stage
+(``runs/loop_adders.rst``).
+
 =========  ================  ========  =========  ========  ==========  ======  ==========  ======================
 Run        Stage reached     WNS, ns   TNS, ns    Hold, ns  Overflow    DRC     Area, um2   Record
 =========  ================  ========  =========  ========  ==========  ======  ==========  ======================
@@ -210,4 +216,7 @@ R7         balance           n/a       n/a        n/a       75          n/a     
 R7         groute, repaired  -0.433    -17.888    +0.093    95          n/a     579,357     routed_r7.rst
 R7         droute, 25 iter.  n/a       n/a        n/a       95          0       n/a         routed_r7.rst
 R7         final, droute     -0.201    -4.084     +0.094    n/a         0       599,890     routed_r7.rst
+M1         resize            +1.231    0.000      +0.052    n/a         n/a     578,058     loop_adders.rst
+M1         cts               +0.814    0.000      +0.102    n/a         n/a     601,288     loop_adders.rst
+M3         resize            +0.066    0.000      +0.054    n/a         n/a     550,118     loop_adders.rst
 =========  ================  ========  =========  ========  ==========  ======  ==========  ======================
