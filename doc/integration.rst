@@ -154,10 +154,10 @@ Clock         Functional        Scan shift         Notes
 ============  ================  =================  =========================
 
 The insertion delay and skew in the table are targets. On the routed wires
-of the final database (run R6 with its antenna stage A6) the core clock
-measures 4.167 ns of insertion delay and 0.851 ns of skew at ss (1.513 and
-0.263 ns at ff), over both targets at ss (``runs/routed_r6.rst``, section
-7); the views carry the measured delays.
+of the final database (run R7) the core clock measures 4.115 ns of
+insertion delay and 0.554 ns of skew at ss (1.574 and 0.224 ns at ff), so
+the insertion delay is over its target at ss (``runs/routed_r7.rst``,
+section 6); the views carry the measured delays.
 
 The external delays that the chip may use at the ports are given below.
 They count from the clock edge at the block's mean register arrival, which

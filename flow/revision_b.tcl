@@ -81,10 +81,13 @@ extract_apart $revision_a/final.odb revision_b_before
 port_slack revision_b_before
 
 # The global route records from here on which nets the change touches.
+# Without -allow_congestion the incremental route repeats its congestion
+# iterations on one thread while any edge of the block overflows, and on
+# run R7 it had not ended after 20 minutes.
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
+global_route -start_incremental -allow_congestion -congestion_iterations 3
 
 # ==============================================================================
 # Pins
@@ -232,7 +235,7 @@ foreach inst [$block getInsts] {
 }
 # No -congestion_report_file here: with -end_incremental the router wrote
 # its report under a garbled name in the working folder.
-global_route -end_incremental
+global_route -end_incremental -allow_congestion -congestion_iterations 3
 foreach net $untouched { $net setDoNotTouch 0 }
 foreach inst $held { $inst setDoNotTouch 0 }
 
@@ -305,7 +308,7 @@ proc stronger {master} {
     return NULL
 }
 set slew_target [expr {0.75 * 0.9}]
-global_route -start_incremental
+global_route -start_incremental -allow_congestion -congestion_iterations 3
 for {set round 1} {$round <= 4} {incr round} {
     set upsized 0
     set over 0
@@ -353,7 +356,7 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr unrouted_again }
 }
 puts "bus repair on the extracted wires: $changed_again cells resized or moved, $unrouted_again nets unrouted"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion -congestion_iterations 3
 if {$changed_again} {
     detailed_route -output_drc $report_dir/revision_b_drc.rpt -verbose 1
 }

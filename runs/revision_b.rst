@@ -410,3 +410,24 @@ clocks       53 register clock pins over 150 ps of slew at tt (303.42 ps),
 
 ``make check-floorplan-b`` passes on B5 (utilization 40.0% of the free
 core, hub 53.1%, 7,017 scan flops in nine chains).
+
+10 Run B6 on R7
+===============
+
+B6 is ``make revision-b BUILD=build/pnr NUM_CORES=8 FINAL_INPUT=droute``
+on the final database of run R7 (``runs/routed_r7.rst``), whose outline
+has an east channel of 156.16 um (R6: 204.38 um).
+
+The first try was stopped after 20 minutes in the ECO's incremental
+global route, which ran on one thread with no output after the
+legalization of the bus's repeaters. The incremental route repeats its
+congestion iterations while any edge of the block overflows, and R7's
+first global route had left 95. With ``-allow_congestion`` on the start of
+the route alone, its end stopped at once::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+    Error: revision_b.tcl, 238 GRT-0232
+
+Both incremental routes of ``flow/revision_b.tcl`` now allow the
+leftover overflow with three congestion iterations at start and end, as
+the global-route stage's incremental routes do. The third try ran on.
