@@ -16,7 +16,8 @@ nine SRAM macros in an L-shaped outline around the FFT.
 The block is routed at full size inside the bounding box fixed at RTL
 freeze. It is **not signed off**: both revisions end SIGNOFF OPEN. The
 figures below come from run R7, built by `make` from the flow files of
-commit 6f9c3ba, with its views from f241c8d, unless a row names another;
+commit 6f9c3ba, with its final stage and views from b9299a9, unless a row
+names another;
 revision B's come from B6, built on R7.
 
 Run R7 (`runs/routed_r7.rst`) is the first run on the new outline, L5,
