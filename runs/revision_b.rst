@@ -430,4 +430,17 @@ the route alone, its end stopped at once::
 
 Both incremental routes of ``flow/revision_b.tcl`` now allow the
 leftover overflow with three congestion iterations at start and end, as
-the global-route stage's incremental routes do. The third try ran on.
+the global-route stage's incremental routes do. The third try placed 173
+repeaters on 46 nets and resized 30 port buffers, as on R6, and reached
+the detailed route of the changed nets, which converged slowly::
+
+    Number of violations: 2928 1378 1194 864 756 689 646 614 601 592
+                          578 554 491 473 473 399 399 639 495 332
+
+It was stopped after 20 iterations (B5 on R6: 1,125 to 0 in six), so
+that the session could end, and revision B has no final database on R7.
+The bus of 30 nets crosses the east channel, which is 156.16 um tall on
+R7 against 204.38 um on R6, with tile 3's logic in it; where the
+violations lay was not read, since the router writes its report only at
+the end. Revision B's sign-off on R7 was not run, and B5 on R6 (section
+9) remains its last whole sign-off.

@@ -340,3 +340,17 @@ on revision B's old abstract ran with a ``gds`` session that differed from
 the committed one only in the wording of two printed lines, and that
 session alone was run again with the committed script, with the same
 result.
+
+7 Run R7
+========
+
+``make views-readback BUILD=build/pnr`` on run R7's views (written by the
+views stage of commit b9299a9) ended ``11 passed, 0 failed``. The ``gds``
+session read::
+
+    notch 2529691 um2 in 1 polygons, 39.4% of the LEF box
+    16 obstruction and 331 pin rectangles, 0 reach into the notch
+    obstructions on nwell, pwell, li1, met1, met2, met3, met4, met5 cover 100.0% of the boundary, 0 um2 of the notch
+
+Revision B has no views on R7, since its ECO was stopped
+(``runs/revision_b.rst``, section 10).

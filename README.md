@@ -14,11 +14,10 @@ nine SRAM macros in an L-shaped outline around the FFT.
 ## Status
 
 The block is routed at full size inside the bounding box fixed at RTL
-freeze. It is **not signed off**: both revisions end SIGNOFF OPEN. The
-figures below come from run R7, built by `make` from the flow files of
-commit 6f9c3ba, with its final stage and views from b9299a9, unless a row
-names another;
-revision B's come from B6, built on R7.
+freeze. It is **not signed off**. Revision A ends SIGNOFF OPEN, and
+revision B has not yet been rebuilt on the new outline. The figures below
+come from run R7, built by `make` from the flow files of commit 6f9c3ba,
+with its final stage and views from b9299a9, unless a row names another.
 
 Run R7 (`runs/routed_r7.rst`) is the first run on the new outline, L5,
 chosen from six outlines tried inside the box (`runs/outline_bbox.rst`).
@@ -47,13 +46,15 @@ R6: 0.851) but the insertion delay does not (4.115 ns). Every failure is
 listed in `signoff/pending`.
 
 Revision B, the enhanced-layer bus moved to the east edge, is an ECO on
-revision A's final database. Its last whole sign-off is that of B5, built
-on R6 (SIGNOFF OPEN, 27 passed; `runs/revision_b.rst`, section 9), on the
-outline before this one. Its rebuild on R7 (B6) first stopped in the
-incremental global route, whose congestion iterations on the narrower
-east channel did not end; the script now allows the route's leftover
-overflow, as the global-route stage does, and B6 is recorded in
-`runs/revision_b.rst`, section 10.
+revision A's final database. Its rebuild on R7 (B6) first stopped in the
+incremental global route, whose congestion iterations did not end while
+any edge of the block overflowed; the script now allows the leftover
+overflow, as the global-route stage does. The next try reached the
+detailed route of the changed nets, which went from 2,928 to 332
+violations in 20 iterations and was stopped for time (B5 on R6: to 0 in
+six), so revision B has no final database on R7 and no sign-off on it
+(`runs/revision_b.rst`, section 10). Its last whole sign-off is B5's, on
+R6 and the wider outline: SIGNOFF OPEN, 27 passed (section 9).
 
 Closed:
 - specification, interface, design review table with the second review's
@@ -92,7 +93,7 @@ Closed:
   Liberty at ss, tt and ff, netlists, SPEF, and SDC written by the timer
   for each mode and corner), read back with the kit alone by `make
   views-readback` and `views-readback-b` (`runs/views_readback.rst`; run
-  on R6 and B5);
+  on R6 and B5, and on R7: 11 passed, 0 failed);
 - revision B as a script on revision A's final database
   (`flow/revision_b.tcl`), with its own sign-off configuration, a
   `[frozen]` comparison with revision A, and the changed instances listed
@@ -117,7 +118,9 @@ Open:
   the plan asks for none;
 - the notch is 1,399.32 x 1,807.80 um, 4.5% smaller than at freeze, since
   the hub grew inside the same box (`doc/specification.rst`, section 7.6);
-- revision B on the new outline: see above;
+- revision B on the new outline: the ECO's detailed route of the bus in
+  the 156 um east channel did not converge within the session (332
+  violations after 20 iterations); no database, no sign-off;
 - release 1.0 has not been run: no single `make signoff` from a clean
   checkout has built both revisions with these flow files.
 
@@ -127,7 +130,7 @@ The table gives each target of the statement of work against the measured
 result, with the run and commit that produced it. R7 is revision A built
 by the committed default flow (flow files of commit 6f9c3ba), its final
 database taken from the detailed route; R6 is the run before it, on the
-wider outline; B6 is revision B, built from R7.
+wider outline; B5 is revision B, built from R6 with its antenna stage A6.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
