@@ -249,8 +249,10 @@ refer to the design specification unless another document is named.
        the net between them, and fails when one is over 40 um away or has
        another load.
      - Placement repair's report of every run (R7: 288 buffered, longest
-       24.0 um).
-     - fixed in the flow
+       24.0 um) and sign-off's ``electrical`` check.
+     - open: in R7 the short nets still exceed the limit (151.9 fF at
+       ss), loaded by antenna diodes, since the SRAM views give the output
+       pins no diffusion area
    * - R19
      - Sign-off's ``sdc`` check binds the first port entry, so nothing held
        revision B's SDC to its tighter budgets (6.9 ns at ``fft_*``,

@@ -803,10 +803,15 @@ East channel                   114.68                 156.16
 East gap                       40.02                  33.12
 Core margins, west and north   12.42, 19.04           12.42, 12.06
 Core margins, east and south   12.42, 19.04           5.52, 5.16
+Free core                      1,139,855 um2          1,341,023 um2
+Synthesized cells fill         45.3% (synth-4)        33.4% (synth-6)
 =============================  =====================  =====================
 
 The notch is 1,399.32 x 1,807.80 um, against 1,406.22 x 1,883.70 um at
-freeze, so the FFT's area is 4.5% smaller. The four outlines tried inside
+freeze, so the FFT's area is 4.5% smaller. The full adders shrank the
+synthesized cells by 14% inside a box of the same size, so they fill
+33.4% of the free core rather than 45%, and 38.2% after scan and
+placement repair (run R7). The four outlines tried inside
 the box and their global routes are recorded in ``runs/outline_bbox.rst``.
 
 The north SRAMs are mirrored about the y axis (``R180`` below each channel

@@ -19,7 +19,7 @@ revision B has not yet been rebuilt on the new outline. The figures below
 come from run R7, built by `make` from the flow files of commit 6f9c3ba,
 with its final stage and views from b9299a9, unless a row names another.
 
-Run R7 (`runs/routed_r7.rst`) is the first run on the new outline, L5,
+Run R7 (`runs/routed_r7.rst`, worst path in `runs/routed_r7_paths.txt`) is the first run on the new outline, L5,
 chosen from six outlines tried inside the box (`runs/outline_bbox.rst`).
 Synthesis now maps the adders to the kit's full and half adders, which
 takes the netlist from 83,432 to 49,366 cells, and the strip is widened to
@@ -116,6 +116,10 @@ Open:
 - global route: 95 overflowing edges on R7's first route, allowed by
   `OVERFLOW_LIMIT=100` in `make signoff` and cleared by the detailed route;
   the plan asks for none;
+- utilization: the synthesized cells fill 33.4% of the free core, not the
+  45% the outline was sized for at freeze, since the full adders shrank
+  them by 14% inside a box of the same size (38.2% after placement repair,
+  within the floorplan check's window of 10 points);
 - the notch is 1,399.32 x 1,807.80 um, 4.5% smaller than at freeze, since
   the hub grew inside the same box (`doc/specification.rst`, section 7.6);
 - revision B on the new outline: the ECO's detailed route of the bus in
@@ -146,7 +150,7 @@ wider outline; B5 is revision B, built from R6 with its antenna stage A6.
 | Mutants, all / control | 85% / 70% | 100% / 85% | signoff mutants on R7, 6f9c3ba |
 | Cells | about 37,000 | 49,357 synthesized (synth-6; sign-off's count; 83,423 before the adder map) | signoff size on R7, 6f9c3ba |
 | Die bounding box | at most 6,430,000 um2 | 6,418,636 um2 (R6: 6,996,827) | signoff goals on R7, 6f9c3ba |
-| Utilization of the free core | 45% | 37.5% placed (L4); 44.7% with the final cells, hub 58.9% | check_floorplan on R7 final, 6f9c3ba |
+| Utilization of the free core | 45% | 38.2% placed, hub 51.3%; 44.7% with the final cells, hub 58.9% | check_floorplan on R7 global and final, 6f9c3ba |
 | Pin edges, macro orientation, layers | as specified | pass | check_floorplan on R7 final, 6f9c3ba |
 | Scan chains | nine, no clock mixed | 8 in clk, 1 in ring_clk, all shift (9 passed, 0 wrong bits) | scan-sim on R7 final, 6f9c3ba |
 | Global route overflow | none | 95 overflowing edges on the first route, cleared by the detailed route | groute on R7, 6f9c3ba |
