@@ -115,10 +115,13 @@ $(KIT_DIR)/%.lib: $(SRAM_VIEWS)/lib/%_TT_1p8V_25C.lib
 $(KIT_DIR)/%_fast.lib: $(KIT_DIR)/%.lib
 	sed -E '1,20s/^( *library *\( *)([^ )]+)/\1\2_fast/' $< > $@
 
-# The kit's LEFs carry no antenna gate area, so routing would leave SRAM inputs unprotected.
+# The kit's LEFs carry no antenna areas. Inputs get a gate area so that routing protects them. Each output is
+# the drain of a sense amplifier's inverter (pfet 1.26 um, nfet 0.65 um wide in the kit's netlist), at least
+# inv_1's, so it gets inv_1's diffusion area; without it every read net looks like a floating gate.
 $(KIT_DIR)/%.lef: $(SRAM_VIEWS)/lef/%.lef
 	@mkdir -p $(@D)
-	sed -E '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+	sed -E -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' \
+	    -e '/DIRECTION OUTPUT ;/a\      ANTENNADIFFAREA 0.429 ;' $< > $@
 
 # Stages
 $(BUILD)/synth.v: $(BUILD)/synth.hash $(KIT_VIEWS)
