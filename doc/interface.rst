@@ -12,15 +12,16 @@ Okehampton-CHE interface specification
 Okehampton-CHE takes FFT cells on ``clk``, is configured over the register
 ring on ``ring_clk`` and delivers equalized core-layer and enhanced-layer
 cells on ``clk``. Every data port is registered at the pin, and all outputs
-change only after a rising edge of their clock. The processing is defined in
-the design specification.
+change only after a rising edge of their clock or at once when their domain's
+reset is asserted, which clears them. The processing is defined in the design
+specification.
 
 The top level has two parameters.
 
 ===============  =======  =============================================
 Parameter        Default  Meaning
 ===============  =======  =============================================
-``INTERP_TAPS``  6        taps of the frequency interpolator, 4 to 8
+``INTERP_TAPS``  4        taps of the frequency interpolator, 4 to 8
 ``NODE_ID``      8'h2C    ring node address
 ===============  =======  =============================================
 
@@ -68,9 +69,10 @@ Port                  Dir  Width  Clock       Function
 A cell is taken at a rising edge of ``clk`` at which ``fft_valid`` is 1. A
 symbol starts with a cell that has ``fft_sym_start`` set, which is antenna 0
 of carrier 0, and holds ``4 · NOC`` cells on consecutive cycles, antenna 0
-to 3 of carrier 0, then of carrier 1, and so on. Gaps are allowed only
-between symbols. Input errors are handled as the design specification,
-section 2.11, describes.
+to 3 of carrier 0, then of carrier 1, and so on. A carrier that is both an
+edge pilot and a scattered pilot is tagged 1. Gaps are allowed only between
+symbols. Input errors are handled as the design specification, section
+2.11, describes.
 
 The port takes cells only while the core holds an applied configuration.
 After a core reset, cells are dropped until the configuration has been
@@ -82,9 +84,11 @@ applied again.
 Each data carrier gives one cell on each output, in carrier order.
 ``cl_first`` and ``el_first`` mark the first data carrier of each symbol.
 The two outputs are independent, and the enhanced layer leaves later than the
-core layer. A cell of zero weight leaves with zero I, Q and weight. The
-outputs are never held off, so the receiver must take a cell in every cycle
-in which valid is 1. Outside valid cycles the other output ports are 0.
+core layer. A carrier given zero weight by the design specification, section
+2.9, leaves with zero I, Q and weight. A weight that the formulas of its
+sections 2.7 and 2.8 round to 0 leaves I and Q as computed. The outputs are
+never held off, so the receiver must take a cell in every cycle in which
+valid is 1. Outside valid cycles the other output ports are 0.
 
 4 Register ring
 ===============
@@ -94,9 +98,9 @@ in which valid is 1. Outside valid cycles the other output ports are 0.
 
 The ring carries frames of four bytes on consecutive ``ring_clk`` cycles
 with ``ring_in_valid`` set. A frame starts with the first valid byte after a
-cycle without one. A frame cut short by an idle cycle is forwarded as it
-came and does nothing. Bytes after the fourth, up to the next idle cycle,
-are forwarded unchanged and do nothing.
+cycle without one. A frame cut short by an idle cycle does nothing. Its
+bytes up to the cut are forwarded as for a whole frame. Bytes after the
+fourth, up to the next idle cycle, are forwarded unchanged and do nothing.
 
 =====  ======  ===================================================
 Byte   Bits    Content
@@ -158,7 +162,8 @@ Bit    Name                 Meaning
 =====  ===================  ===================================================
 0      ``INPUT_ERROR``      sticky, an input error since the last apply
 1      ``PHASE_MISMATCH``   sticky, a phase mismatch since the last apply
-2      ``WARM_UP``          the input symbol is in a warm-up
+2      ``WARM_UP``          the last symbol to start is a warm-up symbol (0
+                            after a core reset until a symbol starts)
 3      ``CORE_RESET``       the core is in reset or has not yet finished its
                             release, and ``APPLY`` is refused
 4      ``APPLY_PENDING``    an apply has not yet been acknowledged
@@ -172,9 +177,9 @@ Status bits 0 to 2 and 5 are taken from the core through two-stage
 synchronizers, so they lag the core by up to three ``ring_clk`` cycles.
 Bit 3 is set as soon as a core reset is asserted and clears after the
 release as section 5.2 gives. Bits 0 and 1 are cleared in the core when it
-takes an apply. Bit 6 is held
-in the ring node. It is cleared by a taken write to ``APPLY`` and by a ring
-reset.
+takes an apply. An early symbol start that also takes a copy leaves
+``INPUT_ERROR`` set. Bit 6 is held in the ring node. It is cleared by a
+taken write to ``APPLY`` and by a ring reset.
 
 4.3 Apply
 ---------
@@ -279,7 +284,15 @@ Apply against a symbol start              An apply taken at least eight ``clk``
                                           effect with that symbol. Closer to
                                           it, the order is free, and the apply
                                           takes effect with that symbol or the
-                                          next one.
+                                          next one. The pilots of every symbol
+                                          must follow the ``Dx`` and ``Dy``
+                                          under which it is processed. An
+                                          apply that changes them must
+                                          therefore be taken at least eight
+                                          ``clk`` edges before the first
+                                          symbol of the new pattern and after
+                                          the last symbol of the old one has
+                                          started.
 Input error and phase mismatch in one     Both sticky bits are set, and the
 symbol                                    symbol has zero weight throughout.
 Input error and symbol start in one       The symbol start ends the symbol at

@@ -119,9 +119,9 @@ that is set to all ones at carrier 0 of every symbol and advances once per
 carrier: ``r_k = s[10]`` and then ``s = {s[9:0], s[10] ^ s[1]}``. The
 reference value is ``p_k = 1 - 2·r_k``.
 
-A cell of antenna ``a`` at carrier ``k`` updates the grid when its type is
-scattered pilot (1) or edge pilot (3) and ``k`` is a multiple of ``Dx``. Its
-column is ``j = k / Dx``, and its estimate is
+A cell of antenna ``a`` at carrier ``k`` updates the grid when its own
+``fft_type`` is scattered pilot (1) or edge pilot (3) and ``k`` is a multiple
+of ``Dx``. Its column is ``j = k / Dx``, and its estimate is
 
 ``e = sat(rsh(p_k · Y · BOOST, 7), 10)``
 
@@ -252,7 +252,9 @@ is ``sat(rsh(D · EL_GAIN, 6), 10)`` with weight
 2.9 Zero weight
 ---------------
 
-A cell of zero weight leaves with zero I, Q and weight on both outputs. Every
+A carrier given zero weight by the rules of this section leaves with zero I,
+Q and weight on both outputs. A weight that the formulas of sections 2.7 and
+2.8 round to 0 leaves I and Q as computed. Every
 data carrier of a warm-up symbol has zero weight, and so has every data
 carrier from carrier ``kz`` on in a symbol with an input error at carrier
 ``ke`` (section 2.11), where ``kz = max(0, Dx · (ceil(ke / Dx) - 3))``. A
@@ -270,12 +272,17 @@ warm-up in the same way as one with a missing cell. The warm-up rewrites
 every column before a cell regains weight, so no column keeps a word whose
 age the pilot phase no longer gives.
 
+A copy starts a warm-up when it changes ``Dx``, ``Dy`` or ``NOC`` against the
+set it replaces, even when a later copy before the next symbol restores them.
+
 The pilot phase ``p`` of a symbol is one more, modulo ``Dy``, than that of
 the symbol before. In the first symbol after a core reset or a change of
 ``Dx`` or ``Dy``, and in the symbol after a mismatch, the phase is acquired
 instead. It becomes ``k1 / Dx``, where ``k1`` is the first carrier of type 1
 in that symbol, provided that ``k1`` is a multiple of ``Dx`` below
-``Dx · Dy``, and no mismatch is flagged. In any other symbol the first
+``Dx · Dy``, and no mismatch is flagged. Otherwise the acquisition fails,
+which is a phase mismatch. An acquiring symbol that ends at an input error
+before its phase is found is a mismatch as well. In any other symbol the first
 scattered pilot must be carrier ``Dx · p``. A scattered pilot before that
 carrier, or a carrier ``Dx · p`` of another type, is a phase mismatch. It
 sets the sticky status bit, gives the symbol zero weight and acquires the
@@ -288,10 +295,13 @@ A missing cell inside a symbol, or a symbol start before the symbol's last
 cell, is an input error at the carrier ``ke`` of the first cell that did not
 arrive. It sets the sticky status bit. After a missing cell, the block drops
 every input cell until the symbol's planned end and stands in zero cells of
-zero weight for them, so the symbol keeps its length. After an early symbol
-start, the cut symbol ends there, an incomplete carrier gives no output, and
-the new symbol starts normally. In both cases no pilot from carrier ``ke``
-on updates the grid. Cells outside a symbol are dropped without an error.
+zero weight for them, so the symbol keeps its length. Every carrier from the
+first missing cell to the planned end counts as a data carrier, except that
+the carrier of the first missing cell keeps its type if its antenna 0 cell
+arrived. After an early symbol start, the cut symbol ends there, an
+incomplete carrier gives no output, and the new symbol starts normally. In
+both cases no pilot from carrier ``ke`` on updates the grid. Cells outside a
+symbol are dropped without an error.
 
 2.12 Loop timing
 ----------------
