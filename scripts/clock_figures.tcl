@@ -89,13 +89,14 @@ foreach clock {clk ring_clk} {
     set mean_arrival($clock) [mean [dict values $registers($clock)]]
 }
 
-# SRAM clock pins on the core clock
-set sinks [dict values $registers(clk)]
+# Sinks of each clock, with the SRAM clock pins on the core clock
+set sinks(clk)      [dict values $registers(clk)]
+set sinks(ring_clk) [dict values $registers(ring_clk)]
 set clk_period [get_property [get_clocks clk] period]
 foreach inst [sram_instances] {
     foreach name {clk0 clk1} {
         set pin [get_pins -quiet [$inst getName]/$name]
-        if {[llength $pin]} { lappend sinks [pin_arrival $pin $clk_period] }
+        if {[llength $pin]} { lappend sinks(clk) [pin_arrival $pin $clk_period] }
     }
 }
 
@@ -114,11 +115,14 @@ if {[info exists ::env(CLOCK_DUMP)] && $::env(CLOCK_DUMP) ne ""} {
     close $dump
 }
 
-set insertion [tcl::mathfunc::max {*}$sinks]
-set skew      [expr {$insertion - [tcl::mathfunc::min {*}$sinks]}]
+foreach clock {clk ring_clk} {
+    set insertion($clock) [tcl::mathfunc::max {*}$sinks($clock)]
+    set skew($clock)      [expr {$insertion($clock) - [tcl::mathfunc::min {*}$sinks($clock)]}]
+}
 puts [format "clk: %d register and SRAM clock pins, mean register arrival %.3f ns" \
-    [llength $sinks] $mean_arrival(clk)]
-puts [format "ring_clk: %d registers, mean arrival %.3f ns" [dict size $registers(ring_clk)] $mean_arrival(ring_clk)]
+    [llength $sinks(clk)] $mean_arrival(clk)]
+puts [format "ring_clk: %d register clock pins, mean arrival %.3f ns" \
+    [llength $sinks(ring_clk)] $mean_arrival(ring_clk)]
 
 # ==============================================================================
 # Port registers
@@ -168,8 +172,10 @@ puts [format "%d port registers, furthest from its mean: %s" $counted $worst_reg
 # ==============================================================================
 
 puts "$stage at $cell_corner($corner)"
-judge "clk insertion delay" $insertion $insertion_max
-judge "clk skew over register and SRAM clock pins" $skew $skew_max
+judge "clk insertion delay" $insertion(clk) $insertion_max
+judge "clk skew over register and SRAM clock pins" $skew(clk) $skew_max
+judge "ring_clk insertion delay" $insertion(ring_clk) $insertion_max
+judge "ring_clk skew over register clock pins" $skew(ring_clk) $skew_max
 judge "port register arrival from the mean" $worst_offset $offset_max
 puts "$checks_passed passed, $checks_failed failed"
 if {$checks_failed} { exit 1 }
