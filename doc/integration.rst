@@ -150,14 +150,17 @@ Clock         Functional        Scan shift         Notes
 ``clk``       79 MHz, 12.66 ns  25 MHz, 40 ns      insertion delay at most
                                                    3.5 ns, skew at most
                                                    0.6 ns
-``ring_clk``  25 MHz, 40 ns     25 MHz, 40 ns      serves the ring node only
+``ring_clk``  25 MHz, 40 ns     25 MHz, 40 ns      ring node only, insertion
+                                                   delay at most 3.5 ns, skew
+                                                   at most 0.6 ns
 ============  ================  =================  =========================
 
 The insertion delay and skew in the table are targets. On the routed wires
 of the final database (run R7) the core clock measures 4.115 ns of
 insertion delay and 0.554 ns of skew at ss (1.574 and 0.224 ns at ff), so
 the insertion delay is over its target at ss (``runs/routed_r7.rst``,
-section 6); the views carry the measured delays.
+section 6); the views carry the measured delays. The insertion delay and
+skew of ``ring_clk`` have not yet been measured on a routed database.
 
 The external delays that the chip may use at the ports are given below.
 They count from the clock edge at the block's mean register arrival, which

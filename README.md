@@ -208,7 +208,7 @@ A's 5.7 and 5.1 ns (`runs/own_checks.rst`, section 3).
 | `make check-floorplan-b` | the floorplan check with the enhanced-layer pins on the east edge |
 | `make check-revision-b-sdc` | revision B's port budgets as the timer applies them in mode `func` |
 | `make signoff` | both revisions to GDS and views in `build/pnr`, the whole `signoff` run of each and the own scripts |
-| `make clock-figures` | insertion delay, skew and port registers at ss and ff |
+| `make clock-figures` | insertion delay and skew of `clk` and of `ring_clk`, and port registers, at ss and ff after the clock tree and on the final database |
 
 The model and the test cases are rebuilt with `python3 model/gen_cases.py`.
 A stage of the flow reruns when the content of its inputs changes.
