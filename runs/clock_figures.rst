@@ -80,3 +80,39 @@ the port register bar tightened from 0.3 ns to 0.2 ns as well:
 
 The path search takes one path for each endpoint, so an output port that two
 registers reach through logic counts only the register on its worst path.
+
+5 Both clocks on the study tree of run M1
+=========================================
+
+The script judges ``ring_clk`` as well as ``clk``: insertion delay and skew
+over the 177 ``ring_clk`` register clock pins, at ss and ff, with the same
+bars. On the clock tree database of study M1 (``runs/loop_adders.rst``,
+made anew on this machine from commit 96bc5a5 with ``LOOP_ADDERS=fast``),
+``make clock-figures CLOCK_STAGES=cts`` read the figures below. They are
+placement estimates, and the SRAM views are typical only.
+
+=======  =============  ========  ==================  =============  ==============
+Corner   clk insertion  clk skew  ring_clk insertion  ring_clk skew  Port registers
+=======  =============  ========  ==================  =============  ==============
+ss       3.273 ns       0.298 ns  2.012 ns            0.239 ns       0.102 ns
+ff       1.442 ns       0.259 ns  0.762 ns            0.075 ns       0.103 ns
+=======  =============  ========  ==================  =============  ==============
+
+To see the ``ring_clk`` lines fail, a scratch copy of that database had 20
+``clkbuf_1`` cells put in series ahead of one ``ring_clk`` register's
+clock pin (``u_ring/addressed$_DFFE_PN0P_/CLK``), and the script was
+pointed at it with ``CLOCK_DATABASE``::
+
+    cts, slow
+    FAIL ring_clk insertion delay                       4.880 ns  (at most 3.500)
+    FAIL ring_clk skew over register clock pins         3.107 ns  (at most 0.600)
+    3 passed, 2 failed
+    cts, fast
+    FAIL ring_clk skew over register clock pins         1.091 ns  (at most 0.600)
+    4 passed, 1 failed
+    make: *** [Makefile:372: clock-figures] Error 1
+
+The final-stage path extracts the routed wires first. On a database
+without wires it stops at the extraction (RCX-0134) and exits non-zero,
+which is a failure and not a pass. Its figures on routed wires are in the
+record of the routed run.
