@@ -139,16 +139,33 @@ registers are spread over most of its pipeline, and only the whole module
 regains a margin like synth-5's.
 
 M1 is therefore the better mapping at placement, at the cost of about two
-thirds of synth-6's saving. It stays an option until a global route shows how much
-of its margin survives the added wires.
+thirds of synth-6's saving. Section 5 shows that its margin does not
+survive the global route.
 
-5 Not checked
+5 Global route of M1
+====================
+
+M1 was made again on a new machine from commit 96bc5a5 (``make groute
+LOOP_ADDERS=fast NUM_CORES=8`` in a scratch folder) and taken to the
+global route. The balance route already overflowed on 6,259 edges (R7:
+75), and the global-route stage stopped at its limit::
+
+    overflow 6497
+    setup_wns_ns  -2.192
+    setup_tns_ns  -39.929
+    Error: groute.tcl, 39 global route leaves 6497 overflowing edges
+
+``runs/overflow_regions.tcl`` sorts the edges by region: 4,623 over an
+SRAM, 1,285 in the hub, 532 in the strip, 33 in the north channels and
+24 in the east arm. The loop and canceller sit in the hub, and the extra
+22,000 gates spill their wires across the SRAMs beside it. The +0.814 ns
+of the clock tree stage turns into -2.192 ns on the congested route, so
+M1 is not taken. ``LOOP_ADDERS`` stays off by default.
+
+6 Not checked
 =============
 
-No run went past the clock tree stage, so the overflow of M1's global
-route and its setup on global-route parasitics are not known. With 10%
-more placed area and 22,187 more instances than R7, most of them in the
-hub, M1 may lose part of the routing margin that synth-6 gave. The trial
+M1 was not routed in detail. The trial
 route of the placement (``flow/congestion.tcl``) was started on M1 and on
 R7's placement and stopped in pin access for time, so it gave no figure.
 Sign-off was not run, so its ``rtl`` and ``equiv`` checks have not seen

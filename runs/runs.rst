@@ -218,5 +218,7 @@ R7         droute, 25 iter.  n/a       n/a        n/a       95          0       
 R7         final, droute     -0.201    -4.084     +0.094    n/a         0       599,890     routed_r7.rst
 M1         resize            +1.231    0.000      +0.052    n/a         n/a     578,058     loop_adders.rst
 M1         cts               +0.814    0.000      +0.102    n/a         n/a     601,288     loop_adders.rst
+M1         balance           n/a       n/a        n/a       6,259       n/a     n/a         loop_adders.rst
+M1         groute, stopped   -2.192    -39.929    +0.028    6,497       n/a     601,803     loop_adders.rst
 M3         resize            +0.066    0.000      +0.054    n/a         n/a     550,118     loop_adders.rst
 =========  ================  ========  =========  ========  ==========  ======  ==========  ======================
