@@ -114,10 +114,13 @@ Enhanced-layer cell             10 s    256
 2.3 Pilot tracker
 -----------------
 
-The reference sign of carrier ``k`` comes from an 11-bit register ``s``
-that is set to all ones at carrier 0 of every symbol and advances once per
-carrier: ``r_k = s[10]`` and then ``s = {s[9:0], s[10] ^ s[1]}``. The
-reference value is ``p_k = 1 - 2·r_k``.
+The reference sign of carrier ``k`` is the scattered-pilot sequence of
+ATSC 3.0 (A/322, Physical Layer Protocol, pilot reference sequence), a
+13-stage PRBS with generator X^13 + X^4 + X^3 + X + 1. Its register ``s`` is
+loaded with 0x001B at carrier 0 of every symbol and shifts once per carrier:
+``r_k = s[0]`` and then ``s = {s[0] ^ s[1] ^ s[3] ^ s[4], s[12:1]}``. The
+first 32 bits, from carrier 0, are 11011000 00000001 01000000 11101110. The
+reference value is ``p_k = 1 - 2·r_k``, so a bit of 1 negates the pilot.
 
 A cell of antenna ``a`` at carrier ``k`` updates the grid when its type is
 scattered pilot (1) or edge pilot (3) and ``k`` is a multiple of ``Dx``. Its

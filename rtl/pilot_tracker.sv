@@ -31,17 +31,22 @@ module pilot_tracker (
   // Reference sign
   // ---------------------------------------------------------------------------
 
-  logic [10:0] sign_state;
-  logic [10:0] sign_now;
+  // A/322 sequence, generator X^13 + X^4 + X^3 + X + 1, one bit per carrier
+  localparam logic [12:0] SIGN_SEED = 13'h001B;
 
-  assign sign_now = cell_start ? 11'h7FF : sign_state;
+  logic [12:0] sign_state;
+  logic [12:0] sign_now;
+  logic        sign_feedback;
+
+  assign sign_now      = cell_start ? SIGN_SEED : sign_state;
+  assign sign_feedback = sign_now[0] ^ sign_now[1] ^ sign_now[3] ^ sign_now[4];
 
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      sign_state <= 11'h7FF;
+      sign_state <= SIGN_SEED;
     end else if (cell_valid) begin
       if (cell_antenna == 2'd3) begin
-        sign_state <= {sign_now[9:0], sign_now[10] ^ sign_now[1]};
+        sign_state <= {sign_feedback, sign_now[12:1]};
       end else begin
         sign_state <= sign_now;
       end
@@ -86,7 +91,7 @@ module pilot_tracker (
       t1_shift    <= cell_shift;
       t1_column   <= cell_column;
       t1_warm     <= cell_warm;
-      t1_negate   <= sign_now[10];
+      t1_negate   <= sign_now[0];
     end
   end
 
