@@ -265,19 +265,19 @@ symbol with a phase mismatch has zero weight throughout.
 ----------------------------
 
 A warm-up lasts ``Dy`` symbols. It starts at the first symbol after a core
-reset, after an applied configuration that changes ``Dx`` or ``Dy`` (from
-the symbol that takes it), after a symbol with an input error and after a
-symbol with a phase mismatch. Both kinds of input error in section 2.11
-count, so a symbol cut short by an early symbol start is followed by a
-warm-up in the same way as one with a missing cell. The warm-up rewrites
-every column before a cell regains weight, so no column keeps a word whose
-age the pilot phase no longer gives.
+reset, after an applied configuration that changes ``Dx``, ``Dy`` or ``NOC``
+against the set it replaces (from the symbol that takes it), after a symbol
+with an input error and after a symbol with a phase mismatch. Both kinds of
+input error in section 2.11 count, so a symbol cut short by an early symbol
+start is followed by a warm-up in the same way as one with a missing cell.
+The warm-up rewrites every column before a cell regains weight, so no column
+keeps a word whose age the pilot phase no longer gives.
 
 The pilot phase ``p`` of a symbol is one more, modulo ``Dy``, than that of
 the symbol before. In the first symbol after a core reset or a change of
-``Dx`` or ``Dy``, and in the symbol after a mismatch, the phase is acquired
-instead. It becomes ``k1 / Dx``, where ``k1`` is the first carrier of type 1
-in that symbol, provided that ``k1`` is a multiple of ``Dx`` below
+``Dx``, ``Dy`` or ``NOC``, and in the symbol after a mismatch, the phase is
+acquired instead. It becomes ``k1 / Dx``, where ``k1`` is the first carrier
+of type 1 in that symbol, provided that ``k1`` is a multiple of ``Dx`` below
 ``Dx · Dy``, and no mismatch is flagged. In any other symbol the first
 scattered pilot must be carrier ``Dx · p``. A scattered pilot before that
 carrier, or a carrier ``Dx · p`` of another type, is a phase mismatch. It

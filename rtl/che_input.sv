@@ -21,7 +21,7 @@ module che_input
   input  logic        front_gen,
   input  logic        cfg_valid,
   input  logic        cfg_load,
-  input  logic        dxdy_changed,
+  input  logic        pattern_changed,
   output logic        input_idle,
   output logic        input_start,
 
@@ -256,7 +256,7 @@ module che_input
 
   assign s1_taken       = s1_valid & cfg_valid;
   assign new_symbol     = s1_taken & s1_start;
-  assign pattern_change = cfg_load & dxdy_changed;
+  assign pattern_change = cfg_load & pattern_changed;
   assign dy_four        = front_cfg.dy_code;
   assign dy_value       = dy_four ? 3'd4 : 3'd2;
   assign restart_now    = restart_pending | s1_error | pattern_change;

@@ -23,7 +23,7 @@ module config_sync
   output logic front_gen,
   output logic cfg_valid,
   output logic cfg_load,
-  output logic dxdy_changed
+  output logic pattern_changed
 );
 
   // ---------------------------------------------------------------------------
@@ -136,28 +136,30 @@ module config_sync
     return dx_code[1] ? 2'd2 : {1'b0, dx_code[0]};
   endfunction
 
-  logic pattern_changed;
+  logic pattern_differs;
   logic copied;
 
-  assign pattern_changed = !cfg_valid
+  // A new NOC moves the last column and, with a carrier reduction, every column
+  assign pattern_differs = !cfg_valid
                         || (spacing(ring_cfg.dx_code) != spacing(front_cfg.dx_code))
-                        || (ring_cfg.dy_code != front_cfg.dy_code);
+                        || (ring_cfg.dy_code != front_cfg.dy_code)
+                        || (ring_cfg.noc != front_cfg.noc);
 
   // The generation changes only at the first symbol start after one or more copies. Two copies in one idle gap
   // would otherwise restore the old bit, and the units behind the look-ahead would miss both.
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      front_gen    <= 1'b0;
-      copied       <= 1'b0;
-      cfg_valid    <= 1'b0;
-      cfg_load     <= 1'b0;
-      dxdy_changed <= 1'b0;
+      front_gen       <= 1'b0;
+      copied          <= 1'b0;
+      cfg_valid       <= 1'b0;
+      cfg_load        <= 1'b0;
+      pattern_changed <= 1'b0;
     end else begin
-      front_gen    <= front_gen ^ (input_start && (copied || load));
-      copied       <= !input_start && (copied || load);
-      cfg_valid    <= cfg_valid || load;
-      cfg_load     <= load;
-      dxdy_changed <= load && pattern_changed;
+      front_gen       <= front_gen ^ (input_start && (copied || load));
+      copied          <= !input_start && (copied || load);
+      cfg_valid       <= cfg_valid || load;
+      cfg_load        <= load;
+      pattern_changed <= load && pattern_differs;
     end
   end
 

@@ -76,7 +76,7 @@ module okehampton_che
   logic front_gen;
   logic cfg_valid;
   logic cfg_load;
-  logic dxdy_changed;
+  logic pattern_changed;
   logic input_idle;
   logic input_start;
   logic input_error;
@@ -106,22 +106,22 @@ module okehampton_che
   );
 
   config_sync u_config (
-    .clk          (clk),
-    .rst_core_n   (rst_core_n),
-    .test_mode    (test_mode),
-    .scan_en      (scan_en),
-    .ring_cfg     (ring_cfg),
-    .request      (request),
-    .ring_ready   (ring_ready),
-    .acknowledge  (acknowledge),
-    .core_ready   (core_ready),
-    .input_idle   (input_idle),
-    .input_start  (input_start),
-    .front_cfg    (front_cfg),
-    .front_gen    (front_gen),
-    .cfg_valid    (cfg_valid),
-    .cfg_load     (cfg_load),
-    .dxdy_changed (dxdy_changed)
+    .clk             (clk),
+    .rst_core_n      (rst_core_n),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .ring_cfg        (ring_cfg),
+    .request         (request),
+    .ring_ready      (ring_ready),
+    .acknowledge     (acknowledge),
+    .core_ready      (core_ready),
+    .input_idle      (input_idle),
+    .input_start     (input_start),
+    .front_cfg       (front_cfg),
+    .front_gen       (front_gen),
+    .cfg_valid       (cfg_valid),
+    .cfg_load        (cfg_load),
+    .pattern_changed (pattern_changed)
   );
 
   // ===========================================================================
@@ -165,7 +165,7 @@ module okehampton_che
     .front_gen       (front_gen),
     .cfg_valid       (cfg_valid),
     .cfg_load        (cfg_load),
-    .dxdy_changed    (dxdy_changed),
+    .pattern_changed (pattern_changed),
     .input_idle      (input_idle),
     .input_start     (input_start),
     .input_error     (input_error),

@@ -61,7 +61,7 @@ reason = "status levels read by the ring, each through its own bit of a two-stag
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.ctrl_word", "u_ring.qpsk_word", "u_ring.noc_word", "u_ring.g_nuc[*].point_word", "u_ring.boost_word", "u_ring.gain_word"]
-to     = ["u_config.front_cfg", "u_config.dxdy_changed"]
+to     = ["u_config.front_cfg", "u_config.pattern_changed"]
 reason = "configuration words are held while a request is pending, and the core copies them only after the synchronized request"
 
 [[crossing]]

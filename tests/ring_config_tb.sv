@@ -75,7 +75,7 @@ module ring_config_tb;
   logic       front_gen;
   logic       cfg_valid;
   logic       cfg_load;
-  logic       dxdy_changed;
+  logic       pattern_changed;
 
   reset_sync u_core_reset (
     .clk       (clk),
@@ -114,22 +114,22 @@ module ring_config_tb;
   );
 
   config_sync u_config (
-    .clk          (clk),
-    .rst_core_n   (rst_core_n),
-    .test_mode    (test_mode),
-    .scan_en      (scan_en),
-    .ring_cfg     (ring_cfg),
-    .request      (request),
-    .ring_ready   (ring_ready),
-    .acknowledge  (acknowledge),
-    .core_ready   (core_ready),
-    .input_idle   (input_idle),
-    .input_start  (input_start),
-    .front_cfg    (front_cfg),
-    .front_gen    (front_gen),
-    .cfg_valid    (cfg_valid),
-    .cfg_load     (cfg_load),
-    .dxdy_changed (dxdy_changed)
+    .clk             (clk),
+    .rst_core_n      (rst_core_n),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .ring_cfg        (ring_cfg),
+    .request         (request),
+    .ring_ready      (ring_ready),
+    .acknowledge     (acknowledge),
+    .core_ready      (core_ready),
+    .input_idle      (input_idle),
+    .input_start     (input_start),
+    .front_cfg       (front_cfg),
+    .front_gen       (front_gen),
+    .cfg_valid       (cfg_valid),
+    .cfg_load        (cfg_load),
+    .pattern_changed (pattern_changed)
   );
 
   // ===========================================================================
@@ -188,7 +188,7 @@ module ring_config_tb;
       copy_edge      = clk_edge;
       copy_time      = $realtime - CLK_HALF;
       copied_cfg     = front_cfg;
-      copied_changed = dxdy_changed;
+      copied_changed = pattern_changed;
       check(cfg_valid === 1'b1, "cfg_valid set by a copy");
     end
   end
@@ -435,7 +435,8 @@ module ring_config_tb;
     expected_change = !cfg_valid
                    || ((old_cfg.dx_code[1] ? 2'd2 : {1'b0, old_cfg.dx_code[0]})
                        != (model.dx_code[1] ? 2'd2 : {1'b0, model.dx_code[0]}))
-                   || (old_cfg.dy_code != model.dy_code);
+                   || (old_cfg.dy_code != model.dy_code)
+                   || (old_cfg.noc != model.noc);
     send_apply(start_edge, what);
     wait_ring(8);
     check(copies == copies_before + 1, $sformatf("%s: one copy (saw %0d)", what, copies - copies_before));
@@ -450,7 +451,7 @@ module ring_config_tb;
                                       offset));
       end
       check(copied_cfg == model, {what, ": front set equals the registers"});
-      check(copied_changed == expected_change, {what, ": dxdy_changed"});
+      check(copied_changed == expected_change, {what, ": pattern_changed"});
       first_ring = 0;
       for (int e = ring_edge; e > 0 && ring_time[e] > copy_time; e--) begin
         first_ring = e;
