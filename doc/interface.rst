@@ -170,8 +170,9 @@ Bit    Name                 Meaning
 
 Status bits 0 to 2 and 5 are taken from the core through two-stage
 synchronizers, so they lag the core by up to three ``ring_clk`` cycles.
-Bit 3 is set as soon as a core reset is asserted and clears after the
-release as section 5.2 gives. Bits 0 and 1 are cleared in the core when it
+Bit 3 is set from the first ``ring_clk`` edge after a core reset is
+asserted (the second at worst) and clears after the release as section 5.2
+gives. Bits 0 and 1 are cleared in the core when it
 takes an apply. Bit 6 is held
 in the ring node. It is cleared by a taken write to ``APPLY`` and by a ring
 reset.
@@ -209,12 +210,17 @@ symbol. FFT cells are dropped until an apply taken after the release. The
 ring keeps forwarding frames and taking register writes, and its registers
 keep their values. ``APPLY`` is refused until ``CORE_RESET`` clears. An
 apply that was taken and not yet acknowledged is cancelled, so
-``APPLY_PENDING`` clears without a copy and ``APPLY_FAILED`` is set.
+``APPLY_PENDING`` clears without a copy and ``APPLY_FAILED`` is set. An
+``APPLY`` whose byte 1 is taken at the first ``ring_clk`` edge after the
+core reset is asserted (at worst at the second) is still acknowledged, and
+is then cancelled in the same way.
 
 A ring reset alone returns the registers to their defaults and drops every
 frame byte while it is asserted, with ``ring_out_valid`` at 0. The core keeps
 running on its shadow configuration. A pending apply is cancelled without a
-copy, and ``APPLY_FAILED`` reads 0 after the reset.
+copy, unless the core copies it at the first ``clk`` edge after the ring
+reset is asserted (at worst at the second), and ``APPLY_FAILED`` reads 0
+after the reset.
 
 Neither reset creates an apply or an acknowledge on the other side. On
 release, each side loads its handshake toggle from the synchronized toggle
@@ -267,7 +273,8 @@ Ring frame during a ring reset            Dropped, not forwarded.
 Ring frame during a core reset            Reads and register writes are taken.
                                           A write to ``APPLY`` is refused
                                           without an acknowledge and sets
-                                          ``APPLY_FAILED`` (section 5.1).
+                                          ``APPLY_FAILED``, except at the
+                                          first edges that section 5.1 gives.
 Core reset against a taken apply          The apply is cancelled without a
                                           copy and sets ``APPLY_FAILED``, even
                                           when the core had copied it, because

@@ -565,26 +565,60 @@ outcome for these cells is not given in sections 2 and 3.
 The outcome of each reset is given in the interface specification, section
 5.1. The crossing meets it as follows.
 
-* A ring reset clears the ring ready flag at once, and the flag reaches the
-  core through a reset synchronizer of the ``clk`` domain, asserted
-  asynchronously. The core makes no copy while it is low. The request
-  toggle also clears at once, but it passes three ``clk`` stages before it
-  can start a copy. The configuration registers keep their values through
-  the reset and take their defaults at the second ``ring_clk`` edge after
-  the release, more than 80 ns after the core has stopped copying.
+Each ready flag reaches the other side through a reset synchronizer of the
+receiving clock. Its first stage is cleared asynchronously by the flag, and
+its second stage takes the cleared first stage at the next edge, so the
+assertion is clocked as well as the release. Every user on the receiving
+side reads that second stage alone and sees the flag change at one edge. The
+second stage can go metastable at that edge, so the flag reaches its users at
+the first rising edge after the reset is asserted, or at the second when the
+flop resolves late. The release takes two edges.
+
+* A ring reset clears the ring ready flag and the request toggle at once.
+  The flag stops the core's copies from the second ``clk`` edge after the
+  assertion (the third when its flop resolves late). The cleared request
+  toggle passes three ``clk`` stages and reaches the copy decision at the
+  fourth edge at the earliest, so the flag is at least two edges ahead of
+  it. An apply that is pending at the reset is therefore still copied when
+  the core is idle, or a symbol starts, at the first ``clk`` edge after the
+  assertion (at one of the first two when the flop resolves late). It is
+  then acknowledged as usual, and the ring, which loads its request toggle
+  from the acknowledge on release, sees no apply pending. At any later edge
+  it is cancelled without a copy. Either way ``APPLY_PENDING`` and
+  ``APPLY_FAILED`` read 0 after the reset.
+* The configuration registers keep their values through the reset and take
+  their defaults at the second ``ring_clk`` edge after the release. That
+  edge is at least the fourth after the assertion, more than 120 ns after
+  it, and the core makes its last copy within two ``clk`` periods (25.3 ns)
+  of the assertion, so it never takes a half-cleared set.
 * On the release of the ring reset, the request toggle is loaded from the
   synchronized acknowledge toggle, so no request appears. The ready flag is
   set two ``ring_clk`` edges after the last load, so the core sees the
   loaded request before it sees the ring ready.
-* A core reset clears the core ready flag at once, and the flag reaches the
-  ring through a reset synchronizer of the ``ring_clk`` domain. While it is
-  low the ring refuses ``APPLY``, and an apply that was taken and not yet
-  acknowledged is cancelled. Both set ``APPLY_FAILED``.
+* A core reset clears the core ready flag and the acknowledge toggle at once.
+  The ring's second stage takes the cleared flag at the first ``ring_clk``
+  edge after the assertion (the second when it resolves late). The cleared
+  acknowledge toggle passes the two stages of its synchronizer and reaches
+  the ring's logic at the second edge (the third when its first stage
+  resolves late). The flag therefore arrives one edge ahead of the toggle,
+  or at the same edge when the flag's clear falls in the setup window of the
+  first edge, and no decision of the ring sees the cleared toggle while the
+  flag is still set. While the flag is low, ``CORE_RESET`` reads 1, the ring
+  refuses ``APPLY``, and an apply that was taken and not yet acknowledged is
+  cancelled. Both set ``APPLY_FAILED``. An ``APPLY`` whose byte 1 is taken at
+  the first ``ring_clk`` edge after the assertion (at one of the first two
+  when the flop resolves late) is still acknowledged on the ring and is then
+  cancelled in the same way.
 * On the release of the core reset, the acknowledge toggle is loaded from
   the synchronized request toggle, so no apply appears. The ready flag is
   set at the ``clk`` edge after the last load, and the ring takes ``APPLY``
   again once it sees the flag. The shadow sets are cleared and
   ``CONFIG_VALID`` is 0 until the next copy.
+
+The window that remains is one edge of the receiving clock after each reset
+is asserted, two when the flag's flop resolves late. Inside it the outcome
+is one of the two given above, and every user of the flag takes the same
+one.
 
 The synchronizer that brings the other side's toggle must hold a current
 value when the load is taken. It is therefore not cleared by the receiving

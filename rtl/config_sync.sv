@@ -52,8 +52,10 @@ module config_sync
     end
   end
 
-  // A ring reset clears this at once, ahead of the request toggle it also clears
-  reset_sync u_ring_live (
+  // A ring reset clears this at the next edge, two edges ahead of the request toggle that it also clears
+  reset_sync #(
+    .CLOCKED_ASSERT (1'b1)
+  ) u_ring_live (
     .clk       (clk),
     .rst_in_n  (ring_ready || test_mode),
     .test_mode (test_mode),

@@ -342,8 +342,10 @@ module ring_node
     .q     (status_sync)
   );
 
-  // The core's ready flag clears this at once, ahead of its acknowledge toggle
-  reset_sync u_core_live (
+  // A core reset clears this at the next edge, no later than its acknowledge toggle arrives
+  reset_sync #(
+    .CLOCKED_ASSERT (1'b1)
+  ) u_core_live (
     .clk       (ring_clk),
     .rst_in_n  (core_ready || test_mode),
     .test_mode (test_mode),

@@ -82,7 +82,7 @@ reason = "ring reset pin, asserted asynchronously and released through its two-s
 scheme = "reset"
 from   = ["u_config.core_ready", "u_ring.ring_ready"]
 to     = ["u_ring.u_core_live.stages", "u_config.u_ring_live.stages"]
-reason = "each side's ready flag clears the other side's live flag at once and is released through a two-stage synchronizer"
+reason = "each side's ready flag clears the first stage of a two-stage synchronizer in the other clock at once; the second stage takes both the clear and the release at a clock edge and alone drives every user of the flag"
 
 [[crossing]]
 scheme = "other"
