@@ -394,7 +394,7 @@ CELL_STUBS     = $(CELL_VERILOG)/sky130_fd_sc_hd__blackbox.v
 VERILATOR_KIT  = -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps $(TOP_BUILD)/kit.vlt \
                  $(addprefix -v ,$(CELL_MODELS) $(MACRO_MODELS))
 
-.PHONY: lint lint-verilator lint-yosys test-ring
+.PHONY: lint lint-verilator lint-yosys test-ring test-grid-order
 
 lint: lint-verilator lint-yosys
 
@@ -424,6 +424,23 @@ test-ring: $(TOP_BUILD)/kit.vlt
 	    > $(TOP_BUILD)/ring_config_build.log
 	$(TOP_BUILD)/ring_config/ring_config_tb | tee $(TOP_BUILD)/ring_config.log
 	@tail -n 20 $(TOP_BUILD)/ring_config.log | grep -q '^TEST PASS'
+
+# Directed test of the grid port order: no window read of a weighted cell
+# finds a column that a later symbol has written, for every INTERP_TAPS
+GRID_TEST_TAPS  ?= 4 5 6 7 8
+GRID_TEST_FILES  = $(LINT_FILES) tests/grid_order_tb.sv
+
+test-grid-order: $(TOP_BUILD)/kit.vlt
+	@for taps in $(GRID_TEST_TAPS); do \
+	    verilator --binary --timing -j $(TOP_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	        -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps $(TOP_BUILD)/kit.vlt \
+	        $(addprefix -v ,$(CELL_MODELS)) $(addprefix -v ,$(wildcard tb/models/*.v)) \
+	        --top-module grid_order_tb -GINTERP_TAPS=$$taps -Mdir $(TOP_BUILD)/grid_order_$$taps \
+	        -o grid_order_tb $(GRID_TEST_FILES) > $(TOP_BUILD)/grid_order_$$taps.build.log || exit 1; \
+	    $(TOP_BUILD)/grid_order_$$taps/grid_order_tb > $(TOP_BUILD)/grid_order_$$taps.log; \
+	    grep -v '^- ' $(TOP_BUILD)/grid_order_$$taps.log | tail -n 6; \
+	    grep -v '^- ' $(TOP_BUILD)/grid_order_$$taps.log | tail -n 1 | grep -q '^TEST PASS' || exit 1; \
+	done
 
 # ==============================================================================
 # Gate-level simulations

@@ -258,8 +258,28 @@ is ``sat(rsh(D · EL_GAIN, 6), 10)`` with weight
 A cell of zero weight leaves with zero I, Q and weight on both outputs. Every
 data carrier of a warm-up symbol has zero weight, and so has every data
 carrier from carrier ``kz`` on in a symbol with an input error at carrier
-``ke`` (section 2.11), where ``kz = max(0, Dx · (ceil(ke / Dx) - 3))``. A
-symbol with a phase mismatch has zero weight throughout.
+``ke`` (section 2.11). A symbol with a phase mismatch has zero weight
+throughout. The first carrier of zero weight is
+
+* ``kz = 0`` for a symbol cut by an early symbol start with ``ke`` below 64,
+* ``kz = max(0, Dx · (ceil(ke / Dx) - 3))`` after a missing cell, and after
+  an early symbol start with ``ke`` of 64 or more.
+
+The limit of 64 carriers is the look-ahead depth of 256 cycles. After an
+early start, the new symbol's pilot rewrites column 0 no earlier than
+``4·ke + a`` cycles after the cut symbol's own write of it, where ``a`` is
+the number of cells of carrier ``ke`` that arrived. The cut symbol's window
+read of column 0 leaves the tile of antenna ``b`` ``251 + b`` cycles after
+that own write, so it can fall behind the rewrite only while ``4·ke + a`` is
+at most 254. Column ``c`` is read at carrier ``c`` when ``c <= A``, and at
+carrier ``(c - A)·Dx`` otherwise, and rewritten at carrier ``c·Dx`` of the
+new symbol, so every other column has a wider margin, for every
+``INTERP_TAPS``. From ``ke`` = 64 on, every window read used by a carrier of
+weight therefore precedes the next symbol's write of its column. Below it,
+all cells of the cut symbol, at most 255, are still in the look-ahead buffer
+when the start is seen, and all of them are given zero weight. A missing
+cell keeps the symbol's length, so the next symbol cannot start early
+enough to meet this case.
 
 2.10 Warm-up and pilot phase
 ----------------------------

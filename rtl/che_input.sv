@@ -53,7 +53,8 @@ module che_input
   output logic        zero_from_start
 );
 
-  localparam int AHEAD = (INTERP_TAPS / 2 < 3) ? INTERP_TAPS / 2 : 3;
+  localparam int AHEAD      = (INTERP_TAPS / 2 < 3) ? INTERP_TAPS / 2 : 3;
+  localparam int CUT_REACH  = 64;
 
   // ---------------------------------------------------------------------------
   // Port registers
@@ -162,12 +163,18 @@ module che_input
 
   // Zero-weight span of an input error, counted back from the first lost cell
   logic       offset_nonzero;
+  logic       cut_in_reach;
   logic       error_from_start;
   logic [5:0] error_span;
   logic [7:0] error_back;
 
+  // An early start before carrier 64 zeroes the whole cut symbol. The new
+  // symbol's pilots would otherwise rewrite columns 0 onward before the cut
+  // symbol's window reads of them leave the 256-cycle look-ahead. The span
+  // then holds at most 255 cells, so it still fits the count.
   assign offset_nonzero   = next_offset != 4'd0;
-  assign error_from_start = (next_column < 10'd3) || ((next_column == 10'd3) && !offset_nonzero);
+  assign cut_in_reach     = start_take && (next_carrier < 13'(CUT_REACH));
+  assign error_from_start = cut_in_reach || (next_column < 10'd3) || ((next_column == 10'd3) && !offset_nonzero);
   assign error_span       = offset_nonzero ? {port_spacing, 1'b0} + {2'b00, next_offset} : {port_spacing, 1'b0} + {1'b0, port_spacing};
   assign error_back       = error_from_start ? {next_carrier[5:0], next_antenna} : {error_span, next_antenna};
 

@@ -46,9 +46,6 @@ module lookahead_buffer (
 
   logic [11:0] write_flags;
   logic [19:0] write_sample;
-  logic        post;
-  logic [7:0]  post_back;
-  logic        post_from_start;
   logic [7:0]  write_address;
   logic [7:0]  read_address;
   logic        filled;
@@ -56,18 +53,12 @@ module lookahead_buffer (
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       write_flags     <= 12'd0;
-      post            <= 1'b0;
-      post_back       <= 8'd0;
-      post_from_start <= 1'b0;
       write_address   <= 8'd0;
       read_address    <= 8'd1;
       filled          <= 1'b0;
     end else begin
       write_flags     <= {cell_valid, cell_start, cell_data, cell_gen, cell_zero, cell_warm,
                           cell_phase, cell_dx, cell_dy, cell_reach};
-      post            <= zero_post;
-      post_back       <= zero_back;
-      post_from_start <= zero_from_start;
       write_address   <= write_address + 8'd1;
       read_address    <= read_address + 8'd1;
       filled          <= filled | (write_address == 8'd255);
@@ -95,6 +86,9 @@ module lookahead_buffer (
   // Each span runs from its first to its last word address. A span that starts
   // at its symbol's first cell is merged into the span still waiting, because
   // every word between the two already carries zero weight or no cell.
+  // Spans are taken from the input stage in the cycle before their last word
+  // is written, so that a span of 255 words is queued before its first word
+  // is read.
   logic [QUEUE_DEPTH-1:0]      span_valid;
   logic [QUEUE_DEPTH-1:0][7:0] span_first;
   logic [QUEUE_DEPTH-1:0][7:0] span_last;
@@ -109,8 +103,8 @@ module lookahead_buffer (
 
   assign span_hit   = span_valid[0] & (span_active | (read_address == span_first[0]));
   assign span_done  = span_hit & (read_address == span_last[0]);
-  assign post_first = write_address - post_back;
-  assign post_last  = write_address - 8'd1;
+  assign post_first = write_address - zero_back + 8'd1;
+  assign post_last  = write_address;
 
   always_comb begin
     span_count = 2'd0;
@@ -120,7 +114,7 @@ module lookahead_buffer (
   end
 
   assign kept_count = span_count - {1'b0, span_done};
-  assign post_merge = (kept_count != 2'd0) & (post_from_start | (kept_count == 2'(QUEUE_DEPTH)));
+  assign post_merge = (kept_count != 2'd0) & (zero_from_start | (kept_count == 2'(QUEUE_DEPTH)));
 
   logic [QUEUE_DEPTH-1:0]      next_valid;
   logic [QUEUE_DEPTH-1:0][7:0] next_first;
@@ -143,10 +137,10 @@ module lookahead_buffer (
 
     // Extend the last span or append a new one
     for (int index = 0; index < QUEUE_DEPTH; index++) begin
-      if (post && post_merge && 2'(index + 1) == kept_count) begin
+      if (zero_post && post_merge && 2'(index + 1) == kept_count) begin
         next_last[index] = post_last;
       end
-      if (post && !post_merge && 2'(index) == kept_count) begin
+      if (zero_post && !post_merge && 2'(index) == kept_count) begin
         next_valid[index] = 1'b1;
         next_first[index] = post_first;
         next_last[index]  = post_last;
