@@ -114,10 +114,13 @@ Enhanced-layer cell             10 s    256
 2.3 Pilot tracker
 -----------------
 
-The reference sign of carrier ``k`` comes from an 11-bit register ``s``
-that is set to all ones at carrier 0 of every symbol and advances once per
-carrier: ``r_k = s[10]`` and then ``s = {s[9:0], s[10] ^ s[1]}``. The
-reference value is ``p_k = 1 - 2·r_k``.
+The reference sign of carrier ``k`` is the scattered-pilot sequence of
+ATSC 3.0 (A/322, Physical Layer Protocol, pilot reference sequence), a
+13-stage PRBS with generator X^13 + X^4 + X^3 + X + 1. Its register ``s`` is
+loaded with 0x001B at carrier 0 of every symbol and shifts once per carrier:
+``r_k = s[0]`` and then ``s = {s[0] ^ s[1] ^ s[3] ^ s[4], s[12:1]}``. The
+first 32 bits, from carrier 0, are 11011000 00000001 01000000 11101110. The
+reference value is ``p_k = 1 - 2·r_k``, so a bit of 1 negates the pilot.
 
 A cell of antenna ``a`` at carrier ``k`` updates the grid when its own
 ``fft_type`` is scattered pilot (1) or edge pilot (3) and ``k`` is a multiple
@@ -257,29 +260,49 @@ Q and weight on both outputs. A weight that the formulas of sections 2.7 and
 2.8 round to 0 leaves I and Q as computed. Every
 data carrier of a warm-up symbol has zero weight, and so has every data
 carrier from carrier ``kz`` on in a symbol with an input error at carrier
-``ke`` (section 2.11), where ``kz = max(0, Dx · (ceil(ke / Dx) - 3))``. A
-symbol with a phase mismatch has zero weight throughout.
+``ke`` (section 2.11). A symbol with a phase mismatch has zero weight
+throughout. The first carrier of zero weight is
+
+* ``kz = 0`` for a symbol cut by an early symbol start with ``ke`` below 64,
+* ``kz = max(0, Dx · (ceil(ke / Dx) - 3))`` after a missing cell, and after
+  an early symbol start with ``ke`` of 64 or more.
+
+The limit of 64 carriers is the look-ahead depth of 256 cycles. After an
+early start, the new symbol's pilot rewrites column 0 no earlier than
+``4·ke + a`` cycles after the cut symbol's own write of it, where ``a`` is
+the number of cells of carrier ``ke`` that arrived. The cut symbol's window
+read of column 0 leaves the tile of antenna ``b`` ``251 + b`` cycles after
+that own write, so it can fall behind the rewrite only while ``4·ke + a`` is
+at most 254. Column ``c`` is read at carrier ``c`` when ``c <= A``, and at
+carrier ``(c - A)·Dx`` otherwise, and rewritten at carrier ``c·Dx`` of the
+new symbol, so every other column has a wider margin, for every
+``INTERP_TAPS``. From ``ke`` = 64 on, every window read used by a carrier of
+weight therefore precedes the next symbol's write of its column. Below it,
+all cells of the cut symbol, at most 255, are still in the look-ahead buffer
+when the start is seen, and all of them are given zero weight. A missing
+cell keeps the symbol's length, so the next symbol cannot start early
+enough to meet this case.
 
 2.10 Warm-up and pilot phase
 ----------------------------
 
 A warm-up lasts ``Dy`` symbols. It starts at the first symbol after a core
-reset, after an applied configuration that changes ``Dx`` or ``Dy`` (from
-the symbol that takes it), after a symbol with an input error and after a
-symbol with a phase mismatch. Both kinds of input error in section 2.11
-count, so a symbol cut short by an early symbol start is followed by a
-warm-up in the same way as one with a missing cell. The warm-up rewrites
-every column before a cell regains weight, so no column keeps a word whose
-age the pilot phase no longer gives.
+reset, after an applied configuration that changes ``Dx``, ``Dy`` or ``NOC``
+against the set it replaces (from the symbol that takes it), after a symbol
+with an input error and after a symbol with a phase mismatch. Both kinds of
+input error in section 2.11 count, so a symbol cut short by an early symbol
+start is followed by a warm-up in the same way as one with a missing cell.
+The warm-up rewrites every column before a cell regains weight, so no column
+keeps a word whose age the pilot phase no longer gives.
 
-A copy starts a warm-up when it changes ``Dx``, ``Dy`` or ``NOC`` against the
-set it replaces, even when a later copy before the next symbol restores them.
+A copy that changes them starts the warm-up even when a later copy before
+the next symbol restores them.
 
 The pilot phase ``p`` of a symbol is one more, modulo ``Dy``, than that of
 the symbol before. In the first symbol after a core reset or a change of
-``Dx`` or ``Dy``, and in the symbol after a mismatch, the phase is acquired
-instead. It becomes ``k1 / Dx``, where ``k1`` is the first carrier of type 1
-in that symbol, provided that ``k1`` is a multiple of ``Dx`` below
+``Dx``, ``Dy`` or ``NOC``, and in the symbol after a mismatch, the phase is
+acquired instead. It becomes ``k1 / Dx``, where ``k1`` is the first carrier
+of type 1 in that symbol, provided that ``k1`` is a multiple of ``Dx`` below
 ``Dx · Dy``, and no mismatch is flagged. Otherwise the acquisition fails,
 which is a phase mismatch. An acquiring symbol that ends at an input error
 before its phase is found is a mismatch as well. In any other symbol the first
@@ -572,26 +595,60 @@ outcome for these cells is not given in sections 2 and 3.
 The outcome of each reset is given in the interface specification, section
 5.1. The crossing meets it as follows.
 
-* A ring reset clears the ring ready flag at once, and the flag reaches the
-  core through a reset synchronizer of the ``clk`` domain, asserted
-  asynchronously. The core makes no copy while it is low. The request
-  toggle also clears at once, but it passes three ``clk`` stages before it
-  can start a copy. The configuration registers keep their values through
-  the reset and take their defaults at the second ``ring_clk`` edge after
-  the release, more than 80 ns after the core has stopped copying.
+Each ready flag reaches the other side through a reset synchronizer of the
+receiving clock. Its first stage is cleared asynchronously by the flag, and
+its second stage takes the cleared first stage at the next edge, so the
+assertion is clocked as well as the release. Every user on the receiving
+side reads that second stage alone and sees the flag change at one edge. The
+second stage can go metastable at that edge, so the flag reaches its users at
+the first rising edge after the reset is asserted, or at the second when the
+flop resolves late. The release takes two edges.
+
+* A ring reset clears the ring ready flag and the request toggle at once.
+  The flag stops the core's copies from the second ``clk`` edge after the
+  assertion (the third when its flop resolves late). The cleared request
+  toggle passes three ``clk`` stages and reaches the copy decision at the
+  fourth edge at the earliest, so the flag is at least two edges ahead of
+  it. An apply that is pending at the reset is therefore still copied when
+  the core is idle, or a symbol starts, at the first ``clk`` edge after the
+  assertion (at one of the first two when the flop resolves late). It is
+  then acknowledged as usual, and the ring, which loads its request toggle
+  from the acknowledge on release, sees no apply pending. At any later edge
+  it is cancelled without a copy. Either way ``APPLY_PENDING`` and
+  ``APPLY_FAILED`` read 0 after the reset.
+* The configuration registers keep their values through the reset and take
+  their defaults at the second ``ring_clk`` edge after the release. That
+  edge is at least the fourth after the assertion, more than 120 ns after
+  it, and the core makes its last copy within two ``clk`` periods (25.3 ns)
+  of the assertion, so it never takes a half-cleared set.
 * On the release of the ring reset, the request toggle is loaded from the
   synchronized acknowledge toggle, so no request appears. The ready flag is
   set two ``ring_clk`` edges after the last load, so the core sees the
   loaded request before it sees the ring ready.
-* A core reset clears the core ready flag at once, and the flag reaches the
-  ring through a reset synchronizer of the ``ring_clk`` domain. While it is
-  low the ring refuses ``APPLY``, and an apply that was taken and not yet
-  acknowledged is cancelled. Both set ``APPLY_FAILED``.
+* A core reset clears the core ready flag and the acknowledge toggle at once.
+  The ring's second stage takes the cleared flag at the first ``ring_clk``
+  edge after the assertion (the second when it resolves late). The cleared
+  acknowledge toggle passes the two stages of its synchronizer and reaches
+  the ring's logic at the second edge (the third when its first stage
+  resolves late). The flag therefore arrives one edge ahead of the toggle,
+  or at the same edge when the flag's clear falls in the setup window of the
+  first edge, and no decision of the ring sees the cleared toggle while the
+  flag is still set. While the flag is low, ``CORE_RESET`` reads 1, the ring
+  refuses ``APPLY``, and an apply that was taken and not yet acknowledged is
+  cancelled. Both set ``APPLY_FAILED``. An ``APPLY`` whose byte 1 is taken at
+  the first ``ring_clk`` edge after the assertion (at one of the first two
+  when the flop resolves late) is still acknowledged on the ring and is then
+  cancelled in the same way.
 * On the release of the core reset, the acknowledge toggle is loaded from
   the synchronized request toggle, so no apply appears. The ready flag is
   set at the ``clk`` edge after the last load, and the ring takes ``APPLY``
   again once it sees the flag. The shadow sets are cleared and
   ``CONFIG_VALID`` is 0 until the next copy.
+
+The window that remains is one edge of the receiving clock after each reset
+is asserted, two when the flag's flop resolves late. Inside it the outcome
+is one of the two given above, and every user of the flag takes the same
+one.
 
 The synchronizer that brings the other side's toggle must hold a current
 value when the load is taken. It is therefore not cleared by the receiving
