@@ -25,6 +25,10 @@ NOC_MIN        = 385
 NOC_MAX        = 6913
 SPACINGS       = (8, 12, 16)
 
+# pilot reference sequence of A/322, X^13 + X^4 + X^3 + X + 1
+PRBS_SEED      = 0x001B
+PRBS_HEAD      = "11011000" "00000001" "01000000" "11101110"
+
 DATA, SCATTERED, CONTINUAL, EDGE = 0, 1, 2, 3
 
 # registers
@@ -198,12 +202,12 @@ def reciprocal_tables():
 
 
 def reference_signs(count=NOC_MAX):
-    register = 0x7FF
+    register = PRBS_SEED
     signs = []
     for _ in range(count):
-        bit = (register >> 10) & 1
-        signs.append(1 - 2 * bit)
-        register = ((register << 1) & 0x7FF) | (((register >> 10) ^ (register >> 1)) & 1)
+        signs.append(1 - 2 * (register & 1))
+        feedback = (register ^ register >> 1 ^ register >> 3 ^ register >> 4) & 1
+        register = register >> 1 | feedback << 12
     return signs
 
 
@@ -962,6 +966,10 @@ def selftest():
         z, _ = datapath._divide(p, 0, p)
         worst = max(worst, abs(z - 256))
     check(worst <= 1, f"S / P with S = P gives 256 within 1 (worst {worst})")
+
+    # pilot reference sequence
+    head = "".join("1" if sign < 0 else "0" for sign in reference_signs(32))
+    check(head == PRBS_HEAD, f"reference bits of carriers 0 to 31 are {head}")
 
     # operators
     check(rsh(-3, 1) == -1 and rsh(3, 1) == 2 and rsh(-5, 2) == -1, "rsh rounds half up")

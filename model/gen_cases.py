@@ -13,10 +13,10 @@ import numpy as np
 
 from che_model import (CONTINUAL, DATA, DEFAULT_TAPS, EDGE, IDLE_WORD, NODE_ID, REG_APPLY,
                        REG_BOOST, REG_CTRL, REG_GAIN, REG_ID, REG_NOC, REG_NUC0, REG_QPSK,
-                       REG_STATUS, REGISTER_DEFAULTS, CoreInput, Datapath, ModelError,
+                       REG_STATUS, REGISTER_DEFAULTS, Config, CoreInput, Datapath, ModelError,
                        apply_edge, clk_after, clk_time, ring_after, ring_time)
 from ring_model import UNKNOWN, cosimulate, pack_ring
-from scenario import FFT_SIZE, Channel, Transmission, send_symbol
+from scenario import FFT_SIZE, Channel, FlatChannel, Transmission, send_symbol
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -43,6 +43,7 @@ class Case:
         self.open = []
         self.transmissions = []
         self.channel = None
+        self.channels = []
         self.notes = []
         self.test_mode = 0
         self.bus_rng = np.random.default_rng([seed, 1])
@@ -71,10 +72,13 @@ class Case:
         return edge + length
 
     def send(self, edge, transmission, index, cut=None, gap_at=None, gap_length=0, retag=None,
-             loud=None):
+             loud=None, channel=None):
         if transmission not in self.transmissions:
             self.transmissions.append(transmission)
-        sent = send_symbol(transmission, self.channel, index, self.rng, loud)
+        channel = channel or self.channel
+        if channel not in self.channels:
+            self.channels.append(channel)
+        sent = send_symbol(transmission, channel, index, self.rng, loud)
         kinds = np.repeat(sent.kinds, 4)
         values_i = sent.cells_i.T.reshape(-1)
         values_q = sent.cells_q.T.reshape(-1)
@@ -476,22 +480,33 @@ def case_first_cycle():
     channel_for(case, 8)
     tx = qpsk(8, 2, 385, 64)
     config = tx.config()
+
+    # A core layer alone over a flat channel without noise, under the register
+    # defaults and NOC 385, so that every full-weight cell must come out as the
+    # point sent, which only the right pilot reference signs give.
+    flat = Transmission(dx=8, dy=2, noc=385, constellation=0, injection_db=None, boost=64,
+                        snr_db=None, cl_shift=0, el_shift=0)
     case.fft = [0] * 10
     case.ring = [[0, 0, 0, 0] for _ in range(4)]
     case.notes.append("ring byte 0 at ring edge 6, the third edge after ring_rst_n rises")
-    ring = case.write(6, REG_CTRL, config.registers()[REG_CTRL])
-    ring = case.configure(ring, config, previous=None)
+    ring = case.write(6, REG_NOC, flat.noc)
+    defaults = replace(Config.from_registers(REGISTER_DEFAULTS), noc=flat.noc)
+    ring = case.configure(ring, flat.config(), previous=defaults)
     ring = case.read(ring, REG_CTRL)
     _, copy = case.aligned_apply(ring)
     case.notes.append(f"start cell at clk edge {copy}, the eighth edge after the apply")
+    case.notes.append("symbols 0 to 3: a QPSK core layer alone at QL 91 over a flat channel "
+                      "(gain 0.7, phase 0.3 a rad on antenna a) without noise, the other "
+                      "registers at their defaults")
     edge = copy
     for index in range(4):
         start = edge
-        edge = case.send(edge, tx, index)
+        edge = case.send(edge, flat, index, channel=FlatChannel())
         if index == 2:
             case.read(ring_at(start + 800), REG_STATUS)
+    case.checks.append(lambda core, cells: flat_points(case, core, cells))
     release = case.core_reset(start + 1200, 12)
-    ring = case.write(ring_at(release + 40), REG_NOC, config.noc)
+    ring = case.configure(ring_at(release + 40), config, flat.config())
     _, copy = case.aligned_apply(max(ring, ring_at(edge + 10) - 3))
     case.notes.append(f"start cell at clk edge {copy}, the eighth edge after the apply")
     edge = copy
@@ -522,6 +537,31 @@ def case_first_cycle():
     case.notes.append("rst_n rises within 5 ns before a ring_clk edge (late) or within 5 ns after "
                       "one (early), so that the ready flag meets the ring at both ends of its range")
     return case
+
+
+# Over the flat channel every full-weight core cell must be the point sent. The
+# input rounding of 0.7 times the cells and the interpolator rows that sum to 255
+# or 257 leave it up to 4 away.
+def flat_points(case, core, cells):
+    checked = 0
+    for symbol in core.symbols:
+        sent = case.sent.get(symbol.start)
+        if sent is None or sent.transmission.snr_db is not None:
+            continue
+        for cell in cells:
+            if cell.symbol != symbol.number or not cell.full:
+                continue
+            point = sent.core[int(np.searchsorted(sent.data, cell.carrier))]
+            level = 2 * sent.transmission.config().qpsk_level
+            target = (int(level * np.sign(point.real)), int(level * np.sign(point.imag)))
+            if max(abs(cell.cl[0] - target[0]), abs(cell.cl[1] - target[1])) > 4:
+                raise ModelError(f"flat channel: symbol {symbol.number} carrier {cell.carrier} "
+                                 f"leaves {cell.cl[:2]}, sent {target}")
+            checked += 1
+    if not checked:
+        raise ModelError("flat channel: no cell of full weight")
+    case.notes.append(f"flat channel: {checked} full-weight core cells, each within 4 of the "
+                      f"point sent")
 
 
 # First clk edge of a release at or after `edge` whose rst_n rise lies within
@@ -711,11 +751,12 @@ def quality(case, core, cells):
         position = int(np.searchsorted(sent.data, cell.carrier))
         alpha, beta = tx.amplitudes
         core_name = "16-point" if tx.constellation else "QPSK"
-        name = (f"Dx {tx.dx} Dy {tx.dy} NOC {tx.noc}, {core_name} core, enhanced layer "
-                f"{tx.injection_db:.1f} dB below")
+        layer = (f"enhanced layer {tx.injection_db:.1f} dB below" if beta
+                 else "no enhanced layer")
+        name = f"Dx {tx.dx} Dy {tx.dy} NOC {tx.noc}, {core_name} core, {layer}"
         group = groups.setdefault(name,
                                   {"core": [], "sent": [], "cell": [], "el": [], "el_sent": [],
-                                   "wrong": [], "symbols": set()})
+                                   "wrong": [], "symbols": set(), "layered": bool(beta)})
         core_point = sent.core[position]
         enhanced = sent.enhanced[position]
         group["core"].append(complex(cell.cl[0], cell.cl[1]) / 256)
@@ -735,16 +776,17 @@ def quality(case, core, cells):
         cell_mer = mer(np.array(group["cell"]), np.array(group["core"]))
         el = np.array(group["el"])
         el_sent = np.array(group["el_sent"])
-        el_mer = mer(el_sent, el)
-        el_right = mer(el_sent[~wrong], el[~wrong]) if (~wrong).any() else float("nan")
         lines.append(f"{name}: {len(wrong)} full-weight cells in symbols "
                      f"{sorted(group['symbols'])}")
         lines.append(f"  core-layer MER against the core point {core_mer:6.2f} dB "
                      f"(the enhanced layer counts as error)")
         lines.append(f"  core-layer MER against the whole sent cell {cell_mer:6.2f} dB")
         lines.append(f"  core-layer decision errors {wrong.mean() * 100:6.2f} %")
-        lines.append(f"  enhanced-layer MER {el_mer:6.2f} dB, {el_right:6.2f} dB over cells "
-                     f"with a right core decision")
+        if group["layered"]:
+            el_mer = mer(el_sent, el)
+            el_right = mer(el_sent[~wrong], el[~wrong]) if (~wrong).any() else float("nan")
+            lines.append(f"  enhanced-layer MER {el_mer:6.2f} dB, {el_right:6.2f} dB over cells "
+                         f"with a right core decision")
     return lines
 
 
@@ -792,7 +834,9 @@ def generate(name, taps, directory):
             "",
             "Transmission"]
     info += [f"  {tx.describe()}" for tx in case.transmissions]
-    info += ["", "Channel"] + [f"  {line}" for line in case.channel.describe()]
+    info += ["", "Channel"]
+    for channel in case.channels:
+        info += [f"  {line}" for line in channel.describe()]
     info += ["", "Events"] + [f"  {note}" for note in case.notes]
     info += ["", "Configurations taken by the core"]
     for apply in ring.applies:

@@ -30,6 +30,8 @@ QPSK_POINT = complex(1, 1) / math.sqrt(2)
 # -----------------------------------------------------------------------------
 
 def layer_amplitudes(injection_db):
+    if injection_db is None:
+        return 1.0, 0.0
     beta = 10 ** (-injection_db / 20)
     alpha = 1 / math.sqrt(1 + beta * beta)
     return alpha, beta
@@ -41,10 +43,10 @@ class Transmission:
     dy: int
     noc: int
     constellation: int
-    injection_db: float
+    injection_db: float | None
     boost: int
     edge_pilots: bool = True
-    snr_db: float = 27.0
+    snr_db: float | None = 27.0
     mu: int = 6
     cl_shift: int = 2
     el_shift: int = 2
@@ -57,6 +59,13 @@ class Transmission:
 
     def config(self):
         alpha, beta = self.amplitudes
+
+        # A core layer alone keeps the register defaults beyond the pattern.
+        if not beta:
+            config = Config(dx=self.dx, dy=self.dy, mu=self.mu, cl_shift=self.cl_shift,
+                            el_shift=self.el_shift, noc=self.noc, boost=self.boost)
+            config.check()
+            return config
         level = round(INPUT_SCALE * alpha * QPSK_POINT.real)
         nuc = [complex(INPUT_SCALE * alpha * point.real, INPUT_SCALE * alpha * point.imag)
                for point in NUC16_POINTS]
@@ -87,10 +96,12 @@ class Transmission:
     def describe(self):
         alpha, beta = self.amplitudes
         name = "16-point (16QAM NUC, rate 11/15)" if self.constellation else "QPSK"
-        return (f"Dx {self.dx} Dy {self.dy} NOC {self.noc} core {name}, enhanced QPSK "
-                f"{self.injection_db:.1f} dB below (alpha {alpha:.4f} beta {beta:.4f}), "
+        layers = (f"enhanced QPSK {self.injection_db:.1f} dB below (alpha {alpha:.4f} "
+                  f"beta {beta:.4f})" if beta else "no enhanced layer")
+        noise = f"SNR {self.snr_db:.1f} dB" if self.snr_db is not None else "no noise"
+        return (f"Dx {self.dx} Dy {self.dy} NOC {self.noc} core {name}, {layers}, "
                 f"pilot amplitude {INPUT_SCALE / self.boost:.4f}, "
-                f"edge pilots {'on' if self.edge_pilots else 'off'}, SNR {self.snr_db:.1f} dB"
+                f"edge pilots {'on' if self.edge_pilots else 'off'}, {noise}"
                 + (f", cancel gain trimmed by {self.cancel_trim:+d}" if self.cancel_trim else "")
                 + (f", QPSK level trimmed by {self.level_trim:+d}" if self.level_trim else ""))
 
@@ -132,6 +143,21 @@ class Channel:
                               for p in range(self.delays.shape[1]))
             lines.append(f"  antenna {antenna}: {paths}")
         return lines
+
+
+class FlatChannel:
+
+    def __init__(self, gain=0.7, phase_step=0.3):
+        self.gain = gain
+        self.phase_step = phase_step
+
+    def response(self, time, carriers):
+        taps = self.gain * np.exp(1j * self.phase_step * np.arange(4))
+        return np.repeat(taps[:, None], len(carriers), axis=1)
+
+    def describe(self):
+        return [f"flat, gain {self.gain} and phase {self.phase_step} a rad on antenna a, "
+                f"the same in every symbol"]
 
 
 # -----------------------------------------------------------------------------
@@ -203,9 +229,11 @@ def send_symbol(transmission, channel, index, rng, loud=None):
         cells[carrier] = value
 
     response = channel.response(index, np.arange(noc))
-    sigma = math.sqrt(10 ** (-transmission.snr_db / 10) / 2)
-    received = response * cells[None, :] + sigma * (rng.standard_normal((4, noc))
-                                                     + 1j * rng.standard_normal((4, noc)))
+    received = response * cells[None, :]
+    if transmission.snr_db is not None:
+        sigma = math.sqrt(10 ** (-transmission.snr_db / 10) / 2)
+        received = received + sigma * (rng.standard_normal((4, noc))
+                                       + 1j * rng.standard_normal((4, noc)))
     scaled_i = np.round(INPUT_SCALE * received.real)
     scaled_q = np.round(INPUT_SCALE * received.imag)
     clipped = int(((scaled_i < -512) | (scaled_i > 511) | (scaled_q < -512) | (scaled_q > 511)).sum())
