@@ -445,7 +445,8 @@ class CoreInput:
         apply.copy_low = edge - 7 if edge == apply.edge else edge
         self.pending = None
         old = self.config
-        if old is None or old.dx != apply.config.dx or old.dy != apply.config.dy:
+        new = apply.config
+        if old is None or (old.dx, old.dy, old.noc) != (new.dx, new.dy, new.noc):
             self.pattern_changed = True
         self.config = apply.config
         for bit, value in ((CONFIG_VALID, 1), (INPUT_ERROR, 0), (PHASE_MISMATCH, 0)):
@@ -1017,10 +1018,11 @@ def selftest():
     refused(lambda: Config(dx=12, noc=391).check(), "NOC - 1 not a multiple of Dx")
     refused(lambda: run([IDLE_WORD] + words[1:], applies), "a timeline that starts out of reset")
     refused(lambda: run([word | 1 << 25 for word in words], applies), "a 26-bit FFT word")
-    longer = replace(applies[0].config, noc=481)
-    refused(lambda: run(words + [IDLE_WORD] * 40 + _flat_case(noc=481)[0][48:],
-                        applies + [Apply(edge=len(words) + 10, config=longer)]),
-            "a longer NOC without a warm-up (reads unwritten grid words)")
+    core, _ = run(words, applies)
+    for symbol in core.symbols:
+        symbol.warm = False
+    refused(lambda: Datapath().run(core.symbols),
+            "symbols without their warm-up (unwritten grid words)")
     near = Apply(edge=48 + 2, config=applies[0].config)
     refused(lambda: run(words, [near]), "an apply two edges before a symbol start")
 

@@ -218,17 +218,24 @@ def case_pattern_8_4():
         edge = case.send(edge, tx, index) + gap
     index = len(gaps)
 
-    # Short gaps with edge pilots
+    # Short gaps with edge pilots, after the warm-up that the new NOC starts
     short = qpsk(8, 4, 385, 70)
     ring = case.configure(ring_at(start + 200), short.config(), tx.config())
     case.apply_between(ring, start + 300, edge - 100)
     case.notes.append(f"from symbol {index}, NOC {short.noc} with edge pilots, whose last column "
-                      f"{short.config().last_column} is even like column 0, and gaps of 0 to 12 "
-                      f"cycles, so that the window reads of the last column meet the pilot "
-                      f"accesses of column 0 at every offset")
+                      f"{short.config().last_column} is even like column 0; the change of NOC "
+                      f"starts a warm-up of {short.dy} symbols")
+    for _ in range(short.dy):
+        edge = case.send(edge, short, index) + 3
+        index += 1
+    case.notes.append(f"symbols {index} to {index + 12}: gaps of 0 to 12 cycles, so that the "
+                      f"window reads of the last column meet the pilot accesses of column 0 at "
+                      f"every offset")
+    first_gap = edge
     for gap in range(13):
         edge = case.send(edge, short, index) + gap
         index += 1
+    case.checks.append(lambda core, cells: weighted_from(core, cells, first_gap, 13))
 
     # Early start in a symbol of Dy 4
     cut_carrier = 200
@@ -248,18 +255,25 @@ def case_pattern_8_4():
 # The design specification, sections 2.9 and 2.10, asks for a warm-up of Dy
 # symbols after a symbol with an input error, with every data carrier at zero
 # weight. The check reads the model's cells, not its warm-up flags.
-def warm_after_cut(core, cells, cut_edge, dy):
+def warm_after_cut(core, cells, cut_edge, dy, cause="the cut one"):
     following = [symbol.number for symbol in core.symbols if symbol.start >= cut_edge]
     if len(following) < dy + 1:
-        raise ModelError(f"only {len(following)} symbols after the cut one")
+        raise ModelError(f"only {len(following)} symbols after {cause}")
     for number in following[:dy]:
         weighted = sum(1 for cell in cells if cell.symbol == number and cell.full)
         if weighted:
-            raise ModelError(f"symbol {number} after the cut one has {weighted} cells of "
+            raise ModelError(f"symbol {number} after {cause} has {weighted} cells of "
                              f"full weight, expected a warm-up")
     number = following[dy]
     if not any(cell.full for cell in cells if cell.symbol == number):
         raise ModelError(f"symbol {number} still has zero weight after {dy} warm-up symbols")
+
+
+def weighted_from(core, cells, edge, count):
+    numbers = [symbol.number for symbol in core.symbols if symbol.start >= edge][:count]
+    for number in numbers:
+        if not any(cell.full for cell in cells if cell.symbol == number):
+            raise ModelError(f"symbol {number} has no cell of full weight")
 
 
 def case_pattern_16_2():
@@ -338,6 +352,21 @@ def case_pattern_change():
                 following = sections[number + 1][0]
                 ring = case.configure(ring_at(start + 200), following.config(), tx.config())
                 case.apply_between(ring, start + 300, edge - 100)
+
+    # NOC alone, applied while the input is idle
+    wider = qpsk(8, 2, 769, 70)
+    ring = case.write(max(case.ring_free, ring_at(edge + 100)), REG_NOC, wider.noc)
+    _, copy = case.apply(ring)
+    edge = copy + START_MARGIN
+    case.notes.append(f"the last apply, made while the input is idle, changes NOC alone to "
+                      f"{wider.noc}, whose odd columns from 49 on no pilot has written, so "
+                      f"symbols {index} and {index + 1} must be a warm-up")
+    change = edge
+    for _ in range(wider.dy + 1):
+        edge = case.send(edge, wider, index)
+        index += 1
+    case.checks.append(lambda core, cells: warm_after_cut(core, cells, change, wider.dy,
+                                                         "the change of NOC"))
     return case
 
 
