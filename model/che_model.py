@@ -211,6 +211,13 @@ def reference_signs(count=NOC_MAX):
     return signs
 
 
+# An early start whose first lost carrier lies below this bound leaves every
+# data carrier of the cut symbol at zero weight, because the look-ahead still
+# holds its cells when the next symbol's first pilots rewrite the grid.
+def cut_bound(dx, taps):
+    return 64 + dx * taps // 2
+
+
 # -----------------------------------------------------------------------------
 # Configuration
 # -----------------------------------------------------------------------------
@@ -354,13 +361,6 @@ class Symbol:
         self.values_i.append(0)
         self.values_q.append(0)
         self.received.append(False)
-
-    @property
-    def zero_from(self):
-        if self.error_carrier is None:
-            return None
-        dx = self.config.dx
-        return max(0, dx * (-(-self.error_carrier // dx) - 3))
 
 
 class CoreInput:
@@ -815,6 +815,16 @@ class Datapath:
                     usat(rsh(p2, 4 + config.el_shift), 8))
         return core, enhanced, (x_i, x_q, point)
 
+    # zero-weight span of an input error
+    def _zero_from(self, symbol):
+        carrier = symbol.error_carrier
+        if carrier is None:
+            return None
+        dx = symbol.config.dx
+        if symbol.cut and carrier < cut_bound(dx, self.taps):
+            return 0
+        return max(0, dx * (-(-carrier // dx) - 3))
+
     # symbols
     def run(self, symbols):
         cells = []
@@ -832,7 +842,7 @@ class Datapath:
         complete = symbol.length // 4
         kinds = symbol.kinds
         data = [k for k in range(complete) if kinds[4 * k] == DATA]
-        zero_from = symbol.zero_from
+        zero_from = self._zero_from(symbol)
         silent = symbol.warm or symbol.mismatch
         full = [k for k in data if not silent and (zero_from is None or k < zero_from)]
         if full:
