@@ -25,6 +25,12 @@ NOC_MIN        = 385
 NOC_MAX        = 6913
 SPACINGS       = (8, 12, 16)
 
+# An early start whose first lost carrier lies below this bound leaves every
+# data carrier of the cut symbol at zero weight. The bound is the look-ahead
+# depth of 256 cycles, which still holds every cell of such a symbol when the
+# next symbol's first pilots rewrite the grid.
+CUT_BOUND      = 64
+
 # pilot reference sequence of A/322, X^13 + X^4 + X^3 + X + 1
 PRBS_SEED      = 0x001B
 PRBS_HEAD      = "11011000" "00000001" "01000000" "11101110"
@@ -209,13 +215,6 @@ def reference_signs(count=NOC_MAX):
         feedback = (register ^ register >> 1 ^ register >> 3 ^ register >> 4) & 1
         register = register >> 1 | feedback << 12
     return signs
-
-
-# An early start whose first lost carrier lies below this bound leaves every
-# data carrier of the cut symbol at zero weight, because the look-ahead still
-# holds its cells when the next symbol's first pilots rewrite the grid.
-def cut_bound(dx, taps):
-    return 64 + dx * taps // 2
 
 
 # -----------------------------------------------------------------------------
@@ -821,7 +820,7 @@ class Datapath:
         if carrier is None:
             return None
         dx = symbol.config.dx
-        if symbol.cut and carrier < cut_bound(dx, self.taps):
+        if symbol.cut and carrier < CUT_BOUND:
             return 0
         return max(0, dx * (-(-carrier // dx) - 3))
 

@@ -11,10 +11,10 @@ from dataclasses import replace
 
 import numpy as np
 
-from che_model import (CONTINUAL, DATA, DEFAULT_TAPS, EDGE, IDLE_WORD, NODE_ID, REG_APPLY,
+from che_model import (CONTINUAL, CUT_BOUND, DATA, DEFAULT_TAPS, EDGE, IDLE_WORD, NODE_ID, REG_APPLY,
                        REG_BOOST, REG_CTRL, REG_GAIN, REG_ID, REG_NOC, REG_NUC0, REG_QPSK,
                        REG_STATUS, REGISTER_DEFAULTS, Config, CoreInput, Datapath, ModelError,
-                       apply_edge, clk_after, clk_time, cut_bound, ring_after, ring_time)
+                       apply_edge, clk_after, clk_time, ring_after, ring_time)
 from ring_model import UNKNOWN, cosimulate, pack_ring
 from scenario import FFT_SIZE, Channel, FlatChannel, Transmission, send_symbol
 
@@ -192,7 +192,7 @@ def start_traffic(case, transmission):
     return copy + START_MARGIN
 
 
-def case_workload(taps):
+def case_workload():
     case = Case("workload", 101, "whole 8K symbols back to back at one cell per cycle")
     channel_for(case, 12)
     tx = nuc(12, 2, 6913, 75)
@@ -202,7 +202,7 @@ def case_workload(taps):
     return case
 
 
-def case_pattern_8_4(taps):
+def case_pattern_8_4():
     case = Case("pattern_8_4", 102, "Dx 8 Dy 4 with gaps of 0 to 40 cycles between symbols, then "
                                    "NOC 385 with gaps of 0 to 12 and a symbol cut short")
     channel_for(case, 8)
@@ -278,12 +278,12 @@ def weighted_from(core, cells, edge, count):
 
 # Every data carrier below kz leaves with full weight and none from kz on, where
 # the design specification, section 2.9, gives kz = 0 for a cut below the bound.
-def cut_weights(core, cells, start, carrier, bound):
+def cut_weights(core, cells, start, carrier):
     symbol = next(symbol for symbol in core.symbols if symbol.start == start)
     if symbol.error_carrier != carrier or not symbol.cut:
         raise ModelError(f"symbol {symbol.number} is not cut at carrier {carrier}")
     dx = symbol.config.dx
-    zero_from = 0 if carrier < bound else max(0, dx * (-(-carrier // dx) - 3))
+    zero_from = 0 if carrier < CUT_BOUND else max(0, dx * (-(-carrier // dx) - 3))
     for cell in cells:
         if cell.symbol == symbol.number and cell.full != (cell.carrier < zero_from):
             raise ModelError(f"symbol {symbol.number} cut at carrier {carrier}: carrier "
@@ -291,7 +291,7 @@ def cut_weights(core, cells, start, carrier, bound):
                              f"kz is {zero_from}")
 
 
-def case_pattern_16_2(taps):
+def case_pattern_16_2():
     case = Case("pattern_16_2", 103, "Dx 16 Dy 2 with the 16-point constellation")
     channel_for(case, 16)
     tx = nuc(16, 2, 385, 72)
@@ -349,7 +349,7 @@ def saturated_core(case, core, cells, start, loud):
                           f"and its core cell is {cell.cl[:2]}")
 
 
-def case_pattern_change(taps):
+def case_pattern_change():
     case = Case("pattern_change", 104, "Dx 12 Dy 4, then Dx 12 Dy 2, Dx 16 Dy 2 and Dx 8 Dy 2, "
                                       "each with its warm-up")
     channel_for(case, 16)
@@ -385,7 +385,7 @@ def case_pattern_change(taps):
     return case
 
 
-def case_config_change(taps):
+def case_config_change():
     case = Case("config_change", 105, "QPSK to 16-point with a new injection level between "
                                      "two back-to-back symbols, then two applies in one idle "
                                      "gap, also after a core reset")
@@ -518,7 +518,7 @@ def ring_reset_case(name, seed, applies):
     return case
 
 
-def case_first_cycle(taps):
+def case_first_cycle():
     case = Case("first_cycle", 110, "transfers at the first accepted edges after the resets "
                                    "and the applies")
     channel_for(case, 8)
@@ -619,7 +619,7 @@ def release_at_phase(edge, phase):
         edge += 1
 
 
-def case_input_error(taps):
+def case_input_error():
     case = Case("input_error", 111, "a gap in a symbol, a symbol cut short and a phase "
                                    "mismatch, then recovery")
     channel_for(case, 12)
@@ -670,22 +670,21 @@ def case_input_error(taps):
     _, copy = case.apply(ring)
     edge = copy + START_MARGIN
     index += index % 2
-    bound = cut_bound(cutting.dx, taps)
     case.notes.append(f"last, Dx 8 over a channel with Doppler rotations up to 0.04 cycles "
-                      f"per symbol, its warm-up and one whole symbol, "
-                      f"then three symbols of phase 1 cut by an early start at carriers 40, "
-                      f"{bound - 1} and {bound}, where {bound} is the bound below which the cut "
-                      f"symbol has zero weight throughout, each followed by its warm-up and one "
-                      f"whole symbol")
+                      f"per symbol, its warm-up and one whole symbol, then three symbols of "
+                      f"phase 1 cut by an early start at carriers 40, {CUT_BOUND - 1} and "
+                      f"{CUT_BOUND}, where {CUT_BOUND} is the bound below which the cut symbol "
+                      f"has zero weight throughout, each followed by its warm-up and one whole "
+                      f"symbol")
     for _ in range(cutting.dy + 1):
         edge = case.send(edge, cutting, index, channel=moving)
         index += 1
-    for carrier in (40, bound - 1, bound):
+    for carrier in (40, CUT_BOUND - 1, CUT_BOUND):
         start = edge
         edge = case.send(edge, cutting, index, cut=4 * carrier, channel=moving)
         index += 1
         case.checks.append(lambda core, cells, start=start, carrier=carrier:
-                           cut_weights(core, cells, start, carrier, bound))
+                           cut_weights(core, cells, start, carrier))
         case.checks.append(lambda core, cells, edge=edge:
                            warm_after_cut(core, cells, edge, cutting.dy))
         for _ in range(cutting.dy + 1):
@@ -694,7 +693,7 @@ def case_input_error(taps):
     return case
 
 
-def case_ring_access(taps):
+def case_ring_access():
     case = Case("ring_access", 112, "register reads and writes, refused and foreign frames, "
                                    "with light FFT traffic")
     channel_for(case, 16)
@@ -770,10 +769,10 @@ CASE_BUILDERS = {
     "pattern_16_2":    case_pattern_16_2,
     "pattern_change":  case_pattern_change,
     "config_change":   case_config_change,
-    "core_reset_one":  lambda taps: core_reset_case("core_reset_one", 106, 1),
-    "core_reset_two":  lambda taps: core_reset_case("core_reset_two", 107, 2),
-    "ring_reset_one":  lambda taps: ring_reset_case("ring_reset_one", 108, 1),
-    "ring_reset_two":  lambda taps: ring_reset_case("ring_reset_two", 109, 2),
+    "core_reset_one":  lambda: core_reset_case("core_reset_one", 106, 1),
+    "core_reset_two":  lambda: core_reset_case("core_reset_two", 107, 2),
+    "ring_reset_one":  lambda: ring_reset_case("ring_reset_one", 108, 1),
+    "ring_reset_two":  lambda: ring_reset_case("ring_reset_two", 109, 2),
     "first_cycle":     case_first_cycle,
     "input_error":     case_input_error,
     "ring_access":     case_ring_access,
@@ -876,7 +875,7 @@ def write_hex(path, words, digits):
 
 def generate(name, taps, directory):
     started = time.time()
-    case = CASE_BUILDERS[name](taps)
+    case = CASE_BUILDERS[name]()
     core = CoreInput()
     ring = cosimulate(case.fft, [row[:3] for row in case.ring], core, case.exact, case.open)
     cells = Datapath(taps).run(core.symbols)
