@@ -25,6 +25,16 @@ NOC_MIN        = 385
 NOC_MAX        = 6913
 SPACINGS       = (8, 12, 16)
 
+# An early start whose first lost carrier lies below this bound leaves every
+# data carrier of the cut symbol at zero weight. The bound is the look-ahead
+# depth of 256 cycles, which still holds every cell of such a symbol when the
+# next symbol's first pilots rewrite the grid.
+CUT_BOUND      = 64
+
+# pilot reference sequence of A/322, X^13 + X^4 + X^3 + X + 1
+PRBS_SEED      = 0x001B
+PRBS_HEAD      = "11011000" "00000001" "01000000" "11101110"
+
 DATA, SCATTERED, CONTINUAL, EDGE = 0, 1, 2, 3
 
 # registers
@@ -198,12 +208,12 @@ def reciprocal_tables():
 
 
 def reference_signs(count=NOC_MAX):
-    register = 0x7FF
+    register = PRBS_SEED
     signs = []
     for _ in range(count):
-        bit = (register >> 10) & 1
-        signs.append(1 - 2 * bit)
-        register = ((register << 1) & 0x7FF) | (((register >> 10) ^ (register >> 1)) & 1)
+        signs.append(1 - 2 * (register & 1))
+        feedback = (register ^ register >> 1 ^ register >> 3 ^ register >> 4) & 1
+        register = register >> 1 | feedback << 12
     return signs
 
 
@@ -351,13 +361,6 @@ class Symbol:
         self.values_q.append(0)
         self.received.append(False)
 
-    @property
-    def zero_from(self):
-        if self.error_carrier is None:
-            return None
-        dx = self.config.dx
-        return max(0, dx * (-(-self.error_carrier // dx) - 3))
-
 
 class CoreInput:
 
@@ -441,7 +444,8 @@ class CoreInput:
         apply.copy_low = edge - 7 if edge == apply.edge else edge
         self.pending = None
         old = self.config
-        if old is None or old.dx != apply.config.dx or old.dy != apply.config.dy:
+        new = apply.config
+        if old is None or (old.dx, old.dy, old.noc) != (new.dx, new.dy, new.noc):
             self.pattern_changed = True
         self.config = apply.config
         for bit, value in ((CONFIG_VALID, 1), (INPUT_ERROR, 0), (PHASE_MISMATCH, 0)):
@@ -810,6 +814,16 @@ class Datapath:
                     usat(rsh(p2, 4 + config.el_shift), 8))
         return core, enhanced, (x_i, x_q, point)
 
+    # zero-weight span of an input error
+    def _zero_from(self, symbol):
+        carrier = symbol.error_carrier
+        if carrier is None:
+            return None
+        dx = symbol.config.dx
+        if symbol.cut and carrier < CUT_BOUND:
+            return 0
+        return max(0, dx * (-(-carrier // dx) - 3))
+
     # symbols
     def run(self, symbols):
         cells = []
@@ -827,7 +841,7 @@ class Datapath:
         complete = symbol.length // 4
         kinds = symbol.kinds
         data = [k for k in range(complete) if kinds[4 * k] == DATA]
-        zero_from = symbol.zero_from
+        zero_from = self._zero_from(symbol)
         silent = symbol.warm or symbol.mismatch
         full = [k for k in data if not silent and (zero_from is None or k < zero_from)]
         if full:
@@ -963,6 +977,10 @@ def selftest():
         worst = max(worst, abs(z - 256))
     check(worst <= 1, f"S / P with S = P gives 256 within 1 (worst {worst})")
 
+    # pilot reference sequence
+    head = "".join("1" if sign < 0 else "0" for sign in reference_signs(32))
+    check(head == PRBS_HEAD, f"reference bits of carriers 0 to 31 are {head}")
+
     # operators
     check(rsh(-3, 1) == -1 and rsh(3, 1) == 2 and rsh(-5, 2) == -1, "rsh rounds half up")
     check(sat(600, 10) == 511 and sat(-600, 10) == -512 and usat(-1, 8) == 0, "saturation")
@@ -1009,10 +1027,11 @@ def selftest():
     refused(lambda: Config(dx=12, noc=391).check(), "NOC - 1 not a multiple of Dx")
     refused(lambda: run([IDLE_WORD] + words[1:], applies), "a timeline that starts out of reset")
     refused(lambda: run([word | 1 << 25 for word in words], applies), "a 26-bit FFT word")
-    longer = replace(applies[0].config, noc=481)
-    refused(lambda: run(words + [IDLE_WORD] * 40 + _flat_case(noc=481)[0][48:],
-                        applies + [Apply(edge=len(words) + 10, config=longer)]),
-            "a longer NOC without a warm-up (reads unwritten grid words)")
+    core, _ = run(words, applies)
+    for symbol in core.symbols:
+        symbol.warm = False
+    refused(lambda: Datapath().run(core.symbols),
+            "symbols without their warm-up (unwritten grid words)")
     near = Apply(edge=48 + 2, config=applies[0].config)
     refused(lambda: run(words, [near]), "an apply two edges before a symbol start")
 
