@@ -472,7 +472,7 @@ scan-sim:
 CI_BUILD ?= build/ci
 
 # Each step runs even when an earlier one fails, so one landing shows every miss.
-CI_STEPS = ci-function ci-flow ci-early ci-scan ci-fourstate ci-revision-b-sdc
+CI_STEPS = ci-function ci-directed ci-flow ci-early ci-scan ci-fourstate ci-revision-b-sdc
 
 .PHONY: ci $(CI_STEPS)
 
@@ -491,6 +491,11 @@ ci-function:
 	    --out $(CI_BUILD)/function | tee $(CI_BUILD)/function.log
 	@grep -q '^SIGNOFF PARTIAL' $(CI_BUILD)/function.log
 	@! grep -q '^FAIL' $(CI_BUILD)/function.log
+
+# Directed unit tests: the ring node's register and apply rules, and the grid's write and read order
+ci-directed:
+	$(MAKE) --no-print-directory test-ring
+	$(MAKE) --no-print-directory test-grid-order
 
 ci-early: $(BUILD)/global.odb
 	signoff run signoff/okehampton_che.toml --early $(BUILD)/global.odb \
