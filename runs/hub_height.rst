@@ -2,9 +2,9 @@
 .. hub_height.rst    Raised hub and the strip's foot
 .. ----------------------------------------------------------------------------
 
-==============================
+===============================
 Raised hub and the strip's foot
-==============================
+===============================
 
 1 Cause
 =======

@@ -2,9 +2,9 @@
 .. routed_study.rst    First detailed route of the full block
 .. ----------------------------------------------------------------------------
 
-=====================================
+======================================
 First detailed route of the full block
-=====================================
+======================================
 
 1 Run
 =====

@@ -2,9 +2,9 @@
 .. routing_outline.rst    Global routing of the routing outline
 .. ----------------------------------------------------------------------------
 
-===================================
+=====================================
 Global routing of the routing outline
-===================================
+=====================================
 
 1 Runs
 ======

@@ -2,9 +2,9 @@
 .. signoff_routed.rst    Whole sign-off run on the study route
 .. ----------------------------------------------------------------------------
 
-==================================
+=====================================
 Whole sign-off run on the study route
-==================================
+=====================================
 
 1 Run
 =====
