@@ -20,7 +20,9 @@ the design specification holds the changed plan.
 A serious finding breaks the function, sign-off or the limits of
 revision B. Findings R10 to R14 come from a second review of the plan, made
 after RTL freeze; R13 showed no fault in the design. Findings R15 to R19
-were found in the layout runs and are listed with their fixes. A moderate one costs margin that the floorplan needs. A later
+were found in the layout runs and are listed with their fixes. Findings
+R20 to R24 were found after the first routed runs, four in the RTL's
+function and crossings and one in the project's own clock check. A moderate one costs margin that the floorplan needs. A later
 change to the architecture is reviewed in the same way and added here.
 
 2 Findings
@@ -262,6 +264,59 @@ refer to the design specification unless another document is named.
        unless every port carries its budget.
      - ``make check-revision-b-sdc`` in CI; fails on an SDC with revision
        A's 5.7 and 5.1 ns (``runs/own_checks.rst``, section 3).
+     - fixed
+   * - R20
+     - The pilot tracker's reference sign came from an 11-bit register,
+       all ones at carrier 0, which differs from the ATSC 3.0 sequence
+       from carrier 2 on. In case ``first_cycle`` (flat channel, A/322
+       pilots, ``Dx`` 8) the RTL before the fix gave the first full-weight
+       core cell as (239, 239), weight 72, where the model gives (181,
+       179), weight 127.
+     - serious
+     - The 13-stage sequence of ATSC 3.0 A/322, generator
+       X^13 + X^4 + X^3 + X + 1, seed 0x001B (section 2.3).
+     - Case ``first_cycle`` (flat channel) and every case with pilots;
+       the model checks the sequence's first 32 bits.
+     - fixed
+   * - R21
+     - An apply that changed ``NOC`` alone started no warm-up, so carriers
+       past the old last column read words never written since the reset.
+     - serious
+     - ``NOC`` joins ``Dx`` and ``Dy`` among the warm-up causes (section
+       2.10).
+     - Cases ``pattern_change`` (``NOC`` 385 to 769) and ``pattern_8_4``;
+       ``make test-ring``.
+     - fixed
+   * - R22
+     - A symbol cut by an early start at carrier 40 read, behind the
+       look-ahead buffer, columns that the next symbol had already
+       rewritten, and left with full weight.
+     - serious
+     - A cut before carrier 64 gives the cut symbol zero weight throughout
+       (section 2.9).
+     - Case ``input_error`` (cuts at 40, 63 and 64) and ``make
+       test-grid-order`` (470 read misses on the RTL before the fix, none
+       after).
+     - fixed
+   * - R23
+     - The ready flags of both domains were cleared asynchronously and
+       read as data by several flops, which a reset in their setup window
+       could leave disagreeing.
+     - serious
+     - Each flag is read by one flop of the receiving clock that feeds
+       every user (section 6.3).
+     - Sign-off's ``crossings`` check and the reading of section 6.3; a
+       zero-delay simulation cannot show the case.
+     - fixed
+   * - R24
+     - The clock figures judged insertion delay and skew of ``clk``
+       alone, so a ``ring_clk`` register 0.638 ns from its clock's mean
+       would have passed.
+     - moderate
+     - ``scripts/clock_figures.tcl`` judges both clocks at ss and ff.
+     - ``make clock-figures`` on every run; fails on a copy with one
+       ``ring_clk`` register delayed (``runs/clock_figures.rst``, section
+       5).
      - fixed
 
 3 Cases without a fault
