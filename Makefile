@@ -33,6 +33,7 @@ endif
 FINAL_INPUT   ?= antenna
 ANTENNA_INPUT ?= droute
 ECO_INPUT     ?= antenna
+ECO_SIZE_ONLY ?=
 # The detailed route reads the global-route stage's database, or with
 # DROUTE_INPUT=grepair that of the repair on a fresh global route
 # (flow/grepair.tcl).
@@ -69,7 +70,7 @@ STAGE_ENV = BUILD=$(BUILD) KIT_DIR=$(KIT_DIR) NUM_CORES=$(NUM_CORES) \
     PLACE_DENSITY=$(PLACE_DENSITY) STRIP_WIDTH=$(STRIP_WIDTH) \
     EAST_CHANNEL=$(EAST_CHANNEL) NORTH_CHANNEL=$(NORTH_CHANNEL) CORE_MARGIN="$(CORE_MARGIN)" CHANNEL_OPEN=$(CHANNEL_OPEN) FOOT_DENSITY=$(FOOT_DENSITY) \
     CANCEL_REGION=$(CANCEL_REGION) GROUTE_MAX_WIRE=$(GROUTE_MAX_WIRE) FINAL_INPUT=$(FINAL_INPUT) \
-    ANTENNA_INPUT=$(ANTENNA_INPUT) ECO_INPUT=$(ECO_INPUT) DROUTE_INPUT=$(DROUTE_INPUT)
+    ANTENNA_INPUT=$(ANTENNA_INPUT) ECO_INPUT=$(ECO_INPUT) ECO_SIZE_ONLY=$(ECO_SIZE_ONLY) DROUTE_INPUT=$(DROUTE_INPUT)
 RUN_STAGE = mkdir -p $(BUILD)/logs $(BUILD)/reports && \
     $(STAGE_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/$(1).tcl \
     > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 5 $(BUILD)/logs/$(1).log; exit 1; }
@@ -207,7 +208,7 @@ VARS_droute = DROUTE_INPUT=$(DROUTE_INPUT)
 HASH_eco    = $(BUILD)/$(ECO_INPUT).odb $(BACK_TCL) flow/eco.tcl flow/extract.tcl flow/antennas.tcl flow/names.tcl flow/clock_repair.tcl flow/clock_slew.tcl flow/eco_start.tcl flow/eco_procs.tcl
 HASH_antenna = $(BUILD)/$(ANTENNA_INPUT).odb $(BACK_TCL) flow/antenna.tcl flow/eco_procs.tcl flow/antennas.tcl flow/names.tcl
 VARS_antenna = ANTENNA_INPUT=$(ANTENNA_INPUT)
-VARS_eco    = ECO_INPUT=$(ECO_INPUT)
+VARS_eco    = ECO_INPUT=$(ECO_INPUT) ECO_SIZE_ONLY=$(ECO_SIZE_ONLY)
 HASH_eco_antenna = $(BUILD)/eco.odb $(BACK_TCL) flow/antenna.tcl flow/eco_procs.tcl flow/antennas.tcl flow/names.tcl
 HASH_final  = $(BUILD)/$(FINAL_INPUT).odb $(BACK_TCL) flow/final.tcl flow/names.tcl flow/pin_layers.py
 VARS_final  = FINAL_INPUT=$(FINAL_INPUT)

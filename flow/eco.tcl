@@ -60,14 +60,25 @@ exec env CLOCK_SLEW_DB=$build_dir/eco_start.odb CLOCK_SLEW_OUT=$report_dir/eco_c
     openroad -no_init -exit -threads $::num_cores flow/clock_slew.tcl >@ stdout 2>@ stderr
 
 remove_fillers
-repair_clock_slew $report_dir/eco_clock_slew_before.txt
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-# Pin swaps and buffer removal rewire nets without moving a cell, so they are
-# left out, and every net whose pins changed is unrouted below.
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_timing -hold -hold_margin $eco_hold_margin
+
+# ECO_SIZE_ONLY=1 resizes cells in place for setup and adds nothing, so that
+# only the resized cells' nets are routed again.
+set size_only [expr {[info exists ::env(ECO_SIZE_ONLY)] && $::env(ECO_SIZE_ONLY) eq "1"}]
+if {$size_only} {
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+        -skip_buffering -skip_buffer_removal -skip_size_down
+    unset_case_analysis [get_ports {test_mode scan_en}]
+} else {
+    repair_clock_slew $report_dir/eco_clock_slew_before.txt
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    # Pin swaps and buffer removal rewire nets without moving a cell, so they
+    # are left out, and every net whose pins changed is unrouted below.
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    repair_timing -hold -hold_margin $eco_hold_margin
+}
 
 set locked {}
 foreach inst [$block getInsts] {
