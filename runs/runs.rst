@@ -115,7 +115,14 @@ Runs M1 and M3 map the correction loop's sums to gates instead of the kit's
 full adders, M1 in the whole loop and canceller and M3 in the input cones of
 R7's failing registers. Each went from synthesis to placement repair in a
 scratch folder at three threads, and M1 on to the clock tree stage
-(``runs/loop_adders.rst``).
+(``runs/loop_adders.rst``). M1 was later taken to the global route.
+
+Run R8 is the default flow at commit 81e0b35, with the RTL of design
+review findings R20 to R23 mended, in ``build/pnr`` on a new machine. T1
+is the same flow on the RTL before the mends, stopped after its global
+route, and E8 the repair stage's resizing alone on a copy of R8's
+detailed route (``runs/routed_r8.rst``). R8's detailed-route row gives the
+repair stage's extraction of those wires.
 
 =========  ================  ========  =========  ========  ==========  ======  ==========  ======================
 Run        Stage reached     WNS, ns   TNS, ns    Hold, ns  Overflow    DRC     Area, um2   Record
@@ -221,4 +228,11 @@ M1         cts               +0.814    0.000      +0.102    n/a         n/a     
 M1         balance           n/a       n/a        n/a       6,259       n/a     n/a         loop_adders.rst
 M1         groute, stopped   -2.192    -39.929    +0.028    6,497       n/a     601,803     loop_adders.rst
 M3         resize            +0.066    0.000      +0.054    n/a         n/a     550,118     loop_adders.rst
+T1         groute, repaired  -0.578    -27.872    +0.100    79          n/a     581,504     routed_r8.rst
+R8         resize            -0.080    -0.186     +0.058    n/a         n/a     526,130     routed_r8.rst
+R8         cts               +0.017    0.000      +0.098    n/a         n/a     547,660     routed_r8.rst
+R8         balance           n/a       n/a        n/a       91          n/a     n/a         routed_r8.rst
+R8         groute, repaired  -0.519    -4.693     +0.096    94          n/a     577,631     routed_r8.rst
+R8         droute, 18 iter.  -0.301    -1.620     +0.089    94          0       577,631     routed_r8.rst
+E8         eco, crashed      n/a       n/a        n/a       n/a         n/a     n/a         routed_r8.rst
 =========  ================  ========  =========  ========  ==========  ======  ==========  ======================
