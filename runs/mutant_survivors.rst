@@ -189,11 +189,31 @@ survivors left are those of sections 3 and 4.
             note: survivor 92 (control): rtl/che_input.sv:192: u_input.s1_error_from_start stuck at 1
             note: survivor 104 (control): rtl/lookahead_buffer.sv:56: u_lookahead.post_from_start stuck at 1
 
-6 Not checked
+6 Survivors on the mended RTL
+=============================
+
+The whole sign-off run of R8 (``runs/routed_r8.rst``), on the RTL with
+design review findings R20 to R23 mended, printed two survivors, with
+mutants at 100% and control mutants at 90%::
+
+    PASS  mutants      2 of 2 items passed, 388 s
+            note: survivor 90 (control): rtl/grid_tile.sv:122: u_tile1.kill stuck at 0
+            note: survivor 92 (control): rtl/che_input.sv:199: u_input.s1_error_from_start stuck at 1
+
+Survivor 90 is that of section 3. The look-ahead buffer now takes its
+spans a cycle earlier and has no ``post_from_start`` register, so survivor
+104 is gone. Survivor 92 reaches the buffer as ``zero_from_start``, which
+is still read only by the merge of section 4 (``post_merge``), so the
+reasoning there holds for it. The cut rule of 64 carriers makes
+``error_from_start`` true for more cuts, and every such cut gives its whole
+symbol zero weight, so the mutant's merge still covers only words of zero
+weight.
+
+7 Not checked
 =============
 
 Gate simulation was not run on the new first_cycle case. The equivalence of
-survivors 90, 92 and 104 rests on the reasoning above and on the interface's
+survivors 90 and 92 rests on the reasoning above and on the interface's
 limits, and no formal proof under those limits was run. Sign-off still
 counts them as survivors. The apply outcome check assumes that
 ``CONFIG_VALID`` is set no later than ``APPLY_PENDING`` clears. In the RTL
