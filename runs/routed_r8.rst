@@ -92,3 +92,77 @@ callback on the database::
 
 It wrote no database, so no repair follows R8's routing. The setting stays
 in the stage, off by default, and was not run again.
+
+5 Antenna stage, final stage and sign-off
+=========================================
+
+The antenna stage (``flow/antenna.tcl``, two rounds at fourteen threads)
+found 41 nets over the rule on the detailed route, placed 166 diodes in
+its first round and 40 in its second, and routed both clean. Its own check
+left 3 nets over the rule. The final stage took its database, and the
+views stage wrote the hand-off views.
+
+Sign-off's timing, electrical, clock, antenna and goal groups were run
+first on their own (``--only slack,electrical,clocks,antenna,goals``) to
+write the pending rows, and the whole run followed with ``--record``::
+
+    SIGNOFF OPEN okehampton_che (not signed off): 25 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures against R7 are given below.
+
+=================================  ==================  ==================
+Figure                             R7                  R8
+=================================  ==================  ==================
+Setup at ss, worst                 -0.201 ns           -0.296 ns
+Endpoints missing, TNS             57, -4.084 ns       20, -1.645 ns
+Hold, worst                        +0.094 ns           +0.085 ns
+Slew pins over 0.75 ns at ss       732                 702
+Capacitance pins over at ss        10                  9
+Clock pins over 150 ps at tt       33 (201.61 ps)      14 (154.84 ps)
+Antenna nets over the rule         50 (no antenna      3
+                                   stage)
+Power at tt (an estimate)          135.04 mW           133.69 mW
+Synthesized cells                  49,357              49,345
+Coverage, lines and branches       95.3%, 95.1%        95.3%, 95.1%
+Mutants, all and control           100%, 85%           100%, 90%
+=================================  ==================  ==================
+
+DRC, LVS, routing, equivalence, the RTL and gate-level benches, crossings,
+the grid, IR drop, power, the die-area goal and the cell-rate goal pass.
+The worst setup path runs from ``u_loop/g_point[0].distance_sum[4]`` to
+``u_loop/hold_v[6]`` in the correction loop. The worst slew pins sit on
+``u_input`` nets, and the worst capacitance pin is
+``u_config/front_cfg[102]`` (383 fF against 206.9 fF), on a net without
+diodes, whose loads gained the ``NOC`` comparison. The SRAM read nets now
+carry no diode (R7: up to 17 on ``u_lookahead/read_word[2]``), but
+``u_tile0/u_grid_even/u_sram/dout0[16]`` still reads 123.6 fF against its
+27.56 fF on a one-load net, whose route was not traced. The three antenna
+nets are an SRAM address net and an SRAM clock net on met4 and a reset
+net on met1 (``net1865`` at ``u_tile3/stage[12]``, ratio 644.96 against
+400).
+
+6 Own scripts
+=============
+
+On R8's final database, ``make check-floorplan CHECK_STAGE=final`` passes
+(44.6% of the free core with the final cells, hub 58.9%), the scan shift
+simulation passes (9 chains, 0 wrong bits), ``make views-readback``
+passes (11 passed, 0 failed), the four-state simulation of the netlist
+passes (6 passed), and ``make clock-figures`` reads the figures below,
+both clocks now judged.
+
+=====================================  =========  =========  ========
+Figure on the final database           ss         ff         Limit
+=====================================  =========  =========  ========
+clk insertion delay                    3.649 ns   1.356 ns   3.5 ns
+clk skew over register and SRAM pins   0.616 ns   0.187 ns   0.6 ns
+ring_clk insertion delay               2.084 ns   0.727 ns   3.5 ns
+ring_clk skew over register pins       0.284 ns   0.074 ns   0.6 ns
+Port registers from the mean           0.147 ns   0.061 ns   0.3 ns
+=====================================  =========  =========  ========
+
+The clock tree database reads 3.175 ns and 0.314 ns for ``clk`` at ss,
+so the routed wires add 0.47 ns of insertion delay and 0.30 ns of skew.
+The ``clk`` insertion delay misses by 0.149 ns (R7: 0.615 ns) and the
+skew by 0.016 ns (R7 passed at 0.554 ns). ``ring_clk`` passes at both
+corners.
