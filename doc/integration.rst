@@ -156,11 +156,11 @@ Clock         Functional        Scan shift         Notes
 ============  ================  =================  =========================
 
 The insertion delay and skew in the table are targets. On the routed wires
-of the final database (run R7) the core clock measures 4.115 ns of
-insertion delay and 0.554 ns of skew at ss (1.574 and 0.224 ns at ff), so
-the insertion delay is over its target at ss (``runs/routed_r7.rst``,
-section 6); the views carry the measured delays. The insertion delay and
-skew of ``ring_clk`` have not yet been measured on a routed database.
+of the final database (run R8) the core clock measures 3.649 ns of
+insertion delay and 0.616 ns of skew at ss (1.356 and 0.187 ns at ff), so
+both are just over their targets at ss, and ``ring_clk`` measures 2.084 ns
+and 0.284 ns at ss (0.727 and 0.074 ns at ff) (``runs/routed_r8.rst``,
+section 6). The views carry the measured delays.
 
 The external delays that the chip may use at the ports are given below.
 They count from the clock edge at the block's mean register arrival, which
