@@ -444,3 +444,49 @@ R7 against 204.38 um on R6, with tile 3's logic in it; where the
 violations lay was not read, since the router writes its report only at
 the end. Revision B's sign-off on R7 was not run, and B5 on R6 (section
 9) remains its last whole sign-off.
+
+11 Run B7 on R8
+===============
+
+B7 is ``make revision-b BUILD=build/pnr NUM_CORES=10`` on the final
+database of run R8 (``runs/routed_r8.rst``), the first revision A with
+the mended RTL and an antenna stage on the new outline. The ECO freed the
+met3 band of the east channel (y = 485.52 to 512.72 um), placed the 30
+enhanced-layer pins on it, resized 30 port buffers and placed 180
+repeaters on 53 of the 60 bus nets. Its first detailed route of the
+changed nets went from 3,048 violations to 10 in 33 iterations and
+stopped there; the bus repair on the extracted wires then resized or
+moved 14 cells and unrouted 28 nets, and the second detailed route ended
+after 16 iterations with 24 shorts on met1, south of the band (x = 1,483
+to 1,532 um, y = 313 to 421 um). The stage took 53 minutes (B6 on R7 was
+stopped at 332 violations after 20 iterations). At the end of the ECO the
+ports read, on its own extraction at ss::
+
+    fft_setup_slack_ns 2.975
+    el_setup_slack_ns 0.942
+
+The antenna stage on revision B's database found 26 nets over the rule,
+placed 76 diodes in its first round and routed them and every short away
+(0 violations), and placed 15 diodes in its second round, which left 2
+nets over the rule. ``scripts/revision_b_changes.tcl`` reads the two final
+databases::
+
+    # 301 of 73244 instances changed (0.41%; at most 2% allowed): 271 added, 30 resized, 0 moved, 0 removed
+    # 91 of the added cells are antenna diodes
+
+Revision B's sign-off groups for timing, electrical, clocks, antennas and
+``[frozen]`` were run first on their own to write the pending rows, and
+the whole run followed with ``--record``::
+
+    SIGNOFF OPEN okehampton_che_b (not signed off): 26 passed; open: antenna, slack, clocks, electrical; not applicable: rebuilt, levels, faults, record
+
+``[frozen]``, DRC, LVS, routing, equivalence, the benches and both goals
+pass. The open checks are revision A's misses carried into B: setup
+-0.296 ns at ss on the loop (none on the moved bus), 716 slew pins at ss
+(revision A: 702) and 9 capacitance pins, 14 clock pins at 154.84 ps at
+tt, and 2 antenna nets, an SRAM clock net and a reset net that revision
+A's check also lists. ``make views-readback-b`` passes (11 passed, 0
+failed) and ``make check-floorplan-b`` passes (44.9% of the free core,
+hub 59.1%). The ports' slack on sign-off's own extraction was not read
+out separately; the ECO's extraction gives +2.975 ns at the FFT inputs
+and +0.942 ns at the enhanced-layer outputs against revision B's budgets.

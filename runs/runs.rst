@@ -120,7 +120,7 @@ scratch folder at three threads, and M1 on to the clock tree stage
 Run R8 is the default flow at commit 81e0b35, with the RTL of design
 review findings R20 to R23 mended, in ``build/pnr`` on a new machine. T1
 is the same flow on the RTL before the mends, stopped after its global
-route, and E8 the repair stage's resizing alone on a copy of R8's
+route, B7 revision B built from R8's final database, and E8 the repair stage's resizing alone on a copy of R8's
 detailed route (``runs/routed_r8.rst``). R8's detailed-route row gives the
 repair stage's extraction of those wires.
 
@@ -234,5 +234,7 @@ R8         cts               +0.017    0.000      +0.098    n/a         n/a     
 R8         balance           n/a       n/a        n/a       91          n/a     n/a         routed_r8.rst
 R8         groute, repaired  -0.519    -4.693     +0.096    94          n/a     577,631     routed_r8.rst
 R8         droute, 18 iter.  -0.301    -1.620     +0.089    94          0       577,631     routed_r8.rst
+R8         final, antenna    -0.296    -1.645     +0.085    n/a         0       578,147     routed_r8.rst
 E8         eco, crashed      n/a       n/a        n/a       n/a         n/a     n/a         routed_r8.rst
+B7         final, antenna    -0.296    -1.642     +0.085    n/a         0       581,430     revision_b.rst
 =========  ================  ========  =========  ========  ==========  ======  ==========  ======================

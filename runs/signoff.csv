@@ -14,16 +14,16 @@ okehampton_che,synth_cells,49345
 okehampton_che,timed_endpoints,33303
 okehampton_che,wire_length_um,2.43038e+06
 okehampton_che_b,bench_cell_rate_pct,100
-okehampton_che_b,cell_area_um2,660451
-okehampton_che_b,core_area_um2,6.82815e+06
-okehampton_che_b,die_area_um2,6.99683e+06
-okehampton_che_b,excepted_endpoints,3078
+okehampton_che_b,cell_area_um2,581434
+okehampton_che_b,core_area_um2,6.32391e+06
+okehampton_che_b,die_area_um2,6.41864e+06
+okehampton_che_b,excepted_endpoints,3042
 okehampton_che_b,exceptions,10
-okehampton_che_b,hold_slack_ns,0.057968
+okehampton_che_b,hold_slack_ns,0.085054
 okehampton_che_b,max_delays_ns,12.66
 okehampton_che_b,period_ns,12.66
-okehampton_che_b,power_mw,143.219
-okehampton_che_b,setup_slack_ns,-0.421279
-okehampton_che_b,synth_cells,83423
-okehampton_che_b,timed_endpoints,33460
-okehampton_che_b,wire_length_um,3.34118e+06
+okehampton_che_b,power_mw,133.971
+okehampton_che_b,setup_slack_ns,-0.296026
+okehampton_che_b,synth_cells,49345
+okehampton_che_b,timed_endpoints,33305
+okehampton_che_b,wire_length_um,2.50979e+06

@@ -14,8 +14,7 @@ nine SRAM macros in an L-shaped outline around the FFT.
 ## Status
 
 The block is routed at full size inside the bounding box fixed at RTL
-freeze. It is **not signed off**. Revision A ends SIGNOFF OPEN, and
-revision B has not been rebuilt to a final database on the current RTL.
+freeze. It is **not signed off**. Both revisions end SIGNOFF OPEN.
 The figures below come from run R8, built by `make` at commit 81e0b35
 (the RTL and flow files it names; records and scripts later), unless a row
 names another run.
@@ -48,13 +47,15 @@ limits; `ring_clk` passes. Every failure is listed in `signoff/pending`.
 
 Revision B, the enhanced-layer bus moved to the east edge, is an ECO on
 revision A's final database (`flow/revision_b.tcl`). Its rebuild on R8
-(B7) placed 180 repeaters on 53 nets; its first detailed route ended with
-10 violations, and the detailed route after the bus repair on the
-extracted wires had not ended when the session closed, so revision B has
-no final database on the current RTL and no sign-off on it
-(`runs/revision_b.rst`, section 11). Its last whole sign-off is B5's, on
-run R6 with the RTL before the mends and the wider outline: SIGNOFF OPEN,
-27 passed (section 9).
+(B7, `runs/revision_b.rst`, section 11) placed 180 repeaters on 53 bus
+nets and resized 30 port buffers; its detailed routes left 24 shorts,
+which its antenna stage routed away. It changes 301 of 73,244 instances
+(0.41%, 91 of them diodes), and its ports read +2.975 ns at the FFT inputs
+and +0.942 ns at the enhanced-layer outputs against revision B's budgets
+on the ECO's extraction. Its sign-off, recorded, ends SIGNOFF OPEN with
+26 checks passed, `[frozen]`, DRC and LVS among them; the open checks are
+revision A's misses carried into it (716 slew pins at ss against
+revision A's 702, and 2 antenna nets).
 
 Closed:
 - specification, interface, design review table (findings R1 to R24,
@@ -94,7 +95,9 @@ Closed:
   (44.6% of the free core with the final cells, hub 58.9%), the scan
   shift simulation passes (9 chains, 0 wrong bits), the four-state
   simulation passes, and `make views-readback` reads every hand-off view
-  back with the kit alone (11 passed, 0 failed).
+  back with the kit alone (11 passed, 0 failed); on B7 `make
+  views-readback-b` (11 passed, 0 failed) and `make check-floorplan-b`
+  (44.9%, hub 59.1%) pass.
 
 Open:
 - setup at ss: -0.296 ns on 20 endpoints of the correction loop, whose
@@ -120,8 +123,8 @@ Open:
 - utilization: the synthesized cells fill about a third of the free core,
   not the 45% the outline was sized for at freeze (44.6% with the final
   cells, within the floorplan check's window);
-- revision B on the current RTL: B7's detailed route did not end within
-  the session; no database, no sign-off;
+- revision B (B7) carries revision A's misses and 14 more slew pins, and
+  its antenna stage leaves 2 nets over the rule;
 - release 1.0 has not been run: no single `make signoff` from a clean
   checkout has built both revisions with these flow files.
 
@@ -131,8 +134,7 @@ The table gives each target of the statement of work against the measured
 result, with the run and commit that produced it. R8 is revision A built
 by the committed default flow at commit 81e0b35, its final database taken
 from the antenna stage; R7 is the run before it, on the RTL before the
-mends; B5 is revision B, built from run R6 on the RTL before the mends and
-the wider outline.
+mends; B7 is revision B built from R8.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -157,8 +159,9 @@ the wider outline.
 | Antenna rule | no violation | 3 nets over after two antenna rounds (R7 without the stage: 50) | signoff antenna on R8, 81e0b35 |
 | Static IR drop | 3% per rail | 0.046% (0.832 mV, an estimate) | signoff ir on R8, 81e0b35 |
 | Power at tt | none given | 133.69 mW, an estimate (SRAMs 5 mW each) | signoff power on R8, 81e0b35 |
-| Revision B disturbance | at most 2% of instances | 197 of 117,148 instances (0.17%) on B5, 255 with the antenna stage's diodes | revision_b on R6 with A6 (B5), 38b3621 |
-| Revision B port budgets | FFT 6.9 ns, enhanced 6.3 ns | enhanced outputs +1.001 ns, FFT inputs +1.920 ns at ss on B5's extracted wires | revision_b and signoff on R6 with A6 (B5), 38b3621 |
+| Revision B disturbance | at most 2% of instances | 301 of 73,244 instances (0.41%), 91 of them antenna diodes | revision_b_changes on B7, 81e0b35 |
+| Revision B port budgets | FFT 6.9 ns, enhanced 6.3 ns | FFT inputs +2.975 ns, enhanced outputs +0.942 ns at ss on the ECO's extraction | revision_b on B7, 81e0b35 |
+| Revision B sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; open slack, electrical, clocks, antenna (2 nets) | signoff on B7, 81e0b35 |
 
 ## Documents
 
