@@ -217,8 +217,8 @@ keep their values. ``APPLY`` is refused until ``CORE_RESET`` clears. An
 apply that was taken and not yet acknowledged is cancelled, so
 ``APPLY_PENDING`` clears without a copy and ``APPLY_FAILED`` is set. An
 ``APPLY`` whose byte 1 is taken at the first ``ring_clk`` edge after the
-core reset is asserted (at worst at the second) is still acknowledged, and
-is then cancelled in the same way.
+core reset is asserted is refused, unless the flag's flop resolves late
+(specification 6.3); it is then acknowledged and cancelled in the same way.
 
 A ring reset alone returns the registers to their defaults and drops every
 frame byte while it is asserted, with ``ring_out_valid`` at 0. The core keeps
@@ -279,7 +279,8 @@ Ring frame during a core reset            Reads and register writes are taken.
                                           A write to ``APPLY`` is refused
                                           without an acknowledge and sets
                                           ``APPLY_FAILED``, except at the
-                                          first edges that section 5.1 gives.
+                                          first edge when the flag's flop
+                                          resolves late (section 5.1).
 Core reset against a taken apply          The apply is cancelled without a
                                           copy and sets ``APPLY_FAILED``, even
                                           when the core had copied it, because

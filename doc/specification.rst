@@ -636,9 +636,9 @@ flop resolves late. The release takes two edges.
   flag is still set. While the flag is low, ``CORE_RESET`` reads 1, the ring
   refuses ``APPLY``, and an apply that was taken and not yet acknowledged is
   cancelled. Both set ``APPLY_FAILED``. An ``APPLY`` whose byte 1 is taken at
-  the first ``ring_clk`` edge after the assertion (at one of the first two
-  when the flop resolves late) is still acknowledged on the ring and is then
-  cancelled in the same way.
+  the first ``ring_clk`` edge after the assertion is refused, or, when the
+  flop resolves late, acknowledged on the ring and then cancelled in the
+  same way.
 * On the release of the core reset, the acknowledge toggle is loaded from
   the synchronized request toggle, so no apply appears. The ready flag is
   set at the ``clk`` edge after the last load, and the ring takes ``APPLY``
