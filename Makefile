@@ -23,17 +23,20 @@ ifneq ($(filter-out fast,$(LOOP_ADDERS)),)
 $(error LOOP_ADDERS must be empty or fast, not $(LOOP_ADDERS))
 endif
 
-# The final stage takes the antenna stage's database (flow/antenna.tcl),
+# The final stage takes the repair stage's database (flow/eco.tcl), made on
+# the extracted wires of the antenna stage's database (ECO_INPUT=antenna),
 # which repairs antennas on the detailed route's wires (ANTENNA_INPUT=droute).
-# FINAL_INPUT=droute takes the detailed route's database. The repair stage on
-# extracted wires (flow/eco.tcl) reads the antenna stage's database
-# (ECO_INPUT=antenna), and a second antenna stage on its routed wires writes
-# eco_antenna.odb (FINAL_INPUT=eco_antenna); the repair stage's runs on R4
-# have not yet given a database to take (runs/routed_r4.rst, sections 7 to 9).
-FINAL_INPUT   ?= antenna
+# The repair stage plans its edits in a session of its own
+# (flow/eco_plan.tcl): a delay buffer ahead of each core clock sink that the
+# routed wires left too early, and setup repair by resizing alone; it routes
+# again only the nets of the cells it changed. ECO_SIZE_ONLY=0 runs its
+# older repair with buffering instead (runs/routed_r4.rst, sections 7 to 9).
+# FINAL_INPUT=antenna takes the antenna stage's database, as run R8 did, and
+# FINAL_INPUT=eco_antenna a second antenna stage on the repair's wires.
+FINAL_INPUT   ?= eco
 ANTENNA_INPUT ?= droute
 ECO_INPUT     ?= antenna
-ECO_SIZE_ONLY ?=
+ECO_SIZE_ONLY ?= 1
 # The detailed route reads the global-route stage's database, or with
 # DROUTE_INPUT=grepair that of the repair on a fresh global route
 # (flow/grepair.tcl).
@@ -205,7 +208,7 @@ VARS_groute = GROUTE_MAX_WIRE=$(GROUTE_MAX_WIRE)
 HASH_grepair = $(BUILD)/groute.odb $(BACK_TCL) flow/grepair.tcl flow/antennas.tcl flow/global_route.tcl
 HASH_droute = $(BUILD)/$(DROUTE_INPUT).odb $(BACK_TCL) flow/droute.tcl flow/antennas.tcl
 VARS_droute = DROUTE_INPUT=$(DROUTE_INPUT)
-HASH_eco    = $(BUILD)/$(ECO_INPUT).odb $(BACK_TCL) flow/eco.tcl flow/extract.tcl flow/antennas.tcl flow/names.tcl flow/clock_repair.tcl flow/clock_slew.tcl flow/eco_start.tcl flow/eco_procs.tcl
+HASH_eco    = $(BUILD)/$(ECO_INPUT).odb $(BACK_TCL) flow/eco.tcl flow/eco_plan.tcl flow/extract.tcl flow/antennas.tcl flow/names.tcl flow/clock_procs.tcl flow/clock_repair.tcl flow/clock_slew.tcl flow/eco_start.tcl flow/eco_procs.tcl
 HASH_antenna = $(BUILD)/$(ANTENNA_INPUT).odb $(BACK_TCL) flow/antenna.tcl flow/eco_procs.tcl flow/antennas.tcl flow/names.tcl
 VARS_antenna = ANTENNA_INPUT=$(ANTENNA_INPUT)
 VARS_eco    = ECO_INPUT=$(ECO_INPUT) ECO_SIZE_ONLY=$(ECO_SIZE_ONLY)
@@ -252,12 +255,16 @@ $(BUILD)/droute.odb: $(BUILD)/droute.hash
 	> $(BUILD)/logs/droute.log 2>&1 || { tail -n 5 $(BUILD)/logs/droute.log; exit 1; }
 
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
-	$(call RUN_STAGE,eco)
+	mkdir -p $(BUILD)/logs $(BUILD)/reports && \
+	$(STAGE_ENV) NUM_CORES=$(ECO_THREADS) $(OPENROAD) -no_init -exit -threads $(ECO_THREADS) flow/eco.tcl \
+	> $(BUILD)/logs/eco.log 2>&1 || { tail -n 5 $(BUILD)/logs/eco.log; exit 1; }
 
 # A detailed route repeats only at the thread count it ran at. Runs A2 and A4
 # routed the diodes' nets at six threads; from R5 on the stage runs at the
 # detailed route's fourteen.
 ANTENNA_THREADS ?= $(DROUTE_THREADS)
+# The repair stage routes at twelve threads, as run E9 did.
+ECO_THREADS ?= 12
 $(BUILD)/antenna.odb: $(BUILD)/antenna.hash
 	mkdir -p $(BUILD)/logs $(BUILD)/reports && \
 	$(STAGE_ENV) NUM_CORES=$(ANTENNA_THREADS) $(OPENROAD) -no_init -exit -threads $(ANTENNA_THREADS) flow/antenna.tcl \

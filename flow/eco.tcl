@@ -1,11 +1,12 @@
 # ------------------------------------------------------------------------------
-# eco.tcl    Timing and slew repair on extracted wires
+# eco.tcl    Timing repair on extracted wires
 # ------------------------------------------------------------------------------
 
 source flow/settings.tcl
 source flow/stages.tcl
 source flow/antennas.tcl
 source flow/names.tcl
+source flow/clock_procs.tcl
 source flow/clock_repair.tcl
 source flow/eco_procs.tcl
 
@@ -61,14 +62,36 @@ exec env CLOCK_SLEW_DB=$build_dir/eco_start.odb CLOCK_SLEW_OUT=$report_dir/eco_c
 
 remove_fillers
 
-# ECO_SIZE_ONLY=1 resizes cells in place for setup and adds nothing, so that
-# only the resized cells' nets are routed again.
+# ECO_SIZE_ONLY=1 (the default) makes the edits planned on the extracted
+# wires, a delay buffer ahead of each clock sink that arrives too early and
+# cells resized for setup, so that only their nets are routed again.
 set size_only [expr {[info exists ::env(ECO_SIZE_ONLY)] && $::env(ECO_SIZE_ONLY) eq "1"}]
 if {$size_only} {
-    set_case_analysis 0 [get_ports {test_mode scan_en}]
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
-        -skip_buffering -skip_buffer_removal -skip_size_down
-    unset_case_analysis [get_ports {test_mode scan_en}]
+    # The edits are planned in a session of their own (flow/eco_plan.tcl) and
+    # made here: a delay buffer ahead of each clock sink that arrives too
+    # early, and the setup repair's resized cells.
+    set plan_file $report_dir/eco_plan.txt
+    file delete -force $plan_file
+    foreach plan_step {clock setup} {
+        exec env ECO_PLAN_DB=$build_dir/eco_start.odb ECO_PLAN_SPEF=$build_dir/eco_before ECO_PLAN_OUT=$plan_file \
+            ECO_PLAN_STEP=$plan_step openroad -no_init -exit -threads $::num_cores flow/eco_plan.tcl >@ stdout 2>@ stderr
+    }
+    set delay_master [[ord::get_db] findMaster $delay_buffer_cell]
+    set delays 0
+    set file [open $plan_file]
+    set edits [split [string trim [read $file]] \n]
+    close $file
+    set counts [dict create delay 0 size 0]
+    foreach edit $edits {
+        lassign $edit kind name value
+        switch -- $kind {
+            delay { delay_sink $name $value }
+            size  { [$block findInst $name] swapMaster [[ord::get_db] findMaster $value] }
+            default { error "eco: unknown edit '$edit' in $plan_file" }
+        }
+        dict incr counts $kind
+    }
+    puts "eco: [dict get $counts delay] delay buffers and [dict get $counts size] resized cells from $plan_file"
 } else {
     repair_clock_slew $report_dir/eco_clock_slew_before.txt
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
@@ -131,6 +154,10 @@ if {$changed} {
     # where a round on the detailed route's database read from disk ran.
     puts "eco: [check_antennas -report_file $report_dir/eco_antennas.rpt] nets over the antenna rule"
 }
+# The tie cells' padding serves the legalization above. With it still set,
+# fill placed beside a tie cell failed the padding check (DPL-0011, DPL-0033),
+# as in revision B (flow/revision_b.tcl).
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement $fill_cells
 global_connect
 check_placement -verbose -report_file_name $report_dir/eco_check.rpt
