@@ -208,7 +208,7 @@ VARS_groute = GROUTE_MAX_WIRE=$(GROUTE_MAX_WIRE)
 HASH_grepair = $(BUILD)/groute.odb $(BACK_TCL) flow/grepair.tcl flow/antennas.tcl flow/global_route.tcl
 HASH_droute = $(BUILD)/$(DROUTE_INPUT).odb $(BACK_TCL) flow/droute.tcl flow/antennas.tcl
 VARS_droute = DROUTE_INPUT=$(DROUTE_INPUT)
-HASH_eco    = $(BUILD)/$(ECO_INPUT).odb $(BACK_TCL) flow/eco.tcl flow/eco_plan.tcl flow/extract.tcl flow/antennas.tcl flow/names.tcl flow/clock_procs.tcl flow/clock_repair.tcl flow/clock_slew.tcl flow/eco_start.tcl flow/eco_procs.tcl
+HASH_eco    = $(BUILD)/$(ECO_INPUT).odb $(BACK_TCL) flow/eco.tcl flow/eco_plan.tcl flow/eco_edits.tcl flow/extract.tcl flow/antennas.tcl flow/names.tcl flow/clock_procs.tcl flow/clock_repair.tcl flow/clock_slew.tcl flow/eco_start.tcl flow/eco_procs.tcl
 HASH_antenna = $(BUILD)/$(ANTENNA_INPUT).odb $(BACK_TCL) flow/antenna.tcl flow/eco_procs.tcl flow/antennas.tcl flow/names.tcl
 VARS_antenna = ANTENNA_INPUT=$(ANTENNA_INPUT)
 VARS_eco    = ECO_INPUT=$(ECO_INPUT) ECO_SIZE_ONLY=$(ECO_SIZE_ONLY)

@@ -9,6 +9,7 @@ source flow/names.tcl
 source flow/clock_procs.tcl
 source flow/clock_repair.tcl
 source flow/eco_procs.tcl
+source flow/eco_edits.tcl
 
 # The repair reads the antenna stage's database (ECO_INPUT=antenna, the
 # default), so that it sees the diodes on the routed wires, or the detailed
@@ -81,17 +82,18 @@ if {$size_only} {
     set file [open $plan_file]
     set edits [split [string trim [read $file]] \n]
     close $file
-    set counts [dict create delay 0 size 0]
+    set counts [dict create delay 0 size 0 net 0 cell 0 pin 0]
     foreach edit $edits {
         lassign $edit kind name value
         switch -- $kind {
             delay { delay_sink $name $value }
             size  { [$block findInst $name] swapMaster [[ord::get_db] findMaster $value] }
+            net - cell - pin { make_added_edit $edit }
             default { error "eco: unknown edit '$edit' in $plan_file" }
         }
         dict incr counts $kind
     }
-    puts "eco: [dict get $counts delay] delay buffers and [dict get $counts size] resized cells from $plan_file"
+    puts "eco: [dict get $counts delay] delay buffers, [dict get $counts size] resized cells and [dict get $counts cell] hold buffers from $plan_file"
 } else {
     repair_clock_slew $report_dir/eco_clock_slew_before.txt
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin

@@ -34,7 +34,7 @@
 source flow/settings.tcl
 source flow/stages.tcl
 source flow/clock_procs.tcl
-source flow/eco_procs.tcl
+source flow/eco_edits.tcl
 
 read_db $::env(ECO_PLAN_DB)
 read_timing_views
@@ -91,8 +91,12 @@ if {$step eq "clock"} {
         [dict size $sinks] $earliest $latest [expr {$latest - $earliest}]]
     set delayed 0
     set early {}
+    set earliest_kept $latest
     dict for {name arrival} $sinks {
-        if {$arrival >= $latest - $eco_skew_goal} continue
+        if {$arrival >= $latest - $eco_skew_goal} {
+            set earliest_kept [expr {min($earliest_kept, $arrival)}]
+            continue
+        }
         set pin [get_pins $name]
         set inst_name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
         set pin_name [get_property $pin lib_pin_name]
@@ -111,7 +115,17 @@ if {$step eq "clock"} {
     # registers launch keep $eco_launch_keep ns and the hold paths into them
     # $eco_hold_keep ns, both read again after each buffer; at most
     # $eco_leaf_delays a leaf. A delayed leaf stays within the sinks' spread,
-    # so neither the skew nor the insertion delay grows.
+    # so neither the skew nor the insertion delay grows: a buffer is kept only
+    # while the latest of the leaf's sinks stays $eco_spread_keep ns inside
+    # the latest sink of the tree and the earliest sink plus the skew goal.
+    # The buffer's own net has no wire here, and once placed and routed a
+    # buffer delayed its sinks more than this session read: 0.024 to
+    # 0.039 ns ahead of hub leaves and 0.037 to 0.081 ns ahead of clock
+    # gates (run E11, where the latest sink read 3.609 ns here and 3.690 ns
+    # on the extracted wires); the limit allows 0.085 ns. Without any limit
+    # (run E10) the latest sink moved from 3.649 to 3.869 ns and the skew to
+    # 0.761 ns.
+    set eco_spread_keep 0.085
     set eco_setup_goal  0.05
     set eco_launch_keep 0.10
     set eco_hold_keep   0.05
@@ -119,6 +133,15 @@ if {$step eq "clock"} {
     set delay_master [[ord::get_db] findMaster $delay_buffer_cell]
     set delays 0
     foreach item $early { delay_sink {*}$item }
+    proc latest_sink {terms period} {
+        set latest 0.0
+        foreach term $terms {
+            set arrival [sink_arrival [sta::find_pin [$term getName /]] $period]
+            if {$arrival ne ""} { set latest [expr {max($latest, $arrival)}] }
+        }
+        return $latest
+    }
+    set spread_limit [expr {min($latest, $earliest_kept + $eco_skew_goal) - $eco_spread_keep}]
     set_case_analysis 0 [get_ports {test_mode scan_en}]
     proc worst_slack_of {paths} {
         set worst 1e9
@@ -139,7 +162,8 @@ if {$step eq "clock"} {
         set added 0
         foreach leaf $leaves {
             if {[dict exists $leaf_count [$leaf getName]] && [dict get $leaf_count [$leaf getName]] >= $eco_leaf_delays} continue
-            set cells [lmap term [clock_sinks [[tree_output_or_gclk $leaf] getNet]] { get_cells [[$term getInst] getName] }]
+            set terms [clock_sinks [[tree_output_or_gclk $leaf] getNet]]
+            set cells [lmap term $terms { get_cells [[$term getInst] getName] }]
             if {![llength $cells]} continue
             set launch [worst_slack_of [find_timing_paths -from $cells -path_delay max]]
             set hold   [worst_slack_of [find_timing_paths -to $cells -path_delay min]]
@@ -147,10 +171,12 @@ if {$step eq "clock"} {
             set buffer [delay_sink [$leaf getName] $input]
             set launch_after [worst_slack_of [find_timing_paths -from $cells -path_delay max]]
             set hold_after   [worst_slack_of [find_timing_paths -to $cells -path_delay min]]
-            if {$launch_after < $eco_launch_keep || $hold_after < $eco_hold_keep} {
-                # Taken out again: the leaf's own paths have no room
+            set sink_after [latest_sink $terms $period]
+            if {$launch_after < $eco_launch_keep || $hold_after < $eco_hold_keep || $sink_after > $spread_limit} {
+                # Taken out again: the leaf's own paths or the tree's spread have no room
                 remove_delay_sink $leaf $input $buffer
-                puts [format "eco plan: no delay ahead of %s (launch %.3f, hold %.3f ns with it)" [$leaf getName] $launch_after $hold_after]
+                puts [format "eco plan: no delay ahead of %s (launch %.3f, hold %.3f ns, latest sink %.3f ns with it)" \
+                    [$leaf getName] $launch_after $hold_after $sink_after]
                 dict set leaf_count [$leaf getName] $eco_leaf_delays
                 continue
             }
@@ -158,11 +184,25 @@ if {$step eq "clock"} {
             dict incr leaf_count [$leaf getName]
             incr added
             incr delayed
-            puts [format "eco plan: round %d, delay ahead of %s (%d sinks; launch %.3f to %.3f, hold %.3f to %.3f ns)" \
-                $round [$leaf getName] [llength $cells] $launch $launch_after $hold $hold_after]
+            puts [format "eco plan: round %d, delay ahead of %s (%d sinks; launch %.3f to %.3f, hold %.3f to %.3f ns, latest sink %.3f ns)" \
+                $round [$leaf getName] [llength $cells] $launch $launch_after $hold $hold_after $sink_after]
         }
         if {!$added} break
     }
+    report_worst_slack -max -digits 3
+    report_tns -digits 3
+    report_worst_slack -min -digits 3
+
+    # Hold. The delayed leaves take hold slack from the short paths into
+    # their registers (run E9: +0.089 to +0.032 ns at ff). Hold buffers bring
+    # it back to $eco_hold_goal ns on the extracted wires, which keeps the
+    # +0.085 ns that R8 signed off with; their nets carry no wire here.
+    set eco_hold_goal 0.10
+    set before [block_names]
+    repair_timing -hold -hold_margin $eco_hold_goal -verbose
+    set hold_edits [added_edits $before]
+    foreach edit $hold_edits { puts $plan $edit }
+    puts "eco plan: [llength $hold_edits] edits of the hold repair"
     report_worst_slack -max -digits 3
     report_tns -digits 3
     report_worst_slack -min -digits 3
@@ -191,6 +231,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap 
     -skip_buffering -skip_buffer_removal -skip_size_down -verbose
 report_worst_slack -max -digits 3
 report_tns -digits 3
+
 unset_case_analysis [get_ports {test_mode scan_en}]
 report_worst_slack -min -digits 3
 

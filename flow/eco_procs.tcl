@@ -321,30 +321,3 @@ proc drc_count {report} {
     close $file
     return $count
 }
-
-# One delay buffer ahead of a clock sink pin, placed at the pin (the caller
-# sets ::delay_master and ::delays; the names are clk_late_N)
-proc delay_sink {inst_name pin_name} {
-    set term [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
-    set buffer [lindex [insert_delays $term 1 clk_late] 0]
-    set box [$term getBBox]
-    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    return $buffer
-}
-
-# Output term of a clock tree cell or clock gate
-proc tree_output_or_gclk {inst} {
-    if {[is_clock_gate $inst]} { return [$inst findITerm GCLK] }
-    return [tree_output $inst]
-}
-
-# Takes out a delay buffer that delay_sink put ahead of a pin
-proc remove_delay_sink {inst pin_name buffer} {
-    set term [$inst findITerm $pin_name]
-    set inner [$term getNet]
-    set outer [[$buffer findITerm A] getNet]
-    $term disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $inner
-    $term connect $outer
-}
