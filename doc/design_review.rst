@@ -22,7 +22,8 @@ revision B. Findings R10 to R14 come from a second review of the plan, made
 after RTL freeze; R13 showed no fault in the design. Findings R15 to R19
 were found in the layout runs and are listed with their fixes. Findings
 R20 to R24 were found after the first routed runs, four in the RTL's
-function and crossings and one in the project's own clock check. A moderate one costs margin that the floorplan needs. A later
+function and crossings and one in the project's own clock check. R25 was
+found in the layout of the mended RTL. A moderate one costs margin that the floorplan needs. A later
 change to the architecture is reviewed in the same way and added here.
 
 2 Findings
@@ -228,8 +229,10 @@ refer to the design specification unless another document is named.
        grew from 0.460 ns balanced on the global route to 0.851 ns on
        extracted wires (run R6).
      - moderate
-     - None yet. The rule was taken off because the router dropped it net
-       by net with overflow left, and rerouted the block each time.
+     - The rule stays off; it was taken off because the router dropped it
+       net by net with overflow left, and rerouted the block each time.
+       The repair stage delays the sinks that the routed wires leave
+       early (R25).
      - ``scripts/clock_figures.tcl`` on each final database.
      - open
    * - R17
@@ -318,6 +321,23 @@ refer to the design specification unless another document is named.
        ``ring_clk`` register delayed (``runs/clock_figures.rst``, section
        5).
      - fixed
+   * - R25
+     - Nothing repaired the block after routing. The global route repairs
+       before it places antenna diodes, and the routed wires delay the
+       clock tree unevenly, so run R8 missed setup by 0.296 ns at ss on
+       20 loop endpoints and its ``clk`` skew read 0.616 ns, both worse
+       than before the RTL mends (R7: 0.201 ns and 0.554 ns).
+     - serious
+     - A repair stage on the routed database (``flow/eco.tcl``,
+       ``flow/eco_plan.tcl``): a delay buffer ahead of each clock sink
+       that arrives too early, delay buffers ahead of the leaves that
+       clock failing loop endpoints (useful skew within the tree's
+       spread), cells sized up for setup and hold buffers; the final
+       stage takes its database.
+     - Sign-off's slack group and ``make clock-figures`` on each final
+       database (``runs/repair_e13.rst``).
+     - partly fixed: skew met (0.542 ns at ss, run E13); setup at ss
+       -0.179 ns on 11 endpoints
 
 3 Cases without a fault
 =======================

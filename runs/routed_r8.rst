@@ -53,9 +53,9 @@ buffered at its 400 um wire cap. The rounds left one net over the rule
 on the route's estimate, and the diode spread moved 1,073 diodes out of
 crowded squares. The diodes cost 0.235 ns of setup at the global route,
 because the repair runs before them. R7's record gives 152 diodes for the
-same rounds, on the same flow files apart from the SRAM views, whose
-output diffusion area reaches only the 64 SRAM output nets; the cause of
-the difference was not traced. The same flow on the RTL before the mends
+same rounds, on the same flow files apart from the SRAM views; run T2
+shows that neither those views nor the RTL mends make the count
+(``runs/repair_e13.rst``, section 2). The same flow on the RTL before the mends
 (a trial in a scratch folder, stopped after its global route) placed
 2,676.
 
@@ -133,9 +133,10 @@ The worst setup path runs from ``u_loop/g_point[0].distance_sum[4]`` to
 ``u_loop/hold_v[6]`` in the correction loop. The worst slew pins sit on
 ``u_input`` nets, and the worst capacitance pin is
 ``u_config/front_cfg[102]`` (383 fF against 206.9 fF), on a net without
-diodes, whose loads gained the ``NOC`` comparison. The SRAM read nets now
-carry no diode (R7: up to 17 on ``u_lookahead/read_word[2]``), but
-``u_tile0/u_grid_even/u_sram/dout0[16]`` still reads 123.6 fF against its
+diodes, whose loads gained the ``NOC`` comparison. ``u_lookahead/read_word[2]``
+carries no diode (R7: 17), but 23 SRAM read nets carry 32 in all
+(``runs/repair_e13.rst``, section 2), and
+``u_tile0/u_grid_even/u_sram/dout0[16]`` reads 123.6 fF against its
 27.56 fF on a one-load net, whose route was not traced. The three antenna
 nets are an SRAM address net and an SRAM clock net on met4 and a reset
 net on met1 (``net1865`` at ``u_tile3/stage[12]``, ratio 644.96 against

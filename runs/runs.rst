@@ -124,6 +124,15 @@ route, B7 revision B built from R8's final database, and E8 the repair stage's r
 detailed route (``runs/routed_r8.rst``). R8's detailed-route row gives the
 repair stage's extraction of those wires.
 
+Run T2 is the flow of commit 0448a44 to the global route in a scratch folder
+at four threads, from R8's synthesized netlist, with the SRAM run-time LEFs
+as before R8. E9a, E9b, E9, E10, E11 and E13 are the repair stage on R8's
+antenna database at twelve threads, each from the same database, with the
+states of its plan that ``runs/repair_e13.rst`` gives (E12 was stopped in
+its detailed route); their rows are the stage's own extraction after
+routing. R8's final database is now E13's, whose row gives sign-off's
+figures, and B8 is revision B built from it.
+
 =========  ================  ========  =========  ========  ==========  ======  ==========  ======================
 Run        Stage reached     WNS, ns   TNS, ns    Hold, ns  Overflow    DRC     Area, um2   Record
 =========  ================  ========  =========  ========  ==========  ======  ==========  ======================
@@ -237,4 +246,12 @@ R8         droute, 18 iter.  -0.301    -1.620     +0.089    94          0       
 R8         final, antenna    -0.296    -1.645     +0.085    n/a         0       578,147     routed_r8.rst
 E8         eco, crashed      n/a       n/a        n/a       n/a         n/a     n/a         routed_r8.rst
 B7         final, antenna    -0.296    -1.642     +0.085    n/a         0       581,430     revision_b.rst
+T2         groute, repaired  -0.224    -2.509     +0.085    90          n/a     577,215     repair_e13.rst
+E9a        eco               -0.294    -1.904     +0.089    n/a         0       n/a         repair_e13.rst
+E9b        eco               -0.255    -1.375     +0.089    n/a         0       n/a         repair_e13.rst
+E9         eco               -0.131    -0.131     +0.032    n/a         0       n/a         repair_e13.rst
+E10        eco               -0.127    -0.127     +0.084    n/a         0       578,980     repair_e13.rst
+E11        eco               -0.188    -0.700     +0.100    n/a         0       n/a         repair_e13.rst
+E13        eco               -0.179    -0.704     +0.100    n/a         0       578,505     repair_e13.rst
+R8         final, E13        -0.179    -0.685     +0.099    n/a         0       578,505     repair_e13.rst
 =========  ================  ========  =========  ========  ==========  ======  ==========  ======================

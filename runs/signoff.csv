@@ -1,18 +1,18 @@
 name,figure,value
 okehampton_che,bench_cell_rate_pct,100
-okehampton_che,cell_area_um2,578147
+okehampton_che,cell_area_um2,578505
 okehampton_che,core_area_um2,6.32391e+06
 okehampton_che,die_area_um2,6.41864e+06
 okehampton_che,excepted_endpoints,3038
 okehampton_che,exceptions,10
-okehampton_che,hold_slack_ns,0.085054
+okehampton_che,hold_slack_ns,0.09949
 okehampton_che,max_delays_ns,12.66
 okehampton_che,period_ns,12.66
-okehampton_che,power_mw,133.691
-okehampton_che,setup_slack_ns,-0.296026
+okehampton_che,power_mw,133.738
+okehampton_che,setup_slack_ns,-0.178868
 okehampton_che,synth_cells,49345
 okehampton_che,timed_endpoints,33303
-okehampton_che,wire_length_um,2.43038e+06
+okehampton_che,wire_length_um,2.43173e+06
 okehampton_che_b,bench_cell_rate_pct,100
 okehampton_che_b,cell_area_um2,581434
 okehampton_che_b,core_area_um2,6.32391e+06
