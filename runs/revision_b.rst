@@ -490,3 +490,48 @@ failed) and ``make check-floorplan-b`` passes (44.9% of the free core,
 hub 59.1%). The ports' slack on sign-off's own extraction was not read
 out separately; the ECO's extraction gives +2.975 ns at the FFT inputs
 and +0.942 ns at the enhanced-layer outputs against revision B's budgets.
+
+12 Run B8 on R8 with its repair stage E13
+=========================================
+
+B8 is ``make revision-b BUILD=build/pnr NUM_CORES=10`` on the final
+database of run R8 with its repair stage E13 (``runs/repair_e13.rst``),
+at commit 2cbbb58. The ECO freed the met3 band of the east channel
+(y = 485.52 to 512.72 um), placed the 30 enhanced-layer pins on it,
+resized 30 port buffers and placed 180 repeaters on 53 of the 60 bus nets,
+as B7 did. Its first detailed route of the changed nets went from 2,522
+violations to 16; the bus repair on the extracted wires then sized 14
+drivers up in three rounds, resized or moved 12 cells and unrouted 24
+nets, and the second detailed route ended with 28 violations. At the end
+of the ECO the ports read, on its own extraction at ss::
+
+    fft_setup_slack_ns 2.964
+    el_setup_slack_ns 0.873
+
+The antenna stage on revision B's database found 21 nets over the rule,
+placed 61 diodes in its first round and 4 in its second, routed them and
+the ECO's violations away, and left 1 net over the rule on its own check.
+``scripts/revision_b_changes.tcl`` reads the two final databases::
+
+    revision B: 275 of 73265 instances changed (0.38%; at most 2% allowed): 245 added, 30 resized, 0 moved, 0 removed
+    65 of the added cells are antenna diodes
+
+The stages took from 02:17 to 03:38 at ten threads, beside sign-off runs
+of revision A. Revision B's sign-off groups for timing, electrical,
+clocks, antennas and ``[frozen]`` were run first on their own to write the
+pending rows, and the whole run followed with ``--record``::
+
+    SIGNOFF OPEN okehampton_che_b (not signed off): 26 passed; open: antenna, slack, clocks, electrical; not applicable: rebuilt, levels, faults, record
+
+``[frozen]``, DRC, LVS, routing, equivalence, the benches and both goals
+pass.
+
+The open checks are revision A's misses carried into B: setup -0.180 ns
+at ss on 11 loop endpoints (none on the moved bus), 684 slew pins at ss
+(revision A: 682) and 10 capacitance pins, 14 clock pins at 156.42 ps at
+tt, and 1 antenna net, the reset net ``net1865`` that revision A's check
+also lists. ``make views-readback-b`` passes (11 passed, 0 failed) and
+``make check-floorplan-b`` passes (44.9% of the free core, hub 59.1%).
+Against B7 the ports read 0.011 ns less at the FFT inputs and 0.069 ns
+less at the enhanced-layer outputs on the ECO's extraction, both still
+well inside revision B's budgets.

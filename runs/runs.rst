@@ -254,4 +254,5 @@ E10        eco               -0.127    -0.127     +0.084    n/a         0       
 E11        eco               -0.188    -0.700     +0.100    n/a         0       n/a         repair_e13.rst
 E13        eco               -0.179    -0.704     +0.100    n/a         0       578,505     repair_e13.rst
 R8         final, E13        -0.179    -0.685     +0.099    n/a         0       578,505     repair_e13.rst
+B8         final, antenna    -0.180    -0.691     +0.099    n/a         0       581,722     revision_b.rst
 =========  ================  ========  =========  ========  ==========  ======  ==========  ======================

@@ -14,16 +14,16 @@ okehampton_che,synth_cells,49345
 okehampton_che,timed_endpoints,33303
 okehampton_che,wire_length_um,2.43173e+06
 okehampton_che_b,bench_cell_rate_pct,100
-okehampton_che_b,cell_area_um2,581434
+okehampton_che_b,cell_area_um2,581722
 okehampton_che_b,core_area_um2,6.32391e+06
 okehampton_che_b,die_area_um2,6.41864e+06
 okehampton_che_b,excepted_endpoints,3042
 okehampton_che_b,exceptions,10
-okehampton_che_b,hold_slack_ns,0.085054
+okehampton_che_b,hold_slack_ns,0.098833
 okehampton_che_b,max_delays_ns,12.66
 okehampton_che_b,period_ns,12.66
-okehampton_che_b,power_mw,133.971
-okehampton_che_b,setup_slack_ns,-0.296026
+okehampton_che_b,power_mw,134.02
+okehampton_che_b,setup_slack_ns,-0.179501
 okehampton_che_b,synth_cells,49345
 okehampton_che_b,timed_endpoints,33305
-okehampton_che_b,wire_length_um,2.50979e+06
+okehampton_che_b,wire_length_um,2.51078e+06

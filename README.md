@@ -9,15 +9,15 @@ the enhanced layer. It is one flat block, `okehampton_che`, in sky130hd at
 79 MHz (12.66 ns at ss, 1.60 V, 100 C), with about 49,000 standard cells and
 nine SRAM macros in an L-shaped outline around the FFT.
 
-![Routed wires of revision A, run R8: the nine SRAMs (red), the hub in the south-west corner, the strip along the notch, and the north and east channels](runs/routed_r8.png)
+![Routed wires of revision A, run R8 with its repair stage E13: the nine SRAMs (red), the hub in the south-west corner, the strip along the notch, and the north and east channels](runs/routed_e13.png)
 
 ## Status
 
 The block is routed at full size inside the bounding box fixed at RTL
 freeze. It is **not signed off**. Both revisions end SIGNOFF OPEN.
-The figures below come from run R8, built by `make` at commit 81e0b35
-(the RTL and flow files it names; records and scripts later), unless a row
-names another run.
+The figures below come from run R8 with its repair stage E13, built by
+`make` at commit 2cbbb58 (the RTL and flow files it names; records and
+scripts later), unless a row names another run.
 
 Run R8 (`runs/routed_r8.rst`) lays out the RTL with four defects mended
 (design review findings R20 to R23): the pilot reference sign now follows
@@ -27,40 +27,53 @@ does, a symbol cut by an early start before carrier 64 has zero weight
 throughout, and each ready flag is read in the other clock by one
 clocked flop that feeds every user. Each has a case of the generator or a
 directed test that failed on the RTL before the mend (`tb/README.rst`,
-`model/README.rst`). The SRAM read outputs carry inv_1's diffusion area in
-the run-time SRAM LEFs, so their nets no longer collect antenna diodes.
-The clock figures now judge `ring_clk` as well as `clk` (R24).
+`model/README.rst`). The clock figures judge `ring_clk` as well as `clk`
+(R24).
 
 R8's global route left 94 overflowing edges and read -0.519 ns after
 2,701 antenna diodes; the detailed route was clean after 18 iterations
 (1 h 06 min at fourteen threads), and the antenna stage's two rounds left
-3 nets over the rule. Sign-off, recorded (`runs/signoff.csv`), ends
-SIGNOFF OPEN with 25 checks passed: DRC, LVS, routing, equivalence, the
-RTL and gate-level benches, coverage, mutants, crossings, the grid, IR
-drop, power, hold (+0.085 ns) and both goals. It misses setup by 0.296 ns
-at ss on 20 endpoints of the correction loop (R7: 0.201 ns on 57); 702
-pins exceed the slew limit at ss and 9 their capacitance limit; 14 clock
-pins exceed 150 ps at tt (154.84 ps; R7: 33 at 201.61); and 3 nets break
-the antenna rule (R7, without the antenna stage: 50). The `clk` insertion
-delay at ss is 3.649 ns and its skew 0.616 ns, both just over their
-limits; `ring_clk` passes. Every failure is listed in `signoff/pending`.
+3 nets over the rule. The diode count is not the mends' nor the SRAM
+views': the same stage places 2,400 to 2,700 on this machine with or
+without them (runs T1 and T2, `runs/repair_e13.rst`, section 2). The
+repair stage on the routed database (R25, `flow/eco.tcl` with
+`flow/eco_plan.tcl`), run E13, plans its edits on the extracted wires and
+on the global route's estimate: a delay buffer ahead of the one SRAM
+clock pin that arrived 0.07 ns ahead of every other sink, delay buffers
+ahead of 4 hub leaves that clock failing loop endpoints (useful skew,
+kept within the tree's spread), 27 cells sized up for setup and 16 hold
+buffers; it routes only their 90 nets again and ends with no router
+violation. The final stage takes its database.
+
+Sign-off, recorded (`runs/signoff.csv`), ends SIGNOFF OPEN with
+25 checks passed: DRC, LVS, routing, equivalence, the RTL and
+gate-level benches, coverage, mutants, crossings, the grid, IR drop,
+power, hold (+0.099 ns) and both goals. It misses setup by 0.179 ns at
+ss on 11 endpoints of the correction loop (R8 before the repair:
+0.296 ns on 20); 682 pins exceed the slew limit at ss and 10 (R8: 9)
+their capacitance limit; 14 clock pins exceed 150 ps at tt
+(156.87; R8: 154.84 ps); and 2 nets break the antenna rule. The `clk` skew
+now meets its limit at ss and ff (0.542 and 0.186 ns); its
+insertion delay at ss is 3.650 ns, over the 3.5 ns limit.
+Every failure is listed in `signoff/pending`.
 
 Revision B, the enhanced-layer bus moved to the east edge, is an ECO on
 revision A's final database (`flow/revision_b.tcl`). Its rebuild on R8
-(B7, `runs/revision_b.rst`, section 11) placed 180 repeaters on 53 bus
-nets and resized 30 port buffers; its detailed routes left 24 shorts,
-which its antenna stage routed away. It changes 301 of 73,244 instances
-(0.41%, 91 of them diodes), and its ports read +2.975 ns at the FFT inputs
-and +0.942 ns at the enhanced-layer outputs against revision B's budgets
-on the ECO's extraction. Its sign-off, recorded, ends SIGNOFF OPEN with
-26 checks passed, `[frozen]`, DRC and LVS among them; the open checks are
-revision A's misses carried into it (716 slew pins at ss against
-revision A's 702, and 2 antenna nets).
+with E13 (B8, `runs/revision_b.rst`, section 12) placed 180 repeaters on
+53 bus nets and resized 30 port buffers; its detailed routes left 28
+violations, which its antenna stage routed away. It changes 275 of 73,265
+instances (0.38%, 65 of them diodes), and its ports read +2.964 ns at the
+FFT inputs and +0.873 ns at the enhanced-layer outputs against revision
+B's budgets on the ECO's extraction. Its sign-off, recorded, ends
+SIGNOFF OPEN with 26 checks passed, `[frozen]`, DRC and LVS among
+them; the open checks are revision A's misses carried into it (setup
+-0.180 ns on 11 loop endpoints, 684 slew pins at ss against revision A's
+682, 10 capacitance pins, 14 clock pins at 156.42 ps) and 1 antenna net.
 
 Closed:
-- specification, interface, design review table (findings R1 to R24,
+- specification, interface, design review table (findings R1 to R25,
   among them the four RTL defects and the one-clock clock check found
-  after the first routed runs), and integration notes (`doc/`); the
+  after the first routed runs, and the missing repair after routing), and integration notes (`doc/`); the
   specifications settle the open cases of edge and scattered pilots on one
   carrier, stand-in carriers, several copies between symbols, a failed
   acquisition, the type that decides a pilot update, weights that round to
@@ -91,40 +104,45 @@ Closed:
   diodes on the global route, detailed route, antenna stage, fill and GDS;
   DRC, LVS, routing, grid, IR drop (an estimate), power (an estimate),
   port registers and hold pass in sign-off (R8);
-- on R8's final database `make check-floorplan CHECK_STAGE=final` passes
-  (44.6% of the free core with the final cells, hub 58.9%), the scan
+- `clk` skew at ss and ff (0.542 and 0.186 ns on the final database of R8
+  with E13), which the repair stage closes by delaying the one SRAM clock
+  pin that the routed wires had left early (R25);
+- on the final database of R8 with E13 `make check-floorplan
+  CHECK_STAGE=final` passes (44.7% of the free core with the final cells,
+  hub 58.9%), the scan
   shift simulation passes (9 chains, 0 wrong bits), the four-state
   simulation passes, and `make views-readback` reads every hand-off view
-  back with the kit alone (11 passed, 0 failed); on B7 `make
+  back with the kit alone (11 passed, 0 failed); on B8 `make
   views-readback-b` (11 passed, 0 failed) and `make check-floorplan-b`
   (44.9%, hub 59.1%) pass.
 
 Open:
-- setup at ss: -0.296 ns on 20 endpoints of the correction loop, whose
-  sums are chains of full adders (1.0 to 1.25 ns each at ss); the repair
-  on the global route ended at -0.284 ns and the antenna diodes took it to
-  -0.519 ns; no repair runs after routing, since the resizing on the
-  extracted wires (`make eco ECO_SIZE_ONLY=1`, study E8) stopped with a
-  segmentation fault in the global router's callback;
-- slew and capacitance: 702 slew pins and 9 capacitance pins at ss, among
-  them `u_config/front_cfg[102]` (383 fF) and SRAM read outputs such as
-  `u_tile0/u_grid_even/u_sram/dout0[16]` (123.6 fF on a one-load net whose
-  route was not traced);
-- antennas: 3 nets after the antenna stage (an SRAM address net, an SRAM
-  clock net, a reset net);
-- clock tree: `clk` insertion 3.649 ns and skew 0.616 ns at ss on the
-  routed wires (limits 3.5 and 0.6), 14 clock pins over 150 ps at tt; the
-  global route still takes the clock nets' non-default rule off (design
-  review R16);
+- setup at ss: -0.179 ns on 11 endpoints of the correction loop, whose
+  sums are chains of full adders (1.0 to 1.27 ns each at ss); the repair
+  stage's sizing and useful skew within the tree's spread reach no
+  further (R8 before it: -0.296 ns on 20);
+- slew and capacitance: 682 slew pins and 10 capacitance pins at ss (R8
+  before the repair: 702 and 9), among them `u_config/front_cfg[102]`
+  (383 fF), SRAM read outputs such as `u_tile0/u_grid_even/u_sram/dout0[16]`
+  (123.6 fF on a one-load net whose route was not traced), and
+  `u_loop/_22736_/X` (47.8 fF against 45.8 fF), whose load the repair
+  stage sized up;
+- antennas: 2 nets after the antenna and repair stages (an SRAM address
+  net and a reset net);
+- clock tree: `clk` insertion 3.650 ns at ss on the routed wires (limit
+  3.5; R8 before the repair: 3.649), 14 clock pins over 150 ps at tt
+  (156.87 ps; R8: 154.84 ps); the global route still takes the clock
+  nets' non-default rule off (design review R16);
 - global route: 94 overflowing edges on R8's first route, allowed by
   `OVERFLOW_LIMIT=100` and cleared by the detailed route; the plan asks
-  for none; 2,701 diodes on R8's global route against 152 recorded for R7,
-  not traced;
+  for none; R7's record gives 152 diodes where the same stage now places
+  2,400 to 2,700, a difference that neither the RTL mends nor the SRAM
+  views explain and that was not found (`runs/repair_e13.rst`, section 2);
 - utilization: the synthesized cells fill about a third of the free core,
-  not the 45% the outline was sized for at freeze (44.6% with the final
+  not the 45% the outline was sized for at freeze (44.7% with the final
   cells, within the floorplan check's window);
-- revision B (B7) carries revision A's misses and 14 more slew pins, and
-  its antenna stage leaves 2 nets over the rule;
+- revision B (B8) carries revision A's misses and 2 more slew pins, and
+  its antenna stage leaves 1 net over the rule;
 - release 1.0 has not been run: no single `make signoff` from a clean
   checkout has built both revisions with these flow files.
 
@@ -132,36 +150,38 @@ Open:
 
 The table gives each target of the statement of work against the measured
 result, with the run and commit that produced it. R8 is revision A built
-by the committed default flow at commit 81e0b35, its final database taken
-from the antenna stage; R7 is the run before it, on the RTL before the
-mends; B7 is revision B built from R8.
+by the committed default flow; its final database is that of the repair
+stage on R8's routed wires, run E13 (before it, R8's final database was
+the antenna stage's, whose figures are given in parentheses); B8 is revision
+B built from it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at ss, routed, extracted | WNS >= 0 | -0.296 ns, 20 endpoints, -1.645 ns in all (no repair after routing; R7: -0.201 ns, 57 endpoints) | signoff slack on R8, 81e0b35 |
-| Hold at every corner, routed | >= 0 | +0.085 ns, pass | signoff slack on R8, 81e0b35 |
+| Core clock at ss, routed, extracted | WNS >= 0 | -0.179 ns, 11 endpoints, -0.685 ns in all (R8 before the repair: -0.296 ns, 20 endpoints) | signoff slack on R8 with E13, 2cbbb58 |
+| Hold at every corner, routed | >= 0 | +0.099 ns, pass (R8: +0.085 ns) | signoff slack on R8 with E13, 2cbbb58 |
 | Setup at ss and hold at ff, global route | >= 0 | -0.519 ns and +0.096 ns (global-route parasitics, after repair and diodes) | groute on R8, 81e0b35 |
-| `clk` insertion delay, ss / ff | at most 3.5 ns | 3.649 / 1.356 ns (extracted; R7: 4.115 / 1.574) | clock figures on R8, 81e0b35 |
-| `clk` skew, ss / ff | at most 0.6 ns | 0.616 / 0.187 ns (extracted; R7: 0.554 / 0.224) | clock figures on R8, 81e0b35 |
-| `ring_clk` insertion delay and skew, ss / ff | 3.5 ns and 0.6 ns | 2.084 and 0.284 ns / 0.727 and 0.074 ns (extracted) | clock figures on R8, 81e0b35 |
-| Port registers from the mean, ss / ff | within 0.3 ns | 0.147 / 0.061 ns (extracted) | clock figures on R8, 81e0b35 |
-| Clock-pin slew at tt | at most 150 ps | 154.84 ps, 14 of 7,009 pins over (R7: 201.61 ps, 33 pins) | signoff clocks on R8, 81e0b35 |
-| Sustained cell rate | 100% | 100% | signoff bench on R8, 81e0b35 |
-| Coverage, lines / branches | 90% / 90% | 95.3% / 95.1% | signoff coverage on R8, 81e0b35 |
-| Mutants, all / control | 85% / 70% | 100% / 90% | signoff mutants on R8, 81e0b35 |
-| Cells | about 37,000 | 49,345 synthesized (sign-off's count) | signoff size on R8, 81e0b35 |
-| Die bounding box | at most 6,430,000 um2 | 6,418,636 um2 | signoff goals on R8, 81e0b35 |
-| Utilization of the free core | 45% | 44.6% with the final cells, hub 58.9% | check_floorplan on R8 final, 81e0b35 |
-| Pin edges, macro orientation, layers | as specified | pass | check_floorplan on R8 final, 81e0b35 |
-| Scan chains | nine, no clock mixed | 8 in clk, 1 in ring_clk, all shift (9 passed, 0 wrong bits) | scan-sim on R8 final, 81e0b35 |
+| `clk` insertion delay, ss / ff | at most 3.5 ns | 3.650 / 1.356 ns (extracted; R8: 3.649 / 1.356) | clock figures on R8 with E13, 2cbbb58 |
+| `clk` skew, ss / ff | at most 0.6 ns | 0.542 / 0.186 ns (extracted; R8: 0.616 / 0.187) | clock figures on R8 with E13, 2cbbb58 |
+| `ring_clk` insertion delay and skew, ss / ff | 3.5 ns and 0.6 ns | 2.085 and 0.284 ns / 0.728 and 0.074 ns (extracted) | clock figures on R8 with E13, 2cbbb58 |
+| Port registers from the mean, ss / ff | within 0.3 ns | 0.144 / 0.060 ns (extracted) | clock figures on R8 with E13, 2cbbb58 |
+| Clock-pin slew at tt | at most 150 ps | 156.87 ps, 14 of 7,009 pins over (R8: 154.84 ps, 14 pins) | signoff clocks on R8 with E13, 2cbbb58 |
+| Slew and capacitance at ss | within the kit's limits | 682 slew pins and 10 capacitance pins over (R8: 702 and 9) | signoff electrical on R8 with E13, 2cbbb58 |
+| Sustained cell rate | 100% | 100% | signoff bench on R8 with E13, 2cbbb58 |
+| Coverage, lines / branches | 90% / 90% | 95.3% / 95.1% | signoff coverage on R8 with E13, 2cbbb58 |
+| Mutants, all / control | 85% / 70% | 100% / 90% | signoff mutants on R8 with E13, 2cbbb58 |
+| Cells | about 37,000 | 49,345 synthesized (sign-off's count) | signoff size on R8 with E13, 2cbbb58 |
+| Die bounding box | at most 6,430,000 um2 | 6,418,636 um2 | signoff goals on R8 with E13, 2cbbb58 |
+| Utilization of the free core | 45% | 44.7% with the final cells, hub 58.9% | check_floorplan on R8 with E13, 2cbbb58 |
+| Pin edges, macro orientation, layers | as specified | pass | check_floorplan on R8 with E13, 2cbbb58 |
+| Scan chains | nine, no clock mixed | 8 in clk, 1 in ring_clk, all shift (9 passed, 0 wrong bits) | scan-sim on R8 with E13, 2cbbb58 |
 | Global route overflow | none | 94 overflowing edges on the first route, cleared by the detailed route | groute on R8, 81e0b35 |
-| Detailed route, DRC, LVS | clean | 0 router violations after 18 iterations; DRC and LVS pass | droute and signoff on R8, 81e0b35 |
-| Antenna rule | no violation | 3 nets over after two antenna rounds (R7 without the stage: 50) | signoff antenna on R8, 81e0b35 |
-| Static IR drop | 3% per rail | 0.046% (0.832 mV, an estimate) | signoff ir on R8, 81e0b35 |
-| Power at tt | none given | 133.69 mW, an estimate (SRAMs 5 mW each) | signoff power on R8, 81e0b35 |
-| Revision B disturbance | at most 2% of instances | 301 of 73,244 instances (0.41%), 91 of them antenna diodes | revision_b_changes on B7, 81e0b35 |
-| Revision B port budgets | FFT 6.9 ns, enhanced 6.3 ns | FFT inputs +2.975 ns, enhanced outputs +0.942 ns at ss on the ECO's extraction | revision_b on B7, 81e0b35 |
-| Revision B sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; open slack, electrical, clocks, antenna (2 nets) | signoff on B7, 81e0b35 |
+| Detailed route, DRC, LVS | clean | 0 router violations (R8 after 18 iterations, E13 after 7); DRC and LVS pass | droute, eco and signoff on R8 with E13, 2cbbb58 |
+| Antenna rule | no violation | 2 nets over (R8: 3) | signoff antenna on R8 with E13, 2cbbb58 |
+| Static IR drop | 3% per rail | 0.046% (0.832 mV, an estimate) | signoff ir on R8 with E13, 2cbbb58 |
+| Power at tt | none given | 133.74 mW, an estimate (SRAMs 5 mW each) | signoff power on R8 with E13, 2cbbb58 |
+| Revision B disturbance | at most 2% of instances | 275 of 73,265 instances (0.38%), 65 of them antenna diodes | revision_b_changes on B8, 2cbbb58 |
+| Revision B port budgets | FFT 6.9 ns, enhanced 6.3 ns | FFT inputs +2.964 ns, enhanced outputs +0.873 ns at ss on the ECO's extraction | revision_b on B8, 2cbbb58 |
+| Revision B sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; open slack, electrical, clocks, antenna (1 net) | signoff on B8, 2cbbb58 |
 
 ## Documents
 
@@ -169,7 +189,7 @@ mends; B7 is revision B built from R8.
 |---|---|
 | [doc/specification.rst](doc/specification.rst) | processing, number formats, memories, loop, floorplan, clocking, power, test |
 | [doc/interface.rst](doc/interface.rst) | ports, ring frames, registers, resets, first transfers, meeting requests |
-| [doc/design_review.rst](doc/design_review.rst) | review findings R1 to R14, layout findings R15 to R19, later findings R20 to R24, and the test or run that covers each |
+| [doc/design_review.rst](doc/design_review.rst) | review findings R1 to R14, layout findings R15 to R19, later findings R20 to R25, and the test or run that covers each |
 | [doc/integration.rst](doc/integration.rst) | hand-off views, pins, clocks, resets and power for chip integration |
 | [runs/](runs/) | table of runs and a record of each run that decided something |
 
@@ -207,7 +227,7 @@ A's 5.7 and 5.1 ns (`runs/own_checks.rst`, section 3).
 | `make fourstate` | four-state Icarus run of the synthesized netlist (R2) |
 | `make scan-sim` | shift through every scan chain of the placed design |
 | `make ci` | everything CI runs |
-| `make resize`, `cts`, `balance`, `groute`, `grepair`, `droute`, `eco`, `antenna`, `eco-antenna`, `final`, `views` | back-end stages, with `BUILD=build/pnr` as sign-off reads it; `balance` balances the clock tree on a first global route; `antenna` repairs antennas on the routed wires, and `final` takes its database; `grepair`, `eco` and `eco-antenna` are studies |
+| `make resize`, `cts`, `balance`, `groute`, `grepair`, `droute`, `eco`, `antenna`, `eco-antenna`, `final`, `views` | back-end stages, with `BUILD=build/pnr` as sign-off reads it; `balance` balances the clock tree on a first global route; `antenna` repairs antennas on the routed wires; `eco` repairs timing and clock skew on its extracted wires, and `final` takes its database; `grepair` and `eco-antenna` are studies |
 | `make revision-b` | revision B from revision A's final database, in `build/pnr/revision_b`, with the instances changed between the two final databases (`revision_b_changes.txt`) |
 | `make views-readback`, `views-readback-b` | each revision's hand-off views read back with the kit alone, in plain OpenROAD sessions and KLayout |
 | `make check-floorplan-b` | the floorplan check with the enhanced-layer pins on the east edge |
@@ -217,21 +237,25 @@ A's 5.7 and 5.1 ns (`runs/own_checks.rst`, section 3).
 
 The model and the test cases are rebuilt with `python3 model/gen_cases.py`.
 A stage of the flow reruns when the content of its inputs changes.
-The flow runs at eight threads (`NUM_CORES`), and the detailed route and
-the antenna stage at fourteen (`DROUTE_THREADS`, `ANTENNA_THREADS`); a
-detailed route repeats only at the thread count it ran at. In R8 the
-stages to the global route took 32 minutes, the detailed route 1 h 06 min,
-the antenna stage's two rounds 47 minutes, and the final stage with the
-views 4 minutes; each whole sign-off run takes about 20 minutes. `make
-signoff`'s final stage takes the antenna stage's database, made on the
-detailed route's wires (`FINAL_INPUT ?= antenna`, `ANTENNA_INPUT ?=
-droute`), as R8's did. The 400 um wire cap in the global-route repair is
+The flow runs at eight threads (`NUM_CORES`), the detailed route and
+the antenna stage at fourteen (`DROUTE_THREADS`, `ANTENNA_THREADS`) and the
+repair stage at twelve (`ECO_THREADS`); a detailed route repeats only at the
+thread count it ran at. In R8 the stages to the global route took 32
+minutes, the detailed route 1 h 06 min, the antenna stage's two rounds 47
+minutes; the repair stage E13 took about 30 minutes, and the final stage
+with the views 4 minutes; each whole sign-off run takes about 20 minutes.
+`make signoff`'s final stage takes the repair stage's database
+(`FINAL_INPUT ?= eco`), made on the extracted wires of the antenna stage's
+database (`ECO_INPUT ?= antenna`), itself made on the detailed route's wires
+(`ANTENNA_INPUT ?= droute`). The repair stage plans its edits in sessions of
+its own (`flow/eco_plan.tcl`, `ECO_SIZE_ONLY ?= 1`) and writes them to
+`reports/eco_plan.txt`. The 400 um wire cap in the global-route repair is
 the default (`GROUTE_MAX_WIRE=0` turns it off). Three studies stay in the
-tree outside `make signoff` and CI: the repair stage on extracted wires
-(`make eco`, with `ECO_SIZE_ONLY=1` for resizing alone; last run as study
-E8 at commit 0e524a2, which stopped with a segmentation fault), the antenna
-stage on its wires (`make eco-antenna`, not run since the repair stage gave no database), and the repair on
-a fresh global route (`make grepair`, `DROUTE_INPUT=grepair`, study G1 at
-commit 8720685). The outline studies' settings (`STRIP_WIDTH`,
-`EAST_CHANNEL`, `NORTH_CHANNEL`, `CORE_MARGIN`, `CHANNEL_OPEN`,
-`CANCEL_REGION`) and `LOOP_ADDERS` are empty by default.
+tree outside `make signoff` and CI: the repair stage's older repair with
+buffering (`make eco ECO_SIZE_ONLY=0`; last run as study E7 at commit 5e60831, on R4), the
+antenna stage on the repair stage's wires (`make eco-antenna`,
+`FINAL_INPUT=eco_antenna`, not run), and the repair on a fresh global route
+(`make grepair`, `DROUTE_INPUT=grepair`, study G1 at commit 8720685). The
+outline studies' settings (`STRIP_WIDTH`, `EAST_CHANNEL`, `NORTH_CHANNEL`,
+`CORE_MARGIN`, `CHANNEL_OPEN`, `CANCEL_REGION`) and `LOOP_ADDERS` are empty
+by default.
