@@ -23,17 +23,20 @@ ifneq ($(filter-out fast,$(LOOP_ADDERS)),)
 $(error LOOP_ADDERS must be empty or fast, not $(LOOP_ADDERS))
 endif
 
-# The final stage takes the repair stage's database (flow/eco.tcl), made on
-# the extracted wires of the antenna stage's database (ECO_INPUT=antenna),
-# which repairs antennas on the detailed route's wires (ANTENNA_INPUT=droute).
-# The repair stage plans its edits in a session of its own
-# (flow/eco_plan.tcl): a delay buffer ahead of each core clock sink that the
-# routed wires left too early, and setup repair by resizing alone; it routes
-# again only the nets of the cells it changed. ECO_SIZE_ONLY=0 runs its
-# older repair with buffering instead (runs/routed_r4.rst, sections 7 to 9).
-# FINAL_INPUT=antenna takes the antenna stage's database, as run R8 did, and
-# FINAL_INPUT=eco_antenna a second antenna stage on the repair's wires.
-FINAL_INPUT   ?= eco
+# The final stage takes the database of a second antenna stage
+# (eco_antenna), run on the wires of the repair stage (flow/eco.tcl), which
+# is made on the extracted wires of the antenna stage's database
+# (ECO_INPUT=antenna), which repairs antennas on the detailed route's wires
+# (ANTENNA_INPUT=droute). The repair stage plans its edits in sessions of its
+# own (flow/eco_plan.tcl): clock-gate copies split, delay buffers ahead of
+# clock sinks, tree cells sized, hold buffers, and cells sized for setup and
+# for the limits; it routes again only the nets of the cells it changed or
+# moved. ECO_SIZE_ONLY=0 runs its older repair with buffering instead
+# (runs/routed_r4.rst, sections 7 to 9). FINAL_INPUT=eco takes the repair
+# stage's database without the second antenna stage (run E16 left 7 nets
+# over the rule there), and FINAL_INPUT=antenna the first antenna stage's,
+# as run R8 did.
+FINAL_INPUT   ?= eco_antenna
 ANTENNA_INPUT ?= droute
 ECO_INPUT     ?= antenna
 ECO_SIZE_ONLY ?= 1
@@ -271,7 +274,7 @@ $(BUILD)/antenna.odb: $(BUILD)/antenna.hash
 	> $(BUILD)/logs/antenna.log 2>&1 || { tail -n 5 $(BUILD)/logs/antenna.log; exit 1; }
 
 # The antenna stage again, on the repair stage's routed wires, with up to two
-# rounds.
+# rounds, at eight threads (run E16).
 $(BUILD)/eco_antenna.odb: $(BUILD)/eco_antenna.hash
 	mkdir -p $(BUILD)/logs $(BUILD)/reports && \
 	$(STAGE_ENV) ANTENNA_INPUT=eco ANTENNA_OUTPUT=eco_antenna \

@@ -41,7 +41,8 @@ report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_befor
 # Repair
 # ==============================================================================
 
-# Only new and resized cells may move, so the others are locked meanwhile.
+# Only new and resized cells and the logic cells near them may move, so the
+# others are locked meanwhile.
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -73,27 +74,20 @@ if {$size_only} {
     # early, and the setup repair's resized cells.
     set plan_file $report_dir/eco_plan.txt
     file delete -force $plan_file
-    foreach plan_step {clock setup} {
+    foreach plan_step {clock setup extracted} {
         exec env ECO_PLAN_DB=$build_dir/eco_start.odb ECO_PLAN_SPEF=$build_dir/eco_before ECO_PLAN_OUT=$plan_file \
-            ECO_PLAN_STEP=$plan_step openroad -no_init -exit -threads $::num_cores flow/eco_plan.tcl >@ stdout 2>@ stderr
+            ECO_PLAN_SLEW=$report_dir/eco_clock_slew_before.txt ECO_PLAN_STEP=$plan_step \
+            openroad -no_init -exit -threads $::num_cores flow/eco_plan.tcl >@ stdout 2>@ stderr
     }
     set delay_master [[ord::get_db] findMaster $delay_buffer_cell]
     set delays 0
-    set file [open $plan_file]
-    set edits [split [string trim [read $file]] \n]
-    close $file
-    set counts [dict create delay 0 size 0 net 0 cell 0 pin 0]
-    foreach edit $edits {
-        lassign $edit kind name value
-        switch -- $kind {
-            delay { delay_sink $name $value }
-            size  { [$block findInst $name] swapMaster [[ord::get_db] findMaster $value] }
-            net - cell - pin { make_added_edit $edit }
-            default { error "eco: unknown edit '$edit' in $plan_file" }
-        }
-        dict incr counts $kind
+    set counts [dict create delay 0 size 0 remove 0 net 0 cell 0 pin 0]
+    foreach edit [read_plan $plan_file] {
+        make_plan_edit $edit
+        dict incr counts [lindex $edit 0]
     }
-    puts "eco: [dict get $counts delay] delay buffers, [dict get $counts size] resized cells and [dict get $counts cell] hold buffers from $plan_file"
+    puts "eco: [dict get $counts delay] delay buffers, [dict get $counts size] resizings, [dict get $counts cell] new cells\
+        (gate copies and hold buffers) and [dict get $counts remove] cells removed from $plan_file"
 } else {
     repair_clock_slew $report_dir/eco_clock_slew_before.txt
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
@@ -105,14 +99,48 @@ if {$size_only} {
     repair_timing -hold -hold_margin $eco_hold_margin
 }
 
+# With every other cell locked, the legalizer put resized cells up to 79 um
+# from their places in the crowded loop (run E15: 42 cells, 920 um in all;
+# u_loop/_22672_, nand2_4 to nand2_8, 79 um), and their routed nets read
+# 0.35 ns slower than the plan had read with the cells in place. Logic cells
+# within $eco_legal_window um of a new or resized cell may therefore move
+# too; registers and clock cells stay locked. On E15's plan this kept every
+# changed cell within 15 um of its place (130 um in all) and moved about 230
+# other cells, none more than 26 um.
+set eco_legal_window 20
+set bin [expr {round($eco_legal_window * [$block getDbUnitsPerMicron])}]
+set near {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
+    lassign [$inst getLocation] x y
+    dict lappend near [expr {$x / $bin}],[expr {$y / $bin}] [list $x $y]
+}
+# Whether a cell lies within the window of a changed cell, in x and in y
+proc near_changed {near bin x y} {
+    set bx [expr {$x / $bin}]
+    set by [expr {$y / $bin}]
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            set key [expr {$bx + $dx}],[expr {$by + $dy}]
+            if {![dict exists $near $key]} continue
+            foreach point [dict get $near $key] {
+                if {abs($x - [lindex $point 0]) < $bin && abs($y - [lindex $point 1]) < $bin} { return 1 }
+            }
+        }
+    }
+    return 0
+}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]
+        || [$inst getPlacementStatus] ne "PLACED"} continue
+    lassign [$inst getLocation] x y
+    if {[near_changed $near $bin $x $y] && ![[$inst getMaster] isSequential]
+        && ![is_tree_buffer $inst] && ![is_clock_gate $inst]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

@@ -40,7 +40,7 @@ proc block_names {} {
 }
 
 # Edits that make the cells and nets added since block_names gave before:
-#   net  NAME                 a new net
+#   net  NAME TYPE            a new net and its signal type
 #   cell NAME MASTER X Y      a new cell at its location
 #   pin  INSTANCE PIN NET     a pin of a new cell, or one moved to a new net
 proc added_edits {before} {
@@ -49,7 +49,7 @@ proc added_edits {before} {
     set new_nets {}
     foreach net [$block getNets] {
         if {[dict exists $before net:[$net getName]]} continue
-        lappend edits [list net [$net getName]]
+        lappend edits [list net [$net getName] [$net getSigType]]
         lappend new_nets $net
     }
     set pins {}
@@ -78,7 +78,8 @@ proc make_added_edit {edit} {
     set block [ord::get_db_block]
     switch -- [lindex $edit 0] {
         net {
-            odb::dbNet_create $block [lindex $edit 1]
+            set net [odb::dbNet_create $block [lindex $edit 1]]
+            if {[llength $edit] > 2} { $net setSigType [lindex $edit 2] }
         }
         cell {
             lassign $edit - name master x y
@@ -93,4 +94,30 @@ proc make_added_edit {edit} {
             $term connect [$block findNet $net_name]
         }
     }
+}
+
+# Makes one edit of a plan that flow/eco_plan.tcl wrote (the caller sets
+# ::delay_master and ::delays for the delay buffers):
+#   delay  INSTANCE PIN     one delay buffer ahead of a clock pin
+#   size   INSTANCE MASTER  the cell resized
+#   remove INSTANCE         the cell taken out (a diode on a clock net)
+#   net, cell, pin          as added_edits writes them
+proc make_plan_edit {edit} {
+    set block [ord::get_db_block]
+    lassign $edit kind name value
+    switch -- $kind {
+        delay  { delay_sink $name $value }
+        size   { [$block findInst $name] swapMaster [[ord::get_db] findMaster $value] }
+        remove { odb::dbInst_destroy [$block findInst $name] }
+        net - cell - pin { make_added_edit $edit }
+        default { error "eco: unknown edit '$edit'" }
+    }
+}
+
+# The plan's edits, one a line
+proc read_plan {file_name} {
+    set file [open $file_name]
+    set edits [split [string trim [read $file]] \n]
+    close $file
+    return $edits
 }
