@@ -329,15 +329,19 @@ refer to the design specification unless another document is named.
        than before the RTL mends (R7: 0.201 ns and 0.554 ns).
      - serious
      - A repair stage on the routed database (``flow/eco.tcl``,
-       ``flow/eco_plan.tcl``): a delay buffer ahead of each clock sink
-       that arrives too early, delay buffers ahead of the leaves that
-       clock failing loop endpoints (useful skew within the tree's
-       spread), cells sized up for setup and hold buffers; the final
-       stage takes its database.
-     - Sign-off's slack group and ``make clock-figures`` on each final
-       database (``runs/repair_e13.rst``).
-     - partly fixed: skew met (0.542 ns at ss, run E13); setup at ss
-       -0.179 ns on 11 endpoints
+       ``flow/eco_plan.tcl``): clock-gate copies over 140 ps at tt split,
+       a delay buffer ahead of each clock sink that arrives too early,
+       the latest sinks' tree inverters sized up, delay buffers ahead of
+       the leaves that clock failing loop endpoints (useful skew within
+       the tree's spread), hold buffers, cells sized up for setup on the
+       global route's estimate and again on the extracted wires, and
+       drivers that those sizes put over a limit sized up; a second
+       antenna stage on its wires, whose database the final stage takes.
+     - Sign-off's slack, clocks and antenna groups and ``make
+       clock-figures`` on each final database (``runs/repair_e13.rst``,
+       ``runs/repair_e16.rst``).
+     - fixed: setup +0.012 ns and skew 0.494 ns at ss, clock-pin slew and
+       antennas pass (run E16)
 
 3 Cases without a fault
 =======================

@@ -156,11 +156,11 @@ Clock         Functional        Scan shift         Notes
 ============  ================  =================  =========================
 
 The insertion delay and skew in the table are targets. On the routed wires
-of the final database (run R8 with its repair stage E13) the core clock
-measures 3.650 ns of insertion delay and 0.542 ns of skew at ss (1.356 and
+of the final database (run R8 with its repair stage E16) the core clock
+measures 3.601 ns of insertion delay and 0.494 ns of skew at ss (1.355 and
 0.186 ns at ff), so the insertion delay is over its target at ss, and
-``ring_clk`` measures 2.085 ns and 0.284 ns at ss (0.728 and 0.074 ns at
-ff) (``runs/repair_e13.rst``, section 5). The views carry the measured delays.
+``ring_clk`` measures 2.080 ns and 0.282 ns at ss (0.726 and 0.073 ns at
+ff) (``runs/repair_e16.rst``, section 6). The views carry the measured delays.
 
 The external delays that the chip may use at the ports are given below.
 They count from the clock edge at the block's mean register arrival, which

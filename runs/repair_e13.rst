@@ -26,6 +26,9 @@ route and the repair on R8's routed wires that closes both figures:
   its detailed route, and E13's database is taken by the final stage;
 * B8: revision B built from that final database.
 
+The stage was changed after E13; runs E14 to E16 and the final database
+that followed are recorded in ``runs/repair_e16.rst``.
+
 2 The diodes on R8's global route
 =================================
 

@@ -130,8 +130,11 @@ as before R8. E9a, E9b, E9, E10, E11 and E13 are the repair stage on R8's
 antenna database at twelve threads, each from the same database, with the
 states of its plan that ``runs/repair_e13.rst`` gives (E12 was stopped in
 its detailed route); their rows are the stage's own extraction after
-routing. R8's final database is now E13's, whose row gives sign-off's
-figures, and B8 is revision B built from it.
+routing. B8 is revision B built from E13's final database. E14, E15 and
+E16 are the changed repair stage on the same database (``runs/repair_e16.rst``);
+R8's final database is now that of the second antenna stage on E16's
+wires, whose row gives sign-off's figures, and B9 is revision B built from
+it.
 
 =========  ================  ========  =========  ========  ==========  ======  ==========  ======================
 Run        Stage reached     WNS, ns   TNS, ns    Hold, ns  Overflow    DRC     Area, um2   Record
@@ -255,4 +258,8 @@ E11        eco               -0.188    -0.700     +0.100    n/a         0       
 E13        eco               -0.179    -0.704     +0.100    n/a         0       578,505     repair_e13.rst
 R8         final, E13        -0.179    -0.685     +0.099    n/a         0       578,505     repair_e13.rst
 B8         final, antenna    -0.180    -0.691     +0.099    n/a         0       581,722     revision_b.rst
+E14        eco               -0.041    -0.122     +0.100    n/a         0       578,627     repair_e16.rst
+E15        eco               -0.253    -1.120     +0.100    n/a         0       578,713     repair_e16.rst
+E16        eco               +0.028    0.000      +0.100    n/a         0       578,713     repair_e16.rst
+R8         final, E16        +0.012    0.000      +0.088    n/a         0       578,800     repair_e16.rst
 =========  ================  ========  =========  ========  ==========  ======  ==========  ======================

@@ -1,18 +1,18 @@
 name,figure,value
 okehampton_che,bench_cell_rate_pct,100
-okehampton_che,cell_area_um2,578505
+okehampton_che,cell_area_um2,578800
 okehampton_che,core_area_um2,6.32391e+06
 okehampton_che,die_area_um2,6.41864e+06
-okehampton_che,excepted_endpoints,3038
+okehampton_che,excepted_endpoints,3040
 okehampton_che,exceptions,10
-okehampton_che,hold_slack_ns,0.09949
+okehampton_che,hold_slack_ns,0.088178
 okehampton_che,max_delays_ns,12.66
 okehampton_che,period_ns,12.66
-okehampton_che,power_mw,133.738
-okehampton_che,setup_slack_ns,-0.178868
+okehampton_che,power_mw,133.812
+okehampton_che,setup_slack_ns,0.011847
 okehampton_che,synth_cells,49345
-okehampton_che,timed_endpoints,33303
-okehampton_che,wire_length_um,2.43173e+06
+okehampton_che,timed_endpoints,33318
+okehampton_che,wire_length_um,2.43378e+06
 okehampton_che_b,bench_cell_rate_pct,100
 okehampton_che_b,cell_area_um2,581722
 okehampton_che_b,core_area_um2,6.32391e+06

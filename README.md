@@ -9,14 +9,15 @@ the enhanced layer. It is one flat block, `okehampton_che`, in sky130hd at
 79 MHz (12.66 ns at ss, 1.60 V, 100 C), with about 49,000 standard cells and
 nine SRAM macros in an L-shaped outline around the FFT.
 
-![Routed wires of revision A, run R8 with its repair stage E13: the nine SRAMs (red), the hub in the south-west corner, the strip along the notch, and the north and east channels](runs/routed_e13.png)
+![Routed wires of revision A, run R8 with its repair stage E16: the nine SRAMs (red), the hub in the south-west corner, the strip along the notch, and the north and east channels](runs/routed_e16.png)
 
 ## Status
 
 The block is routed at full size inside the bounding box fixed at RTL
-freeze. It is **not signed off**. Both revisions end SIGNOFF OPEN.
-The figures below come from run R8 with its repair stage E13, built by
-`make` at commit 2cbbb58 (the RTL and flow files it names; records and
+freeze. It is **not signed off**. Both revisions end SIGNOFF OPEN, revision
+A on one check, `electrical`.
+The figures below come from run R8 with its repair stage E16, built by
+`make` at commit 99f783f (the RTL and flow files it names; records and
 scripts later), unless a row names another run.
 
 Run R8 (`runs/routed_r8.rst`) lays out the RTL with four defects mended
@@ -37,25 +38,31 @@ R8's global route left 94 overflowing edges and read -0.519 ns after
 views': the same stage places 2,400 to 2,700 on this machine with or
 without them (runs T1 and T2, `runs/repair_e13.rst`, section 2). The
 repair stage on the routed database (R25, `flow/eco.tcl` with
-`flow/eco_plan.tcl`), run E13, plans its edits on the extracted wires and
-on the global route's estimate: a delay buffer ahead of the one SRAM
-clock pin that arrived 0.07 ns ahead of every other sink, delay buffers
-ahead of 4 hub leaves that clock failing loop endpoints (useful skew,
-kept within the tree's spread), 27 cells sized up for setup and 16 hold
-buffers; it routes only their 90 nets again and ends with no router
-violation. The final stage takes its database.
+`flow/eco_plan.tcl`), run E16 (`runs/repair_e16.rst`), plans its edits on
+the extracted wires and on the global route's estimate: 7 clock-gate
+copies over 140 ps at tt split in two, a delay buffer ahead of the one
+SRAM clock pin that arrived 0.07 ns ahead of every other sink, 2 tree
+inverters on the latest sinks' branch sized up, delay buffers ahead of 4
+hub leaves that clock failing loop endpoints (useful skew, kept within the
+tree's spread), 12 hold buffers, 27 cells sized up for setup on the
+global route's estimate, 3 drivers that those put over their slew limit
+sized up, and 16 full adders sized up for setup on the extracted wires.
+The legalizer may shift logic cells within 20 um of a changed cell; the
+stage routes the 687 nets of the 316 cells changed or moved again and ends
+with no router violation. A second antenna stage on its wires placed 35
+diodes and left no net over the rule; the final stage takes its
+database.
 
 Sign-off, recorded (`runs/signoff.csv`), ends SIGNOFF OPEN with
-25 checks passed: DRC, LVS, routing, equivalence, the RTL and
-gate-level benches, coverage, mutants, crossings, the grid, IR drop,
-power, hold (+0.099 ns) and both goals. It misses setup by 0.179 ns at
-ss on 11 endpoints of the correction loop (R8 before the repair:
-0.296 ns on 20); 682 pins exceed the slew limit at ss and 10 (R8: 9)
-their capacitance limit; 14 clock pins exceed 150 ps at tt
-(156.87; R8: 154.84 ps); and 2 nets break the antenna rule. The `clk` skew
-now meets its limit at ss and ff (0.542 and 0.186 ns); its
-insertion delay at ss is 3.650 ns, over the 3.5 ns limit.
-Every failure is listed in `signoff/pending`.
+28 checks passed: setup (+0.012 ns at ss) and hold (+0.088 ns) in both
+modes, the clocks (clock-pin slew 141.00 ps at tt, port registers), the
+antenna rule, DRC, LVS, routing, equivalence, the RTL and gate-level
+benches, coverage, mutants, crossings, the grid, IR drop, power and both
+goals. One check is open: `electrical`, with 664 pins over the slew limit
+at ss and 9 over their capacitance limit (R8 before the repair: 702 and
+9). The `clk` skew meets its limit at ss and ff (0.494 and 0.186 ns); its
+insertion delay at ss is 3.601 ns, over the 3.5 ns limit. Every failure is
+listed in `signoff/pending`.
 
 Revision B, the enhanced-layer bus moved to the east edge, is an ECO on
 revision A's final database (`flow/revision_b.tcl`). Its rebuild on R8
@@ -104,12 +111,15 @@ Closed:
   diodes on the global route, detailed route, antenna stage, fill and GDS;
   DRC, LVS, routing, grid, IR drop (an estimate), power (an estimate),
   port registers and hold pass in sign-off (R8);
-- `clk` skew at ss and ff (0.542 and 0.186 ns on the final database of R8
-  with E13), which the repair stage closes by delaying the one SRAM clock
+- revision A's setup at ss (+0.012 ns), clock-pin slew at tt (141.00 ps)
+  and antenna rule, closed by the repair stage on the routed database and
+  a second antenna stage on its wires (R25, run E16);
+- `clk` skew at ss and ff (0.494 and 0.186 ns on the final database of R8
+  with E16), which the repair stage closes by delaying the one SRAM clock
   pin that the routed wires had left early (R25);
-- on the final database of R8 with E13 `make check-floorplan
+- on the final database of R8 with E16 `make check-floorplan
   CHECK_STAGE=final` passes (44.7% of the free core with the final cells,
-  hub 58.9%), the scan
+  hub 59.0%), the scan
   shift simulation passes (9 chains, 0 wrong bits), the four-state
   simulation passes, and `make views-readback` reads every hand-off view
   back with the kit alone (11 passed, 0 failed); on B8 `make
@@ -117,22 +127,16 @@ Closed:
   (44.9%, hub 59.1%) pass.
 
 Open:
-- setup at ss: -0.179 ns on 11 endpoints of the correction loop, whose
-  sums are chains of full adders (1.0 to 1.27 ns each at ss); the repair
-  stage's sizing and useful skew within the tree's spread reach no
-  further (R8 before it: -0.296 ns on 20);
-- slew and capacitance: 682 slew pins and 10 capacitance pins at ss (R8
-  before the repair: 702 and 9), among them `u_config/front_cfg[102]`
-  (383 fF), SRAM read outputs such as `u_tile0/u_grid_even/u_sram/dout0[16]`
-  (123.6 fF on a one-load net whose route was not traced), and
-  `u_loop/_22736_/X` (47.8 fF against 45.8 fF), whose load the repair
-  stage sized up;
-- antennas: 2 nets after the antenna and repair stages (an SRAM address
-  net and a reset net);
-- clock tree: `clk` insertion 3.650 ns at ss on the routed wires (limit
-  3.5; R8 before the repair: 3.649), 14 clock pins over 150 ps at tt
-  (156.87 ps; R8: 154.84 ps); the global route still takes the clock
-  nets' non-default rule off (design review R16);
+- slew and capacitance (sign-off's `electrical`, revision A's one open
+  check): 664 slew pins and 9 capacitance pins at ss (R8 before the
+  repair: 702 and 9), among them `u_config/front_cfg[102]` (383 fF) and
+  SRAM read outputs such as `u_tile0/u_grid_even/u_sram/dout0[16]`
+  (123.6 fF on a one-load net whose route was not traced); the repair
+  stage repairs only what its own edits break;
+- clock tree: `clk` insertion 3.601 ns at ss on the routed wires (limit
+  3.5; R8 before the repair: 3.649), a failure of `make clock-figures`;
+  the global route still takes the clock nets' non-default rule off
+  (design review R16);
 - global route: 94 overflowing edges on R8's first route, allowed by
   `OVERFLOW_LIMIT=100` and cleared by the detailed route; the plan asks
   for none; R7's record gives 152 diodes where the same stage now places
@@ -151,34 +155,34 @@ Open:
 The table gives each target of the statement of work against the measured
 result, with the run and commit that produced it. R8 is revision A built
 by the committed default flow; its final database is that of the repair
-stage on R8's routed wires, run E13 (before it, R8's final database was
-the antenna stage's, whose figures are given in parentheses); B8 is revision
-B built from it.
+stage on R8's routed wires, run E16, with a second antenna stage on its
+wires (before the repair, R8's final database was the antenna stage's,
+whose figures are given in parentheses); B9 is revision B built from it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at ss, routed, extracted | WNS >= 0 | -0.179 ns, 11 endpoints, -0.685 ns in all (R8 before the repair: -0.296 ns, 20 endpoints) | signoff slack on R8 with E13, 2cbbb58 |
-| Hold at every corner, routed | >= 0 | +0.099 ns, pass (R8: +0.085 ns) | signoff slack on R8 with E13, 2cbbb58 |
+| Core clock at ss, routed, extracted | WNS >= 0 | +0.012 ns, pass (R8 before the repair: -0.296 ns, 20 endpoints) | signoff slack on R8 with E16, 99f783f |
+| Hold at every corner, routed | >= 0 | +0.088 ns, pass (R8: +0.085 ns) | signoff slack on R8 with E16, 99f783f |
 | Setup at ss and hold at ff, global route | >= 0 | -0.519 ns and +0.096 ns (global-route parasitics, after repair and diodes) | groute on R8, 81e0b35 |
-| `clk` insertion delay, ss / ff | at most 3.5 ns | 3.650 / 1.356 ns (extracted; R8: 3.649 / 1.356) | clock figures on R8 with E13, 2cbbb58 |
-| `clk` skew, ss / ff | at most 0.6 ns | 0.542 / 0.186 ns (extracted; R8: 0.616 / 0.187) | clock figures on R8 with E13, 2cbbb58 |
-| `ring_clk` insertion delay and skew, ss / ff | 3.5 ns and 0.6 ns | 2.085 and 0.284 ns / 0.728 and 0.074 ns (extracted) | clock figures on R8 with E13, 2cbbb58 |
-| Port registers from the mean, ss / ff | within 0.3 ns | 0.144 / 0.060 ns (extracted) | clock figures on R8 with E13, 2cbbb58 |
-| Clock-pin slew at tt | at most 150 ps | 156.87 ps, 14 of 7,009 pins over (R8: 154.84 ps, 14 pins) | signoff clocks on R8 with E13, 2cbbb58 |
-| Slew and capacitance at ss | within the kit's limits | 682 slew pins and 10 capacitance pins over (R8: 702 and 9) | signoff electrical on R8 with E13, 2cbbb58 |
-| Sustained cell rate | 100% | 100% | signoff bench on R8 with E13, 2cbbb58 |
-| Coverage, lines / branches | 90% / 90% | 95.3% / 95.1% | signoff coverage on R8 with E13, 2cbbb58 |
-| Mutants, all / control | 85% / 70% | 100% / 90% | signoff mutants on R8 with E13, 2cbbb58 |
-| Cells | about 37,000 | 49,345 synthesized (sign-off's count) | signoff size on R8 with E13, 2cbbb58 |
-| Die bounding box | at most 6,430,000 um2 | 6,418,636 um2 | signoff goals on R8 with E13, 2cbbb58 |
-| Utilization of the free core | 45% | 44.7% with the final cells, hub 58.9% | check_floorplan on R8 with E13, 2cbbb58 |
-| Pin edges, macro orientation, layers | as specified | pass | check_floorplan on R8 with E13, 2cbbb58 |
-| Scan chains | nine, no clock mixed | 8 in clk, 1 in ring_clk, all shift (9 passed, 0 wrong bits) | scan-sim on R8 with E13, 2cbbb58 |
+| `clk` insertion delay, ss / ff | at most 3.5 ns | 3.601 / 1.355 ns (extracted; R8: 3.649 / 1.356) | clock figures on R8 with E16, 99f783f |
+| `clk` skew, ss / ff | at most 0.6 ns | 0.494 / 0.186 ns (extracted; R8: 0.616 / 0.187) | clock figures on R8 with E16, 99f783f |
+| `ring_clk` insertion delay and skew, ss / ff | 3.5 ns and 0.6 ns | 2.080 and 0.282 ns / 0.726 and 0.073 ns (extracted) | clock figures on R8 with E16, 99f783f |
+| Port registers from the mean, ss / ff | within 0.3 ns | 0.115 / 0.049 ns (extracted) | clock figures on R8 with E16, 99f783f |
+| Clock-pin slew at tt | at most 150 ps | 141.00 ps, pass (R8: 154.84 ps, 14 pins over) | signoff clocks on R8 with E16, 99f783f |
+| Slew and capacitance at ss | within the kit's limits | 664 slew pins and 9 capacitance pins over (R8: 702 and 9) | signoff electrical on R8 with E16, 99f783f |
+| Sustained cell rate | 100% | 100% | signoff bench on R8 with E16, 99f783f |
+| Coverage, lines / branches | 90% / 90% | 95.3% / 95.1% | signoff coverage on R8 with E16, 99f783f |
+| Mutants, all / control | 85% / 70% | 100% / 90% | signoff mutants on R8 with E16, 99f783f |
+| Cells | about 37,000 | 49,345 synthesized (sign-off's count) | signoff size on R8 with E16, 99f783f |
+| Die bounding box | at most 6,430,000 um2 | 6,418,636 um2 | signoff goals on R8 with E16, 99f783f |
+| Utilization of the free core | 45% | 44.7% with the final cells, hub 59.0% | check_floorplan on R8 with E16, 99f783f |
+| Pin edges, macro orientation, layers | as specified | pass | check_floorplan on R8 with E16, 99f783f |
+| Scan chains | nine, no clock mixed | 8 in clk, 1 in ring_clk, all shift (9 passed, 0 wrong bits) | scan-sim on R8 with E16, 99f783f |
 | Global route overflow | none | 94 overflowing edges on the first route, cleared by the detailed route | groute on R8, 81e0b35 |
-| Detailed route, DRC, LVS | clean | 0 router violations (R8 after 18 iterations, E13 after 7); DRC and LVS pass | droute, eco and signoff on R8 with E13, 2cbbb58 |
-| Antenna rule | no violation | 2 nets over (R8: 3) | signoff antenna on R8 with E13, 2cbbb58 |
-| Static IR drop | 3% per rail | 0.046% (0.832 mV, an estimate) | signoff ir on R8 with E13, 2cbbb58 |
-| Power at tt | none given | 133.74 mW, an estimate (SRAMs 5 mW each) | signoff power on R8 with E13, 2cbbb58 |
+| Detailed route, DRC, LVS | clean | 0 router violations (R8 after 18 iterations, E16 after 13, its antenna stage after 1 round); DRC and LVS pass | droute, eco, eco-antenna and signoff on R8 with E16, 99f783f |
+| Antenna rule | no violation | pass, 0 nets over (R8: 3) | signoff antenna on R8 with E16, 99f783f |
+| Static IR drop | 3% per rail | 0.046% (0.832 mV, an estimate) | signoff ir on R8 with E16, 99f783f |
+| Power at tt | none given | 133.81 mW, an estimate (SRAMs 5 mW each) | signoff power on R8 with E16, 99f783f |
 | Revision B disturbance | at most 2% of instances | 275 of 73,265 instances (0.38%), 65 of them antenna diodes | revision_b_changes on B8, 2cbbb58 |
 | Revision B port budgets | FFT 6.9 ns, enhanced 6.3 ns | FFT inputs +2.964 ns, enhanced outputs +0.873 ns at ss on the ECO's extraction | revision_b on B8, 2cbbb58 |
 | Revision B sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; open slack, electrical, clocks, antenna (1 net) | signoff on B8, 2cbbb58 |
@@ -227,7 +231,7 @@ A's 5.7 and 5.1 ns (`runs/own_checks.rst`, section 3).
 | `make fourstate` | four-state Icarus run of the synthesized netlist (R2) |
 | `make scan-sim` | shift through every scan chain of the placed design |
 | `make ci` | everything CI runs |
-| `make resize`, `cts`, `balance`, `groute`, `grepair`, `droute`, `eco`, `antenna`, `eco-antenna`, `final`, `views` | back-end stages, with `BUILD=build/pnr` as sign-off reads it; `balance` balances the clock tree on a first global route; `antenna` repairs antennas on the routed wires; `eco` repairs timing and clock skew on its extracted wires, and `final` takes its database; `grepair` and `eco-antenna` are studies |
+| `make resize`, `cts`, `balance`, `groute`, `grepair`, `droute`, `eco`, `antenna`, `eco-antenna`, `final`, `views` | back-end stages, with `BUILD=build/pnr` as sign-off reads it; `balance` balances the clock tree on a first global route; `antenna` repairs antennas on the routed wires; `eco` repairs timing, clock skew and clock-pin slew on its extracted wires, `eco-antenna` repairs antennas on its wires, and `final` takes that database; `grepair` is a study |
 | `make revision-b` | revision B from revision A's final database, in `build/pnr/revision_b`, with the instances changed between the two final databases (`revision_b_changes.txt`) |
 | `make views-readback`, `views-readback-b` | each revision's hand-off views read back with the kit alone, in plain OpenROAD sessions and KLayout |
 | `make check-floorplan-b` | the floorplan check with the enhanced-layer pins on the east edge |
@@ -242,20 +246,21 @@ the antenna stage at fourteen (`DROUTE_THREADS`, `ANTENNA_THREADS`) and the
 repair stage at twelve (`ECO_THREADS`); a detailed route repeats only at the
 thread count it ran at. In R8 the stages to the global route took 32
 minutes, the detailed route 1 h 06 min, the antenna stage's two rounds 47
-minutes; the repair stage E13 took about 30 minutes, and the final stage
-with the views 4 minutes; each whole sign-off run takes about 20 minutes.
-`make signoff`'s final stage takes the repair stage's database
-(`FINAL_INPUT ?= eco`), made on the extracted wires of the antenna stage's
-database (`ECO_INPUT ?= antenna`), itself made on the detailed route's wires
+minutes; the repair stage E16 took about 25 minutes, the second antenna
+stage about 10 (at eight threads), and the final stage with the views 6
+minutes; each whole sign-off run takes about 20 minutes. `make signoff`'s
+final stage takes the database of the second antenna stage
+(`FINAL_INPUT ?= eco_antenna`), made on the repair stage's wires, which the
+repair stage made on the extracted wires of the antenna stage's database
+(`ECO_INPUT ?= antenna`), itself made on the detailed route's wires
 (`ANTENNA_INPUT ?= droute`). The repair stage plans its edits in sessions of
 its own (`flow/eco_plan.tcl`, `ECO_SIZE_ONLY ?= 1`) and writes them to
 `reports/eco_plan.txt`. The 400 um wire cap in the global-route repair is
-the default (`GROUTE_MAX_WIRE=0` turns it off). Three studies stay in the
+the default (`GROUTE_MAX_WIRE=0` turns it off). Two studies stay in the
 tree outside `make signoff` and CI: the repair stage's older repair with
-buffering (`make eco ECO_SIZE_ONLY=0`; last run as study E7 at commit 5e60831, on R4), the
-antenna stage on the repair stage's wires (`make eco-antenna`,
-`FINAL_INPUT=eco_antenna`, not run), and the repair on a fresh global route
-(`make grepair`, `DROUTE_INPUT=grepair`, study G1 at commit 8720685). The
+buffering (`make eco ECO_SIZE_ONLY=0`; last run as study E7 at commit 5e60831, on R4)
+and the repair on a fresh global route (`make grepair`,
+`DROUTE_INPUT=grepair`, study G1 at commit 8720685). The
 outline studies' settings (`STRIP_WIDTH`, `EAST_CHANNEL`, `NORTH_CHANNEL`,
 `CORE_MARGIN`, `CHANNEL_OPEN`, `CANCEL_REGION`) and `LOOP_ADDERS` are empty
 by default.
