@@ -535,3 +535,49 @@ also lists. ``make views-readback-b`` passes (11 passed, 0 failed) and
 Against B7 the ports read 0.011 ns less at the FFT inputs and 0.069 ns
 less at the enhanced-layer outputs on the ECO's extraction, both still
 well inside revision B's budgets.
+
+13 Run B9 on R8 with its repair stage E16
+=========================================
+
+B9 is ``make revision-b BUILD=build/pnr NUM_CORES=10`` on the final
+database of run R8 with its repair stage E16 and the second antenna stage
+(``runs/repair_e16.rst``), at commit 99f783f. The ECO placed the 30
+enhanced-layer pins on the freed met3 band of the east channel, resized 30
+port buffers and placed 180 repeaters on 53 of the 60 bus nets, as B8 did.
+Its first detailed route of the changed nets went from 2,623 violations to
+32; the bus repair on the extracted wires sized 14 drivers up in two
+rounds, resized or moved 14 cells and unrouted 28 nets, and the second
+detailed route ended with 34 violations (B8: 16 and 28). The ECO took
+from 06:22 to 07:28. At the end of the ECO the ports read, on its own
+extraction at ss::
+
+    fft_setup_slack_ns 2.977
+    el_setup_slack_ns 1.084
+
+The antenna stage on revision B's database found 24 nets over the rule,
+placed 34 diodes in its first round and 1 in its second, routed them and
+the ECO's violations away, and left 1 net over the rule on its own check.
+``scripts/revision_b_changes.tcl`` reads the two final databases
+(``runs/revision_b_changes.txt``)::
+
+    revision B: 245 of 73303 instances changed (0.33%; at most 2% allowed): 215 added, 30 resized, 0 moved, 0 removed
+    35 of the added cells are antenna diodes
+
+The stages took from 06:22 to 07:45 at ten threads, beside sign-off runs
+of revision A. Revision B's sign-off groups for timing, electrical,
+clocks, antennas and ``[frozen]`` were run first on their own to write the
+pending rows, and the whole run followed with ``--record``::
+
+    SIGNOFF OPEN okehampton_che_b (not signed off): 28 passed; open: antenna, electrical; not applicable: rebuilt, levels, faults, record
+
+Setup (+0.012 ns at ss), hold (+0.088 ns), the clocks (clock-pin slew,
+port registers), ``[frozen]``, DRC, LVS, routing, equivalence, the benches
+and both goals pass. Open are ``electrical``, revision A's misses carried
+into B (670 slew pins at ss against revision A's 664, and 9 capacitance
+pins), and ``antenna``: 1 net, the reset net ``net1865`` on met1 at
+``u_tile3/stage[12]`` (ratio 641.12), which revision A's second antenna
+stage had cleared and revision B's detailed routes took again. ``make
+views-readback-b`` passes (11 passed, 0 failed) and ``make
+check-floorplan-b`` passes (44.9% of the free core, hub 59.2%). Against
+B8 the ports read 0.013 ns more at the FFT inputs and 0.211 ns more at the
+enhanced-layer outputs on the ECO's extraction.

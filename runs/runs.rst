@@ -262,4 +262,5 @@ E14        eco               -0.041    -0.122     +0.100    n/a         0       
 E15        eco               -0.253    -1.120     +0.100    n/a         0       578,713     repair_e16.rst
 E16        eco               +0.028    0.000      +0.100    n/a         0       578,713     repair_e16.rst
 R8         final, E16        +0.012    0.000      +0.088    n/a         0       578,800     repair_e16.rst
+B9         final, antenna    +0.012    0.000      +0.088    n/a         0       581,952     revision_b.rst
 =========  ================  ========  =========  ========  ==========  ======  ==========  ======================

@@ -14,16 +14,16 @@ okehampton_che,synth_cells,49345
 okehampton_che,timed_endpoints,33318
 okehampton_che,wire_length_um,2.43378e+06
 okehampton_che_b,bench_cell_rate_pct,100
-okehampton_che_b,cell_area_um2,581722
+okehampton_che_b,cell_area_um2,581952
 okehampton_che_b,core_area_um2,6.32391e+06
 okehampton_che_b,die_area_um2,6.41864e+06
-okehampton_che_b,excepted_endpoints,3042
+okehampton_che_b,excepted_endpoints,3044
 okehampton_che_b,exceptions,10
-okehampton_che_b,hold_slack_ns,0.098833
+okehampton_che_b,hold_slack_ns,0.088198
 okehampton_che_b,max_delays_ns,12.66
 okehampton_che_b,period_ns,12.66
-okehampton_che_b,power_mw,134.02
-okehampton_che_b,setup_slack_ns,-0.179501
+okehampton_che_b,power_mw,134.091
+okehampton_che_b,setup_slack_ns,0.01188
 okehampton_che_b,synth_cells,49345
-okehampton_che_b,timed_endpoints,33305
-okehampton_che_b,wire_length_um,2.51078e+06
+okehampton_che_b,timed_endpoints,33320
+okehampton_che_b,wire_length_um,2.51321e+06

@@ -66,16 +66,16 @@ listed in `signoff/pending`.
 
 Revision B, the enhanced-layer bus moved to the east edge, is an ECO on
 revision A's final database (`flow/revision_b.tcl`). Its rebuild on R8
-with E13 (B8, `runs/revision_b.rst`, section 12) placed 180 repeaters on
-53 bus nets and resized 30 port buffers; its detailed routes left 28
-violations, which its antenna stage routed away. It changes 275 of 73,265
-instances (0.38%, 65 of them diodes), and its ports read +2.964 ns at the
-FFT inputs and +0.873 ns at the enhanced-layer outputs against revision
+with E16 (B9, `runs/revision_b.rst`, section 13) placed 180 repeaters on
+53 bus nets and resized 30 port buffers; its detailed routes left 34
+violations, which its antenna stage routed away. It changes 245 of 73,303
+instances (0.33%, 35 of them diodes), and its ports read +2.977 ns at the
+FFT inputs and +1.084 ns at the enhanced-layer outputs against revision
 B's budgets on the ECO's extraction. Its sign-off, recorded, ends
-SIGNOFF OPEN with 26 checks passed, `[frozen]`, DRC and LVS among
-them; the open checks are revision A's misses carried into it (setup
--0.180 ns on 11 loop endpoints, 684 slew pins at ss against revision A's
-682, 10 capacitance pins, 14 clock pins at 156.42 ps) and 1 antenna net.
+SIGNOFF OPEN with 28 checks passed, setup (+0.012 ns), hold, the clocks,
+`[frozen]`, DRC and LVS among them; the open checks are revision A's
+`electrical` miss carried into it (670 slew pins at ss against revision
+A's 664, 9 capacitance pins) and 1 antenna net.
 
 Closed:
 - specification, interface, design review table (findings R1 to R25,
@@ -122,9 +122,9 @@ Closed:
   hub 59.0%), the scan
   shift simulation passes (9 chains, 0 wrong bits), the four-state
   simulation passes, and `make views-readback` reads every hand-off view
-  back with the kit alone (11 passed, 0 failed); on B8 `make
+  back with the kit alone (11 passed, 0 failed); on B9 `make
   views-readback-b` (11 passed, 0 failed) and `make check-floorplan-b`
-  (44.9%, hub 59.1%) pass.
+  (44.9%, hub 59.2%) pass.
 
 Open:
 - slew and capacitance (sign-off's `electrical`, revision A's one open
@@ -145,8 +145,9 @@ Open:
 - utilization: the synthesized cells fill about a third of the free core,
   not the 45% the outline was sized for at freeze (44.7% with the final
   cells, within the floorplan check's window);
-- revision B (B8) carries revision A's misses and 2 more slew pins, and
-  its antenna stage leaves 1 net over the rule;
+- revision B (B9) carries revision A's `electrical` miss with 6 more slew
+  pins (670), and its antenna stage leaves 1 net over the rule, the reset
+  net `net1865` that its detailed routes took again;
 - release 1.0 has not been run: no single `make signoff` from a clean
   checkout has built both revisions with these flow files.
 
@@ -182,10 +183,10 @@ whose figures are given in parentheses); B9 is revision B built from it.
 | Detailed route, DRC, LVS | clean | 0 router violations (R8 after 18 iterations, E16 after 13, its antenna stage after 1 round); DRC and LVS pass | droute, eco, eco-antenna and signoff on R8 with E16, 99f783f |
 | Antenna rule | no violation | pass, 0 nets over (R8: 3) | signoff antenna on R8 with E16, 99f783f |
 | Static IR drop | 3% per rail | 0.046% (0.832 mV, an estimate) | signoff ir on R8 with E16, 99f783f |
-| Power at tt | none given | 133.81 mW, an estimate (SRAMs 5 mW each) | signoff power on R8 with E16, 99f783f |
-| Revision B disturbance | at most 2% of instances | 275 of 73,265 instances (0.38%), 65 of them antenna diodes | revision_b_changes on B8, 2cbbb58 |
-| Revision B port budgets | FFT 6.9 ns, enhanced 6.3 ns | FFT inputs +2.964 ns, enhanced outputs +0.873 ns at ss on the ECO's extraction | revision_b on B8, 2cbbb58 |
-| Revision B sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; open slack, electrical, clocks, antenna (1 net) | signoff on B8, 2cbbb58 |
+| Power at tt | none given | 133.81 mW, an estimate (SRAMs 5 mW each; R8: 133.69 mW) | signoff power on R8 with E16, 99f783f |
+| Revision B disturbance | at most 2% of instances | 245 of 73,303 instances (0.33%), 35 of them antenna diodes | revision_b_changes on B9, 99f783f |
+| Revision B port budgets | FFT 6.9 ns, enhanced 6.3 ns | FFT inputs +2.977 ns, enhanced outputs +1.084 ns at ss on the ECO's extraction | revision_b on B9, 99f783f |
+| Revision B sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed; open electrical, antenna (1 net) | signoff on B9, 99f783f |
 
 ## Documents
 
